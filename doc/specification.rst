@@ -331,3 +331,315 @@ south edge, so an alarm on its pin in cycle n is on ``sens_alarm`` in cycle
 n + 2 and sampled outside at edge n + 3. Its Liberty gives a latest output time
 of 150 ps and an earliest of 0 ps after ``clk``, so hold at the capture
 registers is checked against an output that may change at once.
+
+Sizes and margins
+-----------------
+
+Throughput
+~~~~~~~~~~
+
+With ``LANES`` at 4, ``bin_walk`` offers one aligned 2 x 2 group a cycle. The
+group holds two bins of each half, and each ``append_pipe`` takes one append a
+cycle. A descriptor therefore passes a slice in one cycle when its candidate
+bins there lie in one aligned group and it hits at most one bin of each half.
+The binner tests up to 8 x 4 = 32 bins and appends up to 8 x 2 = 16 a cycle.
+
+The workload run keeps every slice at this load. Its boxes start on even rows,
+and the two-box descriptors span 16 columns starting at a multiple of 16, so
+each slice's candidates lie in one aligned group.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - descriptor
+     - bins tested per slice
+     - hits per slice
+     - hits per half
+   * - both eyes overlapping, 8 columns by 2 rows
+     - 1 x 2 = 2
+     - 2 (mask 11)
+     - 1
+   * - eyes 12 columns apart, two 4-column boxes by 2 rows (16 columns)
+     - 2 x 2 = 4
+     - 2 (one eye's column in both rows)
+     - 1
+
+Rows r and r + 1 are in opposite halves, so each descriptor appends once in
+each half of each slice, 16 appends in all. The 2,000 descriptors give 32,000
+appends, 15.6 per bin on the 2,048 bins. A sweep that hits every bin once takes
+2,048 / 16 = 128 descriptors, so in sweep order no bin gets more than
+ceil(2,000 / 128) = 16 entries, within the 19 that a bin holds.
+
+A bin completes a word at every fourth entry. In sweep order the bins of rows r
+and r + 1 complete their words in the same cycle, and with equal region numbers
+they complete the same word number k, so their mask writes share row k[8:2] and
+merge. One mask write a cycle then carries both halves.
+
+Bin-table loop budget
+~~~~~~~~~~~~~~~~~~~~~
+
+The loop runs from the table's read clock through the modify stage to the
+same macro's write pins. The macro paths carry the 10% derate of their typical
+views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - item
+     - ps
+   * - clock period
+     - 909
+   * - setup uncertainty
+     - -27
+   * - read clock to output, 218 x 1.1
+     - -239.8
+   * - write setup, 50 x 1.1
+     - -55.0
+   * - left for logic and wire
+     - 587.2
+
+The 587 ps hold the bypass address compare and select, the slot insert, the
+count increment with its region-full compare, and the wire between the read
+and write pins of one macro. The sign-off derate on these cells is taken from
+the same 587 ps.
+
+Render latency margin
+~~~~~~~~~~~~~~~~~~~~~
+
+A lone request's first word is taken at edge 9 (see `Render latency`_), one
+edge inside the limit of 10. A request taken while another list streams gets
+its lookup at once, so its first word waits only for the grant and return
+delay, at most 8 idle cycles after the earlier list's last word.
+
+Regions
+~~~~~~~
+
+A grid of 2^C x 2^R bins puts 2^(C-3) local columns in each slice and
+2^(C-3) x 2^R / 2 = 2^(C+R-4) bins in each half. The half's 512 words give each
+bin L = 512 / 2^(C+R-4) = 2^(13-C-R) words, and the partial word adds three
+entries, so a bin holds 4L + 3 entries. The region numbers
+``{r[R-1:1], l[C-4:0]}`` have C + R - 4 bits, and 2^(C+R-4) x L = 512 words
+fill the half exactly.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - C + R
+     - bins per half
+     - L (words)
+     - entries per bin
+   * - 5
+     - 2
+     - 256
+     - 1,027
+   * - 6
+     - 4
+     - 128
+     - 515
+   * - 7
+     - 8
+     - 64
+     - 259
+   * - 8
+     - 16
+     - 32
+     - 131
+   * - 9
+     - 32
+     - 16
+     - 67
+   * - 10
+     - 64
+     - 8
+     - 35
+   * - 11
+     - 128
+     - 4
+     - 19
+
+The count field's 9 bits hold 0 to 256, the largest L. The 128 entries of a
+bin-table half are enough for the largest grid.
+
+Descriptor FIFO
+~~~~~~~~~~~~~~~
+
+A slice takes one descriptor a cycle only if its credits cover the credit
+loop. Counting the registers that this chapter places on the loop:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - edge
+     - descriptor D and its credit
+   * - 0
+     - D enters the centre broadcast register; the slice's credit counter
+       falls by one
+   * - 1
+     - broadcast register of the slice's half
+   * - 2
+     - slice port register
+   * - 3
+     - written into the descriptor FIFO
+   * - 4
+     - taken by ``bin_walk`` at the earliest; ``desc_credit`` register set
+   * - 5
+     - the top's credit counter rises
+   * - 6
+     - the credit can be spent again
+
+A credit is away for 6 cycles, so 6 credits keep one descriptor a cycle going.
+A register on ``desc_credit``'s way back through the spine would make it 7. A
+depth of 8 covers both, and the spare entries let a slice fall one or two
+descriptors behind before the broadcast stops.
+
+Return FIFO
+~~~~~~~~~~~
+
+When the top lowers a grant, the slice sees it only after the grant delay, and
+the words already sent still pass the list output, spine and centre return
+registers. The grant and return delay together bound the words in flight at 8.
+The first 8 of the 16 words take those words after the grant falls. The other
+8 keep ``ret_*`` busy while a grant raised again takes up to 8 cycles to bring
+the next word, so after a stall the stream resumes at one word a cycle.
+
+Macro area and power
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 30 25
+
+   * - macro
+     - count
+     - size (um)
+     - area (um2)
+   * - ``fakeram_256x64``
+     - 4
+     - 16.72 x 42.00
+     - 2,808.96
+   * - ``fakeregfile_128x64``
+     - 3
+     - 8.36 x 33.60
+     - 842.69
+   * - slice
+     - 7
+     -
+     - 3,651.65
+
+That is 3,652 um2 of macros per slice and 29,213 um2 in the array. Their power
+is taken as 4 x 1.8 + 3 x 1.2 = 10.8 mW per slice, 86.4 mW in the array.
+
+Slice floorplan
+~~~~~~~~~~~~~~~
+
+The final cell area is expected at about 3,000 um2, synthesis area plus 8 to 24%
+for scan, hold buffers on about 600 macro inputs, the clock tree and repair.
+With the macros that is 3,000 + 3,652 = 6,652 um2, which at 56% needs
+6,652 / 0.56 = 11,879 um2. The first floorplan of 118 x 101 um gives 11,918 um2
+(55.8%), with an aspect ratio of 1.17. The slice has 215 signal pins (see the
+interface chapter, Hardened slice), about one per 0.55 um of its 118 um north
+edge.
+
+Top floorplan
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 55 25
+
+   * - dimension
+     - sum
+     - um
+   * - width
+     - 4 slices x 118 + 3 channels x 8 + 2 edges x 4
+     - 504
+   * - height
+     - 2 rows x 101 + spine 36 + 2 edges x 4
+     - 246
+
+The outline is 2.05:1. The spine holds 504 x 36 = 18,144 um2, of which the
+sensor and its halo take 26 x 21 = 546 um2. At the slice's average of
+3,000 / 20,000 = 0.15 um2 per cell, the top's 14,000 cells need about
+2,100 um2, 12% of what is left, and the rest serves the broadcast and return
+wires and their repeaters. Beside the sensor the spine keeps (36 - 21) / 2 =
+7.5 um on either side, 15 um in all, or 234 tracks of M6 at its 64 nm pitch,
+for the wires that pass it.
+
+The north ports carry 130 + 13 + 76 + 2 = 221 signals (primitive link, bin
+request, return stream, ``clk`` and ``rst_n``). The 8 um centre channel holds
+8 / 0.064 = 125 M7 tracks, so the buses spread over the middle slices on M7,
+which no slice uses.
+
+Reset lengths
+~~~~~~~~~~~~~
+
+Edge a is the first edge at which the reset pin is sampled low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - edge
+     - ``rst_n``
+     - ``ring_rst_n``
+   * - a
+     - first synchronizer flip-flop
+     - first synchronizer flip-flop
+   * - a + 1
+     - second synchronizer flip-flop
+     - second synchronizer flip-flop
+   * - a + 2
+     - reset register; clock gates forced open
+     - reset register; clock gates forced open
+   * - a + 3
+     - every top flip-flop reset; slice port register takes ``rst``
+     - every ring flip-flop reset
+   * - a + 4
+     - every slice flip-flop reset
+     -
+
+The minimum length holds the pin low until the reset has reached the last
+flip-flop of its domain. For ``rst_n`` that is the slice's, one port register
+deeper than the top's, so the pin is held for 4 ``clk`` cycles and edge b falls
+no earlier than a + 4. Every flip-flop needs only one reset edge. The forced
+clock gates give gated flip-flops that edge together with the others, and the
+crossings need no transfer to finish inside the reset, because each side sets
+its toggle equal to the synchronized copy of the other's and so restarts on its
+own. The ring domain has no port register, so its last flip-flop is reset at
+a + 3. Its minimum of 4 ``ring_clk`` cycles leaves one cycle spare and gives
+the window stated in the interface chapter (section Resets).
+
+Alarm path
+~~~~~~~~~~
+
+An alarm on the sensor's pin in the cycle after edge n is taken by the register
+south of the halo at edge n + 1 and by the register at the south edge at edge
+n + 2, which drives ``sens_alarm``. The power controller samples it at edge
+n + 3, the limit of 3 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 40 25
+
+   * - leg
+     - arithmetic
+     - ps
+   * - sensor pin to first register
+     - 909 - 27 - 150, across the 3 um halo
+     - 732
+   * - first to second register
+     - 909 - 27, for about 112 um down the centre channel
+     - 882
+   * - second register to ``sens_alarm``
+     - 909 - 27 - 500
+     - 382
+
+The first register lies about (36 - 21) / 2 = 7.5 um above the spine's south
+edge, so the middle leg runs 7.5 + 101 + 4 = 112.5 um to the die edge. Each
+figure still has to pay for its registers' clock-to-output and setup and for
+its wire. Hold at the first register is checked against the sensor's earliest
+output time of 0 ps.
