@@ -1,0 +1,261 @@
+Verification plan
+=================
+
+The binner is verified at its top level, ``binner``, against the specification
+and interface chapters. A transaction-level reference model predicts every list
+and register value, a self-checking testbench drives the ports and compares
+them, two Murphi models check the protocols that the RTL must not get wrong,
+and the sign-off command and a few scripts of the project check the netlists
+and the layout.
+
+Reference model
+---------------
+
+The reference model is a SystemVerilog package written from the interface
+chapter alone, with no knowledge of slices, halves or pipelines. It keeps the
+pass state, the pending and active grids, and every bin's list of
+(index, mask) pairs with its capacity of 4L + 3 entries and its overflow flag.
+For each descriptor taken it computes both eyes' boxes and the bins that they
+hit, and appends in acceptance order. For each request taken it gives the
+words that the list must return, with ``ret_last`` and ``ret_overflow``. It
+also models the ring registers and the ring's fixed latency. The bench's
+scoreboard compares every word and every ring packet with it.
+
+Testbench
+---------
+
+The bench drives the top's ports only, with the clocks at their stated periods
+and the resets at their stated levels. It checks the handshake rules on every
+link in every cycle: a word on ``ret_*`` is held while ``ret_ready`` is low,
+lists come back complete and in request order, and no port takes a transfer
+while the logic behind it is in reset. A watchdog ends any run that stops
+making progress. Every run prints ``BENCH PASS`` as its last line when it
+passes.
+
+The bench has twelve runs, which is the most that sign-off takes, and they are
+kept short together because netlist simulation and mutants repeat them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - run
+     - what it checks
+   * - test=workload
+     - 2,000 descriptors on the 64 x 32 grid in sweep order, half with both
+       eyes overlapping (8 columns by 2 rows) and half with the eyes 12
+       columns apart (two 4-column boxes, 2 rows), placed on aligned groups so
+       that no bin overflows; then every bin read, with lone requests and with
+       back-to-back requests to the same and to different slices. Prints
+       ``prims_per_kcycle`` and ``first_word_cycles``, and gives the activity
+       for power.
+   * - test=return_stall
+     - ``ret_ready`` low for random stretches, including the cycle after a
+       last word; requests to slices 0, 1 and 0 with a one-word first list;
+       lists in request order and each word held while stalled
+   * - test=overflow
+     - bins filled past 4L + 3 on the smallest and largest regions;
+       ``ret_overflow`` on the last word, DROP_COUNT, flags and counter
+       cleared when a pass begins; appends to one bin in consecutive cycles;
+       a stall in the modify stage between two appends to one bin
+   * - test=config
+     - GRID writes accepted and refused at every bound and with C + B or
+       R + B above 11; STATUS[8] sticky and cleared by writing 1; a GRID write
+       while binning taken only at the next begin; ACTIVE_GRID; requests
+       outside the active grid; a pass on every allowed C and R
+   * - test=ring
+     - packets for other nodes passed unchanged three ring edges later; reads
+       and writes of every register and of unused addresses; writes in
+       consecutive ring cycles (the last one wins); the sensor configuration
+       reaching the sensor within 12 ring cycles; status no older than 16
+       ring cycles
+   * - test=sensor
+     - codes and alarm from the sensor's behavioural model on ``sens_*`` two
+       cycles after its pins; a one-cycle alarm pulse setting STATUS[9]; the
+       SENSOR register. Prints ``alarm_cycles``.
+   * - test=ready_interleave
+     - descriptors without begin offered in READY while lists stream and
+       while ``ret_ready`` is low; a descriptor and a request in the same
+       cycle; ``req_ready`` falling when the descriptor is taken; no bank read
+       and write in one cycle
+   * - test=begin_in_flight
+     - a begin directly after descriptors still in the slices, with a grid
+       change; a begin while a pass is binning and not closed, so the binner
+       closes it first; begin and end on one descriptor; a begin during DRAIN
+   * - test=end_then_request
+     - an end descriptor with a large box followed at once by requests to its
+       bins; an end descriptor that hits no bin; no request served before the
+       pass is drained
+   * - test=strips
+     - horizontal and vertical strips one bin wide, and one-row primitives 16
+       columns wide; both halves kept busy; prints the descriptor rate
+   * - test=reset_alone
+     - each reset alone; see `Reset cases`_
+   * - test=reset_cross
+     - both resets together and each reset across the crossings; see
+       `Reset cases`_
+
+Reset cases
+~~~~~~~~~~~
+
+Every reset case checks all outputs in every cycle of the reset against the
+interface chapter (section Resets), including the exact ring window, and
+compares every list and register with the model after it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - case
+     - run
+   * - ``rst_n`` alone and ``ring_rst_n`` alone
+     - test=reset_alone
+   * - each reset at its minimum length of 4 cycles
+     - test=reset_alone, test=reset_cross
+   * - each reset in mid-traffic, with lists streaming, ``ret_ready`` low
+       and ring packets in flight
+     - test=reset_alone
+   * - an access on every port in the first cycle after each reset ends
+     - test=reset_alone
+   * - both resets together, and overlapping at each offset
+     - test=reset_cross
+   * - each reset asserted in each cycle of a configuration transfer and of a
+       status transfer
+     - test=reset_cross
+   * - each reset from a random start state
+     - sign-off's netlist simulation of both runs, and the four-state reset
+       simulation
+   * - no control output unknown after reset
+     - four-state reset simulation
+
+Figures and goals
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 20 55
+
+   * - figure
+     - goal
+     - measured as
+   * - ``prims_per_kcycle``
+     - at least 1,000
+     - descriptors taken per 1,000 cycles in test=workload, from the first
+       acceptance after the bin tables are cleared to the last acceptance,
+       both included
+   * - ``first_word_cycles``
+     - at most 10
+     - the longest time from a lone request to its first word in
+       test=workload
+   * - ``alarm_cycles``
+     - at most 3
+     - edges from an alarm on the sensor's pin to its sampling on
+       ``sens_alarm`` in test=sensor
+
+Protocol models
+---------------
+
+Two small Murphi models check the protocols at the smallest size at which
+requests collide. The pass-protocol model covers descriptors, begin and
+end, the flush before a begin, bin requests and tagged return grants, and
+treats any message that a state does not expect as an error. The
+append-pipeline model follows one slice half cycle by cycle, with its bin
+table, the last-write bypass, the mask write queues and the render read. Both
+check ownership, data, order and deadlock. ``make model`` runs them outside
+CI, and each counterexample becomes a case of a bench run. Their sizes,
+and what each leaves out, are given in the chapter on the protocol models.
+
+Sign-off checks
+---------------
+
+Sign-off is the installed ``signoff`` command, configured for ``bin_slice`` and
+for ``binner``. The project writes no copy, wrapper or test of its checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - check
+     - use here
+   * - design, bench
+     - every bench run passes on the RTL
+   * - coverage
+     - lines and branches reached by all runs together
+   * - mutants
+     - the runs catch mutants planted in the RTL, in control logic above all
+   * - gatesim
+     - every run passes on the synthesized and final netlists, from random
+       starts and from all ones
+   * - equiv, rtl
+     - the final netlist equals the synthesized netlist and the RTL
+   * - structure, crossings
+     - no latch or loop; the two crossings and the reset synchronizers have
+       their listed scheme
+   * - timing checks
+     - setup and hold in both modes at the slow and fast corners with
+       extracted parasitics, port budgets, clocks, slew and load, and the
+       reason of every exception
+   * - layout checks
+     - placement, macros, power grid, routing, antennas, power, static IR
+       drop, DRC and LVS
+   * - goals
+     - the three figures above
+
+CI runs ``signoff run --only lock,design,bench`` on every landing, with mutants
+from the first landing whose bench passes and coverage from RTL freeze on. It
+also runs the flow through global placement of the slice, which fails on an
+unconstrained endpoint, a constraint that matches nothing, an illegal macro or
+an unconnected supply. It then proves the flow's last netlist equal to the RTL
+and runs ``signoff run --early`` on every level.
+``make signoff`` rebuilds every level from a clean checkout and runs the whole
+command and the scripts below.
+
+Project scripts
+---------------
+
+These scripts cover the targets that the sign-off command does not measure. A
+script that cannot run fails. A target that is not yet met stands in
+signoff/pending with its figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - script
+     - checks
+   * - scan shift simulation
+     - a pattern shifted through each of the 18 chains of the final netlist
+       in ``shift``, with the chain's length and content checked at
+       ``scan_out``
+   * - four-state reset simulation
+     - from unknown flip-flops and memories, no control output is unknown
+       after either reset; repeated from random two-state starts
+   * - flat timing
+     - setup and hold across both levels, with every slice's netlist and
+       parasitics in place, in both modes at both corners
+   * - slice port budgets
+     - each slice port's budget holds in all eight placed positions, in both
+       orientations
+   * - floorplan check
+     - utilization, keep-outs, pin sides, macro orientation, scan chains and
+       routing layers of the placed design and the flow's settings (in CI)
+   * - slice utilization
+     - 56% on the routed slice, counting cells and macros in the core
+   * - channel widths
+     - at most 8 um between slices and from slices to the die edge
+   * - SLVT share
+     - at most 35% of cells at each level
+   * - sensor
+     - the 3 um placement halo, the routing blockages over the sensor, and
+       the static drop at its supply pin within 1%
+   * - alarm path
+     - two registers from the sensor's ``alarm`` pin to ``sens_alarm``, and
+       the path timed within the cycle
+
+Status
+------
+
+The specification and interface chapters and the locked limits are
+committed. The reference model, the testbench and its runs, the Murphi models,
+the sign-off configurations and every project script above are planned, and
+none of them has run yet.
