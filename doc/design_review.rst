@@ -32,7 +32,7 @@ First review
        return only to the slice at the head of its order FIFO. Latency counts
        from the request.
      - test=workload (back-to-back requests to the same and to different
-       slices, compared in order, and the ``first_word_cycles`` figure);
+       slices, compared in order, and the ``first_word_cycles`` figure) and
        test=return_stall
    * - O2
      - The workload in raster order fills bins (l, 2k) and (l, 2k + 1) in
@@ -52,7 +52,7 @@ First review
      - serious
      - A descriptor taken in READY waits until no request is outstanding and
        no word is left to return. ``req_ready`` falls when it is taken.
-     - test=ready_interleave; Murphi pass-protocol model
+     - test=ready_interleave and the Murphi pass-protocol model
    * - O4
      - A one-row primitive 16 columns wide puts both of a slice's candidate
        bins in one row. With the halves split by row, one half gets both
@@ -68,7 +68,7 @@ First review
      - moderate
      - The window runs from the first acceptance after the clear to the last
        acceptance, both included, and the goal is at least 1,000.
-     - test=workload; goal ``bench_prims_per_kcycle``
+     - test=workload, goal ``bench_prims_per_kcycle``
    * - O6
      - Signed 12.4 coordinates end at 2,047.94 pixels. On a grid of 64
        columns of 64-pixel bins the left eye can never reach columns 32 to 63.
@@ -84,7 +84,7 @@ First review
      - The end flag travels with its descriptor. Each slice pulses
        ``end_retired`` after that descriptor's last table, bank and mask
        write, and DRAIN ends at the eighth pulse. No idle level is sampled.
-     - test=end_then_request; Murphi pass-protocol model
+     - test=end_then_request and the Murphi pass-protocol model
    * - L3
      - D1 without begin is followed by D2 with begin in the next cycle. The
        clear starts while D1 is still in the slice pipeline and shares the
@@ -94,7 +94,8 @@ First review
      - A begin waits, in any state, until every earlier descriptor has
        retired in all slices and no request is outstanding. The grid changes
        at that point.
-     - test=begin_in_flight (with a grid change); Murphi pass-protocol model
+     - test=begin_in_flight (with a grid change) and the Murphi pass-protocol
+       model
    * - L4
      - ``rst_n`` is asserted while the return is stalled. The return
        registers sit behind closed clock gates, their synchronous reset never
@@ -103,8 +104,8 @@ First review
      - Each domain's synchronized reset forces every clock gate of its domain
        open. The minimum reset length covers the gate.
      - test=reset_alone (``rst_n`` in mid-traffic with ``ret_ready`` low,
-       every output checked during and after the reset); four-state reset
-       simulation
+       every output checked during and after the reset) and the four-state
+       reset simulation
    * - L5
      - ``rst_n`` is pulsed for 4 ``clk`` cycles. The ring domain never sees
        it and does not resend the configuration, so the next pass bins on the
@@ -113,8 +114,8 @@ First review
      - After ``rst_n`` the ``clk`` domain requests the configuration from the
        ring domain itself.
      - test=reset_alone (``rst_n`` at its minimum length, from a random start
-       state); test=reset_cross (``rst_n`` in each cycle of the configuration
-       transfer)
+       state) and test=reset_cross (``rst_n`` in each cycle of the
+       configuration transfer)
    * - L6
      - The ring reset rules were stated at the pin, but the synchronized reset
        acts two ring edges later. A packet in the first ring cycle after
@@ -123,7 +124,8 @@ First review
      - moderate
      - The interface chapter gives the window in ring edges (section Resets),
        and integration holds ring traffic during it.
-     - test=reset_alone (the window checked edge by edge); test=reset_cross
+     - test=reset_alone (the window checked edge by edge) and
+       test=reset_cross
    * - B1
      - The cell limit of each level is twice its estimate, and the sign-off
        size check allows half as much again, so three times the planned size
@@ -198,7 +200,7 @@ specification.
      - The last-write bypass register holds the address and data of the
        half's last table write until the next one, and is cleared by
        ``clear`` (specification, Bin-table loop).
-     - test=overflow (a stall between two appends to one bin); Murphi
+     - test=overflow (a stall between two appends to one bin) and the Murphi
        append-pipeline model
    * - 2
      - With list regions numbered by bin-table entry, rows r and r + 1 of one
@@ -220,7 +222,7 @@ specification.
      - ``pass_ctrl`` first broadcasts an empty descriptor with the end flag
        and waits for its eight ``end_retired`` pulses (specification, Pass
        control).
-     - test=begin_in_flight; Murphi pass-protocol model
+     - test=begin_in_flight and the Murphi pass-protocol model
    * - 4
      - Requests go to slices 0, 1 and 0, and the first list is one word long.
        The grant to slice 0 stays up for the grant delay after that word, and
@@ -231,7 +233,7 @@ specification.
        grant's tag equals its present list's tag and moves to the next tag
        after a list's last word (specification, Return ordering).
      - test=return_stall (requests to slices 0, 1 and 0 with a one-word first
-       list); Murphi pass-protocol model
+       list) and the Murphi pass-protocol model
    * - 5
      - The sensor's latest output time of 150 ps was also taken as its
        earliest. Hold at the registers that capture its outputs was then

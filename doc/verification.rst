@@ -42,58 +42,62 @@ kept short together because netlist simulation and mutants repeat them.
    * - run
      - what it checks
    * - test=workload
-     - 2,000 descriptors on the 64 x 32 grid in sweep order, half with both
-       eyes overlapping (8 columns by 2 rows) and half with the eyes 12
-       columns apart (two 4-column boxes, 2 rows), placed on aligned groups so
-       that no bin overflows; then every bin read, with lone requests and with
-       back-to-back requests to the same and to different slices. Prints
-       ``prims_per_kcycle`` and ``first_word_cycles``, and gives the activity
-       for power.
+     - Bins 2,000 descriptors on the 64 x 32 grid in sweep order, half with
+       both eyes overlapping (8 columns by 2 rows) and half with the eyes 12
+       columns apart (two 4-column boxes, 2 rows). The boxes lie on aligned
+       groups, and no bin overflows. Every bin is then read, with lone
+       requests and with back-to-back requests to the same and to different
+       slices. Prints ``prims_per_kcycle`` and ``first_word_cycles`` and gives
+       the activity for power.
    * - test=return_stall
-     - ``ret_ready`` low for random stretches, including the cycle after a
-       last word; requests to slices 0, 1 and 0 with a one-word first list;
-       lists in request order and each word held while stalled
+     - Holds ``ret_ready`` low for random stretches, also in the cycle after a
+       last word, and sends requests to slices 0, 1 and 0 with a one-word
+       first list. Lists must come back in request order, with every word
+       held while stalled.
    * - test=overflow
-     - bins filled past 4L + 3 on the smallest and largest regions;
-       ``ret_overflow`` on the last word, DROP_COUNT, flags and counter
-       cleared when a pass begins; appends to one bin in consecutive cycles;
-       a stall in the modify stage between two appends to one bin
+     - Fills bins past 4L + 3 on the smallest and the largest regions and
+       checks ``ret_overflow``, DROP_COUNT, and the flags and counter cleared
+       when a pass begins. It appends to one bin in consecutive cycles, and fills
+       a mask write queue so that the second of two appends to one bin stalls
+       in the modify stage.
    * - test=config
-     - GRID writes accepted and refused at every bound and with C + B or
-       R + B above 11; STATUS[8] sticky and cleared by writing 1; a GRID write
-       while binning taken only at the next begin; ACTIVE_GRID; requests
-       outside the active grid; a pass on every allowed C and R
+     - Writes GRID at every bound and with C + B or R + B above 11, and
+       checks STATUS[8], ACTIVE_GRID and requests outside the active grid. A
+       GRID write while binning must wait for the next begin. One pass runs on
+       every allowed C and R.
    * - test=ring
-     - packets for other nodes passed unchanged three ring edges later; reads
-       and writes of every register and of unused addresses; writes in
-       consecutive ring cycles (the last one wins); the sensor configuration
-       reaching the sensor within 12 ring cycles; status no older than 16
-       ring cycles
+     - Passes packets for other nodes, which must leave unchanged three ring
+       edges later, reads and writes every register and unused addresses, and
+       writes in consecutive ring cycles, where the last one wins. The sensor
+       configuration must reach the sensor within 12 ring cycles, and status
+       must be no older than 16 ring cycles.
    * - test=sensor
-     - codes and alarm from the sensor's behavioural model on ``sens_*`` two
-       cycles after its pins; a one-cycle alarm pulse setting STATUS[9]; the
-       SENSOR register. Prints ``alarm_cycles``.
+     - Checks the codes and alarm of the sensor's behavioural model on
+       ``sens_*`` two cycles after its pins, a one-cycle alarm pulse setting
+       STATUS[9], and the SENSOR register. Prints ``alarm_cycles``.
    * - test=ready_interleave
-     - descriptors without begin offered in READY while lists stream and
-       while ``ret_ready`` is low; a descriptor and a request in the same
-       cycle; ``req_ready`` falling when the descriptor is taken; no bank read
-       and write in one cycle
+     - Offers descriptors without begin in READY while lists stream and while
+       ``ret_ready`` is low, and a descriptor and a request in the same cycle.
+       ``req_ready`` must fall when the descriptor is taken, the request must
+       be served before the descriptor is binned, and every word must come
+       back intact.
    * - test=begin_in_flight
-     - a begin directly after descriptors still in the slices, with a grid
-       change; a begin while a pass is binning and not closed, so the binner
-       closes it first; begin and end on one descriptor; a begin during DRAIN
+     - Sends a begin with a grid change directly after descriptors still in
+       the slices, a begin while a pass is binning and not closed, begin and
+       end on one descriptor, and a begin during DRAIN.
    * - test=end_then_request
-     - an end descriptor with a large box followed at once by requests to its
-       bins; an end descriptor that hits no bin; no request served before the
-       pass is drained
+     - Sends an end descriptor with a large box followed at once by requests
+       to its bins, and an end descriptor that hits no bin. No request may be
+       served before the pass is drained.
    * - test=strips
-     - horizontal and vertical strips one bin wide, and one-row primitives 16
-       columns wide; both halves kept busy; prints the descriptor rate
+     - Sends horizontal and vertical strips one bin wide and one-row
+       primitives 16 columns wide, which must keep both halves busy. Prints
+       the descriptor rate.
    * - test=reset_alone
-     - each reset alone; see `Reset cases`_
+     - Each reset alone, as listed under `Reset cases`_.
    * - test=reset_cross
-     - both resets together and each reset across the crossings; see
-       `Reset cases`_
+     - Both resets together, and each reset across the crossings, as listed
+       under `Reset cases`_.
 
 Reset cases
 ~~~~~~~~~~~
@@ -189,8 +193,8 @@ for ``binner``. The project writes no copy, wrapper or test of its checks.
    * - equiv, rtl
      - the final netlist equals the synthesized netlist and the RTL
    * - structure, crossings
-     - no latch or loop; the two crossings and the reset synchronizers have
-       their listed scheme
+     - no latch or loop, and the two crossings and the reset synchronizers
+       built to their listed scheme
    * - timing checks
      - setup and hold in both modes at the slow and fast corners with
        extracted parasitics, port budgets, clocks, slew and load, and the
@@ -229,7 +233,7 @@ signoff/pending with its figure.
        ``scan_out``
    * - four-state reset simulation
      - from unknown flip-flops and memories, no control output is unknown
-       after either reset; repeated from random two-state starts
+       after either reset, also from random two-state starts
    * - flat timing
      - setup and hold across both levels, with every slice's netlist and
        parasitics in place, in both modes at both corners
