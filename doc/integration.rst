@@ -22,9 +22,9 @@ tools.
    * - item
      - content
    * - top layout
-     - GDS of ``binner`` with its eight slices merged; the sensor instance
+     - GDS of ``binner`` with its eight slices merged. The sensor instance
        ``u_sensor`` refers to the cell ``droop_temp_sensor``, whose own layout
-       is merged at chip level
+       is merged at chip level.
    * - top views
      - LEF abstract, Liberty at the slow and fast corners, netlist and SPEF of
        ``binner``
@@ -109,11 +109,11 @@ Clocks and modes
      - note
    * - ``clk``
      - 0.909 ns (1.1 GHz)
-     - enters at the north centre; the block balances it to the slices, the
-       sensor and the top's registers
+     - enters at the north centre and is balanced to the slices, the sensor
+       and the top's registers
    * - ``ring_clk``
      - 5.0 ns (200 MHz)
-     - asynchronous to ``clk``; its own small tree
+     - asynchronous to ``clk``, with its own small tree
 
 The modes are ``func`` and ``shift``. In ``func`` ``scan_en`` is held at 0. In
 ``shift`` ``scan_en`` is 1 and both clocks run at 10 ns (100 MHz) on the same

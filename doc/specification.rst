@@ -476,8 +476,8 @@ loop. Counting the registers that this chapter places on the loop:
    * - edge
      - descriptor D and its credit
    * - 0
-     - D enters the centre broadcast register; the slice's credit counter
-       falls by one
+     - D enters the centre broadcast register, and the slice's credit
+       counter falls by one
    * - 1
      - broadcast register of the slice's half
    * - 2
@@ -485,7 +485,7 @@ loop. Counting the registers that this chapter places on the loop:
    * - 3
      - written into the descriptor FIFO
    * - 4
-     - taken by ``bin_walk`` at the earliest; ``desc_credit`` register set
+     - taken by ``bin_walk`` at the earliest, ``desc_credit`` register set
    * - 5
      - the top's credit counter rises
    * - 6
@@ -593,10 +593,10 @@ Edge a is the first edge at which the reset pin is sampled low.
      - second synchronizer flip-flop
      - second synchronizer flip-flop
    * - a + 2
-     - reset register; clock gates forced open
-     - reset register; clock gates forced open
+     - reset register, clock gates forced open
+     - reset register, clock gates forced open
    * - a + 3
-     - every top flip-flop reset; slice port register takes ``rst``
+     - every top flip-flop reset, slice port register takes ``rst``
      - every ring flip-flop reset
    * - a + 4
      - every slice flip-flop reset
