@@ -348,11 +348,11 @@ sampled low (edge a) or high (edge b).
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - Minimum length: low for 4 ``clk`` cycles, with ``clk`` running.
-- From edge a + 3 on, ``prim_ready``, ``req_ready``, ``ret_valid``,
+- After edge a + 3, ``prim_ready``, ``req_ready``, ``ret_valid``,
   ``ret_last``, ``ret_overflow``, ``ret_data`` and every ``sens_*`` output are
-  0 until the reset ends. Between edges a and a + 3 a transfer can still take
-  place. Nothing taken before the reset survives it: descriptors, requests and
-  lists are lost.
+  0 until the reset ends. A transfer can still take place at edges a to a + 3
+  included. Nothing taken before the reset survives it: descriptors, requests
+  and lists are lost.
 - After edge b + 3 the binner clears the bin tables (INIT), then raises
   ``prim_ready`` and ``req_ready``, no later than edge b + 160. Every list is
   then empty, the active and pending grids are GRID's reset value, and the
@@ -366,7 +366,9 @@ sampled low (edge a) or high (edge b).
 
 - Minimum length: low for 4 ``ring_clk`` cycles, with ``ring_clk`` running.
 - Packets sampled at edges up to a pass as usual. Packets sampled at edges
-  a + 1 to b + 2 are dropped, with no effect on any register. From edge a + 3
+  a + 1 to b + 2 are dropped: none of them leaves east. A write sampled at
+  a + 1 or a + 2 can still reach its register and the ``clk`` domain before the
+  reset acts at a + 3; the reset values then replace it in both. From edge a + 3
   until edge b + 5, ``ring_out_valid`` and the other ``ring_out_*`` outputs are
   0. The first packet after the reset that is served is one sampled at edge
   b + 3; it leaves at edge b + 5. Integration holds ring traffic from a + 1 to

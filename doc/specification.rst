@@ -100,6 +100,10 @@ pending grid, pulses ``clear`` to every slice, counts 128 cycles plus the
 broadcast latency with ``prim_ready`` low, and lets the begin descriptor
 through. No idle level of a slice is ever sampled.
 
+After reset, ``pass_ctrl`` starts in INIT and pulses ``clear`` to every slice
+in the first cycle out of reset, so the lists are empty before either link is
+ready.
+
 In DRAIN, ``pass_ctrl`` counts the eight ``end_retired`` pulses. A descriptor
 taken during DRAIN waits in ``prim_in`` until READY.
 
