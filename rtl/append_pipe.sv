@@ -53,7 +53,8 @@ module append_pipe (
   assign slot_mask[1]  = entry[51:50];
   assign slot_mask[2]  = entry[53:52];
   assign full_words    = entry[62:54];
-  assign at_limit      = (full_words == region_words);
+  // the count never passes the region length, a power of two, so one bit tells
+  assign at_limit      = ((full_words & region_words) != 9'd0);
   assign partial_full  = (slot_mask[2] != 2'b00);
   assign complete      = partial_full && !at_limit;
 

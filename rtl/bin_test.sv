@@ -49,6 +49,21 @@ module bin_test #(
     endcase
   end
 
+  // an eye whose box minimum exceeds its maximum hits nothing
+  logic [17:0] left_width;
+  logic [17:0] right_sum;
+  logic [17:0] right_carry;
+  logic [17:0] right_width;
+  logic        left_box;
+  logic        right_box;
+
+  assign left_width  = x1 + ~x0 + 18'd1;
+  assign right_sum   = x1 ^ ~d0 ^ d1;
+  assign right_carry = {(x1[16:0] & ~d0[16:0]) | (x1[16:0] & d1[16:0]) | (~d0[16:0] & d1[16:0]), 1'b1};
+  assign right_width = right_sum + right_carry + ~x0 + 18'd1;
+  assign left_box    = !left_width[17];
+  assign right_box   = !right_width[17];
+
   logic [1:0] next_mask [LANES];
 
   always_comb begin
@@ -86,8 +101,8 @@ module bin_test #(
       right_low  = sum_a + carry_a;
       right_high = sum_b + carry_b + 18'd1;
 
-      next_mask[i][0] = lane_valid[i] && !left_low[17] && !left_high[17];
-      next_mask[i][1] = lane_valid[i] && !right_low[17] && !right_high[17];
+      next_mask[i][0] = lane_valid[i] && left_box && !left_low[17] && !left_high[17];
+      next_mask[i][1] = lane_valid[i] && right_box && !right_low[17] && !right_high[17];
     end
   end
 

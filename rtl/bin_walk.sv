@@ -36,6 +36,7 @@ module bin_walk #(
   // a cycle covers lane positions offset .. offset + LANES - 1 of the group
   // sequence and looks at the group of position offset + LANES to end the walk
   localparam int GROUPS = (3 + LANES) / 4 + 1;
+  localparam int GROUP_BITS = $clog2(GROUPS);
 
   // local column range
   logic [6:0] first_sum;
@@ -102,9 +103,9 @@ module bin_walk #(
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
       logic [3:0] position;
-      logic [1:0] group;
+      logic [GROUP_BITS-1:0] group;
       position = {2'b0, offset} + 4'(i);
-      group    = position[3:2];
+      group    = position[GROUP_BITS+1:2];
       next_lane_lcol[i]  = {group_col[group], position[0]};
       next_lane_row[i]   = {group_row[group][3:0], position[1]};
       next_lane_valid[i] = group_in[group]
@@ -118,7 +119,7 @@ module bin_walk #(
   logic [3:0] next_position;
 
   assign next_position = {2'b0, offset} + 4'(LANES);
-  assign walk_done     = !group_in[next_position[3:2]];
+  assign walk_done     = !group_in[next_position[GROUP_BITS+1:2]];
 
   assign head_pop = head_valid && (!active || (advance && walk_done));
 
@@ -148,8 +149,8 @@ module bin_walk #(
       pair_col    <= lcol_first_next[2:1];
       pair_row    <= {1'b0, head_row_first[4:1]};
     end else if (active && advance) begin
-      pair_col <= group_col[next_position[3:2]];
-      pair_row <= group_row[next_position[3:2]];
+      pair_col <= group_col[next_position[GROUP_BITS+1:2]];
+      pair_row <= group_row[next_position[GROUP_BITS+1:2]];
     end
   end
 

@@ -132,9 +132,9 @@ module bin_slice_tb #(
         x_max  = ((column + 1) << shift) - 1;
         y_min  = r << shift;
         y_max  = ((r + 1) << shift) - 1;
-        y_hit  = (y0 <= y_max) && (y1 >= y_min);
-        left   = y_hit && (x0 <= x_max) && (x1 >= x_min);
-        right  = y_hit && ((x0 - d1) <= x_max) && ((x1 - d0) >= x_min);
+        y_hit  = (y0 <= y1) && (y0 <= y_max) && (y1 >= y_min);
+        left   = y_hit && (x0 <= x1) && (x0 <= x_max) && (x1 >= x_min);
+        right  = y_hit && (x0 - d1 <= x1 - d0) && ((x0 - d1) <= x_max) && ((x1 - d0) >= x_min);
         if (left || right) begin
           if (model_index[l][r].size() < capacity()) begin
             model_index[l][r].push_back(index);
@@ -504,6 +504,7 @@ module bin_slice_tb #(
     width  = (1 << (columns_log2 + bin_log2 + 4));
     height = (1 << (rows_log2 + bin_log2 + 4));
     for (int n = 0; n < count; n++) begin
+      int x1;
       int x0;
       int y0;
       int d0;
@@ -512,7 +513,15 @@ module bin_slice_tb #(
       y0 = next_random(height + 400) - 200;
       d0 = next_random(2 * max_size) - max_size;
       d1 = d0 + next_random(max_size);
-      submit(index_counter++, x0, x0 + next_random(max_size), d0, d1, y0, y0 + next_random(max_size), 1'b0);
+      // now and then one eye's box is inverted and must hit nothing
+      if (n % 8 == 3) begin
+        d1 = d0 - next_random(max_size) - 1;
+      end
+      x1 = x0 + next_random(max_size);
+      if (n % 11 == 5) begin
+        x1 = x0 - next_random(max_size / 4) - 1;
+      end
+      submit(index_counter++, x0, x1, d0, d1, y0, y0 + next_random(max_size), 1'b0);
     end
   endtask
 
