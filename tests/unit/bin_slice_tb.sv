@@ -525,6 +525,40 @@ module bin_slice_tb #(
     end
   endtask
 
+  // sweep of the specification's workload: 8 x 2 boxes with both eyes, and
+  // pairs of 4 x 2 boxes 12 columns apart, all starting on even rows
+  int first_send;
+  int last_send;
+  int sends_seen;
+  int cycle;
+
+  always @(posedge clk) begin
+    cycle++;
+    if (desc_valid) begin
+      if (sends_seen == 0) first_send = cycle;
+      last_send = cycle;
+      sends_seen++;
+    end
+  end
+
+  task automatic workload(int count);
+    int size;
+    size = 1 << (bin_log2 + 4);
+    for (int n = 0; n < count; n++) begin
+      int step;
+      int row;
+      step = n % 128;
+      row  = 2 * (step / 8);
+      if (n % 2 == 0) begin
+        submit(index_counter++, 8 * (step % 8) * size, (8 * (step % 8) + 8) * size - 1, 0, 0,
+               row * size, (row + 2) * size - 1, 1'b0);
+      end else begin
+        submit(index_counter++, 16 * (step % 4) * size, (16 * (step % 4) + 4) * size - 1,
+               -12 * size, -12 * size, row * size, (row + 2) * size - 1, 1'b0);
+      end
+    end
+  endtask
+
   int latency;
 
   initial begin
@@ -544,6 +578,10 @@ module bin_slice_tb #(
     bin_log2       = 3;
     model_reset();
     wait_cycles(6);
+    if ($isunknown({desc_credit, end_retired, drop, list_valid, list_last, list_overflow, scan_out})) begin
+      $error("a control output is unknown in reset");
+      errors++;
+    end
     rst <= 1'b0;
     wait_cycles(4);
 
@@ -598,6 +636,18 @@ module bin_slice_tb #(
     grant_gaps = 1'b1;
     read_all(1'b0);
     grant_gaps = 1'b0;
+
+    // workload rate on 64 x 32 bins of 32 pixels
+    start_pass(6, 5, 5);
+    sends_seen = 0;
+    workload(1000);
+    end_pass();
+    $display("workload: %0d descriptors in %0d cycles", sends_seen - 1, last_send - first_send + 1);
+    if (LANES >= 4 && (last_send - first_send + 1) > sends_seen + 8) begin
+      $error("the workload did not run at one descriptor a cycle");
+      errors++;
+    end
+    read_all(1'b0);
 
     // pass 2: 16 x 8 bins, long lists, descriptors continuing the lists
     start_pass(4, 3, 5);
