@@ -160,7 +160,7 @@ module bin_walk #(
       assign offset = 2'd0;
     end else begin : g_offset
       always_ff @(posedge clk) begin
-        if (head_pop) begin
+        if (rst || head_pop) begin
           offset <= 2'd0;
         end else if (active && advance) begin
           offset <= next_position[1:0];
