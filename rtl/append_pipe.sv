@@ -84,8 +84,9 @@ module append_pipe (
     end
   end
 
-  // read stage: the head's address is read every cycle until it moves on;
-  // a stalled append reads its own entry again instead
+  // the read stage presents the head's address until the head moves on. A
+  // stalled append has its own entry read again, so the entry is on the read
+  // port in the cycle it goes on.
   assign hit_pop            = hit_valid && moves_on;
   assign table_read         = hit_valid || modify_valid;
   assign table_read_address = stall ? modify_address : hit_entry[24:18];

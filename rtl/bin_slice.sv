@@ -65,7 +65,7 @@ module bin_slice #(
     bin_log2  <= grid_bin_log2;
   end
 
-  // region placement: word base {row[R-1:1], lcol[C-4:0]} * 2^(13-C-R)
+  // region word base {row[R-1:1], lcol[C-4:0]} * 2^(13-C-R)
   logic [3:0] row_shift;
   logic [3:0] column_shift;
   logic [8:0] region_words;
@@ -391,7 +391,7 @@ module bin_slice #(
     .busy               (render_busy)
   );
 
-  // bin-table halves; appends and lookups never read in the same cycle
+  // bin-table halves, read by the appends or by the lookups, never both
   logic [1:0]  table_read_enable;
   logic [6:0]  table_read_address [2];
   logic [1:0]  table_write_enable;
@@ -428,7 +428,7 @@ module bin_slice #(
     .write_data    (table_write_data[1])
   );
 
-  // list banks; binning writes and render reads never meet
+  // list banks, never written and read in one cycle
   logic [3:0] bank_enable;
   logic [7:0] bank_address [4];
 

@@ -154,7 +154,7 @@ module bin_walk #(
     end
   end
 
-  // lane offset in the group; stays 0 when LANES is a multiple of 4
+  // lane offset in the group, always 0 when LANES is a multiple of 4
   generate
     if (LANES % 4 == 0) begin : g_aligned
       assign offset = 2'd0;

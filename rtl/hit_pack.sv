@@ -65,7 +65,7 @@ module hit_pack #(
     end
   end
 
-  // back-pressure: the test stage moves on only when both queues can take its hits
+  // the test stage moves on only when both queues can take its hits
   logic [COUNT_BITS-1:0] free [2];
 
   assign free[0] = COUNT_BITS'(DEPTH) - count[0];

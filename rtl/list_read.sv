@@ -174,7 +174,7 @@ module list_read (
     end
   end
 
-  // bank and mask read, issued for every word; a partial word ignores the data
+  // bank and mask reads go out for every word, and a partial word ignores their data
   assign bank_read[0]      = issue && !current_half && !word_number[0];
   assign bank_read[1]      = issue && !current_half &&  word_number[0];
   assign bank_read[2]      = issue &&  current_half && !word_number[0];
