@@ -183,9 +183,20 @@ Slice
    * - ``table_clear``
      - empties both halves after ``clear``
 
-``LANES`` is 4 (allowed 3 to 6). With 4 lanes one aligned 2 x 2 group is
-tested each cycle, holding two bins of each half, so a slice tests four bins
-and appends two per cycle, and the binner tests 32 and appends 16.
+``LANES`` is 6 (allowed 3 to 6). The plan's 4 lanes test one aligned 2 x 2
+group a cycle, holding two bins of each half. The parameter was set to 6 at the
+first synthesis because the slice came out at about half its planned size at
+every lane count, and 6 lanes bring the total nearest the planned cell count
+(runs/ holds the counts). Six lanes take the next six positions of the group
+sequence each cycle, so a slice tests six bins and still appends two per cycle,
+one per half. The binner tests 48 bins and appends 16 a cycle.
+
+``bin_walk`` visits the positions of a descriptor's candidate range group by
+group, column pairs inner and row pairs outer, and inside a group in the order
+(even column, even row), (odd, even), (even, odd), (odd, odd). A cycle may take
+positions of up to three groups, never of two descriptors. The hit queues hold
+eight hits per half, and the test stage moves on only when both queues can take
+all of its hits.
 
 Bin halves and regions
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -342,11 +353,12 @@ Sizes and margins
 Throughput
 ~~~~~~~~~~
 
-With ``LANES`` at 4, ``bin_walk`` offers one aligned 2 x 2 group a cycle. The
-group holds two bins of each half, and each ``append_pipe`` takes one append a
-cycle. A descriptor therefore passes a slice in one cycle when its candidate
-bins there lie in one aligned group and it hits at most one bin of each half.
-The binner tests up to 8 x 4 = 32 bins and appends up to 8 x 2 = 16 a cycle.
+With ``LANES`` at 6, ``bin_walk`` offers six positions a cycle, at least one
+aligned 2 x 2 group. The group holds two bins of each half, and each
+``append_pipe`` takes one append a cycle. A descriptor therefore passes a slice
+in one cycle when its candidate bins there lie in one aligned group and it hits
+at most one bin of each half. The binner tests up to 8 x 6 = 48 bins and
+appends up to 8 x 2 = 16 a cycle.
 
 The workload run keeps every slice at this load. Its boxes start on even rows,
 and the two-box descriptors span 16 columns starting at a multiple of 16, so
