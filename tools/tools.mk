@@ -1,0 +1,57 @@
+FLOW_HOME ?= /opt/orfs/flow
+ASAP7 := $(FLOW_HOME)/platforms/asap7
+THREADS ?= 8
+
+# programs
+SYNTH_EXE := gatesyn
+PNR_EXE := $(shell command -v laypnr)
+VIEW_EXE := openroad
+SIGNOFF_EXE := signoff
+
+# cell libraries at the slow corner, by threshold voltage
+VTS := L R SL
+slow_libs = $(foreach vt,$(1),\
+  $(ASAP7)/lib/NLDM/asap7sc7p5t_AO_$(vt)VT_SS_nldm_211120.lib.gz \
+  $(ASAP7)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)VT_SS_nldm_220122.lib.gz \
+  $(ASAP7)/lib/NLDM/asap7sc7p5t_OA_$(vt)VT_SS_nldm_211120.lib.gz \
+  $(ASAP7)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib \
+  $(ASAP7)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz)
+cell_lefs = $(foreach vt,$(1),$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+# cells kept out of synthesis and repair: the platform's weak and delay cells,
+# the scan flops and clock gates that only the scan swap and the RTL place,
+# and DFFHQx4, which has no scan twin
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
+
+# synthesis
+# $(1) top, $(2) RTL files, $(3) SDC, $(4) output folder, $(5) macro LEFs,
+# $(6) macro Liberty files
+synthesize = mkdir -p $(4) && \
+  SYNTH_TOP=$(1) SYNTH_RTL='$(2)' SYNTH_SDC=$(3) SYNTH_OUT=$(4) \
+  SYNTH_LIBS='$(call slow_libs,$(VTS)) $(6)' \
+  SYNTH_LEFS='$(ASAP7)/lef/asap7_tech_1x_201209.lef $(call cell_lefs,$(VTS)) $(5)' \
+  SYNTH_DONT_USE='$(DONT_USE)' SYNTH_THREADS=$(THREADS) \
+  $(SYNTH_EXE) tools/synth.tcl > $(4)/synth.log 2>&1
+
+# layout: OpenROAD-flow-scripts run by the router in place of openroad
+# $(1) level, $(2) stages
+layout = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=flow/$(1)/config.mk WORK_HOME=build/$(1)/orfs \
+  OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) \
+  DONT_USE_CELLS='$(DONT_USE)' $(2)
+
+# a script in a plain session of the router
+# $(1) script, $(2) log
+pnr_script = $(PNR_EXE) -no_init -threads $(THREADS) -exit $(1) > $(2) 2>&1
+
+# layout pictures, in OpenROAD's own viewer
+# $(1) script, $(2) log
+view_script = QT_QPA_PLATFORM=offscreen $(VIEW_EXE) -no_init -exit $(1) > $(2) 2>&1
+
+# sign-off
+# $(1) configuration, $(2) further options
+signoff = $(SIGNOFF_EXE) run $(1) $(2)
+
+# a script in a plain session of OpenROAD
+# $(1) script, $(2) log
+open_script = $(VIEW_EXE) -no_init -exit $(1) > $(2) 2>&1
