@@ -1,53 +1,103 @@
--include tools/binner.mk
+TOP := binner
+TOP_BUILD := build/$(TOP)
+TOP_STAMPS := $(TOP_BUILD)/stamps
+TOP_ORFS := $(TOP_BUILD)/orfs/results/asap7/$(TOP)/base
+TOP_SDC ?= constraints/binner_func.sdc
 
-FLOW_HOME ?= /opt/orfs/flow
-BINNER_BUILD = build/binner
-BINNER_RESULTS = $(BINNER_BUILD)/flow/results/asap7/binner/base
-BINNER_SDC ?= constraints/binner.sdc
-BINNER_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/flow/binner/config.mk OPENROAD_EXE=$(BINNER_PNR) \
-  SDC_FILE=$(CURDIR)/$(BINNER_SDC)
+TOP_RTL := $(addprefix rtl/,binner.sv prim_in.sv range_calc.sv bcast_pipe.sv \
+  pass_ctrl.sv req_in.sv ret_merge.sv ring_node.sv cfg_cross.sv stat_cross.sv \
+  sensor_if.sv reset_sync.sv drop_count.sv clock_gate.sv sync_bit.sv)
 
-BINNER_RTL = $(filter-out rtl/droop_temp_sensor.sv,$(wildcard rtl/*.sv)) rtl/droop_temp_sensor.sv
-SLICE_VIEWS ?= $(BINNER_BUILD)/placeholder
-SENSOR_VIEWS ?= $(if $(wildcard macros/droop_temp_sensor.lef),macros,$(BINNER_BUILD)/placeholder)
-BINNER_MACRO_LIBS = $(SLICE_VIEWS)/bin_slice.lib $(SENSOR_VIEWS)/droop_temp_sensor.lib
+# slice views: the abstract of the placed slice, or with
+# SLICE_VIEW_SOURCE=placeholder the stand-in of the planned size
+SLICE_VIEW_SOURCE ?= abstract
+SLICE_VIEWS := $(TOP_BUILD)/slice_$(SLICE_VIEW_SOURCE)
+SENSOR_VIEWS := $(if $(wildcard macros/droop_temp_sensor.lef),macros,$(TOP_BUILD)/slice_placeholder)
+TOP_MACRO_LEFS = $(SLICE_VIEWS)/bin_slice.lef $(SENSOR_VIEWS)/droop_temp_sensor.lef
+TOP_MACRO_LIBS = $(SLICE_VIEWS)/bin_slice_slow.lib $(SENSOR_VIEWS)/droop_temp_sensor.lib
+top_layout = SLICE_VIEWS=$(CURDIR)/$(SLICE_VIEWS) SENSOR_VIEWS=$(CURDIR)/$(SENSOR_VIEWS) \
+  TOP_SDC=$(CURDIR)/$(TOP_SDC) $(call layout,$(TOP),$(1))
 
-.PHONY: synth-top floorplan-top place-top report-top early-top checks-top picture-top
+# stand-in views, and the abstract written from the placed slice
+$(TOP_BUILD)/slice_placeholder/bin_slice.lef: flow/binner/placeholder_views.tcl
+	tclsh flow/binner/placeholder_views.tcl $(@D)
 
-$(BINNER_BUILD)/placeholder/bin_slice.lef $(BINNER_BUILD)/placeholder/bin_slice.lib: flow/binner/placeholder_views.tcl
-	tclsh flow/binner/placeholder_views.tcl $(BINNER_BUILD)/placeholder
+SLICE_ABSTRACT_HASH := $(call content_hash,flow/binner/abstract.tcl,$(SLICE_PLACE_HASH))
+SLICE_ABSTRACT := $(call stamp,$(TOP_STAMPS),abstract,$(SLICE_ABSTRACT_HASH))
+
+# each corner's view in a session of its own, from the slice's constraints
+# without the driving cell, which the model would count into every arc
+SLICE_VIEW_LIBS := $(SLICE_MACRO_LIBS)
+slice_view = PLATFORM_DIR=$(ASAP7) CORNER_NAME=$(1) LIBS='$(2) $(SLICE_VIEW_LIBS)' ODB=$(SLICE_ORFS)/3_place.odb \
+  SDC=$(TOP_BUILD)/slice_abstract/bin_slice_views.sdc OUT=$(TOP_BUILD)/slice_abstract \
+  $(call pnr_script,flow/binner/abstract.tcl,$(TOP_BUILD)/slice_abstract/$(1).log)
+
+$(SLICE_ABSTRACT): $(SLICE_PLACE)
+	$(call clear_stamps,$(TOP_STAMPS),abstract)
+	mkdir -p $(TOP_BUILD)/slice_abstract
+	grep -v set_driving_cell constraints/bin_slice_func.sdc > $(TOP_BUILD)/slice_abstract/bin_slice_views.sdc
+	$(call slice_view,slow,$(call slow_libs,$(VTS)))
+	$(call slice_view,typical,$(subst _SS_,_TT_,$(call slow_libs,$(VTS))))
+	$(call slice_view,fast,$(subst _SS_,_FF_,$(call slow_libs,$(VTS))))
+	touch $@
+
+$(TOP_BUILD)/slice_abstract/bin_slice.lef: $(SLICE_ABSTRACT)
 
 # synthesis with the slices and the sensor as black boxes
-$(BINNER_BUILD)/synth/binner.v: $(BINNER_RTL) $(BINNER_SDC) $(BINNER_MACRO_LIBS)
-	mkdir -p $(@D)
-	$(BINNER_SYNTH) $@ $(BINNER_SDC) "$(BINNER_MACRO_LIBS)" $(BINNER_RTL) > $(@D)/synth.log 2>&1 \
-	  || (tail -20 $(@D)/synth.log; exit 1)
-	grep -E '^(cells|registers|area|worst slack)' $(@D)/synth.log
+TOP_SYNTH_HASH := $(call content_hash,$(TOP_RTL) $(TOP_SDC) tools/synth.tcl tools/tools.mk \
+  $(SLICE_VIEWS)/bin_slice.lef,$(VTS) $(DONT_USE) $(SLICE_VIEW_SOURCE))
+TOP_SYNTH := $(call stamp,$(TOP_STAMPS),synth,$(TOP_SYNTH_HASH))
 
-synth-top: $(BINNER_BUILD)/synth/binner.v
+# floorplan: netlist in, slices and sensor, taps, grid, blockages and pins
+TOP_FLOORPLAN_HASH := $(call content_hash,$(wildcard flow/binner/*.tcl) flow/binner/config.mk \
+  flow/common/tapcell.tcl,$(TOP_SYNTH_HASH))
+TOP_FLOORPLAN := $(call stamp,$(TOP_STAMPS),floorplan,$(TOP_FLOORPLAN_HASH))
 
-floorplan-top: $(BINNER_BUILD)/synth/binner.v
-	mkdir -p $(BINNER_RESULTS)
-	cp $< $(BINNER_RESULTS)/1_2_yosys.v
-	cp $(BINNER_SDC) $(BINNER_RESULTS)/1_2_yosys.sdc
-	$(BINNER_FLOW) do-1_synth do-floorplan
+# global placement, resizing, detailed placement and placed timing
+TOP_PLACE_HASH := $(call content_hash,,$(TOP_FLOORPLAN_HASH))
+TOP_PLACE := $(call stamp,$(TOP_STAMPS),place,$(TOP_PLACE_HASH))
 
-place-top:
-	$(BINNER_FLOW) do-place
-	$(MAKE) -f flow/binner/binner.mk report-top
+$(TOP_SYNTH) $(TOP_FLOORPLAN) $(TOP_PLACE) $(SLICE_ABSTRACT): THREADS = 4
 
-# placed timing at the slow corner, and the placed DEF for sign-off and pictures
-report-top:
-	BINNER_RESULTS=$(BINNER_RESULTS) BINNER_SDC=$(BINNER_SDC) \
-	  LIB_FILES="$(shell $(BINNER_FLOW) print-LIB_FILES | sed -n 's/^LIB_FILES: //p')" \
-	  $(BINNER_PNR_RUN) flow/binner/report_placed.tcl | tee $(BINNER_BUILD)/report_placed.log
+.PHONY: synth-top floorplan-top place-top early-top check-floorplan-top picture-top
+synth-top: $(TOP_SYNTH)
+floorplan-top: $(TOP_FLOORPLAN)
+place-top: $(TOP_PLACE)
 
-checks-top:
-	BINNER_DEF=$(BINNER_RESULTS)/3_place.def $(BINNER_PNR_RUN) flow/binner/check_floorplan.tcl
+$(TOP_SYNTH): $(TOP_RTL) $(TOP_SDC) $(SLICE_VIEWS)/bin_slice.lef $(TOP_BUILD)/slice_placeholder/bin_slice.lef
+	$(call clear_stamps,$(TOP_STAMPS),synth)
+	$(call synthesize,$(TOP),$(TOP_RTL),$(TOP_SDC),$(TOP_BUILD)/synth,$(TOP_MACRO_LEFS),$(TOP_MACRO_LIBS))
+	grep -h "FLOW-040" $(TOP_BUILD)/synth/synth.log
+	touch $@
 
-early-top:
-	signoff run signoff/binner.toml --early $(BINNER_RESULTS)/3_place.def --out build/signoff_early_top
+$(TOP_FLOORPLAN): $(TOP_SYNTH)
+	$(call clear_stamps,$(TOP_STAMPS),floorplan)
+	rm -rf $(TOP_BUILD)/orfs
+	$(call top_layout,do-yosys do-1_synth do-floorplan)
+	touch $@
 
-picture-top:
-	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/binner/picture.tcl
+$(TOP_PLACE): $(TOP_FLOORPLAN)
+	$(call clear_stamps,$(TOP_STAMPS),place)
+	$(call top_layout,do-place)
+	PLATFORM_DIR=$(ASAP7) LIBS='$(call slow_libs,$(VTS)) $(TOP_MACRO_LIBS)' ODB=$(TOP_ORFS)/3_place.odb SDC=$(TOP_SDC) \
+	  OUT=$(TOP_BUILD)/place $(call pnr_script,flow/binner/report_placed.tcl,$(TOP_BUILD)/place.log)
+	grep -E "^(cells|wns|tns|worst)" $(TOP_BUILD)/place.log
+	touch $@
+
+# floorplan rules of the top on a placed or routed DEF
+TOP_CHECK_DEF ?= $(TOP_BUILD)/place/binner.def
+check-floorplan-top: $(TOP_PLACE)
+	DEF=$(TOP_CHECK_DEF) \
+	  LEFS='$(ASAP7)/lef/asap7_tech_1x_201209.lef $(call cell_lefs,$(VTS)) $(TOP_MACRO_LEFS)' \
+	  $(call pnr_script,flow/binner/check_floorplan.tcl,$(TOP_BUILD)/check_floorplan.log) \
+	  || { grep -E "^(PASS|FAIL)" $(TOP_BUILD)/check_floorplan.log; exit 1; }
+	grep -E "^(PASS|FAIL)" $(TOP_BUILD)/check_floorplan.log
+
+early-top: $(TOP_PLACE)
+	$(call signoff,signoff/binner.toml,--early $(TOP_BUILD)/place/binner.def --out build/signoff_early_top)
+
+picture-top: $(TOP_PLACE)
+	mkdir -p runs
+	DEF=$(TOP_BUILD)/place/binner.def PNG=runs/binner_placed.png \
+	  LEFS='$(ASAP7)/lef/asap7_tech_1x_201209.lef $(call cell_lefs,$(VTS)) $(TOP_MACRO_LEFS)' \
+	  $(call view_script,flow/binner/picture.tcl,$(TOP_BUILD)/picture.log)

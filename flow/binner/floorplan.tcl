@@ -32,24 +32,33 @@ set slice_width [expr {double([$master getWidth]) / $dbu}]
 set slice_height [expr {double([$master getHeight]) / $dbu}]
 
 # south row R0 and north row MX, so every slice's pins face the spine
-set south_y $edge
-set north_y [expr {$edge + $slice_height + $spine}]
-foreach group $groups half {0 1} {
-  foreach name $group position {0 1 2 3} {
-    set column [expr {2 * $half + $position % 2}]
-    set x [expr {$edge + $column * ($slice_width + $channel)}]
-    if {$position < 2} {
-      place_macro -macro_name $name -location [list $x $south_y] -orientation R0
-    } else {
-      place_macro -macro_name $name -location [list $x $north_y] -orientation MX
+# The first slice of each row is snapped to the pin tracks, and the others
+# follow in whole track pitches, so that every channel has the same width.
+set pin_layer [[lindex [[lindex [[$master findMTerm desc_valid] getMPins] 0] getGeometry] 0] getTechLayer]
+set track [expr {double([$pin_layer getPitch]) / $dbu}]
+set step [expr {$track * floor(($slice_width + $channel) / $track + 1e-6)}]
+foreach positions {{0 1} {2 3}} orient {R0 MX} y [list $edge [expr {$edge + $slice_height + $spine}]] {
+  set first [lindex $groups 0 [lindex $positions 0]]
+  place_macro -macro_name $first -location [list $edge $y] -orientation $orient
+  set origin [[$block findInst $first] getBBox]
+  set x0 [expr {double([$origin xMin]) / $dbu}]
+  set y0 [expr {double([$origin yMin]) / $dbu}]
+  foreach group $groups half {0 1} {
+    foreach position $positions column {0 1} {
+      set name [lindex $group $position]
+      if {$name ne $first} {
+        set x [expr {$x0 + (2 * $half + $column) * $step}]
+        place_macro -macro_name $name -location [list $x $y0] -orientation $orient -exact
+      }
+      [$block findInst $name] setPlacementStatus FIRM
     }
-    [$block findInst $name] setPlacementStatus FIRM
   }
 }
 
 # sensor at the centre of the array, on the site grid
-set centre_x [expr {($edge + 2 * $slice_width + 1.5 * $channel)}]
-set centre_y [expr {($edge + $slice_height + $spine / 2.0)}]
+# x0 and y0 are the north row's first slice.
+set centre_x [expr {$x0 + (3 * $step + $slice_width) / 2.0}]
+set centre_y [expr {$y0 - $spine / 2.0}]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "droop_temp_sensor"} {
     set sensor $inst

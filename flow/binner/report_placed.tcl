@@ -1,9 +1,10 @@
-foreach lib $::env(LIB_FILES) {
+foreach lib $::env(LIBS) {
   read_liberty $lib
 }
-read_db $::env(BINNER_RESULTS)/3_place.odb
-read_sdc $::env(BINNER_SDC)
-source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+read_db $::env(ODB)
+read_sdc $::env(SDC)
+source flow/common/wire_rc.tcl
+file mkdir $::env(OUT)
 
 # slow corner, 5% on-chip variation, ideal clocks until the tree is built
 set_timing_derate -early 0.95
@@ -25,11 +26,12 @@ foreach inst [[ord::get_db_block] getInsts] {
 puts "cells: [dict get $counts logic] logic, [dict get $counts tap] taps and endcaps, [dict get $counts macro] macros"
 report_design_area
 
-report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1
-report_checks -path_delay min -digits 1
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $::env(OUT)/setup.rpt
+report_checks -path_delay min -group_path_count 10 -digits 1 > $::env(OUT)/hold.rpt
+report_checks -path_delay max -group_path_count 3 -format end -digits 1
 report_wns -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
-write_def $::env(BINNER_RESULTS)/3_place.def
+write_def $::env(OUT)/binner.def
