@@ -1,0 +1,39 @@
+.DEFAULT_GOAL := all
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+
+include tools/tools.mk
+
+# a stage runs again when the content of its inputs changes, not their dates:
+# its stamp is named by a hash of the inputs' content and of its settings
+# $(1) files, $(2) words
+content_hash = $(shell { cat $(sort $(1)) /dev/null; echo '$(2)'; } | sha256sum | cut -c1-16)
+
+# $(1) stamp folder, $(2) stage, $(3) hash
+stamp = $(1)/$(2).$(3)
+
+# drop the stamps of a stage's earlier inputs
+# $(1) stamp folder, $(2) stage
+clear_stamps = mkdir -p $(1) && rm -f $(1)/$(2).*
+
+include flow/bin_slice/bin_slice.mk
+-include flow/binner/binner.mk
+
+.PHONY: all model sim check-floorplan clean
+all: place-slice early-slice check-floorplan
+
+model:
+	$(MAKE) -C model/murphi model
+
+ifneq ($(wildcard tb/bench.mk),)
+include tb/bench.mk
+else
+sim:
+	@echo "sim: tb/bench.mk is missing" >&2
+	@exit 1
+endif
+
+check-floorplan: check-floorplan-slice slvt-slice utilization-slice
+
+clean:
+	rm -rf build/bin_slice

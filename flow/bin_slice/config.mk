@@ -1,0 +1,45 @@
+include tools/tools.mk
+
+export DESIGN_NAME = bin_slice
+export PLATFORM = asap7
+export OPENROAD_EXE = $(PNR_EXE)
+
+# libraries: RVT first, which gives taps, ties and hold buffers, and the slow
+# corner for every stage
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER = WC
+export ADDITIONAL_LEFS = $(ASAP7)/lef/fakeram_256x64.lef $(ASAP7)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS = $(ASAP7)/lib/NLDM/fakeram_256x64.lib $(ASAP7)/lib/NLDM/fakeregfile_128x64.lib
+export GDS_ALLOW_EMPTY = fake.*
+export LAYER_PARASITICS_FILE = flow/common/wire_rc.tcl
+
+# synthesis: the netlist comes in from outside the flow
+export SYNTH_NETLIST_FILES = build/bin_slice/synth/bin_slice.v
+export SDC_FILE = constraints/bin_slice_func.sdc
+
+# floorplan: 2185 sites by 374 rows, the core two rows and twenty sites in
+export DIE_AREA = 0 0 117.99 100.98
+export CORE_AREA = 1.08 0.54 116.91 100.44
+export REMOVE_ABC_BUFFERS = 0
+export POST_FLOORPLAN_TCL = flow/common/scan_swap.tcl
+export IO_CONSTRAINTS = flow/bin_slice/pins.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+export MIN_CLK_ROUTING_LAYER = M4
+
+# macros, rows and taps
+export MACRO_PLACEMENT_TCL = flow/bin_slice/macros.tcl
+export MACRO_PLACE_HALO = 1 1
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export TAPCELL_TCL = flow/common/tapcell.tcl
+
+# power grid
+export PDN_TCL = flow/bin_slice/pdn.tcl
+
+# placement
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 10
