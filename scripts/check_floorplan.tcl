@@ -1,0 +1,207 @@
+# holds a placed slice to its floorplan and scan targets: utilization, macro
+# keep-outs and pin channels, pin side, supply straps under the top's straps
+# in both orientations, routing layers and scan flops
+foreach lef $::env(LEFS) {
+  read_lef $lef
+}
+read_def $::env(DEF)
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set failures 0
+
+proc fail {text} {
+  upvar failures failures
+  puts "check_floorplan: FAIL $text"
+  incr failures
+}
+
+proc um {value} {
+  upvar dbu dbu
+  expr {$value / $dbu}
+}
+
+# utilization: cells and macros over the core
+set utilization_limit 56.0
+set area 0.0
+set macros {}
+set cells {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+  if {[$master isBlock]} {
+    lappend macros $inst
+  } elseif {[$master getType] eq "CORE"} {
+    lappend cells $inst
+  }
+}
+set utilization [expr {100.0 * $area / ([$core dx] * double([$core dy]))}]
+puts [format "check_floorplan: utilization %.1f%%" $utilization]
+if {$utilization > $utilization_limit} {
+  fail [format "utilization %.1f%% above %.0f%%" $utilization $utilization_limit]
+}
+
+# macros: inside the core, apart by two keep-outs, no cell in a keep-out
+set keep_out [expr {round(1.0 * $dbu)}]
+foreach macro $macros {
+  set box [$macro getBBox]
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+      [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    fail "[$macro getName] leaves the core"
+  }
+  foreach other $macros {
+    if {$other eq $macro} continue
+    set other_box [$other getBBox]
+    if {[$other_box xMin] < [$box xMax] + 2 * $keep_out && [$box xMin] < [$other_box xMax] + 2 * $keep_out &&
+        [$other_box yMin] < [$box yMax] + 2 * $keep_out && [$box yMin] < [$other_box yMax] + 2 * $keep_out} {
+      fail "[$macro getName] and [$other getName] are closer than two keep-outs"
+    }
+  }
+  foreach cell $cells {
+    set cell_box [$cell getBBox]
+    if {[$cell_box xMin] < [$box xMax] + $keep_out && [$box xMin] - $keep_out < [$cell_box xMax] &&
+        [$cell_box yMin] < [$box yMax] + $keep_out && [$box yMin] - $keep_out < [$cell_box yMax]} {
+      fail "[$cell getName] inside the keep-out of [$macro getName]"
+    }
+  }
+}
+
+# macro orientation: the signal pins of each macro face a channel at least
+# 14 um wide, so that hold buffers and taps fit in front of them
+set channel_least [expr {14.0 * $dbu}]
+foreach macro $macros {
+  set box [$macro getBBox]
+  set pins_xmin [$box xMax]
+  set pins_xmax [$box xMin]
+  foreach iterm [$macro getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+    set pin_box [$iterm getBBox]
+    set pins_xmin [expr {min($pins_xmin, [$pin_box xMin])}]
+    set pins_xmax [expr {max($pins_xmax, [$pin_box xMax])}]
+  }
+  set west [expr {$pins_xmax - [$box xMin] < [$box getDX] / 2}]
+  set edge [expr {$west ? [$box xMin] : [$box xMax]}]
+  set channel [expr {$west ? $edge - [$core xMin] : [$core xMax] - $edge}]
+  foreach other $macros {
+    set other_box [$other getBBox]
+    if {[$other_box yMin] >= [$box yMax] || [$other_box yMax] <= [$box yMin]} continue
+    if {$west && [$other_box xMax] <= $edge} {
+      set channel [expr {min($channel, $edge - [$other_box xMax])}]
+    } elseif {!$west && [$other_box xMin] >= $edge} {
+      set channel [expr {min($channel, [$other_box xMin] - $edge)}]
+    }
+  }
+  puts [format "check_floorplan: %s %s, pins %s, channel %.2f um" [$macro getName] [$macro getOrient] \
+    [expr {$west ? "west" : "east"}] [um $channel]]
+  if {$channel < $channel_least} {
+    fail [format "pins of %s face a channel of %.2f um" [$macro getName] [um $channel]]
+  }
+}
+
+# pins: every signal pin on the north edge, on M5
+set pins 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  incr pins
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[$box yMax] != [$die yMax] || [[$box getTechLayer] getName] ne "M5"} {
+        fail "pin [$bterm getName] is not on the north edge on M5"
+      }
+    }
+  }
+}
+puts "check_floorplan: $pins signal pins"
+
+# supply straps: the M6 straps of each supply keep their places when the
+# slice is mirrored about its middle (MX), so that they stay under the top's
+# straps in both rows
+foreach net_name {VDD VSS} {
+  set spans {}
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M6"} continue
+      lappend spans [list [$box yMin] [$box yMax]]
+    }
+  }
+  set spans [lsort -unique $spans]
+  set mirrored [lsort -unique [lmap span $spans {
+    list [expr {[$die yMax] - [lindex $span 1]}] [expr {[$die yMax] - [lindex $span 0]}]
+  }]]
+  puts "check_floorplan: $net_name has [llength $spans] M6 straps"
+  if {[llength $spans] == 0 || $spans ne $mirrored} {
+    fail "$net_name M6 straps are not symmetric about the slice's middle"
+  }
+}
+
+# routing layers: pins, straps and wires on M6 and below, and the flow's top
+# signal layer M6
+set top_level [[$tech findLayer M6] getRoutingLevel]
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      set layer [expr {[$box isVia] ? [[$box getBlockVia] getTopLayer] : [$box getTechLayer]}]
+      if {[$layer getRoutingLevel] > $top_level} {
+        fail "[$net getName] has a supply shape on [$layer getName]"
+      }
+    }
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[set op [$decoder next]] != 10} {
+      set layer [$decoder getLayer]
+      if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} {
+        fail "[$net getName] is routed on [$layer getName]"
+        break
+      }
+    }
+  }
+}
+set config [read [open $::env(CONFIG)]]
+if {![regexp -line {^export MAX_ROUTING_LAYER = (\S+)$} $config -> max_layer] || $max_layer ne "M6"} {
+  fail "the flow's MAX_ROUTING_LAYER is not M6"
+}
+
+# scan: every flop a scan flop, its enable reached from scan_en through
+# buffers and pairs of inverters alone
+set scan_flops 0
+set unchained 0
+foreach cell $cells {
+  set master [[$cell getMaster] getName]
+  if {[string match DFF* $master]} {
+    fail "[$cell getName] is a plain flop ($master)"
+  }
+  if {![string match SDFH* $master]} continue
+  incr scan_flops
+  set net [[$cell findITerm SE] getNet]
+  set inversions 0
+  while {$net ne "NULL" && [$net getBTerms] eq ""} {
+    set driver [$net getFirstOutput]
+    set driver_master [expr {$driver eq "NULL" ? "" : [[[$driver getInst] getMaster] getName]}]
+    if {[string match INV* $driver_master]} {
+      incr inversions
+    } elseif {![string match BUF* $driver_master]} {
+      set net NULL
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  if {$net eq "NULL" || [[lindex [$net getBTerms] 0] getName] ne "scan_en" || $inversions % 2} {
+    fail "SE of [$cell getName] is not driven from scan_en"
+  }
+  if {[[$cell findITerm SI] getNet] eq "NULL"} {
+    incr unchained
+  }
+}
+puts "check_floorplan: $scan_flops scan flops, $unchained not yet in a chain"
+
+if {$failures > 0} {
+  puts "check_floorplan: FAIL, $failures faults"
+  exit 1
+}
+puts "check_floorplan: PASS"
