@@ -11,15 +11,16 @@ TOP_RTL := $(addprefix rtl/,binner.sv prim_in.sv range_calc.sv bcast_pipe.sv \
 # slice views: the abstract of the placed slice, or with
 # SLICE_VIEW_SOURCE=placeholder the stand-in of the planned size
 SLICE_VIEW_SOURCE ?= abstract
-SLICE_VIEWS := $(TOP_BUILD)/slice_$(SLICE_VIEW_SOURCE)
-SENSOR_VIEWS := $(if $(wildcard macros/droop_temp_sensor.lef),macros,$(TOP_BUILD)/slice_placeholder)
-TOP_MACRO_LEFS = $(SLICE_VIEWS)/bin_slice.lef $(SENSOR_VIEWS)/droop_temp_sensor.lef
-TOP_MACRO_LIBS = $(SLICE_VIEWS)/bin_slice_slow.lib $(SENSOR_VIEWS)/droop_temp_sensor.lib
-top_layout = SLICE_VIEWS=$(CURDIR)/$(SLICE_VIEWS) SENSOR_VIEWS=$(CURDIR)/$(SENSOR_VIEWS) \
-  TOP_SDC=$(CURDIR)/$(TOP_SDC) $(call layout,$(TOP),$(1))
+SLICE_VIEWS := $(TOP_BUILD)/$(SLICE_VIEW_SOURCE)
+SENSOR_LEF := $(firstword $(wildcard macros/droop_temp_sensor.lef) $(TOP_BUILD)/placeholder/droop_temp_sensor.lef)
+SENSOR_LIB := $(firstword $(wildcard macros/droop_temp_sensor_SS.lib) $(TOP_BUILD)/placeholder/droop_temp_sensor.lib)
+TOP_MACRO_LEFS = $(SLICE_VIEWS)/bin_slice.lef $(SENSOR_LEF)
+TOP_MACRO_LIBS = $(SLICE_VIEWS)/bin_slice_slow.lib $(SENSOR_LIB)
+top_layout = TOP_MACRO_LEFS='$(TOP_MACRO_LEFS)' TOP_MACRO_LIBS='$(TOP_MACRO_LIBS)' \
+  TOP_SDC=$(TOP_SDC) $(call layout,$(TOP),$(1))
 
 # stand-in views, and the abstract written from the placed slice
-$(TOP_BUILD)/slice_placeholder/bin_slice.lef: flow/binner/placeholder_views.tcl
+$(TOP_BUILD)/placeholder/bin_slice.lef: flow/binner/placeholder_views.tcl
 	tclsh flow/binner/placeholder_views.tcl $(@D)
 
 SLICE_ABSTRACT_HASH := $(call content_hash,flow/binner/abstract.tcl,$(SLICE_PLACE_HASH))
@@ -29,19 +30,19 @@ SLICE_ABSTRACT := $(call stamp,$(TOP_STAMPS),abstract,$(SLICE_ABSTRACT_HASH))
 # without the driving cell, which the model would count into every arc
 SLICE_VIEW_LIBS := $(SLICE_MACRO_LIBS)
 slice_view = PLATFORM_DIR=$(ASAP7) CORNER_NAME=$(1) LIBS='$(2) $(SLICE_VIEW_LIBS)' ODB=$(SLICE_ORFS)/3_place.odb \
-  SDC=$(TOP_BUILD)/slice_abstract/bin_slice_views.sdc OUT=$(TOP_BUILD)/slice_abstract \
-  $(call pnr_script,flow/binner/abstract.tcl,$(TOP_BUILD)/slice_abstract/$(1).log)
+  SDC=$(TOP_BUILD)/abstract/bin_slice_views.sdc OUT=$(TOP_BUILD)/abstract \
+  $(call pnr_script,flow/binner/abstract.tcl,$(TOP_BUILD)/abstract/$(1).log)
 
 $(SLICE_ABSTRACT): $(SLICE_PLACE)
 	$(call clear_stamps,$(TOP_STAMPS),abstract)
-	mkdir -p $(TOP_BUILD)/slice_abstract
-	grep -v set_driving_cell constraints/bin_slice_func.sdc > $(TOP_BUILD)/slice_abstract/bin_slice_views.sdc
+	mkdir -p $(TOP_BUILD)/abstract
+	grep -v set_driving_cell constraints/bin_slice_func.sdc > $(TOP_BUILD)/abstract/bin_slice_views.sdc
 	$(call slice_view,slow,$(call slow_libs,$(VTS)))
 	$(call slice_view,typical,$(subst _SS_,_TT_,$(call slow_libs,$(VTS))))
 	$(call slice_view,fast,$(subst _SS_,_FF_,$(call slow_libs,$(VTS))))
 	touch $@
 
-$(TOP_BUILD)/slice_abstract/bin_slice.lef: $(SLICE_ABSTRACT)
+$(TOP_BUILD)/abstract/bin_slice.lef: $(SLICE_ABSTRACT)
 
 # synthesis with the slices and the sensor as black boxes
 TOP_SYNTH_HASH := $(call content_hash,$(TOP_RTL) $(TOP_SDC) tools/synth.tcl tools/tools.mk \
@@ -49,22 +50,22 @@ TOP_SYNTH_HASH := $(call content_hash,$(TOP_RTL) $(TOP_SDC) tools/synth.tcl tool
 TOP_SYNTH := $(call stamp,$(TOP_STAMPS),synth,$(TOP_SYNTH_HASH))
 
 # floorplan: netlist in, slices and sensor, taps, grid, blockages and pins
-TOP_FLOORPLAN_HASH := $(call content_hash,$(wildcard flow/binner/*.tcl) flow/binner/config.mk \
-  flow/common/tapcell.tcl,$(TOP_SYNTH_HASH))
+TOP_FLOORPLAN_HASH := $(call content_hash,$(addprefix flow/binner/,floorplan.tcl pins.tcl pdn.tcl \
+  blockages.tcl config.mk) flow/common/tapcell.tcl,$(TOP_SYNTH_HASH))
 TOP_FLOORPLAN := $(call stamp,$(TOP_STAMPS),floorplan,$(TOP_FLOORPLAN_HASH))
 
 # global placement, resizing, detailed placement and placed timing
-TOP_PLACE_HASH := $(call content_hash,,$(TOP_FLOORPLAN_HASH))
+TOP_PLACE_HASH := $(call content_hash,flow/binner/report_placed.tcl flow/common/wire_rc.tcl,$(TOP_FLOORPLAN_HASH))
 TOP_PLACE := $(call stamp,$(TOP_STAMPS),place,$(TOP_PLACE_HASH))
 
 $(TOP_SYNTH) $(TOP_FLOORPLAN) $(TOP_PLACE) $(SLICE_ABSTRACT): THREADS = 4
 
-.PHONY: synth-top floorplan-top place-top early-top check-floorplan-top picture-top
+.PHONY: synth-top floorplan-top place-top early-top check-floorplan-top fault-top picture-top
 synth-top: $(TOP_SYNTH)
 floorplan-top: $(TOP_FLOORPLAN)
 place-top: $(TOP_PLACE)
 
-$(TOP_SYNTH): $(TOP_RTL) $(TOP_SDC) $(SLICE_VIEWS)/bin_slice.lef $(TOP_BUILD)/slice_placeholder/bin_slice.lef
+$(TOP_SYNTH): $(TOP_RTL) $(TOP_SDC) $(SLICE_VIEWS)/bin_slice.lef $(TOP_BUILD)/placeholder/bin_slice.lef
 	$(call clear_stamps,$(TOP_STAMPS),synth)
 	$(call synthesize,$(TOP),$(TOP_RTL),$(TOP_SDC),$(TOP_BUILD)/synth,$(TOP_MACRO_LEFS),$(TOP_MACRO_LIBS))
 	grep -h "FLOW-040" $(TOP_BUILD)/synth/synth.log
@@ -92,6 +93,12 @@ check-floorplan-top: $(TOP_PLACE)
 	  $(call pnr_script,flow/binner/check_floorplan.tcl,$(TOP_BUILD)/check_floorplan.log) \
 	  || { grep -E "^(PASS|FAIL)" $(TOP_BUILD)/check_floorplan.log; exit 1; }
 	grep -E "^(PASS|FAIL)" $(TOP_BUILD)/check_floorplan.log
+
+# one deliberate floorplan fault in a placed DEF, for the checks above
+fault-top:
+	FAULT=$(FAULT) DEF=$(TOP_CHECK_DEF) \
+	  LEFS='$(ASAP7)/lef/asap7_tech_1x_201209.lef $(call cell_lefs,$(VTS)) $(TOP_MACRO_LEFS)' \
+	  $(call pnr_script,tests/faults/binner_floorplan.tcl,$(TOP_BUILD)/fault_$(FAULT).log)
 
 early-top: $(TOP_PLACE)
 	$(call signoff,signoff/binner.toml,--early $(TOP_BUILD)/place/binner.def --out build/signoff_early_top)

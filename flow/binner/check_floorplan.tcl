@@ -136,14 +136,17 @@ foreach layer {M6 M7} {
   }
 }
 set crossing {}
+set shapes [odb::dbWireShapeItr]
+set shape [odb::dbShape]
 foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+  set wire [$net getWire]
+  if {[$net getSigType] in {POWER GROUND} || $wire eq "NULL" || ![overlaps [box [$wire getBBox]] $sensor_box]} {
     continue
   }
-  foreach shape [[$net getWire] getShapes] {
+  $shapes begin $wire
+  while {[$shapes next $shape]} {
     set layer [$shape getTechLayer]
-    if {$layer ne "NULL" && [$layer getRoutingLevel] > 0 && [$layer getRoutingLevel] < 8 &&
-        [overlaps [box $shape] $sensor_box]} {
+    if {![$shape isVia] && [$layer getRoutingLevel] < 8 && [overlaps [box $shape] $sensor_box]} {
       lappend crossing "[$net getName] [$layer getName]"
       break
     }

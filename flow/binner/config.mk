@@ -9,15 +9,15 @@ export OPENROAD_EXE = $(PNR_EXE)
 # netlist, constraints and macro views, named by flow/binner/binner.mk
 export SYNTH_NETLIST_FILES = build/binner/synth/binner.v
 export SDC_FILE = $(TOP_SDC)
-export ADDITIONAL_LEFS = $(SLICE_VIEWS)/bin_slice.lef $(SENSOR_VIEWS)/droop_temp_sensor.lef
-export ADDITIONAL_LIBS = $(SLICE_VIEWS)/bin_slice_slow.lib $(SENSOR_VIEWS)/droop_temp_sensor.lib
+export ADDITIONAL_LEFS = $(TOP_MACRO_LEFS)
+export ADDITIONAL_LIBS = $(TOP_MACRO_LIBS)
 
 # floorplan: two rows of four slices around the spine, die sized from the slice
 export SLICE_CHANNEL = 8.0
 export SLICE_EDGE = 4.0
 export SPINE_HEIGHT = 36.0
 export SENSOR_HALO = 3.0
-SLICE_SIZE := $(shell awk '$$1 == "SIZE" {print $$2, $$4; exit}' $(SLICE_VIEWS)/bin_slice.lef)
+SLICE_SIZE := $(shell awk '$$1 == "SIZE" {print $$2, $$4; exit}' $(firstword $(TOP_MACRO_LEFS)))
 DIE_WIDTH := $(shell echo $(SLICE_SIZE) | awk '{printf "%.3f", 4 * $$1 + 3 * $(SLICE_CHANNEL) + 2 * $(SLICE_EDGE)}')
 DIE_HEIGHT := $(shell echo $(SLICE_SIZE) | awk '{printf "%.3f", 2 * $$2 + $(SPINE_HEIGHT) + 2 * $(SLICE_EDGE)}')
 export DIE_AREA = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
