@@ -149,18 +149,40 @@ module bcast_pipe (
       .gclk    (half_clk)
     );
 
+    logic [15:0] index;
+    logic [15:0] x0;
+    logic [15:0] x1;
+    logic [15:0] d0;
+    logic [15:0] d1;
+    logic [5:0]  col_first;
+    logic [5:0]  col_last;
+    logic [4:0]  row_first;
+    logic [4:0]  row_last;
+    logic        last;
+
     always_ff @(posedge half_clk) begin
-      half_index[h]     <= centre_index;
-      half_x0[h]        <= centre_x0;
-      half_x1[h]        <= centre_x1;
-      half_d0[h]        <= centre_d0;
-      half_d1[h]        <= centre_d1;
-      half_col_first[h] <= centre_col_first;
-      half_col_last[h]  <= centre_col_last;
-      half_row_first[h] <= centre_row_first;
-      half_row_last[h]  <= centre_row_last;
-      half_end[h]       <= centre_end;
+      index     <= centre_index;
+      x0        <= centre_x0;
+      x1        <= centre_x1;
+      d0        <= centre_d0;
+      d1        <= centre_d1;
+      col_first <= centre_col_first;
+      col_last  <= centre_col_last;
+      row_first <= centre_row_first;
+      row_last  <= centre_row_last;
+      last      <= centre_end;
     end
+
+    assign half_index[h]     = index;
+    assign half_x0[h]        = x0;
+    assign half_x1[h]        = x1;
+    assign half_d0[h]        = d0;
+    assign half_d1[h]        = d1;
+    assign half_col_first[h] = col_first;
+    assign half_col_last[h]  = col_last;
+    assign half_row_first[h] = row_first;
+    assign half_row_last[h]  = row_last;
+    assign half_end[h]       = last;
   end
 
 endmodule

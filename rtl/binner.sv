@@ -45,7 +45,6 @@ module binner #(
   // resets
   logic rst;
   logic ring_rst;
-  logic slice_rst [2];
 
   reset_sync u_reset_sync (
     .clk   (clk),
@@ -59,10 +58,13 @@ module binner #(
     .rst   (ring_rst)
   );
 
-  always_ff @(posedge clk) begin
-    slice_rst[0] <= rst;
-    slice_rst[1] <= rst;
-  end
+  logic ring_rst_seen;
+
+  sync_bit u_ring_reset_seen (
+    .clk (clk),
+    .d   (ring_rst),
+    .q   (ring_rst_seen)
+  );
 
   // slice ports, collected per slice
   logic [7:0]  desc_credit;
@@ -89,6 +91,7 @@ module binner #(
   logic         prim_empty_next;
   logic         pass_head;
   logic         inject_end;
+  logic         flush_select;
   logic         head_valid;
   logic [113:0] head;
 
@@ -127,6 +130,7 @@ module binner #(
     .pending_bin_log2  (pending_bin_log2),
     .pass_head         (pass_head),
     .inject_end        (inject_end),
+    .flush_select      (flush_select),
     .clear             (clear),
     .state             (pass_state),
     .prim_allow_next   (prim_allow_next),
@@ -159,6 +163,7 @@ module binner #(
     .grid_bin_log2  (grid_bin_log2),
     .in_valid       (pass_head),
     .inject_end     (inject_end),
+    .flush_select   (flush_select),
     .in_index       (head[15:0]),
     .in_x0          (head[31:16]),
     .in_y0          (head[47:32]),
@@ -311,6 +316,10 @@ module binner #(
   logic       sensor_alarm;
   logic [9:0] sensor_temp;
   logic       sensor_temp_valid;
+  logic [7:0] droop_near;
+  logic       alarm_near;
+  logic [9:0] temp_near;
+  logic       temp_valid_near;
 
   droop_temp_sensor u_sensor (
     .clk        (clk),
@@ -330,6 +339,10 @@ module binner #(
     .sensor_alarm      (sensor_alarm),
     .sensor_temp       (sensor_temp),
     .sensor_temp_valid (sensor_temp_valid),
+    .droop_near        (droop_near),
+    .alarm_near        (alarm_near),
+    .temp_near         (temp_near),
+    .temp_valid_near   (temp_valid_near),
     .sens_droop        (sens_droop),
     .sens_alarm        (sens_alarm),
     .sens_temp         (sens_temp),
@@ -393,6 +406,7 @@ module binner #(
     .ring_written      (ring_written),
     .clk               (clk),
     .rst               (rst),
+    .ring_rst_seen     (ring_rst_seen),
     .pending_cols_log2 (pending_cols_log2),
     .pending_rows_log2 (pending_rows_log2),
     .pending_bin_log2  (pending_bin_log2),
@@ -402,15 +416,16 @@ module binner #(
   stat_cross u_stat_cross (
     .clk             (clk),
     .rst             (rst),
+    .ring_rst_seen   (ring_rst_seen),
     .pass_state      (pass_state),
     .drop_count      (drop_total),
     .grid_cols_log2  (grid_cols_log2),
     .grid_rows_log2  (grid_rows_log2),
     .grid_bin_log2   (grid_bin_log2),
-    .sens_droop      (sens_droop),
-    .sens_alarm      (sens_alarm),
-    .sens_temp       (sens_temp),
-    .sens_temp_valid (sens_temp_valid),
+    .sens_droop      (droop_near),
+    .sens_alarm      (alarm_near),
+    .sens_temp       (temp_near),
+    .sens_temp_valid (temp_valid_near),
     .ring_clk        (ring_clk),
     .ring_rst        (ring_rst),
     .ring_pass_state (ring_pass_state),
@@ -428,7 +443,7 @@ module binner #(
   // slices, 0 to 3 on the west half of the spine and 4 to 7 on the east half
   bin_slice u_slice_0 (
     .clk            (clk),
-    .rst            (slice_rst[0]),
+    .rst            (rst),
     .slice_id       (3'd0),
     .grid_cols_log2 (half_cols_log2[0]),
     .grid_rows_log2 (half_rows_log2[0]),
@@ -465,7 +480,7 @@ module binner #(
 
   bin_slice u_slice_1 (
     .clk            (clk),
-    .rst            (slice_rst[0]),
+    .rst            (rst),
     .slice_id       (3'd1),
     .grid_cols_log2 (half_cols_log2[0]),
     .grid_rows_log2 (half_rows_log2[0]),
@@ -502,7 +517,7 @@ module binner #(
 
   bin_slice u_slice_2 (
     .clk            (clk),
-    .rst            (slice_rst[0]),
+    .rst            (rst),
     .slice_id       (3'd2),
     .grid_cols_log2 (half_cols_log2[0]),
     .grid_rows_log2 (half_rows_log2[0]),
@@ -539,7 +554,7 @@ module binner #(
 
   bin_slice u_slice_3 (
     .clk            (clk),
-    .rst            (slice_rst[0]),
+    .rst            (rst),
     .slice_id       (3'd3),
     .grid_cols_log2 (half_cols_log2[0]),
     .grid_rows_log2 (half_rows_log2[0]),
@@ -576,7 +591,7 @@ module binner #(
 
   bin_slice u_slice_4 (
     .clk            (clk),
-    .rst            (slice_rst[1]),
+    .rst            (rst),
     .slice_id       (3'd4),
     .grid_cols_log2 (half_cols_log2[1]),
     .grid_rows_log2 (half_rows_log2[1]),
@@ -613,7 +628,7 @@ module binner #(
 
   bin_slice u_slice_5 (
     .clk            (clk),
-    .rst            (slice_rst[1]),
+    .rst            (rst),
     .slice_id       (3'd5),
     .grid_cols_log2 (half_cols_log2[1]),
     .grid_rows_log2 (half_rows_log2[1]),
@@ -650,7 +665,7 @@ module binner #(
 
   bin_slice u_slice_6 (
     .clk            (clk),
-    .rst            (slice_rst[1]),
+    .rst            (rst),
     .slice_id       (3'd6),
     .grid_cols_log2 (half_cols_log2[1]),
     .grid_rows_log2 (half_rows_log2[1]),
@@ -687,7 +702,7 @@ module binner #(
 
   bin_slice u_slice_7 (
     .clk            (clk),
-    .rst            (slice_rst[1]),
+    .rst            (rst),
     .slice_id       (3'd7),
     .grid_cols_log2 (half_cols_log2[1]),
     .grid_rows_log2 (half_rows_log2[1]),

@@ -9,6 +9,7 @@ module cfg_cross (
 
   input  logic       clk,
   input  logic       rst,
+  input  logic       ring_rst_seen,
   output logic [2:0] pending_cols_log2,
   output logic [2:0] pending_rows_log2,
   output logic [2:0] pending_bin_log2,
@@ -80,9 +81,10 @@ module cfg_cross (
 
   assign capture = (request_sync != acknowledge);
 
+  // with both domains in reset the acknowledge starts from 0, which also gives it a known value at power-up
   always_ff @(posedge clk) begin
     if (rst) begin
-      acknowledge       <= request_sync;
+      acknowledge       <= ring_rst_seen ? 1'b0 : request_sync;
       want              <= 1'b1;
       pending_cols_log2 <= 3'd6;
       pending_rows_log2 <= 3'd5;

@@ -15,6 +15,7 @@ module pass_ctrl (
 
   output logic       pass_head,
   output logic       inject_end,
+  output logic       flush_select,
   output logic       clear,
   output logic [2:0] state,
   output logic       prim_allow_next,
@@ -32,7 +33,6 @@ module pass_ctrl (
 
   // the clear reaches the slice port registers three edges after it leaves here
   localparam int         CLEAR_WAIT = 128 + 3;
-  localparam int         INIT_DELAY = 4;
   localparam logic [7:0] CLEAR_AT   = 8'(CLEAR_WAIT + 1);
 
   logic [2:0] state_next;
@@ -94,13 +94,14 @@ module pass_ctrl (
   end
 
   assign prim_allow_next = (state_next != INIT) && (state_next != CLEAR);
+  assign flush_select    = (state == BINNING) && head_begin;
   assign ready_next      = (state_next == READY);
 
   // state, clear counter and clear pulse
   always_ff @(posedge clk) begin
     if (rst) begin
       state <= INIT;
-      count <= 8'(INIT_DELAY + CLEAR_WAIT + 1);
+      count <= CLEAR_AT;
       clear <= 1'b0;
     end else begin
       state <= state_next;

@@ -9,6 +9,7 @@ module range_calc (
 
   input  logic        in_valid,
   input  logic        inject_end,
+  input  logic        flush_select,
   input  logic [15:0] in_index,
   input  logic [15:0] in_x0,
   input  logic [15:0] in_y0,
@@ -79,7 +80,8 @@ module range_calc (
     end
   end
 
-  // input select: the flush descriptor has y0 > y1, so it hits nothing
+  // input select: the flush descriptor has y0 > y1, so it hits nothing, and its other fields are free
+  // The select leaves out the stall, which reaches the enables alone.
   logic [15:0] index_0;
   logic [15:0] x0_0;
   logic [15:0] y0_0;
@@ -89,27 +91,14 @@ module range_calc (
   logic [15:0] d1_0;
   logic        end_0;
 
-  always_comb begin
-    if (inject_end) begin
-      index_0 = 16'd0;
-      x0_0    = 16'd0;
-      y0_0    = 16'd1;
-      x1_0    = 16'd0;
-      y1_0    = 16'd0;
-      d0_0    = 16'd0;
-      d1_0    = 16'd0;
-      end_0   = 1'b1;
-    end else begin
-      index_0 = in_index;
-      x0_0    = in_x0;
-      y0_0    = in_y0;
-      x1_0    = in_x1;
-      y1_0    = in_y1;
-      d0_0    = in_d0;
-      d1_0    = in_d1;
-      end_0   = in_end;
-    end
-  end
+  assign index_0 = in_index;
+  assign x0_0    = in_x0;
+  assign x1_0    = in_x1;
+  assign d0_0    = in_d0;
+  assign d1_0    = in_d1;
+  assign y0_0    = flush_select ? 16'd1 : in_y0;
+  assign y1_0    = flush_select ? 16'd0 : in_y1;
+  assign end_0   = flush_select || in_end;
 
   // stage 1: right-eye box, left columns, rows
   logic signed [10:0] left_low_0;

@@ -99,23 +99,24 @@ module ret_merge (
   assign order_pop = centre_valid && centre_word[72];
 
   // return queue with a bypass into the output register when empty
+  // ret_ready only enables registers here: the word and the queue entry are chosen without it.
   logic [73:0] queue       [DEPTH];
   logic [3:0]  write_pointer;
   logic [3:0]  read_pointer;
   logic [4:0]  queue_count;
-  logic [4:0]  queue_count_next;
+  logic [4:0]  queue_count_bound;
+  logic        queue_empty;
   logic        output_free;
-  logic        bypass;
   logic        queue_read;
   logic        queue_write;
   logic        output_load;
 
-  assign output_free      = !ret_valid || ret_ready;
-  assign queue_read       = output_free && (queue_count != 5'd0);
-  assign bypass           = output_free && (queue_count == 5'd0) && centre_valid;
-  assign queue_write      = centre_valid && !bypass;
-  assign output_load      = queue_read || bypass;
-  assign queue_count_next = queue_count + {4'd0, queue_write} - {4'd0, queue_read};
+  assign queue_empty       = (queue_count == 5'd0);
+  assign output_free       = !ret_valid || ret_ready;
+  assign queue_read        = output_free && !queue_empty;
+  assign queue_write       = centre_valid && !(output_free && queue_empty);
+  assign output_load       = output_free && (!queue_empty || centre_valid);
+  assign queue_count_bound = queue_count + {4'd0, centre_valid};
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -125,21 +126,21 @@ module ret_merge (
     end else begin
       write_pointer <= write_pointer + {3'd0, queue_write};
       read_pointer  <= read_pointer + {3'd0, queue_read};
-      queue_count   <= queue_count_next;
+      queue_count   <= queue_count + {4'd0, queue_write} - {4'd0, queue_read};
     end
   end
 
+  // a bypassed word is written too, into the free entry that the write pointer stays on
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry
-    logic entry_clk;
+    logic        entry_clk;
+    logic [73:0] word;
 
     clock_gate u_entry_gate (
       .clk     (clk),
-      .en      ((queue_write && (write_pointer == 4'(e))) || rst),
+      .en      ((centre_valid && (write_pointer == 4'(e))) || rst),
       .test_en (scan_en),
       .gclk    (entry_clk)
     );
-
-    logic [73:0] word;
 
     always_ff @(posedge entry_clk) begin
       word <= centre_word;
@@ -152,7 +153,7 @@ module ret_merge (
   logic        output_clk;
   logic [73:0] output_word;
 
-  assign output_word = bypass ? centre_word : queue[read_pointer];
+  assign output_word = queue_empty ? centre_word : queue[read_pointer];
   assign last_taken  = ret_valid && ret_ready && ret_last;
 
   always_ff @(posedge clk) begin
@@ -193,7 +194,7 @@ module ret_merge (
     end else begin
       for (int s = 0; s < 8; s++) begin
         grant[s] <= order_head_valid_next && (order_head_next == 3'(s))
-                    && (queue_count_next <= 5'(GRANT_LIMIT));
+                    && (queue_count_bound <= 5'(GRANT_LIMIT));
         if (order_pop && (order_head == 3'(s))) begin
           tag[s] <= !tag[s];
         end

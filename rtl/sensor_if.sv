@@ -9,16 +9,16 @@ module sensor_if (
   input  logic [9:0] sensor_temp,
   input  logic       sensor_temp_valid,
 
+  output logic [7:0] droop_near,
+  output logic       alarm_near,
+  output logic [9:0] temp_near,
+  output logic       temp_valid_near,
+
   output logic [7:0] sens_droop,
   output logic       sens_alarm,
   output logic [9:0] sens_temp,
   output logic       sens_temp_valid
 );
-
-  logic [7:0] droop_near;
-  logic       alarm_near;
-  logic [9:0] temp_near;
-  logic       temp_valid_near;
 
   // configuration register next to the sensor
   always_ff @(posedge clk) begin
@@ -30,6 +30,7 @@ module sensor_if (
   end
 
   // register just outside the halo, then one at the south edge
+  // The status snapshot takes the first, so that the port registers drive their ports alone.
   always_ff @(posedge clk) begin
     if (rst) begin
       droop_near      <= 8'd0;

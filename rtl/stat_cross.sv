@@ -1,6 +1,7 @@
 module stat_cross (
   input  logic        clk,
   input  logic        rst,
+  input  logic        ring_rst_seen,
   input  logic [2:0]  pass_state,
   input  logic [15:0] drop_count,
   input  logic [2:0]  grid_cols_log2,
@@ -47,8 +48,11 @@ module stat_cross (
 
   assign load = !rst && (request == acknowledge_sync) && (quiet_count == 5'd0);
 
+  // with both domains in reset the request starts from 0, which also gives it a known value at power-up
   always_comb begin
-    if (rst) begin
+    if (rst && ring_rst_seen) begin
+      request_next = 1'b0;
+    end else if (rst) begin
       request_next = acknowledge_sync;
     end else begin
       request_next = request ^ load;
