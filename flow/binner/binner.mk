@@ -101,7 +101,7 @@ fault-top:
 	  $(call pnr_script,tests/faults/binner_floorplan.tcl,$(TOP_BUILD)/fault_$(FAULT).log)
 
 early-top: $(TOP_PLACE)
-	$(call signoff,signoff/binner.toml,--early $(TOP_BUILD)/place/binner.def --out build/signoff_early_top)
+	$(call signoff,signoff/binner.toml,--early $(TOP_BUILD)/place/binner.def --out build/signoff_early_top -D slice_views=$(SLICE_VIEWS))
 
 picture-top: $(TOP_PLACE)
 	mkdir -p runs

@@ -246,6 +246,9 @@ proc liberty {file name ports area setup hold clock_to_output} {
 }
 
 # a slice port register is a few cells inside the edge
-liberty $out_dir/bin_slice_slow.lib bin_slice $slice_ports \
-  [format %.1f [expr {$slice_width * $slice_height}]] 60 10 110
+# the same figures stand for every corner
+foreach corner {slow typical fast} {
+  liberty $out_dir/bin_slice_$corner.lib bin_slice $slice_ports \
+    [format %.1f [expr {$slice_width * $slice_height}]] 60 10 110
+}
 liberty $out_dir/droop_temp_sensor.lib droop_temp_sensor $sensor_ports 300.0 90 20 150
