@@ -46,7 +46,7 @@ $(TOP_BUILD)/abstract/bin_slice.lef: $(SLICE_ABSTRACT)
 
 # synthesis with the slices and the sensor as black boxes
 TOP_SYNTH_HASH := $(call content_hash,$(TOP_RTL) $(TOP_SDC) tools/synth.tcl tools/tools.mk \
-  $(SLICE_VIEWS)/bin_slice.lef,$(VTS) $(DONT_USE) $(SLICE_VIEW_SOURCE))
+  $(wildcard $(SLICE_VIEWS)/bin_slice.lef),$(VTS) $(DONT_USE) $(SLICE_VIEW_SOURCE))
 TOP_SYNTH := $(call stamp,$(TOP_STAMPS),synth,$(TOP_SYNTH_HASH))
 
 # floorplan: netlist in, slices and sensor, taps, grid, blockages and pins
@@ -60,7 +60,8 @@ TOP_PLACE := $(call stamp,$(TOP_STAMPS),place,$(TOP_PLACE_HASH))
 
 $(TOP_SYNTH) $(TOP_FLOORPLAN) $(TOP_PLACE) $(SLICE_ABSTRACT): THREADS = 4
 
-.PHONY: synth-top floorplan-top place-top early-top check-floorplan-top fault-top picture-top
+.PHONY: abstract-slice synth-top floorplan-top place-top early-top check-floorplan-top fault-top picture-top
+abstract-slice: $(SLICE_ABSTRACT)
 synth-top: $(TOP_SYNTH)
 floorplan-top: $(TOP_FLOORPLAN)
 place-top: $(TOP_PLACE)

@@ -2,6 +2,10 @@ foreach lib $::env(LIBS) {
   read_liberty $lib
 }
 read_db $::env(ODB)
+
+# functional mode as sign-off reads it: the flow leaves scan_en free, so that
+# repair sees the shift paths, but sign-off holds it at 0
+set ::env(SIGNOFF_MODE) func
 read_sdc $::env(SDC)
 source flow/common/wire_rc.tcl
 file mkdir $::env(OUT)
@@ -31,6 +35,7 @@ report_checks -path_delay min -group_path_count 10 -digits 1 > $::env(OUT)/hold.
 report_checks -path_delay max -group_path_count 3 -format end -digits 1
 report_wns -digits 1
 report_tns -digits 1
+report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
