@@ -106,6 +106,9 @@ module binner_smoke_tb;
   logic [73:0] words      [$];
   bit          list_open = 0;
   int          accepted = 0;
+  int          last_word_cycle = 0;
+  int          longest_gap = 0;
+  bit          measure_gaps = 0;
   int          first_accept = -1;
   int          last_accept = -1;
 
@@ -123,8 +126,12 @@ module binner_smoke_tb;
       if (!list_open) begin
         latency.push_back(cycle - take_cycle[0]);
         list_open = 1;
+        if (measure_gaps && (take_cycle[0] < last_word_cycle) && (cycle - last_word_cycle - 1 > longest_gap)) begin
+          longest_gap = cycle - last_word_cycle - 1;
+        end
       end
       if (ret_last) begin
+        last_word_cycle = cycle;
         void'(take_cycle.pop_front());
         list_open = 0;
       end
@@ -364,17 +371,25 @@ module binner_smoke_tb;
     @(posedge clk);
     #1;
     ret_ready = 1'b1;
+    measure_gaps = 1;
     request(1, 1);
     request(9, 1);
     request(2, 1);
     request(1, 2);
     request(40, 7);
+    request(4, 0);
+    request(12, 0);
     wait_lists(1);
+    measure_gaps = 0;
+    $display("longest gap between lists: %0d idle cycles", longest_gap);
+    check(longest_gap <= 8, "next list within 8 idle cycles");
     compare_list(1, 1, 0);
     compare_list(9, 1, 0);
     compare_list(2, 1, 0);
     compare_list(1, 2, 0);
     compare_list(40, 7, 0);
+    compare_list(4, 0, 0);
+    compare_list(12, 0, 0);
 
     // ring: refused and accepted grid writes
     ring_write_grid(7, 2, 3);
