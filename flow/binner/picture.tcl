@@ -3,8 +3,10 @@ foreach lef $::env(LEFS) {
 }
 read_def $::env(DEF)
 
-# cells and macros, without the supply mesh
-save_image -resolution 0.3 \
+# cells and macros, without the supply mesh and the slices' straps
+# Cells are drawn only where they span a pixel or so, hence the fine resolution.
+save_image -resolution 0.27 \
   -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option {Layers/M6 false} \
   -display_option {Layers/M8 false} -display_option {Layers/M9 false} \
   $::env(PNG)
