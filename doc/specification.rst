@@ -95,14 +95,30 @@ A descriptor with begin waits until every earlier descriptor has retired in all
 slices and no request is outstanding. Retirement is only known from the
 slices' ``end_retired`` pulses, so when the present pass has not been closed
 (state BINNING), ``pass_ctrl`` first broadcasts an empty descriptor with the end
-flag and waits for its eight pulses. It then loads the active grid from the
+flag and waits for its eight pulses. The flush descriptor is the waiting begin
+descriptor with an empty row range (first row 1, last row 0) and the end flag
+set. STATUS shows DRAIN during the flush, READY for one cycle and then CLEAR. It then loads the active grid from the
 pending grid, pulses ``clear`` to every slice, counts 128 cycles plus the
 broadcast latency with ``prim_ready`` low, and lets the begin descriptor
 through. No idle level of a slice is ever sampled.
 
-After reset, ``pass_ctrl`` starts in INIT and pulses ``clear`` to every slice
-in the first cycle out of reset, so the lists are empty before either link is
-ready.
+After reset, ``pass_ctrl`` starts in INIT and sets the ``clear`` register at
+edge b + 3, the first edge out of reset, so the lists are empty before either
+link is ready. The clear wait is 128 + 3 cycles, and ``prim_ready`` and
+``req_ready`` rise at edge b + 135.
+
+Slices take ``rst`` straight from the top's reset register and register it once
+at their port, so slice flip-flops are reset from edge a + 4 to edge b + 3.
+
+``req_ready`` is 0 whenever ``prim_in`` holds a descriptor or the state is not
+READY, and while four requests are outstanding. A descriptor taken during
+DRAIN is therefore started as soon as READY returns.
+
+Descriptors with an empty candidate range are sent to the slices, when they
+carry the end flag, as columns 63 to 0 and rows 31 to 0 (first above last),
+which ``bin_walk`` treats as empty. The ``drop`` pulses pass a register in each
+spine half and a sum register before the 16-bit saturating counter, which is
+cleared when CLEAR is entered.
 
 In DRAIN, ``pass_ctrl`` counts the eight ``end_retired`` pulses. A descriptor
 taken during DRAIN waits in ``prim_in`` until READY.
@@ -113,11 +129,16 @@ Return ordering
 ``req_in`` pushes the slice number of each taken request into the order FIFO
 (four entries). ``ret_merge`` grants only the slice at the FIFO's head, with
 that slice's list tag, and keeps the grant while its return FIFO has room for
-every word that can be in flight (grant delay plus return delay, 8 words).
+every word that can be in flight: the grant is kept while the FIFO's count
+plus the word in the centre register is at most 8, one word more conservative
+than the exact count, which keeps ``ret_ready`` off that path.
 When the head slice's last word reaches the centre, the FIFO entry is popped,
 the slice's tag is toggled, and the next head is granted. A slice toggles its
 own tag after sending a list's last word, so it never streams a second list on
-the first list's grant.
+the first list's grant. The slices of the west spine half are
+``u_slice_0`` to ``u_slice_3`` and those of the east half ``u_slice_4`` to
+``u_slice_7``. ``req_in`` holds one request register, since nothing behind it
+stalls. Between two lists the return stream is idle for 5 cycles.
 
 Render latency
 ~~~~~~~~~~~~~~
@@ -257,24 +278,40 @@ modify stage uses it whenever its address matches. This covers the append in
 the next cycle and an append that stalls in the modify stage because its mask
 queue is full: while it stalls nothing else writes the half, so the bypass
 still holds the write that its read may have missed. A read and a write of one
-address at the same edge never rely on the macro's order.
+address at the same edge never rely on the macro's order. While an append
+stalls, the read port is given the modify stage's own address, so its entry is
+read again, and the bypass covers the read that missed the previous write. The
+bypass is loaded by append writes only and is invalid throughout a clear.
+
+An append whose bin's partial word is full and whose region holds L words is
+dropped. Since ``count`` never exceeds L and L is a power of two, the full
+test is the single bit log2 L of ``count``, which keeps the loop short.
 
 Mask writes
 ~~~~~~~~~~~
 
-Bank writes go straight to the bank, since each half writes at most one word a
-cycle to its own two banks. Mask writes go through a queue of four per half.
+Bank writes pass one register per half after the modify stage, which keeps
+the macro pins off the bin-table loop, and then go straight to the bank, since
+each half writes at most one word a cycle to its own two banks. Mask writes go through a queue of four per half.
 Each cycle ``list_write`` takes both heads: equal rows merge into one masked
 write, different rows let half 0 go first. An append whose word completes
-stalls in the modify stage while its half's queue is full.
+stalls in the modify stage while its half's queue is full. The stall uses the
+queue's registered full flag, so a pop in the same cycle releases it one cycle
+later.
 
 End retirement
 ~~~~~~~~~~~~~~
 
-An end descriptor travels through the slice with its candidate bins. When
-``bin_walk`` has issued its last group, the slice marks the point in each hit
-queue; ``end_retired`` pulses once both halves' appends up to that point have
-written the table and their mask queues have drained.
+An end descriptor travels through the slice with its candidate bins. When its
+last group enters the hit queues, the slice sets an end-pending flag.
+``end_retired`` pulses once the hit queues, both modify stages, the bank write
+registers and the mask queues have drained. The top sends nothing after an end
+descriptor until all eight pulses have arrived, so what drains is exactly the
+end descriptor and everything before it.
+
+Each eye's box is checked once per descriptor (x0 <= x1, and x0 - d1 <= x1 - d0
+as a carry-save sum); an inverted box hits nothing, even where the other eye's
+range covers the bin.
 
 Render reads
 ~~~~~~~~~~~~
@@ -282,7 +319,13 @@ Render reads
 ``list_read`` takes lookups in order from a queue of four. It reads the bin's
 table entry, then reads each full word's bank and mask row, one word a cycle,
 and finally forms the partial word from the entry. A bin with neither full
-words nor partial entries returns one empty word. Reads are issued only while
+words nor partial entries returns one empty word. A lookup marked outside the
+grid reads no table and returns one empty word with ``list_last`` at the same
+latency. Reads are issued only while the output buffer's count plus the word
+now arriving is below four. The list tag flips when a last word is loaded into
+the list output register. The table is read every cycle while a lookup waits,
+and bank and mask reads are issued for the partial word too, which costs some
+macro power in READY only. Reads are issued only while
 the output buffer (four words) has room, and words leave it under the tagged
 grant.
 
@@ -332,10 +375,25 @@ toggle equal to the synchronized copy of the other's, so a reset of one side
 alone neither starts a false capture nor leaves a transfer hanging, and the
 holding register never changes within two ring cycles of a toggle.
 
-``stat_cross`` runs the same handshake the other way without pause: the
-``clk`` side loads a snapshot of pass state, drop count, active grid, the
-latest sensor sample and a sticky alarm bit (set by any alarm cycle since the
-last snapshot) whenever no transfer is pending.
+Each side in its own reset copies the other's synchronized toggle, with one
+exception. When the ``clk`` domain is in reset and also sees the ring reset
+(through its own ``sync_bit``), its toggles start at 0. Copying would leave
+both toggles unknown forever in a four-state simulation that starts with both
+resets, and then no transfer would ever start.
+
+``stat_cross`` runs the same handshake the other way: the ``clk`` side loads a
+snapshot of pass state, drop count, active grid, the latest sensor sample (from
+the sensor's first register stage) and a sticky alarm bit (set by any alarm
+cycle since the last snapshot) whenever no transfer is pending, and holds it
+for 31 ``clk`` cycles after each toggle. The ring side takes snapshots in and
+out of its own reset, but STATUS[9] ignores those taken during the reset. An
+alarm that sets STATUS[9] in the same ring cycle as a write of 1 to clear it
+wins.
+
+A known weakness follows from the exception above. When the ring reset ends
+before the ``clk`` reset, a snapshot taken before the resets can be delivered
+again after the ring reset, and an alarm seen before the reset can then set
+STATUS[9] again.
 
 Sensor
 ------
