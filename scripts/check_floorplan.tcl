@@ -1,6 +1,6 @@
 # holds a placed slice to its floorplan and scan targets: utilization, macro
 # keep-outs and pin channels, pin side, supply straps under the top's straps
-# in both orientations, routing layers and scan flops
+# in both orientations, routing layers, scan flops and chains
 foreach lef $::env(LEFS) {
   read_lef $lef
 }
@@ -198,7 +198,66 @@ foreach cell $cells {
     incr unchained
   }
 }
-puts "check_floorplan: $scan_flops scan flops, $unchained not yet in a chain"
+puts "check_floorplan: $scan_flops scan flops, $unchained of them outside a chain"
+if {$unchained > 0} {
+  fail "$unchained scan flops have no scan input"
+}
+
+# scan chains: from each scan_in port, through buffers and inverters, one
+# scan input after another, to the scan_out port of the same number; every
+# scan flop on exactly one chain
+proc chain_hops {net} {
+  set hops {}
+  foreach bterm [$net getBTerms] {
+    if {[string match scan_out* [$bterm getName]]} {
+      lappend hops [list port $bterm]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+      lappend hops [list flop $inst]
+    } elseif {[regexp {^(BUF|INV)} $master]} {
+      set out [[$inst findITerm Y] getNet]
+      if {$out ne "NULL"} {
+        lappend hops {*}[chain_hops $out]
+      }
+    }
+  }
+  return $hops
+}
+
+set chained 0
+if {$unchained == 0} {
+  foreach bterm [$block getBTerms] {
+    if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> chain]} continue
+    set net [$bterm getNet]
+    set length 0
+    while {1} {
+      set hops [expr {$net eq "NULL" ? {} : [chain_hops $net]}]
+      if {[llength $hops] != 1} {
+        fail "chain $chain splits or stops after $length flops"
+        break
+      }
+      lassign [lindex $hops 0] kind hop
+      if {$kind eq "port"} {
+        if {[$hop getName] ne "scan_out\[$chain\]"} {
+          fail "chain $chain ends on [$hop getName]"
+        }
+        break
+      }
+      incr length
+      set net [[$hop findITerm QN] getNet]
+    }
+    puts "check_floorplan: chain $chain holds $length flops"
+    incr chained $length
+  }
+}
+if {$chained != $scan_flops} {
+  fail "the chains hold $chained of $scan_flops scan flops"
+}
 
 if {$failures > 0} {
   puts "check_floorplan: FAIL, $failures faults"

@@ -57,8 +57,8 @@ early-slice: $(SLICE_PLACE)
 # the project's own checks on the placed slice
 SLICE_LEFS = $(ASAP7)/lef/asap7_tech_1x_201209.lef $(call cell_lefs,$(VTS)) $(SLICE_MACRO_LEFS)
 slice_check = LEFS='$(SLICE_LEFS)' DEF=$(SLICE_BUILD)/place/placed.def CONFIG=flow/bin_slice/config.mk \
-  $(call open_script,scripts/$(1).tcl,$(SLICE_BUILD)/$(1).log) \
-  || { grep -h "^$(1):" $(SLICE_BUILD)/$(1).log; exit 1; }; grep -h "^$(1):" $(SLICE_BUILD)/$(1).log
+  $(call open_script,scripts/$(1).tcl,$(SLICE_BUILD)/$(1).log) || true; \
+  grep -h "^$(1):" $(SLICE_BUILD)/$(1).log; grep -q "^$(1): PASS" $(SLICE_BUILD)/$(1).log
 
 .PHONY: slvt-slice utilization-slice picture-slice
 check-floorplan-slice: $(SLICE_PLACE)

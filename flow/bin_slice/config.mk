@@ -37,8 +37,10 @@ export TAPCELL_TCL = flow/common/tapcell.tcl
 # power grid
 export PDN_TCL = flow/bin_slice/pdn.tcl
 
-# placement
+# placement, with the scan chains stitched after global placement
 export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_TCL = flow/common/scan_stitch.tcl
+export SCAN_CHAINS = scan_in[0]:scan_out[0] scan_in[1]:scan_out[1]
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export SETUP_SLACK_MARGIN = 0
