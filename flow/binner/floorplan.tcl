@@ -55,6 +55,123 @@ foreach positions {{0 1} {2 3}} orient {R0 MX} y [list $edge [expr {$edge + $sli
   }
 }
 
+# spine half stages
+# The broadcast, lookup and grant registers that drive one half's slices, and
+# the return registers that their list words reach, are held to a region at
+# the middle of that half, which the slice's port budgets assume. A register
+# that serves both halves stays free.
+proc drivers {slices} {
+  set found {}
+  foreach slice $slices {
+    foreach iterm [$slice getITerms] {
+      set name [[$iterm getMTerm] getName]
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [regexp {^(clk|slice_id|scan_)} $name]} {
+        continue
+      }
+      lappend found {*}[register_behind [$iterm getNet] 3]
+    }
+  }
+  return [lsort -unique $found]
+}
+
+# the register that drives a net, through at most depth inverters or buffers
+proc register_behind {net depth} {
+  foreach driver [$net getITerms] {
+    if {![$driver isOutputSignal]} {
+      continue
+    }
+    set inst [$driver getInst]
+    if {[[$inst getMaster] isSequential]} {
+      return [list $inst]
+    }
+    set inputs [lmap iterm [$inst getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {$depth > 1 && [llength $inputs] == 1 && [[lindex $inputs 0] getNet] ne "NULL"} {
+      return [register_behind [[lindex $inputs 0] getNet] [expr {$depth - 1}]]
+    }
+  }
+  return {}
+}
+
+# the clock gates that clock a set of registers
+proc gates_of {registers} {
+  set found {}
+  foreach register $registers {
+    foreach iterm [$register getITerms] {
+      if {[$iterm isClocked] && [$iterm getNet] ne "NULL"} {
+        foreach driver [[$iterm getNet] getITerms] {
+          if {[$driver isOutputSignal] && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+            lappend found [$driver getInst]
+          }
+        }
+      }
+    }
+  }
+  return [lsort -unique $found]
+}
+
+proc receivers {slices depth} {
+  set found {}
+  set front {}
+  foreach slice $slices {
+    foreach iterm [$slice getITerms] {
+      if {[string match list_* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+        lappend front [$iterm getNet]
+      }
+    }
+  }
+  for {set level 0} {$level < $depth && $front ne ""} {incr level} {
+    set next {}
+    foreach net $front {
+      foreach load [$net getITerms] {
+        set inst [$load getInst]
+        if {![$load isInputSignal] || [[$inst getMaster] isBlock]} {
+          continue
+        }
+        if {[[$inst getMaster] isSequential]} {
+          lappend found $inst
+        } else {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend next [$output getNet]
+            }
+          }
+        }
+      }
+    }
+    set front [lsort -unique $next]
+  }
+  return [lsort -unique $found]
+}
+
+set stages {}
+foreach group $groups {
+  set slices [lmap name $group {$block findInst $name}]
+  set registers [concat [drivers $slices] [receivers $slices 4]]
+  lappend stages [lsort -unique [concat $registers [gates_of $registers]]]
+}
+set shared [lmap inst [lindex $stages 0] {expr {$inst in [lindex $stages 1] ? $inst : [continue]}}]
+set region_width [expr {round(40.0 * $dbu)}]
+foreach group $groups members $stages half {west east} {
+  set boxes [lmap name $group {$block findInst $name}]
+  set left [tcl::mathfunc::min {*}[lmap inst $boxes {[$inst getBBox] xMin}]]
+  set right [tcl::mathfunc::max {*}[lmap inst $boxes {[$inst getBBox] xMax}]]
+  set middle [expr {($left + $right) / 2}]
+  set bottom [tcl::mathfunc::max {*}[lmap inst $boxes {expr {[$inst getOrient] eq "R0" ? [[$inst getBBox] yMax] : [continue]}}]]
+  set top [tcl::mathfunc::min {*}[lmap inst $boxes {expr {[$inst getOrient] eq "MX" ? [[$inst getBBox] yMin] : [continue]}}]]
+  set region [odb::dbRegion_create $block spine_$half]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [expr {$middle - $region_width / 2}] $bottom [expr {$middle + $region_width / 2}] $top
+  set stage_group [odb::dbGroup_create $region spine_$half]
+  set count 0
+  foreach inst $members {
+    if {$inst ni $shared} {
+      $stage_group addInst $inst
+      incr count
+    }
+  }
+  utl::info FLW 4 [format "spine %s stage: %d registers at x = %.1f um" $half $count [expr {$middle / double($dbu)}]]
+}
+
 # sensor at the centre of the array, on the site grid
 # x0 and y0 are the north row's first slice.
 set centre_x [expr {$x0 + (3 * $step + $slice_width) / 2.0}]
