@@ -238,3 +238,295 @@ ahead of its required time.
 ``slice_id`` feeds the bin walk and the bin tests without a register, because
 it is tied at the top. It is timed from the clock edge and bounded by one
 period, with no hold check.
+
+Top level
+=========
+
+The top level ``binner`` is a block of 503.96 x 245.96 um. It places the eight
+slices as abstracts in two rows of four around a 36 um spine, which holds the
+top's own logic, and the droop and temperature sensor at the centre of the
+array. The scripts are in ``flow/binner``. The figures in this section come
+from the placed run recorded in the runs folder (Top level placed).
+
+Outline
+-------
+
+The die is derived from the slice's LEF size, so a new slice outline moves the
+die with it. The core lies 1.08 um in from every edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 56 24
+
+   * - dimension
+     - sum
+     - um
+   * - width
+     - 4 slices x 117.99 + 3 channels x 7.962 + edges 4.032 and 4.082
+     - 503.96
+   * - height
+     - 2 rows x 100.98 + spine 36.00 + 2 edges x 4.00
+     - 245.96
+
+The first slice of each row is snapped so that its pins lie on the top's M5
+tracks, and the others follow in whole track pitches of 0.048 um. The largest
+such step that does not exceed 117.99 + 8 um is 2,624 pitches, 125.952 um,
+which leaves channels of 7.962 um, all alike.
+
+Slices
+------
+
+The RTL puts slices 0 to 3 on the west half of the spine and 4 to 7 on the
+east half. The placement script tells the halves apart by the broadcast
+register that drives each slice's ``desc_valid``, so the slices follow the
+RTL if its halves change. Within a half, the two lower-numbered slices take
+the south row and the other two the north row, each pair in slice order from
+west to east. The south row is placed R0 and the north row MX, so every
+slice's pins face the spine.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 14 16 34
+
+   * - instance
+     - half
+     - row
+     - orientation
+     - origin (um)
+   * - ``u_slice_0``
+     - west
+     - south
+     - R0
+     - 4.032, 4.000
+   * - ``u_slice_1``
+     - west
+     - south
+     - R0
+     - 129.984, 4.000
+   * - ``u_slice_2``
+     - west
+     - north
+     - MX
+     - 4.032, 140.980
+   * - ``u_slice_3``
+     - west
+     - north
+     - MX
+     - 129.984, 140.980
+   * - ``u_slice_4``
+     - east
+     - south
+     - R0
+     - 255.936, 4.000
+   * - ``u_slice_5``
+     - east
+     - south
+     - R0
+     - 381.888, 4.000
+   * - ``u_slice_6``
+     - east
+     - north
+     - MX
+     - 255.936, 140.980
+   * - ``u_slice_7``
+     - east
+     - north
+     - MX
+     - 381.888, 140.980
+
+Spine stages
+------------
+
+The slice's port budgets assume that the broadcast, lookup and grant registers
+of each half, and its return registers, stand at the middle of that half. The
+placement script finds them from the slices' pins: the registers that drive a
+slice input through at most two inverters or buffers, the first registers
+that the ``list_*`` outputs reach within four levels of logic, and the clock
+gates of both. A register that serves both halves, such as the slices' reset
+register, stays free. Each half's 212 registers are held to a region 40 um wide
+across the spine, centred at x = 126.0 um in the west half and 377.9 um in the
+east half. Other cells may share the regions.
+
+Sensor
+------
+
+The sensor ``u_sensor`` is placed R0 with its origin at (241.974, 115.560) um
+on the site grid. Its centre, (251.974, 123.060) um, lies 0.08 um from the
+array's centre at (251.955, 122.980) um. The 3 um halo is kept twice: an
+instance halo keeps the rows, and so taps and endcaps, out of it, and a hard
+placement blockage from (238.974, 112.560) to (264.974, 133.560) um keeps the
+placer out. The spine keeps 7.58 um of rows below the halo and 7.42 um above
+it.
+
+The sensor's LEF blocks M1 to M5. M6 and M7 are blocked over its footprint by
+routing blockages that bind signal nets only. They are created after the power
+grid, because pdngen takes any obstruction as a bar to the sensor's own via
+stacks.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 10 12 34
+
+   * - ports, west to east or south to north
+     - edge
+     - layer
+     - pitch (um)
+     - span (um)
+   * - ``prim_valid``, ``prim_ready``, ``prim_data``
+     - north
+     - M7
+     - 0.128
+     - x = 235.344 to 251.856
+   * - ``clk``, ``rst_n``
+     - north
+     - M7
+     - 0.128
+     - x = 251.984 and 252.112
+   * - ``req_*``, ``ret_*``
+     - north
+     - M7
+     - 0.128
+     - x = 252.240 to 263.504
+   * - ``sens_*``, ``scan_*``
+     - south
+     - M5
+     - 0.144
+     - x = 247.884 to 256.092
+   * - ``ring_clk``, ``ring_rst_n``, ``ring_in_*``
+     - west
+     - M4
+     - 0.144
+     - y = 119.292 to 126.636
+   * - ``ring_out_*``
+     - east
+     - M4
+     - 0.144
+     - centred at y = 122.98
+
+``clk`` sits on the M7 track nearest the centre of the centre channel, which
+runs from x = 247.974 to 255.936 um. The 221 north pins take two M7 tracks
+each and span 28.2 um, so the buses descend the channel and the inner edges
+of ``u_slice_3`` and ``u_slice_6`` on M7, which the slices leave free. The ring
+pins stand level with the middle of the spine, where the ring node is placed.
+
+Power grid
+----------
+
+The top carries its own grid on M8 and M9 and reaches the cell rows with M5
+straps and stacked vias, which leaves M6 and M7 to the broadcast and return
+buses. M7 straps join the slices' M6 supply pins to M8, whatever the slices'
+orientation. The sensor gets its own M7 straps, so each of its supply pins is
+reached by a stack of M6 to M7 and M7 to M8 vias under an M8 strap of its net.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 30 44
+
+   * - layer
+     - width (um)
+     - places (um)
+     - use
+   * - M1, M2
+     - 0.018
+     - every 0.54
+     - cell rails
+   * - M5
+     - 0.12
+     - a VDD and VSS pair every 10.8
+     - spine, channels and edges, down to the rails
+   * - M7
+     - 0.544
+     - a pair every 10.8 over each slice
+     - slice M6 pins to M8, V6 cut pitch 0.08
+   * - M7
+     - 0.544
+     - every 4.0 over the sensor
+     - sensor's own stacks
+   * - M8
+     - 1.6
+     - VSS at y = 3.08 + 10.8k, VDD at y = 6.68 + 10.8k
+     - mesh
+   * - M9
+     - 1.6
+     - VSS at x = 5.08 + 21.6k (24 straps), VDD at x = 8.68 + 21.6k (23
+       straps)
+     - mesh and the block's supply pins, V8 cut pitch 0.114
+
+The sensor's VSS pin (y = 120.56 to 121.10 um) lies under the VSS strap at
+y = 121.88 um, and its VDD pin (y = 125.56 to 126.10 um) under the VDD strap at
+y = 125.48 um. The M9 straps are the feed points of the integration notes. The
+kit gives M8 and M9 no resistance, so the grid script sets them to
+8.4e-3 and 8.9e-3 ohm per um for drop analysis.
+
+Placement
+---------
+
+Placement runs at a target density of 0.45 and is timing and routability
+driven. The cells gather along the spine around the sensor's halo, in the two
+stage regions, and up the centre channel below the north pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - figure
+     - value
+   * - cells from synthesis
+     - 7,088 (2,893 registers)
+   * - placed cells, with port buffers and repair
+     - 10,077, 1,508 um2
+   * - taps and endcaps
+     - 9,782
+   * - worst setup slack, slow corner
+     - +65.6 ps
+   * - total negative setup slack
+     - 0
+   * - worst hold slack, slow corner
+     - +7.9 ps
+
+Timing is taken with ideal clocks, 5% derates, the 27 ps setup uncertainty and
+the functional mode's case analysis, with the slices timed by the abstract of
+the placed slice. These are estimates until the clock tree is built and the
+slices are routed. The three latest paths start at input ports and pass about
+ten gates: ``prim_valid`` to ``u_req_in.req_ready`` (+65.6 ps) and
+``ret_ready`` to ``u_ret_merge.queue_count[4]`` and ``[3]`` (+67.4 and
++76.2 ps), the last through a ripple of four full adders.
+
+Checks
+------
+
+``make check-floorplan-top`` holds a placed or routed DEF to the floorplan
+rules. Each rule was seen to fail once on a DEF with one fault planted by
+``make fault-top FAULT=name``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - check
+     - rule
+     - planted fault
+   * - channels
+     - eight slices in two rows; every channel and every slice-to-edge gap
+       above 0 and at most 8 um
+     - ``wide_channel``: 8.562 um
+   * - orientation
+     - south row R0, north row MX
+     - ``unmirrored_slice``
+   * - sensor_centre
+     - sensor centre within 2 um of the array's centre
+     - ``sensor_off_centre``: 2.494 um
+   * - sensor_halo
+     - no cell within 3 um of the sensor, and a hard blockage over the ring
+     - ``cell_in_halo``
+   * - sensor_routing
+     - obstructions on M1 to M5 over 90% of the sensor, signal blockages on
+       M6 and M7 over it, and no signal wire over it below M8
+     - ``no_signal_blockage``, ``signal_over_sensor``
+   * - sensor_supply
+     - each supply pin on its net, with vias from its layer up to M8 and an
+       M8 strap of its net over the sensor
+     - ``no_supply_stack``
