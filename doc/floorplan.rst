@@ -343,9 +343,9 @@ placement script finds them from the slices' pins: the registers that drive a
 slice input through at most two inverters or buffers, the first registers
 that the ``list_*`` outputs reach within four levels of logic, and the clock
 gates of both. A register that serves both halves, such as the slices' reset
-register, stays free. Each half's 212 registers are held to a region 40 um wide
-across the spine, centred at x = 126.0 um in the west half and 377.9 um in the
-east half. Other cells may share the regions.
+register, stays free. Each half's 212 registers and clock gates are held to a
+region 40 um wide across the spine, centred at x = 126.0 um in the west half
+and 377.9 um in the east half. Other cells may share the regions.
 
 Sensor
 ------
@@ -404,13 +404,13 @@ Pins
      - east
      - M4
      - 0.144
-     - centred at y = 122.98
+     - y = 119.436 to 126.492
 
 ``clk`` sits on the M7 track nearest the centre of the centre channel, which
 runs from x = 247.974 to 255.936 um. The 221 north pins take two M7 tracks
 each and span 28.2 um, so the buses descend the channel and the inner edges
 of ``u_slice_3`` and ``u_slice_6`` on M7, which the slices leave free. The ring
-pins stand level with the middle of the spine, where the ring node is placed.
+pins stand level with the middle of the spine.
 
 Power grid
 ----------
