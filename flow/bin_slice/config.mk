@@ -38,7 +38,7 @@ export TAPCELL_TCL = flow/common/tapcell.tcl
 export PDN_TCL = flow/bin_slice/pdn.tcl
 
 # placement, with the scan chains stitched after global placement
-export PLACE_DENSITY = 0.62
+export PLACE_DENSITY = 0.50
 export POST_GLOBAL_PLACE_TCL = flow/common/scan_stitch.tcl
 export SCAN_CHAINS = scan_in[0]:scan_out[0] scan_in[1]:scan_out[1]
 export GPL_TIMING_DRIVEN = 1

@@ -4,9 +4,8 @@ foreach lef $::env(LEFS) {
 }
 read_def $::env(DEF)
 
-gui::set_display_controls "Misc/Instances/*" visible true
-gui::set_display_controls "Layers/*" visible false
-gui::set_display_controls "Instances/Physical/*" visible false
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
-save_image -resolution 0.15 $::env(PNG)
+# cells and macros, without the supply grid
+save_image -resolution 0.2 \
+  -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option {Layers/M5 false} -display_option {Layers/M6 false} \
+  $::env(PNG)
