@@ -518,7 +518,7 @@ rules. Each rule was seen to fail once on a DEF with one fault planted by
      - ``unmirrored_slice``
    * - sensor_centre
      - sensor centre within 2 um of the array's centre
-     - ``sensor_off_centre``: 2.494 um
+     - ``sensor_off_centre``: 2.482 um
    * - sensor_halo
      - no cell within 3 um of the sensor, and a hard blockage over the ring
      - ``cell_in_halo``

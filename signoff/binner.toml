@@ -43,3 +43,54 @@ model = ["macros/fakeram_256x64.sv"]
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["macros/fakeregfile_128x64.sv"]
+
+# floorplan faults, each planted in the placed DEF and caught by the top's own check
+
+[[fault]]
+name = "wide_channel"
+build = "make fault-top FAULT=wide_channel"
+command = "make check-floorplan-top"
+says = "FAIL channels"
+needs = ["build/binner/place/binner.def"]
+
+[[fault]]
+name = "unmirrored_slice"
+build = "make fault-top FAULT=unmirrored_slice"
+command = "make check-floorplan-top"
+says = "FAIL orientation"
+needs = ["build/binner/place/binner.def"]
+
+[[fault]]
+name = "sensor_off_centre"
+build = "make fault-top FAULT=sensor_off_centre"
+command = "make check-floorplan-top"
+says = "FAIL sensor_centre"
+needs = ["build/binner/place/binner.def"]
+
+[[fault]]
+name = "cell_in_halo"
+build = "make fault-top FAULT=cell_in_halo"
+command = "make check-floorplan-top"
+says = "FAIL sensor_halo"
+needs = ["build/binner/place/binner.def"]
+
+[[fault]]
+name = "no_signal_blockage"
+build = "make fault-top FAULT=no_signal_blockage"
+command = "make check-floorplan-top"
+says = "FAIL sensor_routing"
+needs = ["build/binner/place/binner.def"]
+
+[[fault]]
+name = "signal_over_sensor"
+build = "make fault-top FAULT=signal_over_sensor"
+command = "make check-floorplan-top"
+says = "FAIL sensor_routing"
+needs = ["build/binner/place/binner.def"]
+
+[[fault]]
+name = "no_supply_stack"
+build = "make fault-top FAULT=no_supply_stack"
+command = "make check-floorplan-top"
+says = "FAIL sensor_supply_VDD"
+needs = ["build/binner/place/binner.def"]

@@ -33,7 +33,10 @@ slice_view = PLATFORM_DIR=$(ASAP7) CORNER_NAME=$(1) LIBS='$(2) $(SLICE_VIEW_LIBS
   SDC=$(TOP_BUILD)/abstract/bin_slice_views.sdc OUT=$(TOP_BUILD)/abstract \
   $(call pnr_script,flow/binner/abstract.tcl,$(TOP_BUILD)/abstract/$(1).log)
 
-$(SLICE_ABSTRACT): $(SLICE_PLACE)
+# SLICE_BUILT= takes the slice's placed database as it stands, without
+# rebuilding the slice first
+SLICE_BUILT ?= $(SLICE_PLACE)
+$(SLICE_ABSTRACT): $(SLICE_BUILT)
 	$(call clear_stamps,$(TOP_STAMPS),abstract)
 	mkdir -p $(TOP_BUILD)/abstract
 	grep -v set_driving_cell constraints/bin_slice_func.sdc > $(TOP_BUILD)/abstract/bin_slice_views.sdc
