@@ -15,12 +15,13 @@ SLICE_SYNTH_HASH := $(call content_hash,$(SLICE_RTL) constraints/bin_slice_func.
 SLICE_SYNTH := $(call stamp,$(SLICE_STAMPS),synth,$(SLICE_SYNTH_HASH))
 
 # floorplan: netlist in, macros, taps, grid, pins and scan flops
-SLICE_FLOORPLAN_HASH := $(call content_hash,$(wildcard flow/common/*.tcl) \
-  $(wildcard flow/bin_slice/*.tcl) flow/bin_slice/config.mk,$(SLICE_SYNTH_HASH))
+SLICE_FLOORPLAN_HASH := $(call content_hash,flow/bin_slice/config.mk \
+  $(addprefix flow/common/,scan_swap.tcl tapcell.tcl wire_rc.tcl) \
+  $(addprefix flow/bin_slice/,macros.tcl pins.tcl pdn.tcl),$(SLICE_SYNTH_HASH))
 SLICE_FLOORPLAN := $(call stamp,$(SLICE_STAMPS),floorplan,$(SLICE_FLOORPLAN_HASH))
 
 # global placement, resizing, detailed placement and placed timing
-SLICE_PLACE_HASH := $(call content_hash,,$(SLICE_FLOORPLAN_HASH))
+SLICE_PLACE_HASH := $(call content_hash,flow/common/scan_stitch.tcl flow/common/report_placed.tcl,$(SLICE_FLOORPLAN_HASH))
 SLICE_PLACE := $(call stamp,$(SLICE_STAMPS),place,$(SLICE_PLACE_HASH))
 
 .PHONY: synth-slice floorplan-slice place-slice early-slice check-floorplan-slice
@@ -28,19 +29,21 @@ synth-slice: $(SLICE_SYNTH)
 floorplan-slice: $(SLICE_FLOORPLAN)
 place-slice: $(SLICE_PLACE)
 
-$(SLICE_SYNTH): $(SLICE_RTL)
+# stamps name their inputs' content, so a stage needs only that the stage
+# before it exists, whatever the files' dates
+$(SLICE_SYNTH):
 	$(call clear_stamps,$(SLICE_STAMPS),synth)
 	$(call synthesize,$(SLICE),$(SLICE_RTL),constraints/bin_slice_func.sdc,$(SLICE_BUILD)/synth,$(SLICE_MACRO_LEFS),$(SLICE_MACRO_LIBS))
 	grep -h "FLOW-040" $(SLICE_BUILD)/synth/synth.log
 	touch $@
 
-$(SLICE_FLOORPLAN): $(SLICE_SYNTH)
+$(SLICE_FLOORPLAN): | $(SLICE_SYNTH)
 	$(call clear_stamps,$(SLICE_STAMPS),floorplan)
 	rm -rf $(SLICE_BUILD)/orfs
 	$(call layout,$(SLICE),do-yosys do-1_synth do-floorplan)
 	touch $@
 
-$(SLICE_PLACE): $(SLICE_FLOORPLAN)
+$(SLICE_PLACE): | $(SLICE_FLOORPLAN)
 	$(call clear_stamps,$(SLICE_STAMPS),place)
 	$(call layout,$(SLICE),do-place)
 	mkdir -p $(SLICE_BUILD)/place
