@@ -1,6 +1,3 @@
-# holds a placed slice to its floorplan and scan targets: utilization, macro
-# keep-outs and pin channels, pin side, supply straps under the top's straps
-# in both orientations, routing layers, scan flops and chains
 foreach lef $::env(LEFS) {
   read_lef $lef
 }

@@ -1,9 +1,9 @@
-# share of SLVT cells among the standard cells of a placed design
 foreach lef $::env(LEFS) {
   read_lef $lef
 }
 read_def $::env(DEF)
 
+# SLVT cells among the standard cells, macros and physical cells left out
 set limit 35.0
 set cells 0
 set slvt 0

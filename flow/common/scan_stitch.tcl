@@ -1,7 +1,3 @@
-# scan chains stitched by location after global placement: the scan flops are
-# split west to east into as many chains as SCAN_CHAINS names port pairs
-# (scan_in[0]:scan_out[0] ...), and each chain runs through columns 10 um wide,
-# down one column and up the next, from its input port to its output port
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set column_width [expr {10 * $dbu}]
@@ -13,6 +9,8 @@ foreach inst [$block getInsts] {
     lappend flops [list $inst $x $y]
   }
 }
+# scan flops split west to east, one share for each port pair of SCAN_CHAINS
+# (scan_in[0]:scan_out[0] and so on)
 set flops [lsort -integer -index 1 $flops]
 set chains $::env(SCAN_CHAINS)
 set per_chain [expr {int(ceil([llength $flops] / double([llength $chains])))}]

@@ -1,10 +1,10 @@
-# every DFFHQNxN becomes the scan flop SDFHxN of the same threshold voltage,
-# under the same name and with the same connections; its SE pin joins the
-# scan enable port and its SI pin waits for the chains to be stitched
 set block [ord::get_db_block]
 set db [ord::get_db]
 set scan_enable [[$block findBTerm scan_en] getNet]
 
+# DFFHQNxN to SDFHxN of the same threshold voltage
+# The flop is made anew under its old name, since the two masters differ in
+# pins; SI stays open until the chains are stitched after placement.
 set swapped 0
 foreach inst [$block getInsts] {
   set old_master [$inst getMaster]
