@@ -67,8 +67,6 @@ Early sign-off
 --------------
 
 ``signoff run signoff/bin_slice.toml --early`` on the placed DEF, with the
-scan chains stitched, gave SIGNOFF PARTIAL: lock, placement (taps, judged on all
-14,251 cells), constrained (19 items),
-exceptions (3) and sdc (20) passed, with 12,982 timed endpoints. It ran on a
-design description of the slice written for the run, since the project's own
-was not yet in place.
+scan chains stitched (``make early-slice``), gave SIGNOFF PARTIAL. Lock,
+placement (taps, judged on all 14,254 cells), constrained (19 items),
+exceptions (3) and sdc (20) passed, with 12,982 timed endpoints.

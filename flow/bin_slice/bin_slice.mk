@@ -5,9 +5,8 @@ SLICE_ORFS := $(SLICE_BUILD)/orfs/results/asap7/$(SLICE)/base
 SLICE_MACRO_LEFS := $(ASAP7)/lef/fakeram_256x64.lef $(ASAP7)/lef/fakeregfile_128x64.lef
 SLICE_MACRO_LIBS := $(ASAP7)/lib/NLDM/fakeram_256x64.lib $(ASAP7)/lib/NLDM/fakeregfile_128x64.lib
 
-SLICE_RTL := $(addprefix rtl/,bin_slice.sv slice_in.sv bin_walk.sv bin_test.sv \
-  hit_pack.sv append_pipe.sv list_write.sv list_read.sv table_clear.sv \
-  fifo_reg.sv clock_gate.sv sram_bank.sv sram_table.sv sram_mask.sv)
+# RTL files as the slice's design description lists them
+SLICE_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/bin_slice.json"))["files"]))')
 
 # synthesis
 SLICE_SYNTH_HASH := $(call content_hash,$(SLICE_RTL) constraints/bin_slice_func.sdc \
