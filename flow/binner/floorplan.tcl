@@ -55,6 +55,63 @@ foreach positions {{0 1} {2 3}} orient {R0 MX} y [list $edge [expr {$edge + $sli
   }
 }
 
+# rows where the top's logic belongs
+# Rows stay in the spine, in the centre channel that the north buses and the
+# clock descend, and along the north and south edges where the ports are
+# buffered. The other channels and the west and east edges carry no logic, and
+# rows there would only hold an endcap pair in every row.
+set slice_boxes [lmap inst [$block getInsts] {
+  expr {[[$inst getMaster] getName] eq "bin_slice" ? [$inst getBBox] : [continue]}
+}]
+set core [$block getCoreArea]
+set south_top [tcl::mathfunc::min {*}[lmap box $slice_boxes {$box yMax}]]
+set north_bottom [tcl::mathfunc::max {*}[lmap box $slice_boxes {$box yMin}]]
+set south_bottom [tcl::mathfunc::min {*}[lmap box $slice_boxes {$box yMin}]]
+set north_top [tcl::mathfunc::max {*}[lmap box $slice_boxes {$box yMax}]]
+set middle [expr {([$core xMin] + [$core xMax]) / 2}]
+set channel_west [tcl::mathfunc::max {*}[lmap box $slice_boxes {expr {[$box xMax] < $middle ? [$box xMax] : [continue]}}]]
+set channel_east [tcl::mathfunc::min {*}[lmap box $slice_boxes {expr {[$box xMin] > $middle ? [$box xMin] : [continue]}}]]
+set areas [list \
+  [list [$core xMin] $south_top [$core xMax] $north_bottom] \
+  [list $channel_west [$core yMin] $channel_east [$core yMax]] \
+  [list [$core xMin] [$core yMin] [$core xMax] $south_bottom] \
+  [list [$core xMin] $north_top [$core xMax] [$core yMax]]]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set site [$row getSite]
+  set site_width [$site getWidth]
+  set spans {}
+  foreach area $areas {
+    lassign $area left bottom right top
+    if {[$box yMin] >= $bottom && [$box yMax] <= $top} {
+      set first [expr {[$box xMin] + $site_width * int(ceil(double(max($left, [$box xMin]) - [$box xMin]) / $site_width))}]
+      set last [expr {[$box xMin] + $site_width * int(floor(double(min($right, [$box xMax]) - [$box xMin]) / $site_width))}]
+      if {$last > $first} {
+        lappend spans [list $first $last]
+      }
+    }
+  }
+  set merged {}
+  foreach span [lsort -integer -index 0 $spans] {
+    if {$merged ne "" && [lindex $span 0] <= [lindex $merged end 1]} {
+      lset merged end 1 [expr {max([lindex $merged end 1], [lindex $span 1])}]
+    } else {
+      lappend merged $span
+    }
+  }
+  set name [$row getName]
+  set orient [$row getOrient]
+  set y [$box yMin]
+  odb::dbRow_destroy $row
+  set part 0
+  foreach span $merged {
+    lassign $span first last
+    odb::dbRow_create $block ${name}_$part $site $first $y $orient HORIZONTAL \
+      [expr {($last - $first) / $site_width}] $site_width
+    incr part
+  }
+}
+
 # spine half stages
 # The broadcast, lookup and grant registers that drive one half's slices, and
 # the return registers that their list words reach, are held to a region at
@@ -173,9 +230,10 @@ foreach group $groups members $stages half {west east} {
 }
 
 # sensor at the centre of the array, on the site grid
-# x0 and y0 are the north row's first slice.
-set centre_x [expr {$x0 + (3 * $step + $slice_width) / 2.0}]
-set centre_y [expr {$y0 - $spine / 2.0}]
+set array_west [tcl::mathfunc::min {*}[lmap box $slice_boxes {$box xMin}]]
+set array_east [tcl::mathfunc::max {*}[lmap box $slice_boxes {$box xMax}]]
+set centre_x [expr {($array_west + $array_east) / 2.0 / $dbu}]
+set centre_y [expr {($south_top + $north_bottom) / 2.0 / $dbu}]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "droop_temp_sensor"} {
     set sensor $inst
