@@ -1043,6 +1043,7 @@ module binner_tb;
     $display("FIGURE first_word_cycles %0d", first_word_max);
     $display("FIGURE alarm_cycles %0d", alarm_cycles);
     if (rate < 1000) fail($sformatf("%0d descriptors per 1,000 cycles, below one per cycle", rate));
+    if (lists.drops != 0 || lists.appends != 32000) fail("bench: the workload overflowed a bin or missed an append");
     if (first_word_count == 0 || first_word_max > 10) fail("first-word latency not measured or above 10");
     if (alarm_cycles < 0 || alarm_cycles > 3) fail($sformatf("alarm took %0d cycles", alarm_cycles));
   endtask
@@ -1753,7 +1754,10 @@ module binner_tb;
       for (int i = 0; i < 400; i++) send_prim(random_descriptor(index++));
       send_prim(empty_descriptor(index++, 0, 1));
       ring_noise = 1'b1;
-      for (int i = 0; i < 60; i++) random_ring_packet(0);
+      if (round < 3) begin
+        // a packet on every ring edge of the window, so edges b + 2 and b + 3 are both seen
+        for (int i = 0; i < 40; i++) void'(ring_send(1'(i % 2), {RING_NODE, 8'(random_range(1, 5))}, 32'(random_below(64))));
+      end else for (int i = 0; i < 60; i++) random_ring_packet(0);
       ring_cycles(random_range(2, 20));
       ring_reset(round < 3 ? 4 : random_range(5, 12));
       wait_ring_idle();
