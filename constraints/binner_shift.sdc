@@ -22,6 +22,10 @@ set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
+# the sensor's views state the same times at every corner, so they count as a
+# typical view and take 10% each way
+set_timing_derate -early -cell_delay 0.90 [get_cells u_sensor]
+set_timing_derate -late -cell_delay 1.10 [get_cells u_sensor]
 
 # every port, 3.0 ns of the 10 ns shift period, on the clock of its domain;
 # chain 17 is the ring's
