@@ -42,9 +42,9 @@ east edges.
 Utilization is counted as standard cells and macros over the core, with fill
 and decap cells left out. At the 56% target the core holds
 0.56 x 11,571 = 6,480 um2, which leaves 2,828 um2 for standard cells. The
-slice at six bin-test lanes synthesizes to 1,788 um2 of cells. The scan swap
+slice at six bin-test lanes synthesizes to 1,790 um2 of cells. The scan swap
 adds 0.073 um2 to each of its 2,904 flip-flops (212 um2), and port buffers,
-taps and placement repair bring the placed slice to 2,224 um2, or 50.8%.
+taps and placement repair bring the placed slice to 2,235 um2, or 50.9%.
 The clock tree and hold buffers on about 600 macro inputs come on top, so the
 outline is fixed at RTL freeze from the first routed cell area.
 
@@ -231,9 +231,10 @@ multiplexer and the setup time of its register.
 
 The slice's own side was measured at placement, with ideal clocks at the slow
 corner, 5% derates and the setup uncertainty. The latest input reaches its
-port register with 210 ps to spare (``desc_valid``, which fans out over the
-descriptor FIFO), and the latest output reaches its pin at 193 ps, 189 ps
-ahead of its required time.
+port register with 226 ps to spare (``desc_valid``, which fans out over the
+descriptor FIFO). The list word leaves its registers and reaches its pins by
+209 ps, 173 ps ahead of its required time, and ``scan_out[0]``, driven by the
+last flop of chain 0, by 238 ps.
 
 ``slice_id`` feeds the bin walk and the bin tests without a register, because
 it is tied at the top. It is timed from the clock edge and bounded by one
