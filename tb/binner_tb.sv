@@ -446,6 +446,7 @@ module binner_tb;
     last_progress_edge = edge_index;
     if (clk_in_reset(edge_index)) return;
     if (pass_open) fail($sformatf("request for bin %h taken while a pass is open", req_bin));
+    if (outstanding.size() >= 4) fail("a fifth request taken while four are outstanding");
     requests_accepted++;
     begin_pending = 1'b0;
     entry = new();
@@ -1208,11 +1209,40 @@ module binner_tb;
 
   // an end descriptor with a large box, then requests for its bins at once
 
+  // STATUS goes from BINNING to DRAIN while a long end descriptor retires, and never back
+  task automatic check_drain_state(inout int index);
+    logic [31:0] value;
+    int first_list;
+    int state;
+    int drain_reads;
+    send_prim(empty_descriptor(index++, 1, 0));
+    for (int i = 0; i < 20; i++) send_prim(box(index++, 0, 63, 0, 31));
+    send_prim(box(index++, 0, 63, 0, 31, 0, 0, 1));
+    first_list = requests_accepted;
+    while (prim_accepted < index - 19) @(posedge clk);
+    send_request(bin_code(random_below(64), random_below(32)));
+    wait_prims();
+    ring_cycles(20);
+    state = STATE_BINNING;
+    drain_reads = 0;
+    while (requests_accepted == first_list) begin
+      ring_read(REG_STATUS, value);
+      if (requests_accepted != first_list) break;
+      if (value[2:0] == 3'(STATE_DRAIN)) begin
+        state = STATE_DRAIN;
+        drain_reads++;
+      end else if (value[2:0] !== 3'(state)) fail($sformatf("STATUS pass state %0d while the end descriptor retires", value[2:0]));
+    end
+    if (drain_reads < 4) fail($sformatf("STATUS showed DRAIN in %0d reads only", drain_reads));
+    wait_lists();
+  endtask
+
   task automatic test_end_then_request();
     int index;
     int shapes;
     power_up();
     index = 0;
+    check_drain_state(index);
     for (int round = 0; round < 10; round++) begin
       ret_always_ready = round % 2 == 0;
       ret_ready_percent = ret_always_ready ? 100 : 70;
