@@ -10,9 +10,8 @@ read_sdc $::env(SDC)
 source flow/common/wire_rc.tcl
 file mkdir $::env(OUT)
 
-# slow corner, 5% on-chip variation, ideal clocks until the tree is built
-set_timing_derate -early 0.95
-set_timing_derate -late 1.05
+# slow corner with the constraints' derates and uncertainty, and ideal clocks
+# until the tree is built
 estimate_parasitics -placement
 
 # cells of the top's own logic
@@ -40,3 +39,8 @@ report_worst_slack -min -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 write_def $::env(OUT)/binner.def
+
+# a trial global route for congestion, not kept
+set_global_routing_layer_adjustment M2-M7 0.25
+set_routing_layers -signal M2-M7 -clock M4-M7
+global_route -congestion_iterations 30
