@@ -1,4 +1,6 @@
 FLOW_HOME ?= /opt/orfs/flow
+comma := ,
+space := $(subst ,, )
 ASAP7 := $(FLOW_HOME)/platforms/asap7
 THREADS ?= 8
 
@@ -7,6 +9,7 @@ SYNTH_EXE := gatesyn
 PNR_EXE := $(shell command -v laypnr)
 VIEW_EXE := openroad
 SIGNOFF_EXE := signoff
+EQUIV_EXE := eqcheck
 
 # cell libraries at the slow corner, by threshold voltage
 VTS := L R SL
@@ -55,3 +58,28 @@ signoff = $(SIGNOFF_EXE) run $(1) $(2)
 # a script in a plain session of OpenROAD
 # $(1) script, $(2) log
 open_script = $(VIEW_EXE) -no_init -exit $(1) > $(2) 2>&1
+
+# equivalence of a placed netlist with the RTL, with scan_en held at 0 and the
+# scan outputs left out of both; eqcheck refuses paths through the build
+# link and inputs in its own folder, so it runs in the real folder with its
+# inputs one below
+# $(1) top, $(2) RTL files, $(3) netlist, $(4) synthesis stages, $(5) folder,
+# $(6) macro Liberty files
+equivalence = rm -rf $(5) && mkdir -p $(5)/in && cp -r $(4) $(5)/in/stages && \
+  $(SYNTH_EXE) ref --top $(1) $(foreach lib,$(call slow_libs,$(VTS)) $(6),--lib $(lib)) \
+    --remove-port scan_out -o $(5)/in/ref.v --findings $(5)/in/findings.txt $(2) > $(5)/ref.log 2>&1 && \
+  python3 tools/drop_outputs.py $(3) $(5)/in/net.v scan_out && \
+  { echo "input_paths:"; \
+    echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+    echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+    echo "verilog_design1_top: '$(1)'"; \
+    echo "verilog_design2_top: '$(1)'"; \
+    echo "liberty_files: [$(subst $(space),$(comma) ,$(strip $(foreach lib,$(call slow_libs,$(VTS)) $(6),'$(lib)')))]"; \
+    echo "mode: replace"; \
+    echo "golden_x: free"; \
+    echo "coarse_cells: true"; \
+    echo "clock: ['clk']"; \
+    echo "constants: {scan_en: 0}"; \
+    echo "hints: ['in/stages']"; \
+    echo "budget_wall_s: 900"; } > $(5)/job.yaml && \
+  cd $$(realpath $(5)) && $(EQUIV_EXE) --config job.yaml > eqcheck.log 2>&1
