@@ -20,7 +20,7 @@ include flow/bin_slice/bin_slice.mk
 -include flow/binner/binner.mk
 
 .PHONY: all model sim check-floorplan clean
-all: place-slice early-slice check-floorplan
+all: place-slice early-slice equiv-slice check-floorplan
 
 model:
 	$(MAKE) -C model/murphi model

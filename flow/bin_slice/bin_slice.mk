@@ -23,7 +23,7 @@ SLICE_FLOORPLAN := $(call stamp,$(SLICE_STAMPS),floorplan,$(SLICE_FLOORPLAN_HASH
 SLICE_PLACE_HASH := $(call content_hash,flow/common/scan_stitch.tcl flow/common/report_placed.tcl,$(SLICE_FLOORPLAN_HASH))
 SLICE_PLACE := $(call stamp,$(SLICE_STAMPS),place,$(SLICE_PLACE_HASH))
 
-.PHONY: synth-slice floorplan-slice place-slice early-slice check-floorplan-slice
+.PHONY: synth-slice floorplan-slice place-slice early-slice check-floorplan-slice equiv-slice
 synth-slice: $(SLICE_SYNTH)
 floorplan-slice: $(SLICE_FLOORPLAN)
 place-slice: $(SLICE_PLACE)
@@ -55,6 +55,11 @@ $(SLICE_PLACE): | $(SLICE_FLOORPLAN)
 # early sign-off of the constraints and taps on the placed slice
 early-slice: $(SLICE_PLACE)
 	$(call signoff,signoff/bin_slice.toml,--early $(SLICE_BUILD)/place/placed.def --out build/signoff_early_slice)
+
+# the placed netlist against the RTL, with scan held off
+equiv-slice: $(SLICE_PLACE)
+	$(call equivalence,$(SLICE),$(SLICE_RTL),$(SLICE_BUILD)/place/placed.v,$(SLICE_BUILD)/synth/stages,$(SLICE_BUILD)/equiv,$(SLICE_MACRO_LIBS))
+	grep -h "Verdict" $(SLICE_BUILD)/equiv/eqcheck.log
 
 # the project's own checks on the placed slice
 SLICE_LEFS = $(ASAP7)/lef/asap7_tech_1x_201209.lef $(call cell_lefs,$(VTS)) $(SLICE_MACRO_LEFS)

@@ -1,4 +1,4 @@
-# placed timing at the slow corner, and the placed DEF
+# placed timing at the slow corner, and the placed DEF and netlist
 set out $::env(OUT)
 file mkdir $out
 
@@ -20,3 +20,4 @@ report_design_area > $out/area.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.rpt
 
 write_def $out/placed.def
+write_verilog -remove_cells {TAPCELL*} $out/placed.v
