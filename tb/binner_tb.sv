@@ -329,7 +329,7 @@ module binner_tb;
       reset_b_time = $realtime + clk_period / 2.0;
       prim_ready_seen = 1'b0;
       req_ready_seen = 1'b0;
-      if (grid_settle < reset_b_time + 24.0 * ring_period + 2.0) grid_settle = reset_b_time + 24.0 * ring_period + 2.0;
+      if (grid_settle < reset_b_time + 24.0 * ring_period + 6.0 * clk_period) grid_settle = reset_b_time + 24.0 * ring_period + 6.0 * clk_period;
       if (cfg_settle < reset_b_time + 24.0 * ring_period + 6.0 * clk_period) cfg_settle = reset_b_time + 24.0 * ring_period + 6.0 * clk_period;
     end
     rst_n_sampled = rst_n_request;
@@ -603,7 +603,7 @@ module binner_tb;
     if (ring_rst_request && !ring_rst_sampled) begin
       ring_b = ring_edge_index;
       ring_reset_open = 1'b0;
-      if (grid_settle < edge_time + 15.0 * ring_period + 2.0) grid_settle = edge_time + 15.0 * ring_period + 2.0;
+      if (grid_settle < edge_time + 15.0 * ring_period + 6.0 * clk_period) grid_settle = edge_time + 15.0 * ring_period + 6.0 * clk_period;
       if (cfg_settle < edge_time + 15.0 * ring_period + 6.0 * clk_period) cfg_settle = edge_time + 15.0 * ring_period + 6.0 * clk_period;
       if (alarm_cleared < edge_time) alarm_cleared = edge_time;
     end
@@ -725,7 +725,7 @@ module binner_tb;
         registers.write(item.address[7:0], item.data);
         if (item.address[7:0] == REG_GRID) begin
           if (begin_pending) fail("bench: GRID written while a begin may still be waiting");
-          if (grid_settle < edge_time + 12.0 * ring_period + 2.0) grid_settle = edge_time + 12.0 * ring_period + 2.0;
+          if (grid_settle < edge_time + 12.0 * ring_period + 6.0 * clk_period) grid_settle = edge_time + 12.0 * ring_period + 6.0 * clk_period;
         end
         if (item.address[7:0] == REG_SENSOR_CFG) begin
           cfg_written[item.data[5:0]] = 1'b1;
@@ -1385,12 +1385,44 @@ module binner_tb;
         check_quiet_registers(STATE_READY);
       end
     end
+
+    note("random passes on random grids");
+    random_passes(index, 8, 400);
+    check_quiet_registers(STATE_READY);
+  endtask
+
+  // random passes on random grids, with random gaps and stalls
+  task automatic random_passes(inout int index, input int passes, input int count);
+    int cols_log2;
+    int rows_log2;
+    int bin_log2;
+    int width;
+    for (int pass = 0; pass < passes; pass++) begin
+      cols_log2 = random_range(3, 6);
+      rows_log2 = random_range(2, 5);
+      bin_log2 = random_range(3, 11 - (cols_log2 > rows_log2 ? cols_log2 : rows_log2));
+      if (bin_log2 > 6) bin_log2 = 6;
+      set_grid(cols_log2, rows_log2, bin_log2);
+      ret_always_ready = 1'b0;
+      ret_ready_percent = random_range(30, 100);
+      send_prim(random_descriptor(index++) | (128'd1 << 112));
+      for (int i = 0; i < count; i++) begin
+        width = chance(10) ? 8 : 2;
+        send_prim(random_descriptor(index++, width, width), chance(90) ? 0 : random_below(5));
+      end
+      send_prim(random_descriptor(index++) | (128'd1 << 113));
+      wait_prims();
+      for (int i = 0; i < count / 2; i++) send_request(11'(random32()), chance(90) ? 0 : random_below(5));
+      wait_lists();
+    end
+    ret_always_ready = 1'b1;
+    ret_ready_percent = 100;
   endtask
 
   // overflowing bins, and a stall between two appends to one bin
 
   task automatic stall_pattern(inout int index, input int row_base);
-    int order[$];
+    int idle;
     // the first four rows filled to three entries and the last two to two
     send_prim(empty_descriptor(index++, 1, 0));
     for (int round = 0; round < 3; round++)
@@ -1415,9 +1447,39 @@ module binner_tb;
       send_prim(box(index++, 16 * random_below(4), 16 * random_below(4) + 15, row, row));
     end
     send_prim(empty_descriptor(index++, 0, 1));
+    prim_accept_log.delete();
+    prim_logging = 1'b1;
     wait_prims();
+    prim_logging = 1'b0;
+    idle = 0;
+    for (int i = 1; i < prim_accept_log.size(); i++)
+      if (prim_accept_log[i] - prim_accept_log[i - 1] < 64) idle += prim_accept_log[i] - prim_accept_log[i - 1] - 1;
+    note($sformatf("mask queue pattern at row %0d: %0d descriptors, %0d cycles held back", row_base, prim_accept_log.size(), idle));
     for (int row = row_base; row < row_base + 6; row++)
       for (int column = 0; column < 64; column++) send_request(bin_code(column, row));
+    wait_lists();
+  endtask
+
+  // Bins a = (2j, r) and c = (2j + 2, r) of half 0 at three entries and b = (2j + 1, r) of half 1
+  // at two. After a burst of words completed in both halves for different mask rows, an aligned
+  // box completes a's word and writes b's table entry, and an unaligned box then completes b's
+  // word while half 1's mask queue is still full, so b's second append stalls in the modify stage.
+  task automatic modify_stall_pattern(inout int index, input int block, input int row, input int burst);
+    send_prim(empty_descriptor(index++, 1, 0));
+    for (int n = 0; n < 3; n++) begin
+      send_prim(box(index++, 16 * block, 16 * block + 7, row, row));
+      send_prim(box(index++, 16 * block + 16, 16 * block + 23, row, row));
+      if (n < 2) send_prim(box(index++, 16 * block + 8, 16 * block + 15, row, row));
+      for (int k = 0; k < burst; k++) send_prim(box(index++, 16 * (k % 4), 16 * (k % 4) + 15, row + 2 + 2 * (k / 4), row + 2 + 2 * (k / 4)));
+    end
+    for (int k = 0; k < burst; k++) send_prim(box(index++, 16 * (k % 4), 16 * (k % 4) + 15, row + 2 + 2 * (k / 4), row + 2 + 2 * (k / 4)));
+    send_prim(box(index++, 16 * block, 16 * block + 15, row, row));
+    send_prim(box(index++, 16 * block + 8, 16 * block + 23, row, row));
+    for (int k = 0; k < 8; k++) send_prim(box(index++, 16 * block, 16 * block + 23, row, row));
+    send_prim(empty_descriptor(index++, 0, 1));
+    wait_prims();
+    for (int r = row; r < row + 2 + 2 * ((burst + 3) / 4); r += 1)
+      for (int column = 0; column < 64; column++) send_request(bin_code(column, r));
     wait_lists();
   endtask
 
@@ -1480,6 +1542,7 @@ module binner_tb;
     ret_always_ready = 1'b1;
     set_grid(6, 5, 5);
     for (int base = 0; base < 26; base += 6) stall_pattern(index, base);
+    for (int round = 0; round < 9; round++) modify_stall_pattern(index, round % 3, 2 * (round % 4), 4 + round % 4);
 
     note("dense random appends");
     send_prim(empty_descriptor(index++, 1, 0));
