@@ -35,5 +35,11 @@ endif
 
 check-floorplan: check-floorplan-slice slvt-slice utilization-slice
 
+# the top level, once its fragment is in place
+ifneq ($(wildcard flow/binner/binner.mk),)
+all: place-top early-top check-floorplan-top
+check-floorplan: check-floorplan-top
+endif
+
 clean:
-	rm -rf build/bin_slice
+	rm -rf build/bin_slice build/signoff_early_slice build/binner build/signoff_early_top
