@@ -9,8 +9,7 @@ set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 
-# standard cells and macros over the core, as the plan counts them, with fill
-# and decap cells left out
+# cells and macros over the core, fill and decap left out
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
