@@ -65,6 +65,13 @@ module bin_slice #(
     bin_log2  <= grid_bin_log2;
   end
 
+  // slice number, tied at the top
+  logic [2:0] slice_number;
+
+  always_ff @(posedge clk) begin
+    slice_number <= slice_id;
+  end
+
   // region word base {row[R-1:1], lcol[C-4:0]} * 2^(13-C-R)
   logic [3:0] row_shift;
   logic [3:0] column_shift;
@@ -163,7 +170,7 @@ module bin_slice #(
   ) u_bin_walk (
     .clk            (binning_clk),
     .rst            (reset),
-    .slice_id       (slice_id),
+    .slice_id       (slice_number),
     .head_valid     (head_valid),
     .head_index     (head_index),
     .head_x0        (head_x0),
@@ -203,7 +210,7 @@ module bin_slice #(
   ) u_bin_test (
     .clk         (binning_clk),
     .rst         (reset),
-    .slice_id    (slice_id),
+    .slice_id    (slice_number),
     .bin_log2    (bin_log2),
     .advance     (advance),
     .group_valid (group_valid),

@@ -35,8 +35,9 @@ module bin_walk #(
 
   // a cycle covers lane positions offset .. offset + LANES - 1 of the group
   // sequence and looks at the group of position offset + LANES to end the walk
-  localparam int GROUPS = (3 + LANES) / 4 + 1;
-  localparam int GROUP_BITS = $clog2(GROUPS);
+  // a power of two, so that every group index names a computed group
+  localparam int GROUP_BITS = $clog2((3 + LANES) / 4 + 1);
+  localparam int GROUPS = 1 << GROUP_BITS;
 
   // local column range
   logic [6:0] first_sum;
