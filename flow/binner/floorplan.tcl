@@ -166,16 +166,10 @@ proc gates_of {registers} {
   return [lsort -unique $found]
 }
 
-proc receivers {slices depth} {
+# the first registers that a set of nets reaches within depth levels of logic
+proc receivers {nets depth} {
   set found {}
-  set front {}
-  foreach slice $slices {
-    foreach iterm [$slice getITerms] {
-      if {[string match list_* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
-        lappend front [$iterm getNet]
-      }
-    }
-  }
+  set front $nets
   for {set level 0} {$level < $depth && $front ne ""} {incr level} {
     set next {}
     foreach net $front {
@@ -203,7 +197,15 @@ proc receivers {slices depth} {
 set stages {}
 foreach group $groups {
   set slices [lmap name $group {$block findInst $name}]
-  set registers [concat [drivers $slices] [receivers $slices 4]]
+  set list_nets {}
+  foreach slice $slices {
+    foreach iterm [$slice getITerms] {
+      if {[string match list_* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+        lappend list_nets [$iterm getNet]
+      }
+    }
+  }
+  set registers [concat [drivers $slices] [receivers $list_nets 4]]
   lappend stages [lsort -unique [concat $registers [gates_of $registers]]]
 }
 set shared [lmap inst [lindex $stages 0] {expr {$inst in [lindex $stages 1] ? $inst : [continue]}}]
@@ -228,6 +230,30 @@ foreach group $groups members $stages half {west east} {
   }
   utl::info FLW 4 [format "spine %s stage: %d registers at x = %.1f um" $half $count [expr {$middle / double($dbu)}]]
 }
+
+# north link handshakes
+# The registers that prim_valid, req_valid and ret_ready reach are held to the
+# top of the centre channel and the north edge beside it, next to their pins.
+# These inputs arrive 364 to 455 ps into the cycle and feed counters and ready
+# logic, which leaves no time for the 120 um down to the spine.
+set handshakes [lmap port {prim_valid req_valid ret_ready} {[$block findBTerm $port] getNet}]
+set members [receivers $handshakes 20]
+set members [concat $members [gates_of $members]]
+set stage_members [concat {*}$stages]
+set region [odb::dbRegion_create $block north_links]
+$region setRegionType INCLUSIVE
+set reach [expr {round(40.0 * $dbu)}]
+odb::dbBox_create $region $channel_west [expr {[$core yMax] - $reach}] $channel_east [$core yMax]
+odb::dbBox_create $region [expr {$channel_west - $reach}] $north_top [expr {$channel_east + $reach}] [$core yMax]
+set link_group [odb::dbGroup_create $region north_links]
+set count 0
+foreach inst [lsort -unique $members] {
+  if {$inst ni $stage_members} {
+    $link_group addInst $inst
+    incr count
+  }
+}
+utl::info FLW 5 "north link handshakes: $count registers and clock gates at the north edge"
 
 # sensor at the centre of the array, on the site grid
 set array_west [tcl::mathfunc::min {*}[lmap box $slice_boxes {$box xMin}]]
