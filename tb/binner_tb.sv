@@ -288,6 +288,10 @@ module binner_tb;
     $finish;
   endtask
 
+  function automatic void extend(inout realtime settle, input realtime limit);
+    if (settle < limit) settle = limit;
+  endfunction
+
   function automatic bit grid_write_queued();
     foreach (ring_queue[i])
       if (ring_queue[i].write && ring_queue[i].address == {RING_NODE, REG_GRID}) return 1;
@@ -329,8 +333,8 @@ module binner_tb;
       reset_b_time = $realtime + clk_period / 2.0;
       prim_ready_seen = 1'b0;
       req_ready_seen = 1'b0;
-      if (grid_settle < reset_b_time + 24.0 * ring_period + 6.0 * clk_period) grid_settle = reset_b_time + 24.0 * ring_period + 6.0 * clk_period;
-      if (cfg_settle < reset_b_time + 24.0 * ring_period + 6.0 * clk_period) cfg_settle = reset_b_time + 24.0 * ring_period + 6.0 * clk_period;
+      extend(grid_settle, reset_b_time + 24.0 * ring_period + 6.0 * clk_period);
+      extend(cfg_settle, reset_b_time + 24.0 * ring_period + 6.0 * clk_period);
     end
     rst_n_sampled = rst_n_request;
     grid_open = reset_open || ring_reset_open;
@@ -603,9 +607,9 @@ module binner_tb;
     if (ring_rst_request && !ring_rst_sampled) begin
       ring_b = ring_edge_index;
       ring_reset_open = 1'b0;
-      if (grid_settle < edge_time + 15.0 * ring_period + 6.0 * clk_period) grid_settle = edge_time + 15.0 * ring_period + 6.0 * clk_period;
-      if (cfg_settle < edge_time + 15.0 * ring_period + 6.0 * clk_period) cfg_settle = edge_time + 15.0 * ring_period + 6.0 * clk_period;
-      if (alarm_cleared < edge_time) alarm_cleared = edge_time;
+      extend(grid_settle, edge_time + 15.0 * ring_period + 6.0 * clk_period);
+      extend(cfg_settle, edge_time + 15.0 * ring_period + 6.0 * clk_period);
+      extend(alarm_cleared, edge_time);
     end
     ring_rst_sampled = ring_rst_request;
     grid_open = reset_open || ring_reset_open;
@@ -614,7 +618,7 @@ module binner_tb;
     // registers take their reset values once the reset acts
     if (ring_a >= 0 && ring_edge_index == ring_a + 1) begin
       registers.reset();
-      if (alarm_cleared < edge_time) alarm_cleared = edge_time;
+      extend(alarm_cleared, edge_time);
     end
 
     check_ring_output();
@@ -725,7 +729,7 @@ module binner_tb;
         registers.write(item.address[7:0], item.data);
         if (item.address[7:0] == REG_GRID) begin
           if (begin_pending) fail("bench: GRID written while a begin may still be waiting");
-          if (grid_settle < edge_time + 12.0 * ring_period + 6.0 * clk_period) grid_settle = edge_time + 12.0 * ring_period + 6.0 * clk_period;
+          extend(grid_settle, edge_time + 12.0 * ring_period + 6.0 * clk_period);
         end
         if (item.address[7:0] == REG_SENSOR_CFG) begin
           cfg_written[item.data[5:0]] = 1'b1;
@@ -902,6 +906,9 @@ module binner_tb;
     x0 = random_range(-unit, columns * unit - 1);
     y0 = random_range(-unit, rows * unit - 1);
     disparity = random_range(-3 * unit, 3 * unit);
+    if (chance(2)) return make_descriptor(index, int'($signed(16'(random32()))), int'($signed(16'(random32()))),
+                                          int'($signed(16'(random32()))), int'($signed(16'(random32()))),
+                                          int'($signed(16'(random32()))), int'($signed(16'(random32()))), 0, 0, 14'(random32()));
     if (chance(3)) return make_descriptor(index, x0 + width, y0, x0, y0 + height, 0, 0, 0, 0, 14'(random32()));
     if (chance(3)) return make_descriptor(index, x0, y0, x0 + width, y0 + height, disparity + 40, disparity, 0, 0, 14'(random32()));
     return make_descriptor(index, x0, y0, x0 + width, y0 + height, disparity, disparity + random_below(unit),
