@@ -36,6 +36,10 @@ synthesize = mkdir -p $(4) && \
   SYNTH_DONT_USE='$(DONT_USE)' SYNTH_THREADS=$(THREADS) \
   $(SYNTH_EXE) tools/synth.tcl > $(4)/synth.log 2>&1
 
+# the size and the clock estimate that synthesis printed
+# $(1) output folder
+synthesis_summary = grep -h "FLOW-040" $(1)/synth.log
+
 # layout: OpenROAD-flow-scripts run by the router in place of openroad
 # $(1) level, $(2) stages
 layout = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -83,3 +87,7 @@ equivalence = rm -rf $(5) && mkdir -p $(5)/in && cp -r $(4) $(5)/in/stages && \
     echo "hints: ['in/stages']"; \
     echo "budget_wall_s: 900"; } > $(5)/job.yaml && \
   cd $$(realpath $(5)) && $(EQUIV_EXE) --config job.yaml > eqcheck.log 2>&1
+
+# the verdict of an equivalence run
+# $(1) folder
+equivalence_verdict = grep -h "Verdict" $(1)/eqcheck.log
