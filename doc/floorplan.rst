@@ -335,6 +335,16 @@ slice's pins face the spine.
      - MX
      - 381.888, 140.980
 
+Rows
+----
+
+Rows stand only where the top's logic goes: across the spine, up and down the
+centre channel, which the north buses and the clock descend, and along the
+north and south edges, where the ports are buffered. The other two channels
+and the west and east edges carry no logic, so they have no rows, which saves
+the endcap pair that every 0.27 um row there would need. The rows hold
+19,425 um2, cut 1 um clear of the slices and 3 um clear of the sensor.
+
 Spine stages
 ------------
 
@@ -347,6 +357,17 @@ gates of both. A register that serves both halves, such as the slices' reset
 register, stays free. Each half's 212 registers and clock gates are held to a
 region 40 um wide across the spine, centred at x = 126.0 um in the west half
 and 377.9 um in the east half. Other cells may share the regions.
+
+North links
+-----------
+
+``prim_valid``, ``req_valid`` and ``ret_ready`` arrive 455, 364 and 409 ps
+into the cycle and feed the skid buffer's count, the request order and the
+return queue's count and pointers. The registers that they reach through
+logic, 59 with their clock gates, are held to a region at the top of the
+centre channel and along the north edge 40 um either side of it, next to their
+pins. Left free, the return queue's count was placed at the south side of the
+spine, 135 um from ``ret_ready``, and missed by 110.6 ps.
 
 Sensor
 ------
@@ -467,7 +488,7 @@ Placement
 
 Placement runs at a target density of 0.45 and is timing and routability
 driven. The cells gather along the spine around the sensor's halo, in the two
-stage regions, and up the centre channel below the north pins.
+stage regions, and up the centre channel to the north pins.
 
 .. list-table::
    :header-rows: 1
@@ -476,25 +497,29 @@ stage regions, and up the centre channel below the north pins.
    * - figure
      - value
    * - cells from synthesis
-     - 7,088 (2,893 registers)
+     - 6,912 (2,893 registers)
    * - placed cells, with port buffers and repair
-     - 10,077, 1,508 um2
+     - 10,117, 1,507 um2 (7.8% of the rows)
    * - taps and endcaps
-     - 9,782
+     - 3,782
    * - worst setup slack, slow corner
-     - +65.6 ps
+     - +19.3 ps
    * - total negative setup slack
      - 0
    * - worst hold slack, slow corner
-     - +7.9 ps
+     - +7.7 ps
+   * - trial global route
+     - one gcell edge one track over its adjusted capacity
 
-Timing is taken with ideal clocks, 5% derates, the 27 ps setup uncertainty and
-the functional mode's case analysis, with the slices timed by the abstract of
-the placed slice. These are estimates until the clock tree is built and the
-slices are routed. The three latest paths start at input ports and pass about
-ten gates: ``prim_valid`` to ``u_req_in.req_ready`` (+65.6 ps) and
-``ret_ready`` to ``u_ret_merge.queue_count[4]`` and ``[3]`` (+67.4 and
-+76.2 ps), the last through a ripple of four full adders.
+Timing is taken with ideal clocks, the constraints' derates (5%, and 10% on
+the sensor), the 27 ps setup uncertainty and the functional mode's case
+analysis, with the slices timed by the abstract of the placed slice. These are
+estimates until the clock tree is built and the slices are routed. The latest
+path runs from ``scan_in[11]`` at the south edge to the far east end of
+``u_slice_5``'s north edge (+19.3 ps), about 330 um with the 409 ps input
+delay. The latest functional paths are ``prim_valid`` to
+``u_req_in.req_ready`` (+40.2 ps) and ``prim_data[70]`` to
+``u_prim_in.head[70]`` (+43.1 ps).
 
 Checks
 ------
