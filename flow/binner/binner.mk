@@ -72,7 +72,7 @@ place-top: $(TOP_PLACE)
 $(TOP_SYNTH): $(TOP_RTL) $(TOP_SDC) $(SLICE_VIEWS)/bin_slice.lef $(TOP_BUILD)/placeholder/bin_slice.lef
 	$(call clear_stamps,$(TOP_STAMPS),synth)
 	$(call synthesize,$(TOP),$(TOP_RTL),$(TOP_SDC),$(TOP_BUILD)/synth,$(TOP_MACRO_LEFS),$(TOP_MACRO_LIBS))
-	grep -h "FLOW-040" $(TOP_BUILD)/synth/synth.log
+	$(call synthesis_summary,$(TOP_BUILD)/synth)
 	touch $@
 
 $(TOP_FLOORPLAN): $(TOP_SYNTH)
