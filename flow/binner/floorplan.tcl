@@ -267,8 +267,11 @@ foreach inst [$block getInsts] {
 }
 set sensor_width [expr {double([[$sensor getMaster] getWidth]) / $dbu}]
 set sensor_height [expr {double([[$sensor getMaster] getHeight]) / $dbu}]
-set sensor_x [expr {0.054 * round(($centre_x - $sensor_width / 2.0) / 0.054)}]
-set sensor_y [expr {0.27 * round(($centre_y - $sensor_height / 2.0) / 0.27)}]
+set site [[lindex [$block getRows] 0] getSite]
+set site_width [expr {double([$site getWidth]) / $dbu}]
+set site_height [expr {double([$site getHeight]) / $dbu}]
+set sensor_x [expr {$site_width * round(($centre_x - $sensor_width / 2.0) / $site_width)}]
+set sensor_y [expr {$site_height * round(($centre_y - $sensor_height / 2.0) / $site_height)}]
 place_macro -macro_name [$sensor getName] -location [list $sensor_x $sensor_y] -orientation R0 -exact
 $sensor setPlacementStatus FIRM
 
@@ -278,9 +281,9 @@ $sensor setPlacementStatus FIRM
 set box [$sensor getBBox]
 set halo_dbu [expr {round($halo * $dbu)}]
 odb::dbBox_create $sensor $halo_dbu $halo_dbu $halo_dbu $halo_dbu
-set keepout [odb::dbBlockage_create $block \
+odb::dbBlockage_create $block \
   [expr {[$box xMin] - $halo_dbu}] [expr {[$box yMin] - $halo_dbu}] \
-  [expr {[$box xMax] + $halo_dbu}] [expr {[$box yMax] + $halo_dbu}]]
+  [expr {[$box xMax] + $halo_dbu}] [expr {[$box yMax] + $halo_dbu}]
 
 utl::info FLW 3 [format "sensor centre at %.3f %.3f, array centre %.3f %.3f" \
   [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] \
