@@ -159,6 +159,7 @@ module binner_tb;
   int          prim_accepted = 0;
   int          prim_lost = 0;
   int          prim_accept_log[$];
+  int unsigned prim_append_log[$];
   bit          prim_logging = 1'b0;
 
   typedef struct {
@@ -502,6 +503,7 @@ module binner_tb;
       if (prims_since_begin == 3) begin_pending = 1'b0;
     end
     lists.bin_descriptor(prim_data);
+    if (prim_logging) prim_append_log.push_back(lists.appends);
     pass_open = !descriptor_end(prim_data);
   endtask
 
@@ -992,7 +994,7 @@ module binner_tb;
 
   // throughput over a logged stretch of acceptances, from the first after the clear to the last
 
-  function automatic int rate_per_kcycle(output int first, output int last, output int count);
+  function automatic int rate_per_kcycle(output int first, output int last, output int count, output int appends);
     int start;
     start = 0;
     for (int i = 1; i < prim_accept_log.size(); i++)
@@ -1000,6 +1002,8 @@ module binner_tb;
     first = prim_accept_log[start];
     last = prim_accept_log[prim_accept_log.size() - 1];
     count = prim_accept_log.size() - start;
+    appends = int'(prim_append_log[prim_append_log.size() - 1]);
+    if (start > 0) appends -= int'(prim_append_log[start - 1]);
     return count * 1000 / (last - first + 1);
   endfunction
 
@@ -1013,6 +1017,7 @@ module binner_tb;
     int first;
     int last;
     int count;
+    int appends;
     bit flip;
     power_up();
     sensor_random = 1'b1;
@@ -1042,8 +1047,8 @@ module binner_tb;
     alarm_pulse_request = 1'b1;
     wait_prims();
     prim_logging = 1'b0;
-    rate = rate_per_kcycle(first, last, count);
-    note($sformatf("binning: %0d descriptors accepted over edges %0d to %0d, %0d appends",
+    rate = rate_per_kcycle(first, last, count, appends);
+    note($sformatf("binning: %0d descriptors accepted over edges %0d to %0d, %0d appends in all",
                    count, first, last, lists.appends));
     read_all_bins(64);
     check_quiet_registers(STATE_READY);
@@ -1455,6 +1460,7 @@ module binner_tb;
     end
     send_prim(empty_descriptor(index++, 0, 1));
     prim_accept_log.delete();
+    prim_append_log.delete();
     prim_logging = 1'b1;
     wait_prims();
     prim_logging = 1'b0;
@@ -1576,15 +1582,14 @@ module binner_tb;
     int taken;
     int appends;
     prim_accept_log.delete();
+    prim_append_log.delete();
     prim_logging = 1'b1;
     descriptors[0][112] = 1'b1;
     descriptors[descriptors.size() - 1][113] = 1'b1;
-    appends = 0;
     foreach (descriptors[i]) send_prim(descriptors[i]);
     wait_prims();
     prim_logging = 1'b0;
-    rate = rate_per_kcycle(first, last, taken);
-    appends = lists.appends;
+    rate = rate_per_kcycle(first, last, taken, appends);
     $display("FIGURE %s_prims_per_kcycle %0d", name, rate);
     $display("FIGURE %s_appends_per_kcycle %0d", name, appends * 1000 / (last - first + 1));
     if (check_rate && rate < 1000) fail($sformatf("%s: %0d descriptors per 1,000 cycles", name, rate));
