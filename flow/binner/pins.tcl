@@ -21,11 +21,25 @@ proc ports {patterns} {
   return $names
 }
 
+# the track of a layer nearest a position, and the layer's track step, in um
+proc track {layer position} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+  if {[[[ord::get_db_tech] findLayer $layer] getDirection] eq "VERTICAL"} {
+    lassign [$grid getGridPatternX 0] origin count step
+  } else {
+    lassign [$grid getGridPatternY 0] origin count step
+  }
+  set index [expr {round(($position * $dbu - $origin) / double($step))}]
+  return [list [expr {($origin + $index * $step) / double($dbu)}] [expr {double($step) / $dbu}]]
+}
+
 # one row of pins along an edge, from the first position on in steps of pitch
 proc place_row {names edge layer first pitch} {
   global die_width die_height
   set depth 0.4
-  set width [expr {$layer eq "M7" ? 0.032 : 0.024}]
+  set width [expr {double([[[ord::get_db_tech] findLayer $layer] getWidth]) / [[ord::get_db_block] getDbUnitsPerMicron]}]
   set position $first
   foreach name $names {
     switch $edge {
@@ -52,28 +66,29 @@ set centre_x [expr {$::env(SLICE_EDGE) + 2 * $slice_width + 1.5 * $::env(SLICE_C
 set centre_y [expr {$::env(SLICE_EDGE) + $slice_height + $::env(SPINE_HEIGHT) / 2.0}]
 
 # north: the primitive link west of the clock, requests and returns east of it
-# The buses leave the pins on M7, which passes over the middle slices and
-# down the centre channel to the spine.
-set pitch 0.128
-set clock_x [expr {0.016 + 0.064 * round(($centre_x - 0.016) / 0.064)}]
+# The buses leave the pins on M7, two tracks apart, which pass over the middle
+# slices and down the centre channel to the spine.
+lassign [track M7 $centre_x] clock_x step
+set pitch [expr {2 * $step}]
 place_row {clk rst_n} north M7 $clock_x $pitch
 set west [ports {prim_valid prim_ready prim_data*}]
 place_row [lreverse $west] north M7 [expr {$clock_x - $pitch}] [expr {-$pitch}]
 set east [ports {req_valid req_ready req_bin* ret_valid ret_ready ret_last ret_overflow ret_data*}]
 place_row $east north M7 [expr {$clock_x + 2 * $pitch}] $pitch
 
-# south: sensor outputs and scan, below the centre channel
+# south: sensor outputs and scan, below the centre channel, three M5 tracks apart
 set south [ports {sens_alarm sens_droop* sens_temp_valid sens_temp* scan_en scan_in* scan_out*}]
-set pitch 0.144
-set first [expr {0.012 + 0.048 * round(($centre_x - $pitch * ([llength $south] - 1) / 2.0 - 0.012) / 0.048)}]
+set pitch [expr {3 * [lindex [track M5 0] 1]}]
+set first [lindex [track M5 [expr {$centre_x - $pitch * ([llength $south] - 1) / 2.0}]] 0]
 place_row $south south M5 $first $pitch
 
-# west and east: the register ring, level with the spine
+# west and east: the register ring, level with the spine, three M4 tracks apart
+set pitch [expr {3 * [lindex [track M4 0] 1]}]
 set west [ports {ring_clk ring_rst_n ring_in_valid ring_in_write ring_in_addr* ring_in_data*}]
-set first [expr {0.012 + 0.048 * round(($centre_y - $pitch * ([llength $west] - 1) / 2.0 - 0.012) / 0.048)}]
+set first [lindex [track M4 [expr {$centre_y - $pitch * ([llength $west] - 1) / 2.0}]] 0]
 place_row $west west M4 $first $pitch
 set east [ports {ring_out_valid ring_out_write ring_out_addr* ring_out_data*}]
-set first [expr {0.012 + 0.048 * round(($centre_y - $pitch * ([llength $east] - 1) / 2.0 - 0.012) / 0.048)}]
+set first [lindex [track M4 [expr {$centre_y - $pitch * ([llength $east] - 1) / 2.0}]] 0]
 place_row $east east M4 $first $pitch
 
 set unplaced [lmap bterm [$block getBTerms] {
