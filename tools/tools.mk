@@ -47,6 +47,12 @@ layout = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) \
   DONT_USE_CELLS='$(DONT_USE)' $(2)
 
+# clock tree options: the router's tree builder spends skew on late paths
+# unless its skew is bounded, which took port registers 30 to 47 ps off the
+# mean clock arrival; with no skew on purpose, repair keeps the tree as built
+# $(1) buffer cells
+clock_tree_args = -buf_list $(1) -max_skew 0
+
 # a script in a plain session of the router
 # $(1) script, $(2) log
 pnr_script = $(PNR_EXE) -no_init -threads $(THREADS) -exit $(1) > $(2) 2>&1
