@@ -1,0 +1,74 @@
+CI_BUILD := build/ci
+CI_THREADS := 4
+CI_STEPS := function-slice function-top place-slice check-placed-slice equiv-slice \
+  early-slice early-top check-floorplan
+
+.PHONY: ci $(addprefix ci-,$(CI_STEPS))
+
+# every step runs, each with its own log; a failed step shows its log's last line
+ci:
+	@rm -rf $(CI_BUILD) && mkdir -p $(CI_BUILD)
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory ci-$$step THREADS=$(CI_THREADS) > $(CI_BUILD)/$$step.log 2>&1; then \
+	    result=PASS; passed=$$((passed + 1)); reason=""; \
+	  else \
+	    result=FAIL; failed=$$((failed + 1)); \
+	    reason=$$(grep -v -e '^\s*$$' -e '^make' $(CI_BUILD)/$$step.log | tail -n 1 | cut -c1-160); \
+	  fi; \
+	  printf '%s %-20s %5d s  %s\n' $$result $$step $$(($$(date +%s) - start)) "$$reason"; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# lock, design, bench and mutants: a partial verdict, or an open one whose
+# failures are all pending
+ci_function = $(call signoff,signoff/$(1).toml,-j $(CI_THREADS) --only lock,design,bench,mutants --out $(CI_BUILD)/function_$(1)) \
+  | tee $(CI_BUILD)/function_$(1).verdict; \
+  tail -n 1 $(CI_BUILD)/function_$(1).verdict | grep -Eq '^SIGNOFF (PARTIAL|OPEN)'
+
+ci-function-slice:
+	$(call ci_function,bin_slice)
+
+ci-function-top:
+	$(call ci_function,binner)
+
+# the slice through placement, then its constraints in both modes, its macros
+# and its supplies on the placed database
+ci-place-slice:
+	$(MAKE) --no-print-directory place-slice
+
+ci_placed = test -e $(SLICE_PLACE) || { echo "the slice is not placed"; exit 1; }
+
+ci-check-placed-slice:
+	@$(ci_placed)
+	status=0; \
+	for sdc in constraints/bin_slice_func.sdc constraints/bin_slice_shift.sdc; do \
+	  mode=$$(basename $$sdc .sdc); \
+	  ODB=$(SLICE_ORFS)/3_place.odb SDC=$$sdc LIBS='$(call slow_libs,$(VTS)) $(SLICE_MACRO_LIBS)' \
+	    $(call pnr_script,scripts/ci_check_placed.tcl,$(CI_BUILD)/check_placed_$$mode.log) || status=1; \
+	  grep -h '^ci_check_placed:' $(CI_BUILD)/check_placed_$$mode.log | sed "s/^/$$mode /" || status=1; \
+	done; \
+	exit $$status
+
+ci-equiv-slice:
+	@$(ci_placed)
+	$(MAKE) --no-print-directory equiv-slice
+
+# early sign-off of each level on its placed DEF; the top is placed against the
+# abstract of the placed slice
+ci_early = | tee $(1); tail -n 1 $(1) | grep -q '^SIGNOFF PARTIAL'
+
+ci-early-slice:
+	@$(ci_placed)
+	$(MAKE) --no-print-directory early-slice $(call ci_early,$(CI_BUILD)/early_slice.verdict)
+
+ci-early-top:
+	@$(ci_placed)
+	$(MAKE) --no-print-directory early-top $(call ci_early,$(CI_BUILD)/early_top.verdict)
+
+# floorplan, scan and layer targets of both placed levels
+ci-check-floorplan:
+	@$(ci_placed)
+	$(MAKE) --no-print-directory check-floorplan
