@@ -24,7 +24,8 @@ ci:
 
 # lock, design, bench and mutants: a partial verdict, or an open one whose
 # failures are all pending
-ci_function = $(call signoff,signoff/$(1).toml,-j $(CI_THREADS) --only lock,design,bench,mutants --out $(CI_BUILD)/function_$(1)) \
+CI_FUNCTION := lock$(comma)design$(comma)bench$(comma)mutants
+ci_function = $(call signoff,signoff/$(1).toml,-j $(CI_THREADS) --only $(CI_FUNCTION) --out $(CI_BUILD)/function_$(1)) \
   | tee $(CI_BUILD)/function_$(1).verdict; \
   tail -n 1 $(CI_BUILD)/function_$(1).verdict | grep -Eq '^SIGNOFF (PARTIAL|OPEN)'
 
