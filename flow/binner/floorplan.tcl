@@ -232,11 +232,13 @@ foreach group $groups members $stages half {west east} {
 }
 
 # north link handshakes
-# The registers that prim_valid, req_valid and ret_ready reach are held to the
-# top of the centre channel and the north edge beside it, next to their pins.
-# These inputs arrive 364 to 455 ps into the cycle and feed counters and ready
-# logic, which leaves no time for the 120 um down to the spine.
-set handshakes [lmap port {prim_valid req_valid ret_ready} {[$block findBTerm $port] getNet}]
+# The registers that req_valid and ret_ready reach, the request order and the
+# return queue's count and pointers, are held to the top of the centre channel
+# and the north edge beside it, next to their pins. These inputs arrive 364
+# and 409 ps into the cycle and feed counters, which leaves no time for the
+# 120 um down to the spine. prim_valid stays out: its skid buffer count selects
+# 128 head registers that belong beside the range calculation in the spine.
+set handshakes [lmap port {req_valid ret_ready} {[$block findBTerm $port] getNet}]
 set members [receivers $handshakes 20]
 set members [concat $members [gates_of $members]]
 set stage_members [concat {*}$stages]
