@@ -63,7 +63,7 @@ TOP_PLACE := $(call stamp,$(TOP_STAMPS),place,$(TOP_PLACE_HASH))
 
 $(TOP_SYNTH) $(TOP_FLOORPLAN) $(TOP_PLACE) $(SLICE_ABSTRACT): THREADS = 4
 
-.PHONY: abstract-slice synth-top floorplan-top place-top early-top check-floorplan-top fault-top picture-top
+.PHONY: abstract-slice synth-top floorplan-top place-top early-top check-floorplan-top check-placed-top fault-top picture-top
 abstract-slice: $(SLICE_ABSTRACT)
 synth-top: $(TOP_SYNTH)
 floorplan-top: $(TOP_FLOORPLAN)
@@ -97,6 +97,18 @@ check-floorplan-top: $(TOP_PLACE)
 	  $(call pnr_script,flow/binner/check_floorplan.tcl,$(TOP_BUILD)/check_floorplan.log) \
 	  || { grep -E "^(PASS|FAIL)" $(TOP_BUILD)/check_floorplan.log; exit 1; }
 	grep -E "^(PASS|FAIL)" $(TOP_BUILD)/check_floorplan.log
+
+# the placed top against both modes' constraints: unconstrained endpoints,
+# constraints that match nothing, illegal macros and unconnected supplies
+check-placed-top: $(TOP_PLACE)
+	status=0; \
+	for sdc in constraints/binner_func.sdc constraints/binner_shift.sdc; do \
+	  mode=$$(basename $$sdc .sdc); \
+	  ODB=$(TOP_ORFS)/3_place.odb SDC=$$sdc LIBS='$(call slow_libs,$(VTS)) $(TOP_MACRO_LIBS)' \
+	    $(call pnr_script,scripts/ci_check_placed.tcl,$(TOP_BUILD)/check_placed_$$mode.log) || status=1; \
+	  grep -h '^ci_check_placed:' $(TOP_BUILD)/check_placed_$$mode.log | sed "s/^/$$mode /" || status=1; \
+	done; \
+	exit $$status
 
 # one deliberate floorplan fault in a placed DEF, for the checks above
 fault-top:

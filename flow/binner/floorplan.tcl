@@ -257,7 +257,7 @@ foreach inst [lsort -unique $members] {
 }
 utl::info FLW 5 "north link handshakes: $count registers and clock gates at the north edge"
 
-# sensor at the centre of the array, on the site grid
+# sensor at the centre of the array, its pins snapped to their tracks
 set array_west [tcl::mathfunc::min {*}[lmap box $slice_boxes {$box xMin}]]
 set array_east [tcl::mathfunc::max {*}[lmap box $slice_boxes {$box xMax}]]
 set centre_x [expr {($array_west + $array_east) / 2.0 / $dbu}]
@@ -269,12 +269,9 @@ foreach inst [$block getInsts] {
 }
 set sensor_width [expr {double([[$sensor getMaster] getWidth]) / $dbu}]
 set sensor_height [expr {double([[$sensor getMaster] getHeight]) / $dbu}]
-set site [[lindex [$block getRows] 0] getSite]
-set site_width [expr {double([$site getWidth]) / $dbu}]
-set site_height [expr {double([$site getHeight]) / $dbu}]
-set sensor_x [expr {$site_width * round(($centre_x - $sensor_width / 2.0) / $site_width)}]
-set sensor_y [expr {$site_height * round(($centre_y - $sensor_height / 2.0) / $site_height)}]
-place_macro -macro_name [$sensor getName] -location [list $sensor_x $sensor_y] -orientation R0 -exact
+set sensor_x [expr {$centre_x - $sensor_width / 2.0}]
+set sensor_y [expr {$centre_y - $sensor_height / 2.0}]
+place_macro -macro_name [$sensor getName] -location [list $sensor_x $sensor_y] -orientation R0
 $sensor setPlacementStatus FIRM
 
 # sensor halo
