@@ -30,18 +30,10 @@ set outside [at_mean_arrival clk]
 set input_arrival 409
 set output_required 409
 
-# descriptor broadcast and pass control from the spine
-set broadcast [get_ports -filter "direction == input" {rst clear grid_* desc_*}]
+# descriptor broadcast, pass control and slice number from the spine
+set broadcast [get_ports -filter "direction == input" {rst clear slice_id* grid_* desc_*}]
 set_input_delay {*}$outside -max $input_arrival $broadcast
 set_input_delay {*}$outside -min 0 $broadcast
-
-# slice number
-# slice_id is tied at the top and never changes while the slice runs, so its
-# paths into the bin walk and tests are bounded by one period, not by a
-# budget, and have no hold check
-set_input_delay {*}$outside 0 [get_ports slice_id*]
-set_max_delay 909 -ignore_clock_latency -from [get_ports slice_id*]
-set_false_path -hold -from [get_ports slice_id*]
 
 # credits, end and drop pulses to the spine
 set pulses [get_ports {desc_credit end_retired drop*}]

@@ -43,9 +43,3 @@ name = ["*"]
 modes = ["shift"]
 input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
-
-[[crossing]]
-scheme = "static"
-from = ["slice_id"]
-modes = ["func"]
-reason = "tied at the top to the slice's number; it never changes while the slice runs"
