@@ -333,7 +333,8 @@ in a cycle with no packet, and the other ``ring_out_*`` fields are then 0.
 A write to GRID or SENSOR_CFG takes effect in the register at the edge after
 the packet is sampled, and a read packet sampled later returns the new value.
 STATUS[2:0], DROP_COUNT, SENSOR and ACTIVE_GRID come from the ``clk`` domain
-and are at most 16 ring cycles old. STATUS[9] is set by every alarm pulse at
+and are at most 16 ring cycles old. After a ring reset they read 0 until the
+first snapshot arrives. STATUS[9] is set by every alarm pulse at
 the sensor, however short, within 16 ring cycles.
 
 Resets

@@ -370,30 +370,33 @@ pending, that is while the synchronized acknowledge equals the request. The
 request changes, and returns the new value as acknowledge. The ring side sends
 when a register is written, once after its reset, and while the ``clk`` side's
 synchronized "want" level is 1; the ``clk`` side raises want during its reset
-and lowers it at the first capture after. In reset each side sets its own
-toggle equal to the synchronized copy of the other's, so a reset of one side
-alone neither starts a false capture nor leaves a transfer hanging, and the
-holding register never changes within two ring cycles of a toggle.
+and lowers it at the first capture after. The holding register never changes
+within two ring cycles of a toggle.
 
-Each side in its own reset copies the other's synchronized toggle, with one
-exception. When the ``clk`` domain is in reset and also sees the ring reset
-(through its own ``sync_bit``), its toggles start at 0. Copying would leave
-both toggles unknown forever in a four-state simulation that starts with both
-resets, and then no transfer would ever start.
+Both crossings follow one reset rule. The sending side clears its request
+toggle in its own reset. The receiving side's acknowledge is a plain copy of
+the synchronized request in every cycle, in reset too, and it captures only
+outside its own reset. A reset of the receiver alone therefore closes an open
+transfer without taking it (for the configuration, want then asks for it
+again). A reset of the sender alone can flip the request, and the receiver then
+takes the held value once more. That value is stable, because the sender loads
+nothing until that capture is acknowledged. Every toggle has a known value once
+its own side has been reset, whatever the order of the resets, so a four-state
+simulation leaves no handshake unknown.
 
 ``stat_cross`` runs the same handshake the other way: the ``clk`` side loads a
 snapshot of pass state, drop count, active grid, the latest sensor sample (from
 the sensor's first register stage) and a sticky alarm bit (set by any alarm
 cycle since the last snapshot) whenever no transfer is pending, and holds it
-for 31 ``clk`` cycles after each toggle. The ring side takes snapshots in and
-out of its own reset, but STATUS[9] ignores those taken during the reset. An
-alarm that sets STATUS[9] in the same ring cycle as a write of 1 to clear it
-wins.
+for 31 ``clk`` cycles after each toggle. The ring side clears its copies in its
+own reset, so STATUS[2:0], DROP_COUNT, SENSOR and ACTIVE_GRID read 0 from then
+until the next snapshot arrives. An alarm that sets STATUS[9] in the same ring
+cycle as a write of 1 to clear it wins.
 
-A known weakness follows from the exception above. When the ring reset ends
-before the ``clk`` reset, a snapshot taken before the resets can be delivered
-again after the ring reset, and an alarm seen before the reset can then set
-STATUS[9] again.
+A known weakness follows from the reset rule. A reset of the ``clk`` domain can
+flip the status request, and the ring side then takes the last snapshot from
+before the reset once more. If that snapshot carried an alarm and STATUS[9] was
+cleared since, the alarm sets it again.
 
 Sensor
 ------

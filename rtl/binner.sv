@@ -58,14 +58,6 @@ module binner #(
     .rst   (ring_rst)
   );
 
-  logic ring_rst_seen;
-
-  sync_bit u_ring_reset_seen (
-    .clk (clk),
-    .d   (ring_rst),
-    .q   (ring_rst_seen)
-  );
-
   // slice ports, collected per slice
   logic [7:0]  desc_credit;
   logic [7:0]  end_retired;
@@ -406,7 +398,6 @@ module binner #(
     .ring_written      (ring_written),
     .clk               (clk),
     .rst               (rst),
-    .ring_rst_seen     (ring_rst_seen),
     .pending_cols_log2 (pending_cols_log2),
     .pending_rows_log2 (pending_rows_log2),
     .pending_bin_log2  (pending_bin_log2),
@@ -416,7 +407,6 @@ module binner #(
   stat_cross u_stat_cross (
     .clk             (clk),
     .rst             (rst),
-    .ring_rst_seen   (ring_rst_seen),
     .pass_state      (pass_state),
     .drop_count      (drop_total),
     .grid_cols_log2  (grid_cols_log2),

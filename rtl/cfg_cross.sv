@@ -9,7 +9,6 @@ module cfg_cross (
 
   input  logic       clk,
   input  logic       rst,
-  input  logic       ring_rst_seen,
   output logic [2:0] pending_cols_log2,
   output logic [2:0] pending_rows_log2,
   output logic [2:0] pending_bin_log2,
@@ -47,12 +46,13 @@ module cfg_cross (
   assign quiet = (request == request_delay_1) && (request_delay_1 == request_delay_2);
   assign send  = !ring_rst && idle && quiet && (dirty || ring_written || want_sync);
 
-  // the request follows the acknowledge in reset, so a reset alone leaves no transfer open
+  // a reset that flips the request makes the clk side take the held value once
+  // more, which is stable, since nothing is loaded until that capture is acknowledged
   always_ff @(posedge ring_clk) begin
     request_delay_1 <= request;
     request_delay_2 <= request_delay_1;
     if (ring_rst) begin
-      request <= acknowledge_sync;
+      request <= 1'b0;
       dirty   <= 1'b1;
     end else begin
       if (send) begin
@@ -79,19 +79,22 @@ module cfg_cross (
     .q   (request_sync)
   );
 
-  assign capture = (request_sync != acknowledge);
+  assign capture = !rst && (request_sync != acknowledge);
 
-  // with both domains in reset the acknowledge starts from 0, which also gives it a known value at power-up
+  // the acknowledge copies the request in reset too, so a reset of this side
+  // alone closes an open transfer without taking it, and want asks for it again
+  always_ff @(posedge clk) begin
+    acknowledge <= request_sync;
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      acknowledge       <= ring_rst_seen ? 1'b0 : request_sync;
       want              <= 1'b1;
       pending_cols_log2 <= 3'd6;
       pending_rows_log2 <= 3'd5;
       pending_bin_log2  <= 3'd5;
       sensor_cfg        <= 6'd0;
     end else if (capture) begin
-      acknowledge       <= request_sync;
       want              <= 1'b0;
       pending_cols_log2 <= hold[2:0];
       pending_rows_log2 <= hold[5:3];

@@ -1,7 +1,6 @@
 module stat_cross (
   input  logic        clk,
   input  logic        rst,
-  input  logic        ring_rst_seen,
   input  logic [2:0]  pass_state,
   input  logic [15:0] drop_count,
   input  logic [2:0]  grid_cols_log2,
@@ -48,12 +47,11 @@ module stat_cross (
 
   assign load = !rst && (request == acknowledge_sync) && (quiet_count == 5'd0);
 
-  // with both domains in reset the request starts from 0, which also gives it a known value at power-up
+  // a reset that flips the request makes the ring side take the held snapshot
+  // once more, which is stable, since nothing is loaded until that is acknowledged
   always_comb begin
-    if (rst && ring_rst_seen) begin
+    if (rst) begin
       request_next = 1'b0;
-    end else if (rst) begin
-      request_next = acknowledge_sync;
     end else begin
       request_next = request ^ load;
     end
@@ -81,7 +79,7 @@ module stat_cross (
     end
   end
 
-  // ring side: it captures in and out of its reset, since the snapshot is stable while a toggle is open
+  // ring side: cleared in its reset, then refreshed by the next snapshot
   logic request_sync;
   logic capture;
 
@@ -96,7 +94,17 @@ module stat_cross (
   always_ff @(posedge ring_clk) begin
     acknowledge     <= request_sync;
     ring_alarm_seen <= capture && hold[48] && !ring_rst;
-    if (capture) begin
+    if (ring_rst) begin
+      ring_pass_state <= 3'd0;
+      ring_drop_count <= 16'd0;
+      ring_cols_log2  <= 3'd0;
+      ring_rows_log2  <= 3'd0;
+      ring_bin_log2   <= 3'd0;
+      ring_droop      <= 8'd0;
+      ring_alarm      <= 1'b0;
+      ring_temp       <= 10'd0;
+      ring_temp_valid <= 1'b0;
+    end else if (capture) begin
       ring_pass_state <= hold[2:0];
       ring_drop_count <= hold[18:3];
       ring_cols_log2  <= hold[21:19];
