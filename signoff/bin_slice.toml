@@ -4,6 +4,7 @@ design = "designs/bin_slice.json"
 [files]
 synth = "build/bin_slice/synth/bin_slice.v"
 def = "build/bin_slice/final/bin_slice.def"
+gds = "build/bin_slice/final/bin_slice.gds"
 
 [[mode]]
 name = "func"
@@ -16,13 +17,13 @@ sdc = ["constraints/bin_slice_shift.sdc"]
 [[macro]]
 name = "fakeram_256x64"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x64.lef"
-lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x64.lib" }
+lib = { typical = "build/bin_slice/power_views/fakeram_256x64.lib" }
 model = ["macros/fakeram_256x64.sv"]
 
 [[macro]]
 name = "fakeregfile_128x64"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
-lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
+lib = { typical = "build/bin_slice/power_views/fakeregfile_128x64.lib" }
 model = ["macros/fakeregfile_128x64.sv"]
 
 [[inserted]]

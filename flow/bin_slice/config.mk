@@ -13,6 +13,12 @@ export ADDITIONAL_LIBS = $(ASAP7)/lib/NLDM/fakeram_256x64.lib $(ASAP7)/lib/NLDM/
 export GDS_ALLOW_EMPTY = fake.*
 export LAYER_PARASITICS_FILE = flow/common/wire_rc.tcl
 
+# corners: the slow one for setup, the fast one for hold, the macros' views in
+# both
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
 # synthesis: the netlist comes in from outside the flow
 export SYNTH_NETLIST_FILES = build/bin_slice/synth/bin_slice.v
 export SDC_FILE = constraints/bin_slice_func.sdc
@@ -43,5 +49,17 @@ export POST_GLOBAL_PLACE_TCL = flow/common/scan_stitch.tcl
 export SCAN_CHAINS = scan_in[0]:scan_out[0] scan_in[1]:scan_out[1]
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 15
+export HOLD_SLACK_MARGIN = 20
+
+# clock tree, with the memories' clock pins taken off while it is built and
+# hung on its leaves after, then timing repaired against the built tree
+export CTS_ARGS = $(call clock_tree_args,BUFx12f_ASAP7_75t_R)
+export PRE_CTS_TCL = flow/common/pre_cts.tcl
+export POST_CTS_TCL = flow/common/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export TIMING_SDC = constraints/bin_slice_func.sdc
+
+# routing: antennas repaired after global and after detailed routing
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
