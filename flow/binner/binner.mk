@@ -58,12 +58,13 @@ TOP_FLOORPLAN_HASH := $(call content_hash,$(addprefix flow/binner/,floorplan.tcl
 TOP_FLOORPLAN := $(call stamp,$(TOP_STAMPS),floorplan,$(TOP_FLOORPLAN_HASH))
 
 # global placement, resizing, detailed placement and placed timing
-TOP_PLACE_HASH := $(call content_hash,flow/binner/report_placed.tcl flow/common/wire_rc.tcl,$(TOP_FLOORPLAN_HASH))
+TOP_PLACE_HASH := $(call content_hash,flow/binner/repair_placed.tcl flow/binner/report_placed.tcl \
+  flow/common/wire_rc.tcl,$(TOP_FLOORPLAN_HASH))
 TOP_PLACE := $(call stamp,$(TOP_STAMPS),place,$(TOP_PLACE_HASH))
 
 $(TOP_SYNTH) $(TOP_FLOORPLAN) $(TOP_PLACE) $(SLICE_ABSTRACT): THREADS = 4
 
-.PHONY: abstract-slice synth-top floorplan-top place-top early-top check-floorplan-top check-placed-top fault-top picture-top
+.PHONY: abstract-slice synth-top floorplan-top place-top early-top check-floorplan-top check-placed-top slvt-top fault-top picture-top
 abstract-slice: $(SLICE_ABSTRACT)
 synth-top: $(TOP_SYNTH)
 floorplan-top: $(TOP_FLOORPLAN)
@@ -109,6 +110,14 @@ check-placed-top: $(TOP_PLACE)
 	  grep -h '^ci_check_placed:' $(TOP_BUILD)/check_placed_$$mode.log | sed "s/^/$$mode /" || status=1; \
 	done; \
 	exit $$status
+
+# share of SLVT cells among the placed standard cells
+slvt-top: $(TOP_PLACE)
+	DEF=$(TOP_BUILD)/place/binner.def \
+	  LEFS='$(ASAP7)/lef/asap7_tech_1x_201209.lef $(call cell_lefs,$(VTS)) $(TOP_MACRO_LEFS)' \
+	  $(call pnr_script,scripts/slvt_share.tcl,$(TOP_BUILD)/slvt_share.log) \
+	  || { grep slvt_share $(TOP_BUILD)/slvt_share.log; exit 1; }
+	grep slvt_share $(TOP_BUILD)/slvt_share.log
 
 # one deliberate floorplan fault in a placed DEF, for the checks above
 fault-top:

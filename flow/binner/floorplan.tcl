@@ -231,31 +231,86 @@ foreach group $groups members $stages half {west east} {
   utl::info FLW 4 [format "spine %s stage: %d registers at x = %.1f um" $half $count [expr {$middle / double($dbu)}]]
 }
 
+# the combinational cells on paths from a set of nets to a set of registers
+proc cone_between {nets registers depth} {
+  set ahead [dict create]
+  set front $nets
+  for {set level 0} {$level < $depth && $front ne ""} {incr level} {
+    set next {}
+    foreach net $front {
+      foreach load [$net getITerms] {
+        set inst [$load getInst]
+        if {![$load isInputSignal] || [[$inst getMaster] isSequential] || [[$inst getMaster] isBlock] ||
+            [dict exists $ahead $inst]} {
+          continue
+        }
+        dict set ahead $inst 1
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  set found {}
+  set seen [dict create]
+  set front {}
+  foreach register $registers {
+    foreach iterm [$register getITerms] {
+      if {[$iterm isInputSignal] && ![$iterm isClocked] && [$iterm getNet] ne "NULL"} {
+        lappend front [$iterm getNet]
+      }
+    }
+  }
+  for {set level 0} {$level < $depth && $front ne ""} {incr level} {
+    set next {}
+    foreach net $front {
+      foreach driver [$net getITerms] {
+        set inst [$driver getInst]
+        if {![$driver isOutputSignal] || ![dict exists $ahead $inst] || [dict exists $seen $inst]} {
+          continue
+        }
+        dict set seen $inst 1
+        lappend found $inst
+        foreach input [$inst getITerms] {
+          if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+            lappend next [$input getNet]
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  return $found
+}
+
 # north link handshakes
 # The registers that req_valid and ret_ready reach, the request order and the
 # return queue's count and pointers, are held to the top of the centre channel
-# and the north edge beside it, next to their pins. These inputs arrive 364
-# and 409 ps into the cycle and feed counters, which leaves no time for the
-# 120 um down to the spine. prim_valid stays out: its skid buffer count selects
-# 128 head registers that belong beside the range calculation in the spine.
-set handshakes [lmap port {req_valid ret_ready} {[$block findBTerm $port] getNet}]
-set members [receivers $handshakes 20]
+# and the north edge beside it, next to their pins, with the logic between
+# those pins, prim_valid's included, and them. These inputs arrive 364 to
+# 455 ps into the cycle and feed counters, which leaves no time for the 120 um
+# down to the spine and back. prim_valid's own registers stay out: its skid
+# buffer count selects 128 head registers that belong beside the range
+# calculation in the spine.
+set handshakes [lmap port {prim_valid req_valid ret_ready} {[$block findBTerm $port] getNet}]
+set members [receivers [lrange $handshakes 1 end] 20]
 set members [concat $members [gates_of $members]]
 set stage_members [concat {*}$stages]
+set members [lmap inst [lsort -unique $members] {expr {$inst ni $stage_members ? $inst : [continue]}}]
+set logic [cone_between $handshakes $members 20]
 set region [odb::dbRegion_create $block north_links]
 $region setRegionType INCLUSIVE
 set reach [expr {round(40.0 * $dbu)}]
 odb::dbBox_create $region $channel_west [expr {[$core yMax] - $reach}] $channel_east [$core yMax]
 odb::dbBox_create $region [expr {$channel_west - $reach}] $north_top [expr {$channel_east + $reach}] [$core yMax]
 set link_group [odb::dbGroup_create $region north_links]
-set count 0
-foreach inst [lsort -unique $members] {
-  if {$inst ni $stage_members} {
-    $link_group addInst $inst
-    incr count
-  }
+foreach inst [concat $members $logic] {
+  $link_group addInst $inst
 }
-utl::info FLW 5 "north link handshakes: $count registers and clock gates at the north edge"
+utl::info FLW 5 "north link handshakes: [llength $members] registers and clock gates, [llength $logic] cells of logic at the north edge"
 
 # sensor at the centre of the array, its pins snapped to their tracks
 set array_west [tcl::mathfunc::min {*}[lmap box $slice_boxes {$box xMin}]]
