@@ -1,37 +1,105 @@
 {
   "top": "binner",
   "files": [
-    "rtl/clock_gate.sv", "rtl/sync_bit.sv", "rtl/fifo_reg.sv",
-    "rtl/sram_bank.sv", "rtl/sram_table.sv", "rtl/sram_mask.sv",
-    "rtl/slice_in.sv", "rtl/bin_walk.sv", "rtl/bin_test.sv", "rtl/hit_pack.sv",
-    "rtl/append_pipe.sv", "rtl/list_write.sv", "rtl/list_read.sv", "rtl/table_clear.sv",
+    "rtl/clock_gate.sv",
+    "rtl/sync_bit.sv",
+    "rtl/fifo_reg.sv",
+    "rtl/sram_bank.sv",
+    "rtl/sram_table.sv",
+    "rtl/sram_mask.sv",
+    "rtl/slice_in.sv",
+    "rtl/bin_walk.sv",
+    "rtl/bin_test.sv",
+    "rtl/hit_pack.sv",
+    "rtl/append_pipe.sv",
+    "rtl/list_write.sv",
+    "rtl/list_read.sv",
+    "rtl/table_clear.sv",
     "rtl/bin_slice.sv",
-    "rtl/reset_sync.sv", "rtl/prim_in.sv", "rtl/range_calc.sv", "rtl/bcast_pipe.sv",
-    "rtl/pass_ctrl.sv", "rtl/req_in.sv", "rtl/ret_merge.sv", "rtl/ring_node.sv",
-    "rtl/cfg_cross.sv", "rtl/stat_cross.sv", "rtl/sensor_if.sv", "rtl/drop_count.sv",
-    "rtl/droop_temp_sensor.sv", "rtl/binner.sv"
+    "rtl/reset_sync.sv",
+    "rtl/prim_in.sv",
+    "rtl/range_calc.sv",
+    "rtl/bcast_pipe.sv",
+    "rtl/pass_ctrl.sv",
+    "rtl/req_in.sv",
+    "rtl/ret_merge.sv",
+    "rtl/ring_node.sv",
+    "rtl/cfg_cross.sv",
+    "rtl/stat_cross.sv",
+    "rtl/sensor_if.sv",
+    "rtl/drop_count.sv",
+    "rtl/droop_temp_sensor.sv",
+    "rtl/binner.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.909, "target_ns": 0.909},
-    {"port": "ring_clk", "period_ns": 5.0, "target_ns": 5.0}
+    {
+      "port": "clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "binner_tb",
-    "files": ["tb/sensor_stim_pkg.sv", "model/binner_model.sv", "tb/binner_tb.sv"],
+    "files": [
+      "tb/sensor_stim_pkg.sv",
+      "model/binner_model.sv",
+      "tb/binner_tb.sv"
+    ],
     "inc": [],
-    "plusargs": ["+test=workload", "+test=return_stall", "+test=ready_interleave",
-                 "+test=end_then_request", "+test=begin_in_flight", "+test=config",
-                 "+test=overflow", "+test=strips", "+test=ring", "+test=sensor",
-                 "+test=reset_alone", "+test=reset_cross"]
+    "plusargs": [
+      "+test=workload",
+      "+test=return_stall",
+      "+test=ready_interleave",
+      "+test=end_then_request",
+      "+test=begin_in_flight",
+      "+test=config",
+      "+test=overflow",
+      "+test=strips",
+      "+test=ring",
+      "+test=sensor",
+      "+test=reset_alone +verilator+rand+reset+2",
+      "+test=reset_cross +verilator+rand+reset+2"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/binner_model.sv",
-  "macros": ["bin_slice", "droop_temp_sensor", "fakeram_256x64", "fakeregfile_128x64"],
+  "macros": [
+    "bin_slice",
+    "droop_temp_sensor",
+    "fakeram_256x64",
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/binner/config.mk", "sdc": ["constraints/binner_func.sdc"]},
-  "goal": {"figure": "area", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/binner/config.mk",
+    "sdc": [
+      "constraints/binner_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
