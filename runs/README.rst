@@ -1,0 +1,54 @@
+Runs
+====
+
+One row per run that decided something. Times in ps at the slow corner unless
+stated; area is the standard-cell area in um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area
+   * - `lanes_sizing <lanes_sizing.rst>`_
+     - bin_slice
+     - synthesis (LANES 3 to 6)
+     - +1 to +9
+     - 0
+     - not run
+     - not run
+     - not run
+     - 1,459 to 1,614
+   * - `bin_slice_placement <bin_slice_placement.rst>`_
+     - bin_slice
+     - placement, density 0.50
+     - +60.8
+     - 0
+     - -2.4 (before the tree)
+     - not run
+     - not run
+     - 2,235
+   * - `binner_placed <binner_placed.rst>`_
+     - binner
+     - placement
+     - +65.6
+     - 0
+     - +7.9
+     - not run
+     - not run
+     - see record
+   * - `function_first <function_first.rst>`_
+     - both
+     - RTL bench
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
