@@ -24,7 +24,7 @@ stated; area is the standard-cell area in um2.
      - not run
      - not run
      - not run
-     - 1,459 to 1,614
+     - 1,406 to 1,614
    * - `bin_slice_placement <bin_slice_placement.rst>`_
      - bin_slice
      - placement, density 0.50
