@@ -250,7 +250,8 @@ The binner is in one of these states, which the ring's STATUS register shows.
   descriptor has been appended in every slice and no request is outstanding.
   Then the pending grid becomes the active grid, every list is emptied, and the
   descriptor is binned on the new grid. When an earlier pass was not closed by
-  an end descriptor, the binner closes it itself first.
+  an end descriptor, the binner closes it itself first, and STATUS shows
+  DRAIN while it does.
 - A descriptor with end is binned, and the pass is closed once its appends and
   every earlier one are complete. The binner then returns to READY and serves
   requests again.

@@ -226,13 +226,17 @@ render read's own timing, since it runs when nothing else writes.
 
 Writing the model needed these decisions:
 
-- The read data of a stalled append. The specification says that the modify
-  stage takes "the read data or the bypass", and that the read stage keeps
-  reading for its own append until that append moves on. While the modify
-  stage stalls, the read port therefore shows the entry of the next append's
-  bin, not the stalled append's. The model registers the read data in the
-  modify stage's first cycle and applies the bypass to that register in every
-  cycle.
+- The read data of a stalled append. The specification's first wording said
+  that the modify stage takes "the read data or the bypass", and that the read
+  stage keeps reading for its own append until that append moves on. While the
+  modify stage stalls, the read port would then show the entry of the next
+  append's bin. The model registers the read data in the modify stage's first
+  cycle and applies the bypass to that register in every cycle. The RTL
+  settles the same case another way, which the specification now states:
+  while an append stalls, the read port is given the stalled append's own
+  address, so its entry is read again. The model checks the registered form,
+  not the RTL's form. Both keep the stalled append on its own entry, and the
+  RTL's form is exercised by the bench's stall cases.
 - The stall is decided by the mask queue's count at the start of the cycle,
   so a queue that writes its head in the same cycle still stalls the append.
 - The read port's output holds while the read stage is empty. The modify stage
@@ -266,7 +270,7 @@ Each model was also run against bugs planted on purpose, to show that its
 checks can fail. The patches are kept in ``model/murphi/faults``, and
 ``make -C model/murphi faults`` applies each to a copy of its model and
 passes only when the verifier reports an error. Every counterexample below is
-also a case for the top-level bench, named in the last column.
+also a case for the top-level bench, which the run in the last column covers.
 
 .. list-table:: Counterexamples and the bench tests that cover them
    :header-rows: 1
@@ -279,44 +283,44 @@ also a case for the top-level bench, named in the last column.
    * - stalled modify stage takes the read port's present output
      - The finding above, with bin 1 stalled and bin 0 in the read stage.
      - modify stage used another bin's entry
-     - ``append_stall_other_bin``
+     - ``test=overflow`` (mask queue stalls with appends to other bins behind them)
    * - bypass holds only the previous cycle's write
      - An append to X reads X at the edge of the previous append's write to
        X and stalls for a second cycle on a full mask queue.
      - modify stage used a read that met a write to its bin
-     - ``append_stall_same_bin``
+     - ``test=overflow`` (a stall right after a table write to the same bin)
    * - clear leaves the bypass valid
      - The last append of a pass goes to bin X, and the first append of the
        next pass to X takes the old entry.
      - list lost, duplicated or reordered an index
-     - ``append_after_clear``
+     - ``test=begin_in_flight`` and ``test=config`` (passes back to back on the same bins)
    * - slices stream on any grant, without the tag
      - Requests go to slice A, then slice B. A's one-word list ends, the
        rasterizer takes it, and a second request to A is taken. A streams it
        on its old grant while B is at the head of the order FIFO.
      - word from a slice that is not at the head of the order FIFO
-     - ``return_leftover_grant``
+     - ``test=return_stall`` (requests to slices s, t and s with a one-word first list)
    * - begin in an open pass clears without the flush
      - A descriptor for slice 1 is still in its FIFO when a begin arrives in
        BINNING, and the clear empties the lists under it.
      - lists emptied and grid switched before every earlier descriptor
        retired
-     - ``begin_in_open_pass``
+     - ``test=begin_in_flight``
    * - the pass closes when its end descriptor is broadcast
      - A descriptor and an end descriptor are broadcast, READY is entered,
        and a request reaches slice 0 while the descriptor still waits there.
      - list bank read and written at once
-     - ``end_then_request``
+     - ``test=end_then_request``
    * - a descriptor in READY is binned with requests outstanding
      - A request is taken, then a descriptor, and binning starts before the
        list has been returned.
      - requests only between passes
-     - ``descriptor_under_requests``
+     - ``test=ready_interleave``
    * - the top keeps a slice's tag when a list ends
      - Two requests go to one slice. The second list's tag never matches,
        and the binner hangs.
      - deadlock
-     - ``same_slice_requests``
+     - ``test=return_stall`` (bursts to one slice)
 
 Runs
 ----
