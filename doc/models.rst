@@ -283,7 +283,7 @@ also a case for the top-level bench, which the run in the last column covers.
    * - stalled modify stage takes the read port's present output
      - The finding above, with bin 1 stalled and bin 0 in the read stage.
      - modify stage used another bin's entry
-     - ``test=overflow`` (mask queue stalls with appends to other bins behind them)
+     - ``test=overflow`` (appends stalled in the modify stage on full mask queues)
    * - bypass holds only the previous cycle's write
      - An append to X reads X at the edge of the previous append's write to
        X and stalls for a second cycle on a full mask queue.
