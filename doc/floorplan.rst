@@ -362,23 +362,29 @@ North links
 -----------
 
 ``prim_valid``, ``req_valid`` and ``ret_ready`` arrive 455, 364 and 409 ps
-into the cycle and feed the skid buffer's count, the request order and the
-return queue's count and pointers. The registers that they reach through
-logic, 59 with their clock gates, are held to a region at the top of the
-centre channel and along the north edge 40 um either side of it, next to their
-pins. Left free, the return queue's count was placed at the south side of the
-spine, 135 um from ``ret_ready``, and missed by 110.6 ps.
+into the cycle and feed the request order, the return queue's count and
+pointers and ``req_ready``. The 54 registers and clock gates that
+``req_valid`` and ``ret_ready`` reach through logic, and the 120 cells of logic
+between the three pins and those registers, are held to a region at the top of
+the centre channel and along the north edge 40 um either side of it, next to
+their pins. Left free, the return queue's count was placed at the south side
+of the spine, 135 um from ``ret_ready``, and missed by 110.6 ps.
+
+The registers that ``prim_valid`` alone reaches stay out. Its skid buffer count
+selects 128 head registers that belong beside the range calculation in the
+spine, and with the count at the north edge the head registers missed by
+98.3 ps.
 
 Sensor
 ------
 
-The sensor ``u_sensor`` is placed R0 with its origin at (241.974, 115.560) um
-on the site grid. Its centre, (251.974, 123.060) um, lies 0.08 um from the
-array's centre at (251.955, 122.980) um. The 3 um halo is kept twice: an
-instance halo keeps the rows, and so taps and endcaps, out of it, and a hard
-placement blockage from (238.974, 112.560) to (264.974, 133.560) um keeps the
-placer out. The spine keeps 7.58 um of rows below the halo and 7.42 um above
-it.
+The sensor ``u_sensor`` is placed R0 with its origin at (241.968, 115.480) um,
+where its 26 signal pins lie on their M5 tracks. Its centre,
+(251.968, 122.980) um, lies 0.013 um from the array's centre at
+(251.955, 122.980) um. The 3 um halo is kept twice: an instance halo keeps the
+rows, and so taps and endcaps, out of it, and a hard placement blockage from
+(238.968, 112.480) to (264.968, 133.480) um keeps the placer out. The spine
+keeps 7.50 um of rows below the halo and 7.50 um above it.
 
 The sensor's LEF blocks M1 to M5. M6 and M7 are blocked over its footprint by
 routing blockages that bind signal nets only. They are created after the power
@@ -477,9 +483,9 @@ reached by a stack of M6 to M7 and M7 to M8 vias under an M8 strap of its net.
        straps)
      - mesh and the block's supply pins, V8 cut pitch 0.114
 
-The sensor's VSS pin (y = 120.56 to 121.10 um) lies under the VSS strap at
-y = 121.88 um, and its VDD pin (y = 125.56 to 126.10 um) under the VDD strap at
-y = 125.48 um. The M9 straps are the feed points of the integration notes. The
+The sensor's VSS pin (y = 120.48 to 121.02 um) reaches the VSS strap centred
+at y = 121.88 um, and its VDD pin (y = 125.48 to 126.02 um) the VDD strap
+centred at y = 125.48 um, each through its own M7 straps. The M9 straps are the feed points of the integration notes. The
 kit gives M8 and M9 no resistance, so the grid script sets them to
 8.4e-3 and 8.9e-3 ohm per um for drop analysis.
 
@@ -487,8 +493,10 @@ Placement
 ---------
 
 Placement runs at a target density of 0.45 and is timing and routability
-driven. The cells gather along the spine around the sensor's halo, in the two
-stage regions, and up the centre channel to the north pins.
+driven. After detailed placement, setup timing is repaired in the functional
+mode as sign-off reads it, with ``scan_en`` held at 0, and the cells are
+legalized again. The cells gather along the spine around the sensor's halo, in
+the two stage regions, and up the centre channel to the north pins.
 
 .. list-table::
    :header-rows: 1
@@ -497,36 +505,65 @@ stage regions, and up the centre channel to the north pins.
    * - figure
      - value
    * - cells from synthesis
-     - 6,912 (2,893 registers)
+     - 6,901 (2,891 registers)
    * - placed cells, with port buffers and repair
-     - 10,117, 1,507 um2 (7.8% of the rows)
+     - 10,105, 1,494 um2 (7.7% of the rows)
+   * - SLVT cells
+     - 3.9%
    * - taps and endcaps
      - 3,782
    * - worst setup slack, slow corner
-     - +19.3 ps
+     - +81.5 ps
    * - total negative setup slack
      - 0
    * - worst hold slack, slow corner
-     - +7.7 ps
+     - +7.6 ps
    * - trial global route
-     - one gcell edge one track over its adjusted capacity
+     - six gcell edges over their adjusted capacity by six tracks in all,
+       each with free tracks
 
 Timing is taken with ideal clocks, the constraints' derates (5%, and 10% on
 the sensor), the 27 ps setup uncertainty and the functional mode's case
 analysis, with the slices timed by the abstract of the placed slice. These are
-estimates until the clock tree is built and the slices are routed. The latest
-path runs from ``scan_in[11]`` at the south edge to the far east end of
-``u_slice_5``'s north edge (+19.3 ps), about 330 um with the 409 ps input
-delay. The latest functional paths are ``prim_valid`` to
-``u_req_in.req_ready`` (+40.2 ps) and ``prim_data[70]`` to
-``u_prim_in.head[70]`` (+43.1 ps).
+estimates until the clock tree is built and the slices are routed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 44 20
+
+   * - from
+     - to
+     - setup slack
+   * - ``u_ret_merge.centre_word[72]``
+     - ``u_ret_merge.grant[7]``, ``[0]``, ``[2]``
+     - +81.5, +83.1, +89.3 ps
+   * - ``prim_valid``
+     - ``u_req_in.req_ready``
+     - +93.5 ps
+   * - ``ret_ready``
+     - ``u_ret_merge.queue_count[4]``, ``[3]``
+     - +100.4, +103.2 ps
+   * - ``scan_in[15]``
+     - ``u_slice_7``
+     - +105.3 ps
+   * - ``prim_data[11]``
+     - ``u_prim_in.head[11]``
+     - +106.3 ps
+
+Before the repair, the same placement left ``prim_valid`` to
+``u_req_in.req_ready``, ten gates behind the 455 ps input delay, between
+-63.0 and +40.2 ps from one placement to the next, and the 16-bit drop
+counter's saturating sum at -65.4 ps.
 
 Checks
 ------
 
 ``make check-floorplan-top`` holds a placed or routed DEF to the floorplan
 rules. Each rule was seen to fail once on a DEF with one fault planted by
-``make fault-top FAULT=name``.
+``make fault-top FAULT=name``. ``make check-placed-top`` holds the placed
+database to both modes' constraints (no unconstrained endpoint, no constraint
+that matches nothing), its macros and its supplies, and ``make slvt-top``
+counts the SLVT cells.
 
 .. list-table::
    :header-rows: 1
