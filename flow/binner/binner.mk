@@ -49,7 +49,8 @@ $(TOP_BUILD)/abstract/bin_slice.lef: $(SLICE_ABSTRACT)
 
 # synthesis with the slices and the sensor as black boxes
 TOP_SYNTH_HASH := $(call content_hash,$(TOP_RTL) $(TOP_SDC) tools/synth.tcl tools/tools.mk \
-  $(wildcard $(SLICE_VIEWS)/bin_slice.lef),$(VTS) $(DONT_USE) $(SLICE_VIEW_SOURCE))
+  $(wildcard $(SLICE_VIEWS)/bin_slice.lef $(SLICE_VIEWS)/bin_slice_slow.lib),$(VTS) $(DONT_USE) \
+  $(SLICE_VIEW_SOURCE))
 TOP_SYNTH := $(call stamp,$(TOP_STAMPS),synth,$(TOP_SYNTH_HASH))
 
 # floorplan: netlist in, slices and sensor, taps, grid, blockages and pins
