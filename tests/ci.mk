@@ -1,7 +1,7 @@
 CI_BUILD := build/ci
 CI_THREADS := 4
 CI_STEPS := function-slice function-top place-slice check-placed-slice equiv-slice \
-  early-slice early-top check-floorplan
+  early-slice early-top check-placed-top check-floorplan
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
 
@@ -61,13 +61,21 @@ ci-equiv-slice:
 # abstract of the placed slice
 ci_early = | tee $(1); tail -n 1 $(1) | grep -q '^SIGNOFF PARTIAL'
 
+# the slice's sign-off configuration names the memories' power views, which
+# an early run reads as well
 ci-early-slice:
 	@$(ci_placed)
+	$(MAKE) --no-print-directory power-views-slice
 	$(MAKE) --no-print-directory early-slice $(call ci_early,$(CI_BUILD)/early_slice.verdict)
 
 ci-early-top:
 	@$(ci_placed)
 	$(MAKE) --no-print-directory early-top $(call ci_early,$(CI_BUILD)/early_top.verdict)
+
+# the placed top held to the same checks as the slice
+ci-check-placed-top:
+	@$(ci_placed)
+	$(MAKE) --no-print-directory check-placed-top
 
 # floorplan, scan and layer targets of both placed levels
 ci-check-floorplan:
