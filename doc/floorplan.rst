@@ -581,7 +581,7 @@ counts the SLVT cells.
      - ``unmirrored_slice``
    * - sensor_centre
      - sensor centre within 2 um of the array's centre
-     - ``sensor_off_centre``: 2.482 um
+     - ``sensor_off_centre``: 2.487 um
    * - sensor_halo
      - no cell within 3 um of the sensor, and a hard blockage over the ring
      - ``cell_in_halo``
@@ -593,3 +593,11 @@ counts the SLVT cells.
      - each supply pin on its net, with vias from its layer up to M8 and an
        M8 strap of its net over the sensor
      - ``no_supply_stack``
+   * - pin_sides
+     - the links, ``clk`` and ``rst_n`` north, ``sens_*`` and ``scan_*``
+       south, both within 30 um of the centre channel; ``ring_in_*``,
+       ``ring_clk`` and ``ring_rst_n`` west, ``ring_out_*`` east
+     - ``ring_pin_north``
+   * - signal_layers
+     - signal pins and wires on M1 to M7 only
+     - ``signal_on_m8``

@@ -39,7 +39,7 @@ Results
    * - placed constraints check, both modes
      - passed
    * - floorplan checks
-     - all seven passed
+     - every rule passed
    * - early sign-off
      - SIGNOFF PARTIAL, every group run passed
 
@@ -134,15 +134,19 @@ DEF with one fault planted by ``tests/faults/binner_floorplan.tcl``:
    == unmirrored_slice
    FAIL orientation: {u_slice_7 R0}
    == sensor_off_centre
-   FAIL sensor_centre: 2.482 um from the array's centre (at most 2)
+   FAIL sensor_centre: 2.487 um from the array's centre (at most 2)
    == cell_in_halo
-   FAIL sensor_halo: 1 cells within 3 um _07624_, hard blockage present
+   FAIL sensor_halo: 1 cells within 3 um _07435_, hard blockage present
    == no_signal_blockage
    FAIL sensor_routing: missing: {M7 signal blockage}; signal wires over the sensor below M8: 0
    == signal_over_sensor
    FAIL sensor_routing: missing: none; signal wires over the sensor below M8: 1 {clk M6}
    == no_supply_stack
    FAIL sensor_supply_VDD: net VDD, pin on M6, stack M6-M7, M8 over the sensor yes
+   == ring_pin_north
+   FAIL pin_sides: 1 ports off their side or more than 30 um from the centre channel {ring_out_data[0] north}
+   == signal_on_m8
+   FAIL signal_layers: 1 signal pins or nets above M7 {clk M8}
 
 Moving the sensor also took it off its blockages, so ``sensor_off_centre``
 failed the halo and routing rules as well. The placed constraints check found

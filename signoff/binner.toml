@@ -94,3 +94,17 @@ build = "make fault-top FAULT=no_supply_stack"
 command = "make check-floorplan-top"
 says = "FAIL sensor_supply_VDD"
 needs = ["build/binner/place/binner.def"]
+
+[[fault]]
+name = "ring_pin_north"
+build = "make fault-top FAULT=ring_pin_north"
+command = "make check-floorplan-top"
+says = "FAIL pin_sides"
+needs = ["build/binner/place/binner.def"]
+
+[[fault]]
+name = "signal_on_m8"
+build = "make fault-top FAULT=signal_on_m8"
+command = "make check-floorplan-top"
+says = "FAIL signal_layers"
+needs = ["build/binner/place/binner.def"]

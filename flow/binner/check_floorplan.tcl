@@ -208,6 +208,70 @@ foreach pin {VDD VSS} {
     "net [expr {$net eq "NULL" ? "none" : [$net getName]}], pin on $pin_layer, stack [expr {$stack eq "" ? "none" : [join $stack " "]}], M8 over the sensor [expr {$over_sensor ? "yes" : "no"}]"
 }
 
+# pin sides: the links north, sensor outputs and scan south, the ring west and east
+set sides {
+  north {prim_* req_* ret_* clk rst_n}
+  south {sens_* scan_*}
+  west {ring_in_* ring_clk ring_rst_n}
+  east {ring_out_*}
+}
+set misplaced {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$bterm getName]
+  set expected ""
+  dict for {side patterns} $sides {
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        set expected $side
+      }
+    }
+  }
+  set pin [box [$bterm getBBox]]
+  set side [expr {[lindex $pin 3] == [lindex $die 3] ? "north" :
+                  [lindex $pin 1] == [lindex $die 1] ? "south" :
+                  [lindex $pin 0] == [lindex $die 0] ? "west" :
+                  [lindex $pin 2] == [lindex $die 2] ? "east" : "inside"}]
+  set middle [expr {([lindex $pin 0] + [lindex $pin 2]) / 2.0}]
+  if {$side ne $expected || ($side in {north south} && abs($middle - $array_x) > 30.0 * $dbu)} {
+    lappend misplaced "$name $side"
+  }
+}
+verdict pin_sides [expr {$misplaced eq ""}] \
+  "[llength $misplaced] ports off their side or more than 30 um from the centre channel [lrange $misplaced 0 4]"
+
+# signal layers: pins and wires of signal nets on M1 to M7
+set high {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND}} {
+    foreach bpin [$bterm getBPins] {
+      foreach shape [$bpin getBoxes] {
+        if {[[$shape getTechLayer] getRoutingLevel] > 7} {
+          lappend high "[$bterm getName] pin [[$shape getTechLayer] getName]"
+        }
+      }
+    }
+  }
+}
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {[$net getSigType] in {POWER GROUND} || $wire eq "NULL"} {
+    continue
+  }
+  set wire_shapes [odb::dbWireShapeItr]
+  set wire_shape [odb::dbShape]
+  $wire_shapes begin $wire
+  while {[$wire_shapes next $wire_shape]} {
+    if {![$wire_shape isVia] && [[$wire_shape getTechLayer] getRoutingLevel] > 7} {
+      lappend high "[$net getName] [[$wire_shape getTechLayer] getName]"
+      break
+    }
+  }
+}
+verdict signal_layers [expr {$high eq ""}] "[llength $high] signal pins or nets above M7 [lrange $high 0 4]"
+
 if {$failures > 0} {
   puts "floorplan checks: $failures failed"
   exit 1

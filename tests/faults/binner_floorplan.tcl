@@ -92,6 +92,31 @@ switch $::env(FAULT) {
       }
     }
   }
+  ring_pin_north {
+    # a ring output moved to the north edge
+    set pin [lindex [[$block findBTerm {ring_out_data[0]}] getBPins] 0]
+    set box [lindex [$pin getBoxes] 0]
+    set layer [$box getTechLayer]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    odb::dbBox_destroy $box
+    set top [[$block getDieArea] yMax]
+    odb::dbBox_create $pin [[ord::get_db_tech] findLayer M7] 200000 [expr {$top - 400}] 200032 $top
+  }
+  signal_on_m8 {
+    # a signal wire on M8 between two points of the spine
+    foreach net [$block getNets] {
+      if {[$net getSigType] eq "SIGNAL" && [$net getWire] eq "NULL"} {
+        break
+      }
+    }
+    set wire [odb::dbWire_create $net]
+    set encoder [odb::dbWireEncoder]
+    $encoder begin $wire
+    $encoder newPath [[ord::get_db_tech] findLayer M8] ROUTED
+    $encoder addPoint 100000 123000
+    $encoder addPoint 120000 123000
+    $encoder end
+  }
   default {
     error "unknown fault $::env(FAULT)"
   }
