@@ -485,9 +485,10 @@ reached by a stack of M6 to M7 and M7 to M8 vias under an M8 strap of its net.
 
 The sensor's VSS pin (y = 120.48 to 121.02 um) reaches the VSS strap centred
 at y = 121.88 um, and its VDD pin (y = 125.48 to 126.02 um) the VDD strap
-centred at y = 125.48 um, each through its own M7 straps. The M9 straps are the feed points of the integration notes. The
-kit gives M8 and M9 no resistance, so the grid script sets them to
-8.4e-3 and 8.9e-3 ohm per um for drop analysis.
+centred at y = 125.48 um, each through its own M7 straps. The M9 straps are
+the feed points of the integration notes. The kit gives M8 and M9 no
+resistance, so the grid script sets them to 8.4e-3 and 8.9e-3 ohm per um for
+drop analysis.
 
 Placement
 ---------
@@ -550,10 +551,10 @@ estimates until the clock tree is built and the slices are routed.
      - ``u_prim_in.head[11]``
      - +106.3 ps
 
-Before the repair, the same placement left ``prim_valid`` to
+Without the repair, placements of the same floorplan left ``prim_valid`` to
 ``u_req_in.req_ready``, ten gates behind the 455 ps input delay, between
--63.0 and +40.2 ps from one placement to the next, and the 16-bit drop
-counter's saturating sum at -65.4 ps.
+-63.0 and +40.2 ps, and one of them left the 16-bit drop counter's saturating
+sum at -65.4 ps.
 
 Checks
 ------
