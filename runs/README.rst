@@ -36,13 +36,13 @@ stated; area is the standard-cell area in um2.
      - 2,235
    * - `binner_placed <binner_placed.rst>`_
      - binner
-     - placement
-     - +65.6
+     - placement with setup repair
+     - +81.5
      - 0
-     - +7.9
+     - +7.6 (before the tree)
+     - trial global route: 6 gcell edges over the adjusted capacity, all with free tracks
      - not run
-     - not run
-     - see record
+     - 1,494
    * - `function_first <function_first.rst>`_
      - both
      - RTL bench
