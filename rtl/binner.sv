@@ -40,7 +40,6 @@ module binner #(
 );
 
   // chains are stitched after placement
-  assign scan_out = 18'd0;
 
   // resets
   logic rst;
@@ -69,6 +68,9 @@ module binner #(
   logic [7:0]  ret_grant;
   logic [7:0]  ret_grant_tag;
   logic [15:0] slice_scan_out;
+
+  // slice chains straight to the ports
+  assign scan_out = {2'b00, slice_scan_out};
 
   // active and pending grids
   logic [2:0] grid_cols_log2;
