@@ -19,6 +19,7 @@ clear_stamps = mkdir -p $(1) && rm -f $(1)/$(2).*
 include flow/bin_slice/bin_slice.mk
 -include flow/binner/binner.mk
 -include tests/ci.mk
+-include tests/checks.mk
 
 .PHONY: all model sim check-floorplan clean
 all: place-slice early-slice equiv-slice check-floorplan
