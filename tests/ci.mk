@@ -68,8 +68,12 @@ ci-early-slice:
 	$(MAKE) --no-print-directory power-views-slice
 	$(MAKE) --no-print-directory early-slice $(call ci_early,$(CI_BUILD)/early_slice.verdict)
 
+# the top's synthesis stamp names the abstract's LEF only once it exists, so
+# the abstract is made first in a make of its own, or the next make would
+# build the top again
 ci-early-top:
 	@$(ci_placed)
+	$(MAKE) --no-print-directory abstract-slice
 	$(MAKE) --no-print-directory early-top $(call ci_early,$(CI_BUILD)/early_top.verdict)
 
 # the placed top held to the same checks as the slice
