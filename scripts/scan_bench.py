@@ -194,10 +194,11 @@ for index, chain in enumerate(chains):
             arguments.top, index, chain[0], ", inverted" if chain[1] else ""))
 for failure in failures:
     print("scan_bench: FAIL %s" % failure)
-if failures:
+if len(failures) == len(chains):
     raise SystemExit(1)
 
-# the bench
+# the bench, with the chains that were traced; the others are held at 0
+chains = [chain or (0, False, []) for chain in chains]
 random.seed(arguments.seed)
 cycles = max(length for length, _, _ in chains) + arguments.margin
 patterns = [random.getrandbits(cycles) for _ in chains]
@@ -248,13 +249,13 @@ lines += [
     "    end",
     "",
     "    for (int cycle = 0; cycle < CYCLES; cycle++) begin",
-    "      for (int chain = 0; chain < CHAINS; chain++) scan_in[chain] = pattern[chain][cycle];",
+    "      for (int chain = 0; chain < CHAINS; chain++) scan_in[chain] = length[chain] > 0 && pattern[chain][cycle];",
     "      #5 shift_clk = 1'b1;",
     "      #5 shift_clk = 1'b0;",
     "",
     "      // after edge m the last flop shows the bit shifted in at edge m - length + 1",
     "      for (int chain = 0; chain < CHAINS; chain++) begin",
-    "        if (cycle >= length[chain] - 1) begin",
+    "        if (length[chain] > 0 && cycle >= length[chain] - 1) begin",
     "          checked[chain]++;",
     "          if (scan_out[chain] !== (pattern[chain][cycle - length[chain] + 1] ^ inverted[chain])) begin",
     "            mismatches[chain]++;",
@@ -267,6 +268,11 @@ lines += [
     "    end",
     "",
     "    for (int chain = 0; chain < CHAINS; chain++) begin",
+    "      if (length[chain] == 0) begin",
+    "        $display(\"scan chain %0d: not traced, not shifted\", chain);",
+    "        errors++;",
+    "        continue;",
+    "      end",
     "      $display(\"scan chain %0d: %0d flops%s, %0d bits checked, %0d mismatches\", chain, length[chain],",
     "               inverted[chain] ? \", inverted\" : \"\", checked[chain], mismatches[chain]);",
     "      if (mismatches[chain] != 0 || checked[chain] < %d) errors++;" % (arguments.margin + 1),
@@ -290,3 +296,5 @@ with open(os.path.join(arguments.out, "chains.txt"), "w") as handle:
         handle.write("chain %d: %d flops%s\n" % (index, length, ", inverted" if inverted else ""))
         handle.writelines("  %s\n" % member for member in members)
 print("scan_bench: %d chains, %d shift cycles, bench in %s" % (len(chains), cycles, bench))
+if failures:
+    raise SystemExit(1)

@@ -14,16 +14,19 @@ require = for file in $(1); do test -s $$file || { echo "$(2): $$file is missing
 # $(5) memory and sensor models
 SCAN_MARGIN := 128
 SCAN_MODELLED := fakeram_256x64 fakeregfile_128x64 droop_temp_sensor
-scan_sim = rm -rf $(1) && mkdir -p $(1) && \
+# A chain that can't be traced fails the check, and the others are still
+# shifted.
+scan_sim = rm -rf $(1) && mkdir -p $(1) && traced=0 && \
   python3 scripts/cell_models.py --out $(1)/cells.v $(addprefix --netlist ,$(3)) \
     $(addprefix --skip ,$(SCAN_MODELLED)) $(CHECK_LIBS) > $(1)/bench.log 2>&1 && \
   python3 scripts/scan_bench.py --top $(2) $(addprefix --netlist ,$(3)) $(addprefix --lib ,$(CHECK_LIBS)) \
     --chains $(4) --margin $(SCAN_MARGIN) $(addprefix --source ,$(1)/cells.v $(5)) --out $(1) >> $(1)/bench.log 2>&1 \
-  || { grep -h "^scan_bench: FAIL\|^cell_models:\|Error" $(1)/bench.log; exit 1; }; \
-  grep -h "^scan_bench: .* holds" $(1)/bench.log || true; \
+  || traced=1; \
+  grep -h "^scan_bench: .* holds\|^scan_bench: FAIL\|^cell_models: [^0-9]\|Error" $(1)/bench.log || true; \
+  test -e $(1)/scan_shift_tb.sv || exit 1; \
   $(call simulate,$(1)/scan_shift.f,scan_shift_tb,$(1)/sim.log) || { tail -n 5 $(1)/sim.log; exit 1; }; \
   grep -h "^scan chain\|^chain" $(1)/sim.log || true; \
-  tail -n 1 $(1)/sim.log | grep -q "^SCAN PASS"
+  tail -n 1 $(1)/sim.log | grep -q "^SCAN PASS" && test $$traced -eq 0
 
 SCAN_SLICE_MODELS := macros/fakeram_256x64.sv macros/fakeregfile_128x64.sv
 SCAN_TOP_MODELS := $(SCAN_SLICE_MODELS) tb/sensor_stim_pkg.sv macros/droop_temp_sensor_model.sv
