@@ -13,7 +13,7 @@ arguments = parser.parse_args()
 used = set()
 defined = set()
 for path in arguments.netlist:
-    for module in netlist.read_netlist(path).values():
+    for module in netlist.read_design(path)[1].values():
         defined.add(module.name)
         used |= {cell for cell, _, _ in module.instances}
 used -= defined | set(arguments.skip)

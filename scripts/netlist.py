@@ -374,3 +374,53 @@ def read_design(path):
         return module, {module.name: module}
     modules = read_netlist(path)
     return list(modules.values())[-1], modules
+
+
+def write_verilog(module, path, widths=None):
+    """a flat Verilog netlist of a module read from a DEF, for simulation"""
+    widths = widths or {}
+
+    def net(name):
+        return "\\n:%s " % name
+
+    lines = ["// written by scripts/netlist.py from a DEF; do not edit",
+             "module %s (%s);" % (module.name, ", ".join(module.ports))]
+    for port in module.ports:
+        span = "[%d:%d] " % module.ranges[port] if port in module.ranges else ""
+        lines.append("  %s %s%s;" % (module.directions[port], span, port))
+    nets = {bits[0] for _, _, pins in module.instances for _, bits in pins}
+    nets |= {right[0] for _, right in module.assigns}
+    lines += ["  wire %s;" % net(name) for name in sorted(nets)]
+    for left, right in module.assigns:
+        if module.directions.get(base(left[0])) == "input":
+            lines.append("  assign %s = %s;" % (net(right[0]), left[0]))
+        else:
+            lines.append("  assign %s = %s;" % (left[0], net(right[0])))
+    open_bits = 0
+    for cell, name, pins in module.instances:
+        groups = {}
+        for pin, bits in pins:
+            match = re.match(r"(.*)\[(\d+)\]$", pin)
+            if match:
+                groups.setdefault(match.group(1), {})[int(match.group(2))] = bits[0]
+            else:
+                groups[pin] = bits[0]
+        connections = []
+        for pin, value in groups.items():
+            if isinstance(value, dict):
+                width = widths.get(cell, {}).get(pin, max(value) + 1)
+                bits = []
+                for index in range(width - 1, -1, -1):
+                    if index in value:
+                        bits.append(net(value[index]))
+                    else:
+                        open_bits += 1
+                        lines.append("  wire \\open:%d ;" % open_bits)
+                        bits.append("\\open:%d " % open_bits)
+                connections.append(".%s({%s})" % (pin, ", ".join(bits)))
+            else:
+                connections.append(".%s(%s)" % (pin, net(value)))
+        lines.append("  %s \\%s  (%s);" % (cell, name, ", ".join(connections)))
+    lines.append("endmodule")
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")

@@ -16,9 +16,18 @@ parser.add_argument("--seed", type=int, default=1)
 parser.add_argument("--out", required=True)
 arguments = parser.parse_args()
 
+# a DEF is read for its connections and written out as Verilog for the simulator
+os.makedirs(arguments.out, exist_ok=True)
 modules = {}
+simulated = []
 for path in arguments.netlist:
-    modules.update(netlist.read_netlist(path))
+    if path.endswith(".def"):
+        module = netlist.read_def(path)
+        modules[module.name] = module
+        simulated.append(os.path.join(arguments.out, module.name + ".v"))
+    else:
+        modules.update(netlist.read_netlist(path))
+        simulated.append(path)
 used = {cell for module in modules.values() for cell, _, _ in module.instances}
 cells = netlist.read_liberty(arguments.lib, used)
 for name, module in modules.items():
@@ -74,6 +83,10 @@ def scan_flop_inverts(cell):
 
 
 graphs = {name: netlist.Graph(module, cells) for name, module in modules.items()}
+widths = {name: {port: len(module.bits(port)) for port in module.ports} for name, module in modules.items()}
+for path, copy in zip(arguments.netlist, simulated):
+    if path.endswith(".def"):
+        netlist.write_verilog(netlist.read_def(path), copy, widths)
 
 
 def trace(module_name, chain):
@@ -285,12 +298,11 @@ lines += [
     "endmodule",
     ""]
 
-os.makedirs(arguments.out, exist_ok=True)
 bench = os.path.join(arguments.out, "scan_shift_tb.sv")
 with open(bench, "w") as handle:
     handle.write("\n".join(lines))
 with open(os.path.join(arguments.out, "scan_shift.f"), "w") as handle:
-    handle.write("\n".join(arguments.source + arguments.netlist[::-1] + [bench]) + "\n")
+    handle.write("\n".join(arguments.source + simulated[::-1] + [bench]) + "\n")
 with open(os.path.join(arguments.out, "chains.txt"), "w") as handle:
     for index, (length, inverted, members) in enumerate(chains):
         handle.write("chain %d: %d flops%s\n" % (index, length, ", inverted" if inverted else ""))

@@ -44,10 +44,10 @@ scan-sim-slice:
 	done
 	@echo "$@: PASS, both chains shift on the placed and the routed netlist"
 
-# the top's chains are stitched after placement: its latest netlist, with
-# each slice's routed netlist inside
-SCAN_TOP_NETLIST = $(firstword $(wildcard $(TOP_BUILD)/final/$(TOP).v $(TOP_ORFS)/6_final.v \
-  $(TOP_BUILD)/place/$(TOP).v) $(TOP_BUILD)/synth/$(TOP).v)
+# the top's chains are stitched after placement: its latest netlist or placed
+# DEF, with each slice's routed netlist inside
+newest = $(if $(wildcard $(1)),$(firstword $(shell ls -t $(wildcard $(1)))),$(lastword $(1)))
+SCAN_TOP_NETLIST = $(call newest,$(TOP_BUILD)/final/$(TOP).v $(TOP_BUILD)/place/$(TOP).def $(TOP_BUILD)/synth/$(TOP).v)
 
 scan-sim-top:
 	@$(call require,$(SCAN_TOP_NETLIST) $(SLICE_FINAL)/$(SLICE).v,$@)
@@ -79,9 +79,7 @@ reset-sim:
 	@echo "$@: PASS, no control output unknown after either reset"
 
 # the alarm path on the top's latest netlist or DEF
-ALARM_DESIGNS = $(wildcard $(TOP_BUILD)/synth/$(TOP).v $(TOP_BUILD)/place/$(TOP).def \
-  $(TOP_BUILD)/final/$(TOP).def $(TOP_BUILD)/final/$(TOP).v $(TOP_ORFS)/6_final.def)
-ALARM_DESIGN = $(if $(ALARM_DESIGNS),$(firstword $(shell ls -t $(ALARM_DESIGNS))),$(TOP_BUILD)/synth/$(TOP).v)
+ALARM_DESIGN = $(call newest,$(TOP_BUILD)/final/$(TOP).v $(TOP_BUILD)/place/$(TOP).def $(TOP_BUILD)/synth/$(TOP).v)
 
 alarm-path-top:
 	@$(call require,$(ALARM_DESIGN) $(TOP_MACRO_LIBS),$@)
