@@ -11,6 +11,7 @@ parser.add_argument("--netlist", action="append", required=True, help="the top's
 parser.add_argument("--lib", action="append", default=[])
 parser.add_argument("--source", action="append", default=[], help="further simulation sources: cell models, memories")
 parser.add_argument("--chains", type=int, required=True)
+parser.add_argument("--clock", action="append", default=[], help="CHAIN=PORT, the clock of a chain other than clk")
 parser.add_argument("--margin", type=int, default=128)
 parser.add_argument("--seed", type=int, default=1)
 parser.add_argument("--out", required=True)
@@ -89,6 +90,33 @@ for path, copy in zip(arguments.netlist, simulated):
         netlist.write_verilog(netlist.read_def(path), copy, widths)
 
 
+clocks = {int(item.split("=")[0]): item.split("=")[1] for item in arguments.clock}
+
+
+def clock_source(graph, instance, pin):
+    """the port that clocks a pin, back through buffers, inverters and clock gates"""
+    net = graph.net(instance, pin)
+    for _ in range(100):
+        drivers = graph.drivers.get(net, []) if net else []
+        if len(drivers) != 1:
+            return "no single driver"
+        driver, driver_pin = drivers[0]
+        if driver == "port":
+            return driver_pin
+        cell = graph.cell(driver)
+        kind = buffer_kind(cell)
+        gate = [name for (name, key), value in cells[cell].attributes.items()
+                if key == "clock_gate_clock_pin" and value == "true"]
+        if kind:
+            source = [name for name, direction in cells[cell].pins.items() if direction == "input"][0]
+        elif gate:
+            source = gate[0]
+        else:
+            return "%s/%s" % (driver, driver_pin)
+        net = graph.net(driver, source)
+    return "a loop"
+
+
 def trace(module_name, chain):
     """flops, inversion and the first flops of chain number `chain` inside a module"""
     graph = graphs[module_name]
@@ -97,6 +125,7 @@ def trace(module_name, chain):
     if start not in module.bits("scan_in"):
         raise ValueError("%s has no port %s" % (module_name, start))
     net = graph.find(start)
+    clock = clocks.get(chain, "clk") if module_name == arguments.top else "clk"
     length = 0
     inverted = False
     members = []
@@ -120,6 +149,10 @@ def trace(module_name, chain):
                 raise ValueError("chain %d of %s holds no flop" % (chain, module_name))
             return length, inverted, members
         if kind == "flop":
+            clock_pin = [group["clocked_on"] for group in cells[graph.cell(target)].groups][0]
+            source = clock_source(graph, target, clock_pin)
+            if source != clock:
+                raise ValueError("chain %d of %s: %s is clocked from %s, not %s" % (chain, module_name, target, source, clock))
             length += 1
             inverted ^= scan_flop_inverts(graph.cell(target))
             members.append(target)
@@ -127,6 +160,9 @@ def trace(module_name, chain):
             net = graph.net(target, output)
         else:
             instance, inner = target
+            source = clock_source(graph, instance, "clk")
+            if source != clock:
+                raise ValueError("chain %d of %s: %s is clocked from %s, not %s" % (chain, module_name, instance, source, clock))
             inner_length, inner_inverted, _ = block_chains[graph.cell(instance)][inner]
             length += inner_length
             inverted ^= inner_inverted
@@ -203,8 +239,8 @@ for index in range(arguments.chains):
         chains.append(None)
 for index, chain in enumerate(chains):
     if chain:
-        print("scan_bench: %s chain %d holds %d flops%s" % (
-            arguments.top, index, chain[0], ", inverted" if chain[1] else ""))
+        print("scan_bench: %s chain %d holds %d flops%s, on %s" % (
+            arguments.top, index, chain[0], ", inverted" if chain[1] else "", clocks.get(index, "clk")))
 for failure in failures:
     print("scan_bench: FAIL %s" % failure)
 if len(failures) == len(chains):

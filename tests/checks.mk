@@ -52,9 +52,9 @@ SCAN_TOP_NETLIST = $(call newest,$(TOP_BUILD)/final/$(TOP).v $(TOP_BUILD)/place/
 scan-sim-top:
 	@$(call require,$(SCAN_TOP_NETLIST) $(SLICE_FINAL)/$(SLICE).v,$@)
 	@echo "$@: $(SCAN_TOP_NETLIST) of $$(date -r $(SCAN_TOP_NETLIST) '+%F %T')"
-	@($(call scan_sim,$(CHECKS_BUILD)/scan_top,$(TOP),$(SCAN_TOP_NETLIST) $(SLICE_FINAL)/$(SLICE).v,18,$(SCAN_TOP_MODELS))) \
-	  || { echo "$@: FAIL, the top's 18 chains do not all shift from scan_in to scan_out"; exit 1; }
-	@echo "$@: PASS, all 18 chains shift"
+	@($(call scan_sim,$(CHECKS_BUILD)/scan_top,$(TOP),$(SCAN_TOP_NETLIST) $(SLICE_FINAL)/$(SLICE).v,18 --clock 17=ring_clk,$(SCAN_TOP_MODELS))) \
+	  || { echo "$@: FAIL, the top's 18 chains do not all shift from scan_in to scan_out on their own clocks"; exit 1; }
+	@echo "$@: PASS, all 18 chains shift, chain 17 on ring_clk and the others on clk"
 
 # four-state reset simulation: both reset runs of the bench from unknown
 # registers and memories, each passing only on BENCH PASS as its last line
