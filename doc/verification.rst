@@ -228,12 +228,23 @@ signoff/pending with its figure.
    * - script
      - checks
    * - scan shift simulation
-     - a pattern shifted through each of the 18 chains of the final netlist
-       in ``shift``, with the chain's length and content checked at
-       ``scan_out``
+     - The chains are read from the netlist, from each ``scan_in`` port
+       through scan inputs, buffers and inverters to the ``scan_out`` port of
+       the same number, with each flop's clock traced to its port. A bench
+       written from them holds ``scan_en`` at 1, so that every clock gate is
+       open, and shifts a random pattern 128 bits longer than the longest
+       chain through all chains at once on the 10 ns shift clock. Each
+       chain's output must show the pattern after exactly its length, inverted
+       where the chain inverts. The cells are modelled from their Liberty
+       functions and the memories from their models, all starting unknown.
+       ``make scan-sim-slice`` takes the placed and the routed slice, and
+       ``make scan-sim-top`` takes the top's newest netlist or placed DEF with
+       the routed slice inside, where chain 17 must be on ``ring_clk`` alone.
    * - four-state reset simulation
-     - from unknown flip-flops and memories, no control output is unknown
-       after either reset, also from random two-state starts
+     - ``make reset-sim`` runs test=reset_alone and test=reset_cross with
+       seeds 1 and 2 in four states, from unknown flip-flops and memories.
+       The bench fails a run on any unknown control output after the first
+       reset, and a run passes only with ``BENCH PASS`` as its last line.
    * - flat timing
      - setup and hold across both levels, with every slice's netlist and
        parasitics in place, in both modes at both corners
@@ -248,13 +259,75 @@ signoff/pending with its figure.
    * - channel widths
      - at most 8 um between slices and from slices to the die edge
    * - SLVT share
-     - at most 35% of cells at each level
+     - at most 35% of cells at each level (``make slvt-slice``, ``make
+       slvt-top``)
    * - sensor
      - the 3 um placement halo, the routing blockages over the sensor, and
        the static drop at its supply pin within 1%
    * - alarm path
-     - two registers from the sensor's ``alarm`` pin to ``sens_alarm``, and
-       the path timed within the cycle
+     - ``make alarm-path-top`` follows every path from the sensor's ``alarm``
+       pin to ``sens_alarm`` in the top's newest netlist or placed DEF. Every
+       path must pass exactly two flip-flops on their data inputs, both on
+       the rising edge of ``clk``, and no latch, clock gate or macro, so that
+       an alarm on the pin in the cycle after edge n is sampled outside at
+       edge n + 3. The path's timing is left to the sign-off timing checks.
+
+``make checks`` runs the scan shift simulations, the four-state reset
+simulation, the alarm path, both SLVT shares and the slice's utilization. It
+prints one line for each and closes with the count of passed and failed
+checks. The checks read the netlists and DEFs as the flow last wrote them and
+rebuild no level. Flat timing, the slice port budgets, the channel widths and
+the sensor check have no script yet.
+
+Each check was seen to fail on a planted fault in a copy of its input. The
+scan shift simulation failed on a routed slice with one flop's scan enable
+tied to 0, with the binning clock gate's test input tied to 0, and with one
+scan input tied to 0, which cut chain 1 after 416 flops. It also failed on a
+placed top with one chain 16 flop's scan enable left open, and with one ring
+register moved to ``clk``. The reset simulation failed with the occupancy
+count of ``prim_in`` left out of reset, where ``prim_ready`` and
+``req_ready`` stayed unknown, and with ``ret_valid`` left out of reset. The
+alarm path failed on a synthesized top with the ``sens_alarm`` register fed
+straight from the pin.
+
+Latest results
+~~~~~~~~~~~~~~
+
+The run of ``make checks`` after commit 9cfbc9c, on the placed and routed
+slice and on the placed top with its own chains stitched, gave these results.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 60
+
+   * - check
+     - result
+     - figures
+   * - scan shift, slice
+     - pass
+     - Chain 0 holds 1,454 flops, and chain 1 holds 1,453 and inverts, on
+       both the placed and the routed netlist. 129 and 130 bits were checked
+       without a mismatch.
+   * - scan shift, top
+     - pass
+     - Chains 0 to 15 hold 1,454 and 1,453 flops through the slices, chain 16
+       holds 2,645 and inverts, and chain 17 holds 246 on ``ring_clk``. Every
+       bit matched.
+   * - four-state reset
+     - pass
+     - Both runs with seeds 1 and 2 end in ``BENCH PASS``.
+   * - alarm path
+     - pass
+     - Two flip-flops, ``alarm_near`` and ``sens_alarm`` of ``sensor_if``,
+       on the rising edge of ``clk``, on the placed top.
+   * - SLVT share
+     - pass
+     - 3.7% of the placed slice's cells (523 of 14,227) and 4.9% of the
+       placed top's (467 of 9,564).
+   * - slice utilization
+     - pass
+     - 50.8% on the placed slice, with 2,232 um2 of cells and 3,652 um2 of
+       macros in a core of 11,571 um2.
 
 Status
 ------
