@@ -10,12 +10,12 @@ require = for file in $(1); do test -s $$file || { echo "$(2): $$file is missing
 # scan shift simulation: the chains read from the netlist, a pattern 128 bits
 # longer than the longest chain shifted through all at once on the 10 ns
 # shift clock, the cells modelled from their Liberty functions
+# A chain that can't be traced fails the check, and the others are still
+# shifted.
 # $(1) folder, $(2) top, $(3) netlists with the top's first, $(4) chains,
 # $(5) memory and sensor models
 SCAN_MARGIN := 128
 SCAN_MODELLED := fakeram_256x64 fakeregfile_128x64 droop_temp_sensor
-# A chain that can't be traced fails the check, and the others are still
-# shifted.
 scan_sim = rm -rf $(1) && mkdir -p $(1) && traced=0 && \
   python3 scripts/cell_models.py --out $(1)/cells.v $(addprefix --netlist ,$(3)) \
     $(addprefix --skip ,$(SCAN_MODELLED)) $(CHECK_LIBS) > $(1)/bench.log 2>&1 && \
