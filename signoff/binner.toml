@@ -1,14 +1,16 @@
 include = "signoff/binner.limits.toml"
 design = "designs/binner.json"
 
-# the slice's views: the abstract of the placed slice, or the stand-in of the
-# planned size with -D slice_views=build/binner/placeholder
+# the slice's views: those of the routed slice with its GDS, copied for the
+# top; -D slice_views=build/binner/abstract takes the abstract of the placed
+# slice, and build/binner/placeholder the stand-in of the planned size
 [vars]
-slice_views = "build/binner/abstract"
+slice_views = "build/binner/routed"
 
 [files]
 synth = "build/binner/synth/binner.v"
-def = "build/binner/place/binner.def"
+def = "build/binner/final/binner.def"
+gds = "build/binner/final/binner.gds"
 
 [[mode]]
 name = "func"
@@ -28,6 +30,7 @@ output_ns = [0.0, 0.409]
 [[macro]]
 name = "bin_slice"
 lef = "$slice_views/bin_slice.lef"
+gds = "build/binner/routed/bin_slice.gds"
 lib = { slow = "$slice_views/bin_slice_slow.lib", typical = "$slice_views/bin_slice_typical.lib", fast = "$slice_views/bin_slice_fast.lib" }
 
 [[macro]]
@@ -43,6 +46,12 @@ model = ["macros/fakeram_256x64.sv"]
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["macros/fakeregfile_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in[16]", "scan_in[17]", "scan_out[16]", "scan_out[17]"]
+stage = "layout"
+reason = "the top's own flops are swapped to scan flops after the floorplan and its two chains stitched after placement"
 
 # floorplan faults, each planted in the placed DEF and caught by the top's own check
 

@@ -8,15 +8,20 @@ TOP_RTL := $(addprefix rtl/,binner.sv prim_in.sv range_calc.sv bcast_pipe.sv \
   pass_ctrl.sv req_in.sv ret_merge.sv ring_node.sv cfg_cross.sv stat_cross.sv \
   sensor_if.sv reset_sync.sv drop_count.sv clock_gate.sv sync_bit.sv)
 
-# slice views: the abstract of the placed slice, or with
-# SLICE_VIEW_SOURCE=placeholder the stand-in of the planned size
+# slice views: the abstract of the placed slice; with SLICE_VIEW_SOURCE=routed
+# the routed slice's hand-off views and GDS, which the layout to GDS needs;
+# with SLICE_VIEW_SOURCE=placeholder the stand-in of the planned size
 SLICE_VIEW_SOURCE ?= abstract
 SLICE_VIEWS := $(TOP_BUILD)/$(SLICE_VIEW_SOURCE)
 SENSOR_LEF := $(firstword $(wildcard macros/droop_temp_sensor.lef) $(TOP_BUILD)/placeholder/droop_temp_sensor.lef)
 SENSOR_LIB := $(firstword $(wildcard macros/droop_temp_sensor_SS.lib) $(TOP_BUILD)/placeholder/droop_temp_sensor.lib)
+SENSOR_LIB_FAST := $(firstword $(wildcard macros/droop_temp_sensor_FF.lib) $(TOP_BUILD)/placeholder/droop_temp_sensor.lib)
 TOP_MACRO_LEFS = $(SLICE_VIEWS)/bin_slice.lef $(SENSOR_LEF)
 TOP_MACRO_LIBS = $(SLICE_VIEWS)/bin_slice_slow.lib $(SENSOR_LIB)
+TOP_MACRO_LIBS_FAST = $(SLICE_VIEWS)/bin_slice_fast.lib $(SENSOR_LIB_FAST)
+TOP_MACRO_GDS = $(wildcard $(SLICE_VIEWS)/bin_slice.gds)
 top_layout = TOP_MACRO_LEFS='$(TOP_MACRO_LEFS)' TOP_MACRO_LIBS='$(TOP_MACRO_LIBS)' \
+  TOP_MACRO_LIBS_FAST='$(TOP_MACRO_LIBS_FAST)' TOP_MACRO_GDS='$(TOP_MACRO_GDS)' \
   TOP_SDC=$(TOP_SDC) $(call layout,$(TOP),$(1))
 
 # stand-in views, and the abstract written from the placed slice
@@ -47,6 +52,15 @@ $(SLICE_ABSTRACT): $(SLICE_BUILT)
 
 $(TOP_BUILD)/abstract/bin_slice.lef: $(SLICE_ABSTRACT)
 
+# the routed slice's views and GDS, copied from where the slice's flow writes
+# them, so that the top keeps one set while the slice is built again
+SLICE_ROUTED := $(TOP_BUILD)/routed
+SLICE_ROUTED_FILES := $(SLICE_HANDOFF)/bin_slice.lef \
+  $(foreach corner,slow typical fast,$(SLICE_HANDOFF)/bin_slice_$(corner).lib) $(SLICE_FINAL)/bin_slice.gds
+$(SLICE_ROUTED)/bin_slice.lef: $(if $(SLICE_BUILT),abstract-slice-routed,$(SLICE_ROUTED_FILES))
+	mkdir -p $(@D)
+	cp $(SLICE_ROUTED_FILES) $(@D)
+
 # synthesis with the slices and the sensor as black boxes
 TOP_SYNTH_HASH := $(call content_hash,$(TOP_RTL) $(TOP_SDC) tools/synth.tcl tools/tools.mk \
   $(wildcard $(SLICE_VIEWS)/bin_slice.lef $(SLICE_VIEWS)/bin_slice_slow.lib),$(VTS) $(DONT_USE) \
@@ -55,21 +69,56 @@ TOP_SYNTH := $(call stamp,$(TOP_STAMPS),synth,$(TOP_SYNTH_HASH))
 
 # floorplan: netlist in, slices and sensor, taps, grid, blockages and pins
 TOP_FLOORPLAN_HASH := $(call content_hash,$(addprefix flow/binner/,floorplan.tcl pins.tcl pdn.tcl \
-  blockages.tcl config.mk) flow/common/tapcell.tcl,$(TOP_SYNTH_HASH))
+  blockages.tcl config.mk) $(addprefix flow/common/,tapcell.tcl scan_swap.tcl wire_rc.tcl),$(TOP_SYNTH_HASH))
 TOP_FLOORPLAN := $(call stamp,$(TOP_STAMPS),floorplan,$(TOP_FLOORPLAN_HASH))
 
-# global placement, resizing, detailed placement and placed timing
-TOP_PLACE_HASH := $(call content_hash,flow/binner/repair_placed.tcl flow/binner/report_placed.tcl \
-  flow/common/wire_rc.tcl,$(TOP_FLOORPLAN_HASH))
+# global placement, scan chains, resizing, detailed placement and placed timing
+TOP_PLACE_HASH := $(call content_hash,$(addprefix flow/binner/,scan_stitch.tcl repair_placed.tcl \
+  report_placed.tcl),$(TOP_FLOORPLAN_HASH))
 TOP_PLACE := $(call stamp,$(TOP_STAMPS),place,$(TOP_PLACE_HASH))
 
-$(TOP_SYNTH) $(TOP_FLOORPLAN) $(TOP_PLACE) $(SLICE_ABSTRACT): THREADS = 4
+# clock trees, with timing repaired against them
+TOP_CTS_HASH := $(call content_hash,flow/binner/post_cts.tcl flow/common/report_stage.tcl,$(TOP_PLACE_HASH))
+TOP_CTS := $(call stamp,$(TOP_STAMPS),cts,$(TOP_CTS_HASH))
 
-.PHONY: abstract-slice synth-top floorplan-top place-top early-top check-floorplan-top check-placed-top slvt-top fault-top picture-top
+# global route, repair on its wires and antenna repair
+TOP_GRT_HASH := $(call content_hash,,$(TOP_CTS_HASH))
+TOP_GRT := $(call stamp,$(TOP_STAMPS),grt,$(TOP_GRT_HASH))
+
+# detailed route and fill
+TOP_ROUTE_HASH := $(call content_hash,,$(TOP_GRT_HASH))
+TOP_ROUTE := $(call stamp,$(TOP_STAMPS),route,$(TOP_ROUTE_HASH))
+
+# final database, DEF, netlist, parasitics and the GDS with the slices merged
+TOP_DONE_HASH := $(call content_hash,,$(TOP_ROUTE_HASH) $(SLICE_VIEW_SOURCE) \
+  $(shell cat $(TOP_MACRO_GDS) /dev/null | sha256sum | cut -c1-16))
+TOP_DONE := $(call stamp,$(TOP_STAMPS),final,$(TOP_DONE_HASH))
+TOP_FINAL := $(TOP_BUILD)/final
+
+$(TOP_SYNTH) $(TOP_FLOORPLAN) $(TOP_PLACE) $(TOP_CTS) $(TOP_GRT) $(TOP_ROUTE) $(TOP_DONE) $(SLICE_ABSTRACT): THREADS = 4
+
+.PHONY: abstract-slice synth-top floorplan-top place-top cts-top grt-top route-top final-top \
+  early-top check-floorplan-top check-placed-top slvt-top fault-top picture-top picture-top-routed signoff-top
 abstract-slice: $(SLICE_ABSTRACT)
 synth-top: $(TOP_SYNTH)
 floorplan-top: $(TOP_FLOORPLAN)
 place-top: $(TOP_PLACE)
+cts-top: $(TOP_CTS)
+grt-top: $(TOP_GRT)
+route-top: $(TOP_ROUTE)
+final-top: $(TOP_DONE)
+
+# timing of a stage at the slow and fast corners, each alone, as sign-off
+# takes it
+# $(1) database, $(2) parasitics (placement, global_routing or extracted),
+# $(3) report folder
+TOP_LIBS_slow = $(call slow_libs,$(VTS)) $(TOP_MACRO_LIBS)
+TOP_LIBS_fast = $(subst _SS_,_FF_,$(call slow_libs,$(VTS))) $(TOP_MACRO_LIBS_FAST)
+top_timing = $(foreach corner,slow fast,\
+  ODB=$(TOP_ORFS)/$(1).odb SDC=$(TOP_SDC) SIGNOFF_MODE=func PARASITICS=$(2) \
+  CORNER_NAME=$(corner) LIBS='$(TOP_LIBS_$(corner))' PLATFORM_DIR=$(ASAP7) RC_TCL=flow/common/wire_rc.tcl \
+  OUT=$(TOP_BUILD)/$(3) $(call pnr_script,flow/common/report_stage.tcl,$(TOP_BUILD)/$(3)/$(corner).log) && \
+  cat $(TOP_BUILD)/$(3)/$(corner).setup.rpt $(TOP_BUILD)/$(3)/$(corner).hold.rpt &&) true
 
 $(TOP_SYNTH): $(TOP_RTL) $(TOP_SDC) $(SLICE_VIEWS)/bin_slice.lef $(TOP_BUILD)/placeholder/bin_slice.lef
 	$(call clear_stamps,$(TOP_STAMPS),synth)
@@ -90,6 +139,47 @@ $(TOP_PLACE): $(TOP_FLOORPLAN)
 	  OUT=$(TOP_BUILD)/place $(call pnr_script,flow/binner/report_placed.tcl,$(TOP_BUILD)/place.log)
 	grep -E "^(cells|wns|tns|worst)" $(TOP_BUILD)/place.log
 	touch $@
+
+$(TOP_CTS): $(TOP_PLACE)
+	$(call clear_stamps,$(TOP_STAMPS),cts)
+	$(call top_layout,do-cts)
+	mkdir -p $(TOP_BUILD)/cts
+	$(call top_timing,4_cts,placement,cts)
+	touch $@
+
+$(TOP_GRT): $(TOP_CTS)
+	$(call clear_stamps,$(TOP_STAMPS),grt)
+	$(call top_layout,do-5_1_grt)
+	mkdir -p $(TOP_BUILD)/grt
+	$(call top_timing,5_1_grt,global_routing,grt)
+	touch $@
+
+$(TOP_ROUTE): $(TOP_GRT)
+	$(call clear_stamps,$(TOP_STAMPS),route)
+	$(call top_layout,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	touch $@
+
+# the sign-off inputs and hand-off files under final/
+$(TOP_DONE): $(TOP_ROUTE)
+	$(call clear_stamps,$(TOP_STAMPS),final)
+	$(call top_layout,do-finish do-gds)
+	mkdir -p $(TOP_FINAL)
+	cp $(TOP_ORFS)/6_final.def $(TOP_FINAL)/$(TOP).def
+	cp $(TOP_ORFS)/6_final.v $(TOP_FINAL)/$(TOP).v
+	cp $(TOP_ORFS)/6_final.gds $(TOP_FINAL)/$(TOP).gds
+	cp $(TOP_ORFS)/6_final.spef $(TOP_FINAL)/$(TOP).spef
+	$(call top_timing,6_final,extracted,final)
+	touch $@
+
+# whole sign-off of the routed top, on the routed slice's views and GDS
+signoff-top: $(TOP_DONE)
+	$(call signoff,signoff/binner.toml,--out build/signoff/binner_full -D slice_views=$(SLICE_VIEWS))
+
+picture-top-routed: $(TOP_DONE)
+	mkdir -p runs
+	DEF=$(TOP_FINAL)/$(TOP).def PNG=runs/binner_routed.png \
+	  LEFS='$(ASAP7)/lef/asap7_tech_1x_201209.lef $(call cell_lefs,$(VTS)) $(TOP_MACRO_LEFS)' \
+	  $(call view_script,flow/binner/picture.tcl,$(TOP_BUILD)/picture_routed.log)
 
 # floorplan rules of the top on a placed or routed DEF
 TOP_CHECK_DEF ?= $(TOP_BUILD)/place/binner.def

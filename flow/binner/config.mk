@@ -5,6 +5,13 @@ export PLATFORM = asap7
 export ASAP7_USE_VT = RVT LVT SLVT
 export CORNER = WC
 export OPENROAD_EXE = $(PNR_EXE)
+export LAYER_PARASITICS_FILE = flow/common/wire_rc.tcl
+
+# corners: the slow one for setup, the fast one for hold, the slices' and the
+# sensor's views in both
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TOP_MACRO_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TOP_MACRO_LIBS_FAST)
 
 # netlist, constraints and macro views, named by flow/binner/binner.mk
 export SYNTH_NETLIST_FILES = build/binner/synth/binner.v
@@ -23,6 +30,7 @@ DIE_HEIGHT := $(shell echo $(SLICE_SIZE) | awk '{printf "%.3f", 2 * $$2 + $(SPIN
 export DIE_AREA = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
 export CORE_AREA = 1.08 1.08 $(shell echo $(DIE_WIDTH) $(DIE_HEIGHT) | awk '{printf "%.3f %.3f", $$1 - 1.08, $$2 - 1.08}')
 export FOOTPRINT_TCL = flow/binner/pins.tcl
+export POST_FLOORPLAN_TCL = flow/common/scan_swap.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M4
@@ -37,10 +45,31 @@ export TAPCELL_TCL = flow/common/tapcell.tcl
 export PDN_TCL = flow/binner/pdn.tcl
 export POST_PDN_TCL = flow/binner/blockages.tcl
 
-# placement
+# placement, with the top's two scan chains stitched after global placement
 export PLACE_DENSITY = 0.45
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = flow/common/wire_rc.tcl
+export POST_GLOBAL_PLACE_TCL = flow/binner/scan_stitch.tcl
+export SCAN_CHAINS = clk:scan_in[16]:scan_out[16] ring_clk:scan_in[17]:scan_out[17]
 export POST_DETAIL_PLACE_TCL = flow/binner/repair_placed.tcl
 export SKIP_REPORT_METRICS = 1
+export SETUP_SLACK_MARGIN = 15
+export HOLD_SLACK_MARGIN = 20
+
+# clock tree: the slices' clock pins are balanced against the top's registers
+# with the insertion delay of their timing views, then timing is repaired
+# against the built tree
+export CTS_ARGS = $(call clock_tree_args,BUFx12f_ASAP7_75t_R)
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = flow/binner/post_cts.tcl
+export TIMING_SDC = $(TOP_SDC)
+
+# routing: signals on M2 to M7, clocks from M4, antennas repaired after
+# global and after detailed routing
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# GDS with the slices' own merged in; the memories inside them and the sensor
+# have no layout of their own here
+export ADDITIONAL_GDS = $(TOP_MACRO_GDS)
+export GDS_ALLOW_EMPTY = fake.*|droop_temp_sensor
