@@ -87,10 +87,12 @@ module list_write (
   always_comb begin
     mask_write_data = '0;
     mask_write_mask = '0;
-    for (int h = 0; h < 2; h++) begin
-      if (queue_pop[h]) begin
-        mask_write_data[8 * head_lane[h] +: 8] = queue_head[h][7:0];
-        mask_write_mask[8 * head_lane[h] +: 8] = 8'hff;
+    for (int lane = 0; lane < 8; lane++) begin
+      for (int h = 0; h < 2; h++) begin
+        if (queue_pop[h] && (head_lane[h] == 3'(lane))) begin
+          mask_write_data[8 * lane +: 8] = queue_head[h][7:0];
+          mask_write_mask[8 * lane +: 8] = 8'hff;
+        end
       end
     end
   end
