@@ -8,10 +8,11 @@ TOP_RTL := $(addprefix rtl/,binner.sv prim_in.sv range_calc.sv bcast_pipe.sv \
   pass_ctrl.sv req_in.sv ret_merge.sv ring_node.sv cfg_cross.sv stat_cross.sv \
   sensor_if.sv reset_sync.sv drop_count.sv clock_gate.sv sync_bit.sv)
 
-# slice views: the abstract of the placed slice; with SLICE_VIEW_SOURCE=routed
-# the routed slice's hand-off views and GDS, which the layout to GDS needs;
-# with SLICE_VIEW_SOURCE=placeholder the stand-in of the planned size
-SLICE_VIEW_SOURCE ?= abstract
+# slice views: the routed slice's hand-off views and GDS once
+# make routed-views-top has copied them, which the layout to GDS needs, else
+# the abstract of the placed slice; SLICE_VIEW_SOURCE=placeholder takes the
+# stand-in of the planned size
+SLICE_VIEW_SOURCE ?= $(if $(wildcard $(TOP_BUILD)/routed/bin_slice.lef),routed,abstract)
 SLICE_VIEWS := $(TOP_BUILD)/$(SLICE_VIEW_SOURCE)
 SENSOR_LEF := $(firstword $(wildcard macros/droop_temp_sensor.lef) $(TOP_BUILD)/placeholder/droop_temp_sensor.lef)
 SENSOR_LIB := $(firstword $(wildcard macros/droop_temp_sensor_SS.lib) $(TOP_BUILD)/placeholder/droop_temp_sensor.lib)
@@ -53,13 +54,18 @@ $(SLICE_ABSTRACT): $(SLICE_BUILT)
 $(TOP_BUILD)/abstract/bin_slice.lef: $(SLICE_ABSTRACT)
 
 # the routed slice's views and GDS, copied from where the slice's flow writes
-# them, so that the top keeps one set while the slice is built again
+# them, so that the top keeps one set while the slice is built again; with
+# SLICE_BUILT= as the slice stands
 SLICE_ROUTED := $(TOP_BUILD)/routed
 SLICE_ROUTED_FILES := $(SLICE_HANDOFF)/bin_slice.lef \
   $(foreach corner,slow typical fast,$(SLICE_HANDOFF)/bin_slice_$(corner).lib) $(SLICE_FINAL)/bin_slice.gds
-$(SLICE_ROUTED)/bin_slice.lef: $(if $(SLICE_BUILT),abstract-slice-routed,$(SLICE_ROUTED_FILES))
-	mkdir -p $(@D)
-	cp $(SLICE_ROUTED_FILES) $(@D)
+.PHONY: routed-views-top
+routed-views-top: $(if $(SLICE_BUILT),abstract-slice-routed)
+	mkdir -p $(SLICE_ROUTED)
+	cp $(SLICE_ROUTED_FILES) $(SLICE_ROUTED)
+
+$(SLICE_ROUTED)/bin_slice.lef:
+	$(MAKE) --no-print-directory routed-views-top
 
 # synthesis with the slices and the sensor as black boxes
 TOP_SYNTH_HASH := $(call content_hash,$(TOP_RTL) $(TOP_SDC) tools/synth.tcl tools/tools.mk \
@@ -98,7 +104,7 @@ TOP_FINAL := $(TOP_BUILD)/final
 $(TOP_SYNTH) $(TOP_FLOORPLAN) $(TOP_PLACE) $(TOP_CTS) $(TOP_GRT) $(TOP_ROUTE) $(TOP_DONE) $(SLICE_ABSTRACT): THREADS = 4
 
 .PHONY: abstract-slice synth-top floorplan-top place-top cts-top grt-top route-top final-top \
-  early-top check-floorplan-top check-placed-top slvt-top fault-top picture-top picture-top-routed signoff-top
+  early-top check-floorplan-top check-floorplan-top-routed check-placed-top slvt-top fault-top picture-top picture-top-routed signoff-top sensor-ir-top
 abstract-slice: $(SLICE_ABSTRACT)
 synth-top: $(TOP_SYNTH)
 floorplan-top: $(TOP_FLOORPLAN)
@@ -120,19 +126,21 @@ top_timing = $(foreach corner,slow fast,\
   OUT=$(TOP_BUILD)/$(3) $(call pnr_script,flow/common/report_stage.tcl,$(TOP_BUILD)/$(3)/$(corner).log) && \
   cat $(TOP_BUILD)/$(3)/$(corner).setup.rpt $(TOP_BUILD)/$(3)/$(corner).hold.rpt &&) true
 
-$(TOP_SYNTH): $(TOP_RTL) $(TOP_SDC) $(SLICE_VIEWS)/bin_slice.lef $(TOP_BUILD)/placeholder/bin_slice.lef
+# stamps name their inputs' content, so a stage needs only that the stage
+# before it exists, whatever the files' dates
+$(TOP_SYNTH): | $(SLICE_VIEWS)/bin_slice.lef $(TOP_BUILD)/placeholder/bin_slice.lef
 	$(call clear_stamps,$(TOP_STAMPS),synth)
 	$(call synthesize,$(TOP),$(TOP_RTL),$(TOP_SDC),$(TOP_BUILD)/synth,$(TOP_MACRO_LEFS),$(TOP_MACRO_LIBS))
 	$(call synthesis_summary,$(TOP_BUILD)/synth)
 	touch $@
 
-$(TOP_FLOORPLAN): $(TOP_SYNTH)
+$(TOP_FLOORPLAN): | $(TOP_SYNTH)
 	$(call clear_stamps,$(TOP_STAMPS),floorplan)
 	rm -rf $(TOP_BUILD)/orfs
 	$(call top_layout,do-yosys do-1_synth do-floorplan)
 	touch $@
 
-$(TOP_PLACE): $(TOP_FLOORPLAN)
+$(TOP_PLACE): | $(TOP_FLOORPLAN)
 	$(call clear_stamps,$(TOP_STAMPS),place)
 	$(call top_layout,do-place)
 	PLATFORM_DIR=$(ASAP7) LIBS='$(call slow_libs,$(VTS)) $(TOP_MACRO_LIBS)' ODB=$(TOP_ORFS)/3_place.odb SDC=$(TOP_SDC) \
@@ -140,27 +148,27 @@ $(TOP_PLACE): $(TOP_FLOORPLAN)
 	grep -E "^(cells|wns|tns|worst)" $(TOP_BUILD)/place.log
 	touch $@
 
-$(TOP_CTS): $(TOP_PLACE)
+$(TOP_CTS): | $(TOP_PLACE)
 	$(call clear_stamps,$(TOP_STAMPS),cts)
 	$(call top_layout,do-cts)
 	mkdir -p $(TOP_BUILD)/cts
 	$(call top_timing,4_cts,placement,cts)
 	touch $@
 
-$(TOP_GRT): $(TOP_CTS)
+$(TOP_GRT): | $(TOP_CTS)
 	$(call clear_stamps,$(TOP_STAMPS),grt)
 	$(call top_layout,do-5_1_grt)
 	mkdir -p $(TOP_BUILD)/grt
 	$(call top_timing,5_1_grt,global_routing,grt)
 	touch $@
 
-$(TOP_ROUTE): $(TOP_GRT)
+$(TOP_ROUTE): | $(TOP_GRT)
 	$(call clear_stamps,$(TOP_STAMPS),route)
 	$(call top_layout,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 	touch $@
 
 # the sign-off inputs and hand-off files under final/
-$(TOP_DONE): $(TOP_ROUTE)
+$(TOP_DONE): | $(TOP_ROUTE)
 	$(call clear_stamps,$(TOP_STAMPS),final)
 	$(call top_layout,do-finish do-gds)
 	mkdir -p $(TOP_FINAL)
@@ -175,6 +183,12 @@ $(TOP_DONE): $(TOP_ROUTE)
 signoff-top: $(TOP_DONE)
 	$(call signoff,signoff/binner.toml,--out build/signoff/binner_full -D slice_views=$(SLICE_VIEWS))
 
+# static drop at the sensor's supply pins, from the drop analysis of the
+# whole sign-off run; tests/cases/sensor_ir_drop holds one that fails
+SENSOR_IR ?= build/signoff/binner_full/ir
+sensor-ir-top:
+	python3 scripts/sensor_ir.py --ir $(SENSOR_IR)
+
 picture-top-routed: $(TOP_DONE)
 	mkdir -p runs
 	DEF=$(TOP_FINAL)/$(TOP).def PNG=runs/binner_routed.png \
@@ -183,12 +197,19 @@ picture-top-routed: $(TOP_DONE)
 
 # floorplan rules of the top on a placed or routed DEF
 TOP_CHECK_DEF ?= $(TOP_BUILD)/place/binner.def
-check-floorplan-top: $(TOP_PLACE)
+check-floorplan-top: | $(TOP_PLACE)
 	DEF=$(TOP_CHECK_DEF) \
 	  LEFS='$(ASAP7)/lef/asap7_tech_1x_201209.lef $(call cell_lefs,$(VTS)) $(TOP_MACRO_LEFS)' \
 	  $(call pnr_script,flow/binner/check_floorplan.tcl,$(TOP_BUILD)/check_floorplan.log) \
 	  || { grep -E "^(PASS|FAIL)" $(TOP_BUILD)/check_floorplan.log; exit 1; }
 	grep -E "^(PASS|FAIL)" $(TOP_BUILD)/check_floorplan.log
+
+# the same rules on the routed database, whose routing blockages the stock
+# final DEF leaves out
+check-floorplan-top-routed: | $(TOP_DONE)
+	ODB=$(TOP_ORFS)/6_final.odb $(call pnr_script,flow/binner/check_floorplan.tcl,$(TOP_BUILD)/check_floorplan_routed.log) \
+	  || { grep -E "^(PASS|FAIL)" $(TOP_BUILD)/check_floorplan_routed.log; exit 1; }
+	grep -E "^(PASS|FAIL)" $(TOP_BUILD)/check_floorplan_routed.log
 
 # the placed top against both modes' constraints: unconstrained endpoints,
 # constraints that match nothing, illegal macros and unconnected supplies

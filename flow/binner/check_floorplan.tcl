@@ -1,7 +1,13 @@
-foreach lef $::env(LEFS) {
-  read_lef $lef
+# a DEF, or the router's database, which keeps the routing blockages that
+# the final DEF leaves out
+if {[info exists ::env(ODB)]} {
+  read_db $::env(ODB)
+} else {
+  foreach lef $::env(LEFS) {
+    read_lef $lef
+  }
+  read_def $::env(DEF)
 }
-read_def $::env(DEF)
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -135,6 +141,16 @@ foreach layer {M6 M7} {
     lappend missing "$layer signal blockage"
   }
 }
+# A net of the sensor's own reaches its pin on the south edge inside the
+# sensor's box, and only the part of its wire beyond that pin counts.
+set pin_boxes [dict create]
+foreach iterm [$sensor getITerms] {
+  if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+    foreach geometry [$iterm getGeometries] {
+      dict lappend pin_boxes [[$iterm getNet] getName] [box [lindex $geometry 1]]
+    }
+  }
+}
 set crossing {}
 set shapes [odb::dbWireShapeItr]
 set shape [odb::dbShape]
@@ -143,10 +159,25 @@ foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND} || $wire eq "NULL" || ![overlaps [box [$wire getBBox]] $sensor_box]} {
     continue
   }
+  set own [expr {[dict exists $pin_boxes [$net getName]] ? [dict get $pin_boxes [$net getName]] : {}}]
   $shapes begin $wire
   while {[$shapes next $shape]} {
     set layer [$shape getTechLayer]
-    if {![$shape isVia] && [$layer getRoutingLevel] < 8 && [overlaps [box $shape] $sensor_box]} {
+    if {[$shape isVia] || [$layer getRoutingLevel] >= 8 || ![overlaps [box $shape] $sensor_box]} {
+      continue
+    }
+    set inside [list [expr {max([$shape xMin], [lindex $sensor_box 0])}] [expr {max([$shape yMin], [lindex $sensor_box 1])}] \
+      [expr {min([$shape xMax], [lindex $sensor_box 2])}] [expr {min([$shape yMax], [lindex $sensor_box 3])}]]
+    set at_pin 0
+    foreach pin_box $own {
+      set reach [expr {[$layer getWidth]}]
+      set grown [list [expr {[lindex $pin_box 0] - $reach}] [expr {[lindex $pin_box 1] - $reach}] \
+        [expr {[lindex $pin_box 2] + $reach}] [expr {[lindex $pin_box 3] + $reach}]]
+      if {[covers $grown $inside]} {
+        set at_pin 1
+      }
+    }
+    if {!$at_pin} {
       lappend crossing "[$net getName] [$layer getName]"
       break
     }
