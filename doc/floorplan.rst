@@ -45,8 +45,8 @@ and decap cells left out. At the 56% target the core holds
 slice at six bin-test lanes synthesizes to 1,790 um2 of cells. The scan swap
 adds 0.073 um2 to each of its 2,904 flip-flops (212 um2), and port buffers,
 taps and placement repair bring the placed slice to 2,235 um2, or 50.9%.
-The clock tree and hold buffers on about 600 macro inputs come on top, so the
-outline is fixed at RTL freeze from the first routed cell area.
+The clock tree, 2,536 hold buffers and repair bring the routed slice to
+2,477 um2 of cells and taps, or 53.0%, which leaves the outline as it is.
 
 Macros
 ------
@@ -179,8 +179,8 @@ M7 or above.
 Port budgets
 ------------
 
-Every slice port but ``clk``, ``slice_id`` and the scan ports goes straight to
-or from a register inside the slice, and each meets a register in the spine
+Every slice port but ``clk`` and the scan ports goes straight to or from a
+register inside the slice, and each meets a register in the spine
 on the top's side. A budget splits the 909 ps between the two sides, counted
 from the mean clock arrival at the registers of each level.
 
@@ -200,10 +200,6 @@ from the mean clock arrival at the registers of each level.
      - 500 ps (55%)
      - 409 ps from the port register
      - 500 ps to the spine register
-   * - ``slice_id``, tied at the top
-     - one-period bound
-     -
-     -
    * - every port in shift mode
      - 3,000 ps of 10,000
      -
@@ -236,9 +232,87 @@ descriptor FIFO). The list word leaves its registers and reaches its pins by
 209 ps, 173 ps ahead of its required time, and ``scan_out[0]``, driven by the
 last flop of chain 0, by 238 ps.
 
-``slice_id`` feeds the bin walk and the bin tests without a register, because
-it is tied at the top. It is timed from the clock edge and bounded by one
-period, with no hold check.
+``slice_id`` is tied at the top, and it is registered at the port like every
+other input, so it takes the ordinary budget and needs no exception.
+
+In the routed slice the registers on port paths lie within 22.9 ps of the
+mean clock arrival at every corner, inside the 30 ps that the budgets assume.
+
+Clock tree
+----------
+
+The tree is built from ``clk`` at the middle of the north edge with BUFx12f
+cells, with the clock wires taken at M5's resistance and the slow and fast
+corners both loaded. It is built with no skew on purpose, because the tree
+builder otherwise delays the port registers to help the input paths and takes
+them off the mean arrival that the port budgets count from. The two clock
+gates' branches are balanced with the rest.
+
+The memories' clock pins leave the clock net while the tree is built, since
+the builder would give them a tree of their own. Afterwards each memory gets
+a BUFx12f beside its clock pins, driven from the net one level above the leaf
+nearest to it, so that it is clocked about when the registers are. Hung on a
+leaf instead, a bank 63 um from the leaf's driver was clocked 110 ps late and
+hold repair ran out of buffers. Timing is then repaired against the built
+tree, with the constraints read again so that the port budgets count from its
+mean arrival, and with margins of 15 ps for setup and 20 ps for hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - figure (routed, extracted)
+     - slow
+     - fast
+   * - clock latency at the registers
+     - 223 to 251 ps
+     - 114 to 135 ps
+   * - memories' clock pins
+     - 253 to 277 ps
+     - 138 to 148 ps
+   * - skew between registers joined by a path, at sign-off
+     - 28.9 ps
+     -
+   * - clock buffers
+     - 116 BUFx12f
+     -
+
+Routing
+-------
+
+Signals are routed on M2 to M6 and the tree from M4 up, with antennas
+checked after global and after detailed routing. Global routing leaves 3
+tracks over the derated capacity on 3 M6 edges, all with free tracks, and
+detailed routing ends with no violation. The rows are then filled, and the
+final DEF, netlist, parasitics and GDS go to ``build/bin_slice/final``, the
+hand-off views to ``build/bin_slice/views`` (``make abstract-slice-routed``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - figure of the routed slice
+     - value
+   * - setup WNS at sign-off, slow, typical and fast
+     - +46.5, +205.2 and +274.3 ps, TNS 0
+   * - hold WNS at sign-off, slow, typical and fast
+     - +46.9, +30.5 and +18.3 ps
+   * - standard cells, without fill and taps
+     - 16,956, of which 13,220 are logic (2,415 um2)
+   * - utilization, cells and taps with macros over the core
+     - 53.0%
+   * - signal wire
+     - 111,544 um, nothing on M1 or above M6
+   * - router and DRC violations
+     - 0 and 0
+   * - power at the typical corner (estimate)
+     - 12.46 mW, 10.81 mW of it in the memories
+   * - static drop
+     - 0.40% of the supply, against the slice's 0.6%
+
+The memories' timing and power rest on their typical views alone, so the
+figures that touch them are estimates. Power counts each memory at its fixed
+figure, from views written at build time without the kit's power tables.
 
 Top level
 =========
