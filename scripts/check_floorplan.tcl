@@ -21,13 +21,14 @@ proc um {value} {
   expr {$value / $dbu}
 }
 
-# utilization: cells and macros over the core
+# utilization: cells and macros over the core, fill and decap left out
 set utilization_limit 56.0
 set area 0.0
 set macros {}
 set cells {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[string match -nocase *fill* [$master getName]] || [string match DECAP* [$master getName]]} continue
   set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
   if {[$master isBlock]} {
     lappend macros $inst
@@ -150,7 +151,7 @@ foreach net [$block getNets] {
   if {$wire ne "NULL"} {
     set decoder [odb::dbWireDecoder]
     $decoder begin $wire
-    while {[set op [$decoder next]] != 10} {
+    while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
       set layer [$decoder getLayer]
       if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} {
         fail "[$net getName] is routed on [$layer getName]"

@@ -159,9 +159,11 @@ equiv-slice: $(SLICE_PLACE)
 	$(call equivalence,$(SLICE),$(SLICE_RTL),$(SLICE_BUILD)/place/placed.v,$(SLICE_BUILD)/synth/stages,$(SLICE_BUILD)/equiv,$(SLICE_MACRO_LIBS))
 	$(call equivalence_verdict,$(SLICE_BUILD)/equiv)
 
-# the project's own checks on the placed slice
+# the project's own checks on the placed slice, or on the routed one with
+# SLICE_CHECK_DEF=build/bin_slice/final/bin_slice.def
 SLICE_LEFS = $(ASAP7)/lef/asap7_tech_1x_201209.lef $(call cell_lefs,$(VTS)) $(SLICE_MACRO_LEFS)
-slice_check = LEFS='$(SLICE_LEFS)' DEF=$(SLICE_BUILD)/place/placed.def CONFIG=flow/bin_slice/config.mk \
+SLICE_CHECK_DEF ?= $(SLICE_BUILD)/place/placed.def
+slice_check = LEFS='$(SLICE_LEFS)' DEF=$(SLICE_CHECK_DEF) CONFIG=flow/bin_slice/config.mk \
   $(call open_script,scripts/$(1).tcl,$(SLICE_BUILD)/$(1).log) || true; \
   grep -h "^$(1):" $(SLICE_BUILD)/$(1).log; grep -q "^$(1): PASS" $(SLICE_BUILD)/$(1).log
 
