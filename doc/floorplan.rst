@@ -277,6 +277,10 @@ mean arrival, and with margins of 15 ps for setup and 20 ps for hold.
      - 116 BUFx12f
      -
 
+``scan_en`` reaches the 2,907 scan flops and both clock gates' test pins
+through a tree of 179 buffers that repair builds, at most 42 loads a net and
+seven levels deep.
+
 Routing
 -------
 
@@ -321,7 +325,8 @@ The top level ``binner`` is a block of 503.96 x 245.96 um. It places the eight
 slices as abstracts in two rows of four around a 36 um spine, which holds the
 top's own logic, and the droop and temperature sensor at the centre of the
 array. The scripts are in ``flow/binner``. The figures in this section come
-from the placed run recorded in the runs folder (Top level placed).
+from the runs recorded in the runs folder (Top level placed, Top level
+routed).
 
 Outline
 -------
@@ -559,10 +564,16 @@ reached by a stack of M6 to M7 and M7 to M8 vias under an M8 strap of its net.
 
 The sensor's VSS pin (y = 120.48 to 121.02 um) reaches the VSS strap centred
 at y = 121.88 um, and its VDD pin (y = 125.48 to 126.02 um) the VDD strap
-centred at y = 125.48 um, each through its own M7 straps. The M9 straps are
-the feed points of the integration notes. The kit gives M8 and M9 no
-resistance, so the grid script sets them to 8.4e-3 and 8.9e-3 ohm per um for
-drop analysis.
+centred at y = 125.48 um, each through its own M7 straps. The kit gives M8
+and M9 no resistance, so the grid script sets them to 8.4e-3 and 8.9e-3 ohm
+per um for the flow's own estimates; sign-off takes its own values.
+
+The chip feeds the grid through its bumps on the M9 straps, as the
+integration notes give them: VDD on every second VDD strap, at
+x = 8.68 + 43.2i um (12 straps), and VSS on every second VSS strap, at
+x = 26.68 + 43.2i um (12 straps), each in six rows at y = 14.98 + 43.2j um
+(j = 0 to 5). The sensor lies between the VDD feed points at x = 224.68 and
+267.88 um in the rows at y = 101.38 and 144.58 um.
 
 Placement
 ---------
@@ -580,55 +591,154 @@ the two stage regions, and up the centre channel to the north pins.
    * - figure
      - value
    * - cells from synthesis
-     - 6,901 (2,891 registers)
-   * - placed cells, with port buffers and repair
-     - 10,105, 1,494 um2 (7.7% of the rows)
+     - 6,881 (2,891 registers)
+   * - placed cells, with scan flops, port buffers and repair
+     - 9,588, 1,677 um2
    * - SLVT cells
-     - 3.9%
+     - 4.9%
    * - taps and endcaps
      - 3,782
    * - worst setup slack, slow corner
-     - +81.5 ps
-   * - total negative setup slack
-     - 0
+     - -9.1 ps (``ret_ready`` to ``u_ret_merge.queue_count[4]``)
    * - worst hold slack, slow corner
-     - +7.6 ps
+     - +22.6 ps
    * - trial global route
-     - six gcell edges over their adjusted capacity by six tracks in all,
-       each with free tracks
+     - two gcell edges over their adjusted capacity by three tracks, each
+       with free tracks
 
 Timing is taken with ideal clocks, the constraints' derates (5%, and 10% on
 the sensor), the 27 ps setup uncertainty and the functional mode's case
-analysis, with the slices timed by the abstract of the placed slice. These are
-estimates until the clock tree is built and the slices are routed.
+analysis, with the slices timed by the views of the routed slice. The scan
+flops' longer setup and clock-to-output took the worst path from +81.5 ps
+before the swap to -9.1 ps, which the repair against the clock tree closes.
+
+Before the scan swap, placements of the same floorplan without the repair left
+``prim_valid`` to ``u_req_in.req_ready``, ten gates behind the 455 ps input
+delay, between -63.0 and +40.2 ps, and one of them left the 16-bit drop
+counter's saturating sum at -65.4 ps.
+
+Scan chains
+-----------
+
+All 2,891 flip-flops of the top become scan flops (SDFH of the same size and
+threshold voltage) right after the floorplan, with their scan enable on
+``scan_en``. After global placement they are stitched into the top's two
+chains by location. Each chain takes the flops of one clock, found by tracing
+each clock pin back through buffers and clock gates to its port.
 
 .. list-table::
    :header-rows: 1
-   :widths: 36 44 20
+   :widths: 14 20 14 52
 
-   * - from
-     - to
-     - setup slack
-   * - ``u_ret_merge.centre_word[72]``
-     - ``u_ret_merge.grant[7]``, ``[0]``, ``[2]``
-     - +81.5, +83.1, +89.3 ps
-   * - ``prim_valid``
-     - ``u_req_in.req_ready``
-     - +93.5 ps
-   * - ``ret_ready``
-     - ``u_ret_merge.queue_count[4]``, ``[3]``
-     - +100.4, +103.2 ps
-   * - ``scan_in[15]``
-     - ``u_slice_7``
-     - +105.3 ps
-   * - ``prim_data[11]``
-     - ``u_prim_in.head[11]``
-     - +106.3 ps
+   * - chain
+     - ports
+     - flops
+     - clock
+   * - 16
+     - ``scan_in[16]``, ``scan_out[16]``
+     - 2,645
+     - ``clk``
+   * - 17
+     - ``scan_in[17]``, ``scan_out[17]``
+     - 246
+     - ``ring_clk``
 
-Without the repair, placements of the same floorplan left ``prim_valid`` to
-``u_req_in.req_ready``, ten gates behind the 455 ps input delay, between
--63.0 and +40.2 ps, and one of them left the 16-bit drop counter's saturating
-sum at -65.4 ps.
+A chain runs east in columns 10 um wide along the south half of the die and
+back west along the north half, as a closed loop, which is opened where its two
+ends lie nearest the scan pins at the middle of the south edge. A
+synchronizer's first stage (``stage_1`` of a ``sync_bit``) never starts or
+ends a chain: such a flop found at an end is moved inward. The RTL ties
+``scan_out[17:16]`` low, and the stitch takes the tie off. Where synthesis
+shared that tie with the slices' ``slice_id`` bits, the tie keeps its other
+loads under a net name of its own. ``scan_en`` reaches its 2,891 flops and the
+eight slices through a buffer tree that the placement repair builds.
+
+Clock trees
+-----------
+
+``clk`` enters at the north centre and its tree is built from there, down the
+centre channel, whose rows hold the trunk's buffers, to the spine, where it
+spreads along both halves to the top's registers, the eight slice clock pins
+and the sensor. The tree is built of BUFx12f with no skew on purpose, at both
+corners, and its wires are priced at M5's resistance. The tree builder takes
+the insertion delay of each slice from the ``max_clock_tree_path`` of its
+timing view, so each slice's clock pin is reached about one slice insertion
+delay (about 246 ps at the slow corner) before the top's registers, and the
+slice's own registers are clocked with the top's. ``ring_clk`` has its own
+tree of ten buffers, from its west pin to the 246 ring registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure, routed, with the 5% late derate
+     - slow corner
+     - fast corner
+   * - ``clk`` at the top's 2,645 registers
+     - 479 to 506 ps
+     - 255 to 272 ps
+   * - ``clk`` at the slice clock pins
+     - 240 to 253 ps
+     - 127 to 141 ps
+   * - ``clk`` at the sensor
+     - 490 ps
+     - 264 ps
+   * - ``ring_clk`` at its 246 registers
+     - 189 to 191 ps
+     - 108 to 111 ps
+
+The tree has ten levels from the pin to the registers behind the clock gates.
+Its latency is the price of balancing the slices: every path from a port
+counts from the mean arrival, so the 5% derates on about 490 ps of latency
+take some 50 ps from each port path at the slow corner, and the same on about
+265 ps takes about 25 ps from each port's hold at the fast corner.
+
+Repair and routing
+------------------
+
+The constraints are read again after the tree is built, so that the port
+budgets count from its mean arrival, and setup is repaired against it. Hold
+is left to the global routes: hold buffers placed on wire estimates, on the
+input paths from the north pins and on the scan chains, came out up to 213 ps
+long at the slow corner once routed, and left ``prim_data[44]`` 95 ps late.
+The flow leaves ``scan_en`` free so that repair sees the shift paths, and
+from the tree on times it for hold alone: at 909 ps its 409 ps input budget
+and the slices' own leave no time to reach the slices' pins, while sign-off
+holds it at 0 in the functional mode and gives it 10 ns in shift mode. The
+setup margin is 15 ps and the hold margin 20 ps.
+
+Global routing uses M2 to M7 for signals and M4 to M7 for clocks. Repair on
+the global routes adds about 2,200 hold buffers, most of them on the scan
+chains. The centre channel between the north slices carries the 221 north
+buses and their buffers; it is the only place over the adjusted capacity of
+the global router, by 878 tracks on 808 gcell edges, every one with free
+tracks left, and detailed routing finished with no violation. Fill and decap
+cells complete the rows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - stage, one corner at a time as sign-off takes it
+     - setup, slow
+     - hold, slow
+     - hold, fast
+   * - clock tree, setup repaired
+     - -75.6 ps
+     - -34.1 ps
+     - -14.9 ps
+   * - global route, repaired
+     - +10.1 ps
+     - +45.4 ps
+     - +19.6 ps
+   * - routed, extracted
+     - +22.6 ps
+     - +31.4 ps
+     - +9.0 ps
+
+The routed top holds 16,865 standard cells (2,299 um2): 11,488 of logic and
+port buffers, 2,891 scan flops, 2,235 hold buffers, 224 clock buffers and 27
+clock gates, 9.7% of them SLVT, besides 3,782 taps and the fill.
 
 Checks
 ------
@@ -638,7 +748,11 @@ rules. Each rule was seen to fail once on a DEF with one fault planted by
 ``make fault-top FAULT=name``. ``make check-placed-top`` holds the placed
 database to both modes' constraints (no unconstrained endpoint, no constraint
 that matches nothing), its macros and its supplies, and ``make slvt-top``
-counts the SLVT cells.
+counts the SLVT cells. The stock final step drops the routing blockages from
+the final DEF, so ``make check-floorplan-top-routed`` holds the routed
+database, which keeps them, to the same rules. There a net of the sensor's own
+may enter the sensor's box to reach its pin on the south edge, and only its
+wire beyond that pin counts as crossing the sensor.
 
 .. list-table::
    :header-rows: 1

@@ -34,6 +34,24 @@ stated; area is the standard-cell area in um2.
      - not run
      - not run
      - 2,235
+   * - `bin_slice_routed <bin_slice_routed.rst>`_, first tree
+     - bin_slice
+     - clock tree, unbounded skew, memories on leaves
+     - +20.1
+     - 0
+     - +6.3 fast, 3,307 hold buffers at their cap
+     - not run
+     - not run
+     - not recorded
+   * - `bin_slice_routed <bin_slice_routed.rst>`_
+     - bin_slice
+     - GDS and whole sign-off (FAIL: mutants, record)
+     - +46.5 (sign-off)
+     - 0
+     - +18.3 fast (sign-off)
+     - 3 tracks over the derated capacity on 3 M6 edges, all with free tracks
+     - 0
+     - 2,415
    * - `binner_placed <binner_placed.rst>`_
      - binner
      - placement with setup repair
