@@ -47,6 +47,36 @@ model = ["macros/fakeram_256x64.sv"]
 name = "fakeregfile_128x64"
 model = ["macros/fakeregfile_128x64.sv"]
 
+# crossings between clk and ring_clk, and the asynchronous resets
+# (Register ring and crossings in the specification)
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_cross.acknowledge", "u_cfg_cross.request", "u_cfg_cross.want", "u_stat_cross.acknowledge", "u_stat_cross.request"]
+reason = "request, acknowledge and want toggles of the configuration and status handshakes, each into a sync_bit of the other clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_cross.hold", "u_stat_cross.hold"]
+reason = "holding registers, loaded only with a request toggle and taken on the other side only after the synchronized toggle"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.u_sync.stage_1"]
+reason = "asynchronous at the pin and synchronized in the clk domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset_sync.u_sync.stage_1"]
+reason = "asynchronous at the pin and synchronized in the ring_clk domain"
+
+[[allow]]
+what = "unread_input"
+names = ["prim_data[114]", "prim_data[115]", "prim_data[116]", "prim_data[117]", "prim_data[118]", "prim_data[119]", "prim_data[120]", "prim_data[121]", "prim_data[122]", "prim_data[123]", "prim_data[124]", "prim_data[125]", "prim_data[126]", "prim_data[127]"]
+reason = "descriptor bits [127:114] are reserved and ignored (Descriptor in the interface chapter)"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in[16]", "scan_in[17]", "scan_out[16]", "scan_out[17]"]

@@ -191,7 +191,7 @@ sensor-ir-top:
 
 picture-top-routed: $(TOP_DONE)
 	mkdir -p runs
-	DEF=$(TOP_FINAL)/$(TOP).def PNG=runs/binner_routed.png \
+	DEF=$(TOP_FINAL)/$(TOP).def PNG=runs/binner_routed.png RESOLUTION=0.45 \
 	  LEFS='$(ASAP7)/lef/asap7_tech_1x_201209.lef $(call cell_lefs,$(VTS)) $(TOP_MACRO_LEFS)' \
 	  $(call view_script,flow/binner/picture.tcl,$(TOP_BUILD)/picture_routed.log)
 

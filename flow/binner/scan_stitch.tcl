@@ -145,6 +145,13 @@ foreach chain $::env(SCAN_CHAINS) {
     odb::dbNet_destroy $tie_net
     set tie_net $next
   }
+
+  # A tie that still drives other pins, such as the slices' slice_id, keeps
+  # its net, which took the port's name when placement removed the buffer
+  # between them; the netlist would join the two under that name.
+  if {$tie_net ne "NULL" && [$tie_net getName] eq $out_port} {
+    $tie_net rename [regsub -all {\W} $out_port _]tie
+  }
   puts "scan chain $in_port to $out_port: [llength $order] flops on $clock"
 }
 
