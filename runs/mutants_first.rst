@@ -12,7 +12,11 @@ The partial words, whose masks come from the bin table, were right.
 The mask store's write data and mask were built in ``list_write`` by a
 variable part-select inside a loop over both halves
 (``mask_write_data[8 * head_lane[h] +: 8]``). The simulator and synthesis read
-it as intended, and the mutation check's reading did not. The loop now runs
+it as intended, and the mutation check's own copy of the RTL did not: it
+turned the select into one partly outside its vector, which reads as zero.
+That is a fault of the command's reading, not of the RTL. The RTL was recoded
+with the same logic rather than left failing, because no check was weakened
+by it: equivalence of the layout with the RTL is unchanged. The loop now runs
 over the eight lanes with a constant part-select each and compares the lane
 number, which is the same logic. The bench then passed with no mutant on, and
 the check ran.
