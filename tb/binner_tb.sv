@@ -186,6 +186,8 @@ module binner_tb;
 
   pending_list outstanding[$];
   int          list_id = 0;
+  realtime     lists_busy_since = -1;
+  int          held_descriptors = 0;
   int          ret_ready_percent = 100;
   int          ret_low_left = 0;
   int          ret_low_after_last = 0;
@@ -264,6 +266,7 @@ module binner_tb;
   ring_expect_t ring_expect[$];
   ring_read_t   ring_reads[$];
   int          ring_wait = 0;
+  realtime     status_fresh_after = 0;
   int          ring_packets = 0;
   int          ring_dropped = 0;
 
@@ -326,6 +329,7 @@ module binner_tb;
     if (!rst_n_request && rst_n_sampled) begin
       reset_a = edge_index;
       reset_open = 1'b1;
+      lists_busy_since = -1;
       if (first_reset_a < 0) first_reset_a = edge_index;
     end
     if (rst_n_request && !rst_n_sampled) begin
@@ -346,6 +350,8 @@ module binner_tb;
       lists.reset();
       pass_open = 1'b0;
       outstanding.delete();
+      lists_busy_since = -1;
+      held_descriptors = 0;
       ret_waiting = 1'b0;
     end
 
@@ -361,6 +367,8 @@ module binner_tb;
         if (!req_ready_seen) fail("req_ready not raised by edge b + 160 after rst_n");
       end
     end
+
+    check_request_ready();
 
     // requests before descriptors, since a request taken with a descriptor is served first
     drive_request();
@@ -427,6 +435,15 @@ module binner_tb;
     end
   endtask
 
+  // req_ready is 0 from the edge after a descriptor is taken until its pass has drained, and a
+  // descriptor taken while lists are outstanding waits for them
+  task automatic check_request_ready();
+    if (!checks_on() || clk_in_reset(edge_index)) return;
+    if (req_ready === 1'b1 && pass_open) fail("req_ready high while a pass is open");
+    if (req_ready === 1'b1 && held_descriptors != 0)
+      fail($sformatf("req_ready high while %0d descriptors wait for the outstanding lists", held_descriptors));
+  endtask
+
   task automatic drive_request();
     request_item_t item;
     pending_list entry;
@@ -462,6 +479,7 @@ module binner_tb;
     entry.alone = outstanding.size() == 0;
     entry.timed = entry.alone && ret_always_ready;
     lists.list_words(req_bin, entry.words);
+    if (outstanding.size() == 0) lists_busy_since = $realtime + clk_period / 2.0;
     outstanding.push_back(entry);
   endtask
 
@@ -491,6 +509,13 @@ module binner_tb;
     end
     prim_accepted++;
     if (prim_logging) prim_accept_log.push_back(edge_index);
+
+    // only the two entries of the input buffer can take descriptors that wait for lists
+    if (outstanding.size() != 0) begin
+      held_descriptors++;
+      if (held_descriptors > 2) fail($sformatf("descriptor %0d taken while %0d others wait for the outstanding lists",
+                                               prim_data[15:0], held_descriptors - 1));
+    end
     if (descriptor_begin(prim_data)) begin
       if (grid_open || $realtime <= grid_settle) fail("bench: begin taken before the pending grid settled");
       lists.begin_pass(registers.grid);
@@ -563,6 +588,10 @@ module binner_tb;
     if (seen[72] || head.words.size() == 0) begin
       if (head.words.size() != 0) fail($sformatf("list %0d ended early, %0d words left", head.id, head.words.size()));
       void'(outstanding.pop_front());
+      if (outstanding.size() == 0) begin
+        lists_busy_since = -1;
+        held_descriptors = 0;
+      end
       lists_taken++;
       previous_last_edge = edge_index;
       if (chance(ret_low_after_last)) ret_low_left = random_range(1, 3);
@@ -612,6 +641,7 @@ module binner_tb;
       extend(grid_settle, edge_time + 15.0 * ring_period + 6.0 * clk_period);
       extend(cfg_settle, edge_time + 15.0 * ring_period + 6.0 * clk_period);
       extend(alarm_cleared, edge_time);
+      extend(status_fresh_after, edge_time + 24.0 * ring_period);
     end
     ring_rst_sampled = ring_rst_request;
     grid_open = reset_open || ring_reset_open;
@@ -656,8 +686,10 @@ module binner_tb;
                        ring_out_valid, ring_out_write, ring_out_addr, ring_out_data,
                        expected.write, expected.address, expected.data, expected.exact));
       else begin
-        if (!expected.write && expected.address[15:8] == RING_NODE && expected.address[7:0] == REG_STATUS)
+        if (!expected.write && expected.address[15:8] == RING_NODE && expected.address[7:0] == REG_STATUS) begin
           check_alarm_seen(ring_out_data[9], expected.sampled);
+          check_status_state(ring_out_data[2:0], expected.sampled);
+        end
         if (expected.tag > 0) begin
           result.tag = expected.tag;
           result.address = expected.address;
@@ -678,6 +710,14 @@ module binner_tb;
     end else if (alarm_latest < alarm_cleared - 18.0 * ring_period && sampled > alarm_cleared) begin
       if (seen !== 1'b0) fail("STATUS[9] set with no alarm since it was cleared");
     end
+  endfunction
+
+  // a request outstanding for longer than a snapshot's age holds the pass state at READY, since
+  // descriptors wait for its list
+  function automatic void check_status_state(logic [2:0] seen, realtime sampled);
+    if (lists_busy_since < 0 || ring_reset_open || sampled < status_fresh_after) return;
+    if (lists_busy_since < sampled - 18.0 * ring_period && seen !== 3'(STATE_READY))
+      fail($sformatf("STATUS pass state %0d while a request has been outstanding since %0.3f ns", seen, lists_busy_since));
   endfunction
 
   task automatic drive_ring(realtime edge_time);
@@ -1202,6 +1242,37 @@ module binner_tb;
       end
     end
 
+    note("descriptors offered while one list is stalled");
+    ret_always_ready = 1'b0;
+    ret_ready_percent = 100;
+    for (int round = 0; round < 8; round++) begin
+      int column;
+      logic [31:0] value;
+      row = random_below(8);
+      column = random_below(64);
+      ret_low_left = random_range(400, 600);
+      send_request(bin_code(column, row), 0, 1);
+      if (round % 4 == 3) begin
+        // taken at the same edge as the request
+        send_prim(box(index++, column, column, row, row));
+      end else begin
+        while (outstanding.size() == 0) @(posedge clk);
+        clk_cycles(random_below(6));
+      end
+      for (int i = 0; i < 5; i++) send_prim(box(index++, random_below(64), 63, row, row, 0, 0, round % 2 == 0 && i == 4), random_below(3));
+      ring_cycles(22);
+      ring_read(REG_STATUS, value);
+      ring_cycles(random_below(10));
+      ring_read(REG_STATUS, value);
+      if (outstanding.size() != 1) fail("bench: the list was not held while the descriptors waited");
+      ret_low_left = 0;
+      wait_prims();
+      if (round % 2 == 1) send_prim(empty_descriptor(index++, 0, 1));
+      wait_prims();
+      send_request(bin_code(column, row));
+      wait_lists();
+    end
+
     note("descriptor and request offered in the same cycle");
     ret_always_ready = 1'b1;
     ret_ready_percent = 100;
@@ -1249,12 +1320,48 @@ module binner_tb;
     wait_lists();
   endtask
 
+  // An end descriptor that keeps one slice binning long after the others have retired it, a few
+  // cycles after a descriptor that every slice finishes at once, and requests at once for the bins
+  // appended last. The eyes are on one column of the slice, or far apart across the grid.
+  task automatic late_slice_end(inout int index);
+    int column;
+    int other;
+    int row;
+    int shape;
+    for (int gap = 0; gap < 11; gap++) begin
+      for (shape = 0; shape < 3; shape++) begin
+        if (gap % 3 == 0 && shape == 0) begin
+          send_prim(empty_descriptor(index++, 1, 1));
+          wait_prims();
+          send_request(11'(random32()));
+          wait_lists();
+        end
+        column = 8 * random_below(8) + (shape == 0 ? 0 : random_below(8));
+        other = random_below(64);
+        row = random_below(32);
+        send_prim(box(index++, other, other, row, row));
+        if (shape < 2) send_prim(box(index++, column, column, 0, 31, 0, 0, 1), gap);
+        else send_prim(box(index++, 0, 1, 0, 31, -62, 0, 1), gap);
+        wait_prims();
+        for (int r = 26; r < 32; r++) begin
+          if (shape < 2) send_request(bin_code(column, r));
+          else begin
+            send_request(bin_code(63, r));
+            send_request(bin_code(random_below(2), r));
+          end
+        end
+        wait_lists();
+      end
+    end
+  endtask
+
   task automatic test_end_then_request();
     int index;
     int shapes;
     power_up();
     index = 0;
     check_drain_state(index);
+    late_slice_end(index);
     for (int round = 0; round < 10; round++) begin
       ret_always_ready = round % 2 == 0;
       ret_ready_percent = ret_always_ready ? 100 : 70;
@@ -1496,6 +1603,29 @@ module binner_tb;
     wait_lists();
   endtask
 
+  // Words completed in both halves for different mask rows up to the end descriptor, so that the
+  // mask queues are still backed up when the last appends are made, then requests for those bins at
+  // once. A large box in the burst fills one half's hit queue while its appends stall.
+  task automatic end_burst_pattern(inout int index, input int row_base, input bit separate_end, input bit with_wide_box);
+    bit last;
+    send_prim(empty_descriptor(index++, 1, 0));
+    for (int round = 0; round < 3; round++)
+      for (int row = row_base; row < row_base + 4; row++)
+        for (int block = 0; block < 4; block++) send_prim(box(index++, 16 * block, 16 * block + 15, row, row));
+    for (int row = row_base; row < row_base + 4; row++) begin
+      for (int block = 0; block < 4; block++) begin
+        last = row == row_base + 3 && block == 3 && !separate_end;
+        send_prim(box(index++, 16 * block, 16 * block + 15, row, row, 0, 0, last));
+      end
+      if (with_wide_box && row == row_base + 1) send_prim(box(index++, 0, 63, row_base, row_base + 3));
+    end
+    if (separate_end) send_prim(empty_descriptor(index++, 0, 1));
+    wait_prims();
+    for (int row = row_base; row < row_base + 4; row++)
+      for (int column = 0; column < 64; column++) send_request(bin_code(column, row));
+    wait_lists();
+  endtask
+
   task automatic test_overflow();
     int index;
     logic [10:0] requested[$];
@@ -1556,6 +1686,9 @@ module binner_tb;
     set_grid(6, 5, 5);
     for (int base = 0; base < 26; base += 6) stall_pattern(index, base);
     for (int round = 0; round < 9; round++) modify_stall_pattern(index, round % 3, 2 * (round % 4), 4 + round % 4);
+
+    note("mask queues backed up at the end of a pass");
+    for (int round = 0; round < 8; round++) end_burst_pattern(index, round < 7 ? 4 * round + random_below(2) : 28, round % 2, round % 4 >= 2);
 
     note("dense random appends");
     send_prim(empty_descriptor(index++, 1, 0));
