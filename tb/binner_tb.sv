@@ -82,7 +82,7 @@ module binner_tb;
   bit          started = 1'b0;
   bit          finishing = 1'b0;
 
-  // own random generator, seeded from +seed; simulators can still order events apart, so a run may take other paths in each
+  // own random generator seeded from +seed, though event order can still differ between simulators
 
   longint unsigned random_state = 64'h9E37_79B9_7F4A_7C15;
 
