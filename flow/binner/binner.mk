@@ -88,7 +88,7 @@ TOP_CTS_HASH := $(call content_hash,flow/binner/post_cts.tcl flow/common/report_
 TOP_CTS := $(call stamp,$(TOP_STAMPS),cts,$(TOP_CTS_HASH))
 
 # global route, repair on its wires and antenna repair
-TOP_GRT_HASH := $(call content_hash,,$(TOP_CTS_HASH))
+TOP_GRT_HASH := $(call content_hash,flow/binner/post_grt.tcl,$(TOP_CTS_HASH))
 TOP_GRT := $(call stamp,$(TOP_STAMPS),grt,$(TOP_GRT_HASH))
 
 # detailed route and fill

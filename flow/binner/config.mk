@@ -54,7 +54,10 @@ export SCAN_CHAINS = clk:scan_in[16]:scan_out[16] ring_clk:scan_in[17]:scan_out[
 export POST_DETAIL_PLACE_TCL = flow/binner/repair_placed.tcl
 export SKIP_REPORT_METRICS = 1
 export SETUP_SLACK_MARGIN = 15
-export HOLD_SLACK_MARGIN = 20
+# hold at 10 ps: the flow's fast-corner hold on the routed top came within
+# 2 ps of sign-off's, and each ps of hold padding on the north inputs costs
+# about two of setup at the slow corner
+export HOLD_SLACK_MARGIN = 10
 
 # clock tree: the slices' clock pins are balanced against the top's registers
 # with the insertion delay of their timing views, then timing is repaired
@@ -64,8 +67,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/binner/post_cts.tcl
 export TIMING_SDC = $(TOP_SDC)
 
-# routing: signals on M2 to M7, clocks from M4, antennas repaired after
-# global and after detailed routing
+# routing: signals on M2 to M7, clocks from M4, a second round of repair on
+# the global routes, antennas repaired after global and after detailed routing
+export POST_GLOBAL_ROUTE_TCL = flow/binner/post_grt.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 

@@ -76,7 +76,10 @@ foreach band $bands {
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
-add_pdn_connect -grid top -layers {M5 M8} -cut_pitch {0.08 0.08}
+# The stacks from M5 to M8 pass M6 as pads one via wide and as tall as their
+# cut rows; at 20 rows these stood 1.57 um tall, over M6's largest width
+# across its direction of 0.64 um (M6.W.2), so a stack takes 7 rows at most.
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch {0.08 0.08} -max_rows 7
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # slices: their M6 supply straps meet M7 straps that rise to M8
