@@ -43,7 +43,7 @@ stated; area is the standard-cell area in um2.
      - not run
      - not run
      - not recorded
-   * - `bin_slice_routed <bin_slice_routed.rst>`_
+   * - `bin_slice_routed <bin_slice_routed.rst>`_, first build
      - bin_slice
      - GDS and whole sign-off (FAIL: mutants, record)
      - +46.5 (sign-off)
@@ -52,6 +52,15 @@ stated; area is the standard-cell area in um2.
      - 3 tracks over the derated capacity on 3 M6 edges, all with free tracks
      - 0
      - 2,415
+   * - `bin_slice_routed <bin_slice_routed.rst>`_
+     - bin_slice
+     - GDS and whole sign-off (PASS)
+     - +50.1 (sign-off)
+     - 0
+     - +16.3 fast (sign-off)
+     - 0
+     - 0
+     - 2,436
    * - `binner_placed <binner_placed.rst>`_
      - binner
      - placement with setup repair

@@ -3,7 +3,9 @@ Slice routed to GDS
 
 The slice RTL of commit 1e42061, with ``slice_id`` registered at the port,
 was taken from synthesis to GDS with ``make final-slice`` and signed off with
-``signoff run signoff/bin_slice.toml``. The flow builds the clock tree with
+``signoff run signoff/bin_slice.toml``, and again from the RTL of commit
+a02c0c2, which changed only the mask-write assembly in ``list_write``. The
+figures below are those of the second build unless a table says otherwise. The flow builds the clock tree with
 both corners loaded, repairs setup and hold against the built tree, routes
 globally and in detail on M2 to M6, fills the rows and writes the DEF,
 netlist, parasitics and GDS under ``build/bin_slice/final``. Every stage keeps
@@ -31,10 +33,11 @@ Two faults showed at the slow corner after repair.
 
 The tree is now built with no skew on purpose, which also keeps repair from
 changing it, and each memory gets a clock buffer of its own beside its clock
-pins, driven from the net one level above its nearest leaf. Register arrivals
-now lie between 237 and 260 ps at the slow corner (mean 243 ps), the memories
-at 279 to 298 ps, and hold repair took 2,096 buffers, most of them on the
-scan chains' flop-to-flop hops, which the flow times with ``scan_en`` free.
+pins, driven from the net one level above its nearest leaf. In the routed slice,
+extracted, register arrivals lie between 217 and 242 ps at the slow corner,
+the memories at 240 to 270 ps, and hold repair after the tree took 2,248
+buffers, most of them on the scan chains' flop-to-flop hops, which the flow
+times with ``scan_en`` free.
 
 .. list-table::
    :header-rows: 1
@@ -54,22 +57,22 @@ scan chains' flop-to-flop hops, which the flow times with ``scan_en`` free.
      - 3,307 (cap)
      - 37
    * - no skew on purpose, memory buffers
-     - +30.5
-     - +46.7
-     - +230.2
-     - +17.9
-     - 2,096
+     - +24.5
+     - +47.7
+     - +230.6
+     - +20.0
+     - 2,248
      - 0
 
 Global and detailed routing
 ---------------------------
 
-Global routing ended with 3 tracks over the derated capacity on 3 M6 gcell
-edges, all of which still had free tracks, and the tightest area, at
-(54.7, 52.4) um just west of the mask store, at 94% of what detailed routing
-can fill. Repair on the global routes added 440 hold buffers. Detailed
-routing went from 1,302 violations after its first pass to none after its
-sixth, in about two seconds.
+Global routing ended with no overflow on any layer, the tightest area at
+(58.1, 46.7) um, just east of the middle above the list-write gap, at 92% of
+what detailed routing can fill. The first build had ended with 3 tracks over
+the derated capacity on 3 M6 edges, all with free tracks. Repair on the global
+routes added 445 hold buffers. Detailed routing went from 1,358 violations
+after its first pass to none after its sixth, in about two seconds.
 
 .. list-table::
    :header-rows: 1
@@ -81,55 +84,63 @@ sixth, in about two seconds.
      - fast hold
      - TNS
    * - placement, ideal clocks
-     - +45.6
-     - -0.6
+     - +52.0
+     - +0.9
      -
      -
      - 0
    * - clock tree
-     - +30.5
-     - +46.7
-     - +230.2
-     - +17.9
+     - +24.5
+     - +47.7
+     - +230.6
+     - +20.0
      - 0
    * - global route
-     - +26.0
-     - +46.4
-     - +257.1
-     - +18.1
+     - +40.7
+     - +48.7
+     - +255.8
+     - +20.0
      - 0
    * - routed, extracted
-     - +35.2
-     - +46.9
-     - +258.2
-     - +14.7
+     - +42.3
+     - +40.7
+     - +262.6
+     - +15.8
      - 0
 
-The latest path runs from ``u_append_0.modify_address[1]`` through the
-bypass compare and the table write multiplexer to
-``u_table_0.u_ram/wdata_in[61]``, the one-cycle bin-table loop, with four
-hold buffers on it that serve a shorter branch of the same nets.
+The latest path runs from ``u_append_1.modify_address[2]`` through the
+bypass compare and the table write multiplexer into ``u_table_1``, the
+one-cycle bin-table loop. In the first build the same path of the other half
+carried four hold buffers that serve a shorter branch of the same nets. The
+closest hold check at the fast corner is from the descriptor FIFO's port
+register ``u_slice_in.port_data[29]`` to ``u_bin_walk.d0[4]``.
 
 Sign-off
 --------
 
-``signoff run signoff/bin_slice.toml`` on the routed slice gave SIGNOFF FAIL
-with 26 checks passed and two failed.
+The first build's run gave SIGNOFF FAIL with 26 checks passed. ``mutants``
+failed before any mutant was drawn: with no mutant on, the workload run lost
+the mask byte of every full list word (6,403 errors) in the copy of the RTL
+that the mutation step simulates, while the bench on the RTL and gate
+simulation of both netlists passed. The copy had turned ``list_write``'s
+variable part-selects of the mask word into selects partly outside their
+vector, which the simulator read as zero. ``record`` failed because no
+figures had been recorded. Commit a02c0c2 selects each lane's byte with a
+constant part-select instead, and the second build passed every check.
 
 .. code-block:: text
 
-   PASS  slack        36 of 36 items passed, 69 s
-   PASS  clocks       10 of 10 items passed, 321 s
-   PASS  routing      6 of 6 items passed, 268 s
-   PASS  drc          3 of 3 items passed, 322 s
-           note: 13390 markers lie in 11 rules that stock blocks break too, and are not judged
-   PASS  power        3 of 3 items passed, 358 s
-   PASS  ir           2 of 2 items passed, 384 s
-   ERROR mutants      0 of 1 items passed, 298 s
-           error run: with no mutant on, run test=workload of binner_tb does not pass on the RTL as Yosys reads it
-   ERROR record       0 of 1 items passed, 0 s
-           error run: runs/signoff.csv has no row for bin_slice: run once with --record, and commit it
-   SIGNOFF FAIL bin_slice (not signed off): 26 passed; failed: mutants, record
+   PASS  slack        36 of 36 items passed, 62 s
+   PASS  routing      6 of 6 items passed, 129 s
+   PASS  gatesim      24 of 24 items passed, 358 s
+   PASS  power        3 of 3 items passed, 364 s
+   PASS  drc          3 of 3 items passed, 367 s
+           note: 13217 markers lie in 12 rules that stock blocks break too, and are not judged
+   PASS  mutants      2 of 2 items passed, 372 s
+   PASS  ir           2 of 2 items passed, 389 s
+   PASS  clocks       10 of 10 items passed, 418 s
+   N/A   record       23 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS bin_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
 
 .. list-table::
    :header-rows: 1
@@ -138,23 +149,23 @@ with 26 checks passed and two failed.
      - slow (SS)
      - typical (TT)
      - fast (FF)
-   * - setup WNS, ps
-     - +46.5
-     - +205.2
-     - +274.3
-   * - hold WNS, ps
-     - +46.9
-     - +30.5
-     - +18.3
+   * - setup WNS, ps (first build)
+     - +50.1 (+46.5)
+     - +202.2 (+205.2)
+     - +271.4 (+274.3)
+   * - hold WNS, ps (first build)
+     - +41.1 (+46.9)
+     - +27.8 (+30.5)
+     - +16.3 (+18.3)
 
 Both modes meet setup and hold with TNS 0. Sign-off read a clock latency of
-227 ps, a skew of 28.9 ps and a port skew of 22.9 ps. Power at the typical
-corner is 12.46 mW, of which 10.81 mW are the memories' fixed figures (four
-banks at 1.8 mW and three 128x64 macros at 1.2 mW, from views without power
-tables, so none is counted twice), and the static drop is 0.40% (2.8 mV)
-against the slice's 0.6%. Memory timing and power rest on typical views only
-and are estimates. The router's checker and the DRC deck found no violation,
-and LVS traced every pin.
+220 ps, a skew of 27.1 ps, a port skew of 21.6 ps and a clock slew of 27.4 ps.
+Power at the typical corner is 12.42 mW, of which 10.81 mW are the memories'
+fixed figures (four banks at 1.8 mW and three 128x64 macros at 1.2 mW, from
+views without power tables, so none is counted twice), and the static drop is
+0.40% (2.8 mV) against the slice's 0.6%. Memory timing and power rest on
+typical views only and are estimates. The router's checker and the DRC deck
+found no violation, and LVS traced every pin.
 
 .. list-table::
    :header-rows: 1
@@ -162,25 +173,20 @@ and LVS traced every pin.
    * - figure
      - value
    * - placed cells (sign-off count, no fill or taps)
-     - 16,956, of which 13,220 are logic
+     - 17,091, of which 13,211 are logic
    * - cell area without fill and taps
-     - 2,415 um2
+     - 2,436 um2
    * - utilization by the plan's definition (cells and taps with macros)
-     - 53.0%
+     - 53.1%
    * - SLVT share
-     - 0.8% of the standard cells
+     - 1.0% of the standard cells
    * - hold buffers
-     - 2,536
+     - 2,693
    * - signal wire
-     - 111,544 um, none on M1 or above M6
+     - 111,437 um, none on M1 or above M6
 
-The ``mutants`` check fails before any mutant is drawn: with no mutant on, the
-workload run fails with 6,403 list words wrong, every one in the mask byte.
-The same read of the slice's RTL, written out directly, passes the workload in
-the same bench, and so do the bench on the RTL and gate simulation on the
-synthesized and routed netlists. The wrong words come from the copy that the
-mutation step writes back from its JSON form, in which ``list_write``'s
-variable part-selects of the mask word become selects partly outside their
-vector. The item stands in ``tb/pending`` as a fault of the command, because
-the command refuses a second list beside that one. ``record`` fails until the
-run is recorded with ``--record``.
+The project's floorplan, SLVT and utilization checks pass on the routed DEF
+as well as on the placed one, now that the floorplan check's wire walk ends
+at the decoder's own end code (it looped on any routed DEF) and its
+utilization leaves fill out. Not checked here: flat timing with the top, the
+port budgets in all eight positions, and the DRC deck's other 96 windows.
