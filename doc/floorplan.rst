@@ -45,8 +45,8 @@ and decap cells left out. At the 56% target the core holds
 slice at six bin-test lanes synthesizes to 1,790 um2 of cells. The scan swap
 adds 0.073 um2 to each of its 2,904 flip-flops (212 um2), and port buffers,
 taps and placement repair bring the placed slice to 2,235 um2, or 50.9%.
-The clock tree, 2,536 hold buffers and repair bring the routed slice to
-2,477 um2 of cells and taps, or 53.0%, which leaves the outline as it is.
+The clock tree, 2,693 hold buffers and repair bring the routed slice to
+2,498 um2 of cells and taps, or 53.1%, which leaves the outline as it is.
 
 Macros
 ------
@@ -235,7 +235,7 @@ last flop of chain 0, by 238 ps.
 ``slice_id`` is tied at the top, and it is registered at the port like every
 other input, so it takes the ordinary budget and needs no exception.
 
-In the routed slice the registers on port paths lie within 22.9 ps of the
+In the routed slice the registers on port paths lie within 21.6 ps of the
 mean clock arrival at every corner, inside the 30 ps that the budgets assume.
 
 Clock tree
@@ -265,28 +265,28 @@ mean arrival, and with margins of 15 ps for setup and 20 ps for hold.
      - slow
      - fast
    * - clock latency at the registers
-     - 223 to 251 ps
-     - 114 to 135 ps
+     - 217 to 242 ps
+     - 111 to 133 ps
    * - memories' clock pins
-     - 253 to 277 ps
-     - 138 to 148 ps
+     - 240 to 270 ps
+     - 131 to 148 ps
    * - skew between registers joined by a path, at sign-off
-     - 28.9 ps
+     - 27.1 ps
      -
    * - clock buffers
-     - 116 BUFx12f
+     - 110 BUFx12f
      -
 
 ``scan_en`` reaches the 2,907 scan flops and both clock gates' test pins
-through a tree of 179 buffers that repair builds, at most 42 loads a net and
+through a tree of 168 buffers that repair builds, at most 48 loads a net and
 seven levels deep.
 
 Routing
 -------
 
 Signals are routed on M2 to M6 and the tree from M4 up, with antennas
-checked after global and after detailed routing. Global routing leaves 3
-tracks over the derated capacity on 3 M6 edges, all with free tracks, and
+checked after global and after detailed routing. Global routing ends with
+no overflow, its tightest area at 92% of what detailed routing can fill, and
 detailed routing ends with no violation. The rows are then filled, and the
 final DEF, netlist, parasitics and GDS go to ``build/bin_slice/final``, the
 hand-off views to ``build/bin_slice/views`` (``make abstract-slice-routed``).
@@ -297,20 +297,22 @@ hand-off views to ``build/bin_slice/views`` (``make abstract-slice-routed``).
 
    * - figure of the routed slice
      - value
+   * - sign-off verdict
+     - SIGNOFF PASS
    * - setup WNS at sign-off, slow, typical and fast
-     - +46.5, +205.2 and +274.3 ps, TNS 0
+     - +50.1, +202.2 and +271.4 ps, TNS 0
    * - hold WNS at sign-off, slow, typical and fast
-     - +46.9, +30.5 and +18.3 ps
+     - +41.1, +27.8 and +16.3 ps
    * - standard cells, without fill and taps
-     - 16,956, of which 13,220 are logic (2,415 um2)
+     - 17,091, of which 13,211 are logic (2,436 um2)
    * - utilization, cells and taps with macros over the core
-     - 53.0%
+     - 53.1%
    * - signal wire
-     - 111,544 um, nothing on M1 or above M6
+     - 111,437 um, nothing on M1 or above M6
    * - router and DRC violations
      - 0 and 0
    * - power at the typical corner (estimate)
-     - 12.46 mW, 10.81 mW of it in the memories
+     - 12.42 mW, 10.81 mW of it in the memories
    * - static drop
      - 0.40% of the supply, against the slice's 0.6%
 
