@@ -205,8 +205,9 @@ for ``binner``. The project writes no copy, wrapper or test of its checks.
    * - goals
      - the three figures above
 
-CI runs ``signoff run --only lock,design,bench`` on every landing, with mutants
-from the first landing whose bench passes and coverage from RTL freeze on. It
+CI runs ``signoff run --only lock,design,bench,mutants,coverage`` at both
+levels on every landing. Mutants joined once the bench passed, and coverage at
+RTL freeze. It
 also runs the flow through global placement of the slice, which fails on an
 unconstrained endpoint, a constraint that matches nothing, an illegal macro or
 an unconnected supply. It then proves the flow's last netlist equal to the RTL

@@ -22,9 +22,9 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# lock, design, bench and mutants: a partial verdict, or an open one whose
+# lock, design, bench, mutants and coverage: a partial verdict, or an open one whose
 # failures are all pending
-CI_FUNCTION := lock$(comma)design$(comma)bench$(comma)mutants
+CI_FUNCTION := lock$(comma)design$(comma)bench$(comma)mutants$(comma)coverage
 ci_function = $(call signoff,signoff/$(1).toml,-j $(CI_THREADS) --only $(CI_FUNCTION) --out $(CI_BUILD)/function_$(1)) \
   | tee $(CI_BUILD)/function_$(1).verdict; \
   tail -n 1 $(CI_BUILD)/function_$(1).verdict | grep -Eq '^SIGNOFF (PARTIAL|OPEN)'
