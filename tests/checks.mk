@@ -32,7 +32,7 @@ SCAN_SLICE_MODELS := macros/fakeram_256x64.sv macros/fakeregfile_128x64.sv
 SCAN_TOP_MODELS := $(SCAN_SLICE_MODELS) tb/sensor_stim_pkg.sv macros/droop_temp_sensor_model.sv
 SCAN_SLICE_NETLISTS := $(SLICE_BUILD)/place/placed.v $(SLICE_FINAL)/$(SLICE).v
 
-.PHONY: checks scan-sim-slice scan-sim-top reset-sim alarm-path-top
+.PHONY: checks scan-sim-slice scan-sim-top reset-sim alarm-path-top flat-timing
 
 scan-sim-slice:
 	@$(call require,$(SCAN_SLICE_NETLISTS),$@)
@@ -85,6 +85,80 @@ alarm-path-top:
 	@$(call require,$(ALARM_DESIGN) $(TOP_MACRO_LIBS),$@)
 	@echo "$@: $(ALARM_DESIGN) of $$(date -r $(ALARM_DESIGN) '+%F %T')"
 	@python3 scripts/alarm_path.py --design $(ALARM_DESIGN) $(addprefix --lib ,$(CHECK_LIBS) $(TOP_MACRO_LIBS))
+
+# flat timing of both levels in sta: the top's final netlist and parasitics
+# from its whole sign-off run, and the slice's from its own, or from the
+# flow's final files while the slice's run holds none
+FLAT_BUILD := $(CHECKS_BUILD)/flat
+FLAT_CORNERS := SS FF
+FLAT_MODES := func shift
+FLAT_TIMEOUT := 3600
+TOP_SIGNOFF ?= build/signoff/binner_full
+SLICE_SIGNOFF ?= build/signoff/bin_slice_full
+FLAT_SLICE_RUN = $(wildcard $(SLICE_SIGNOFF)/report.json)
+FLAT_TOP_NETLIST = $(TOP_SIGNOFF)/layout/final.v
+FLAT_SLICE_NETLIST = $(if $(FLAT_SLICE_RUN),$(SLICE_SIGNOFF)/layout/final.v,$(SLICE_FINAL)/$(SLICE).v)
+flat_top_spef = $(TOP_SIGNOFF)/parasitics/$(1).spef
+flat_slice_spef = $(if $(FLAT_SLICE_RUN),$(SLICE_SIGNOFF)/parasitics/$(1).spef,$(SLICE_FINAL)/$(SLICE).spef)
+FLAT_INPUTS = $(TOP_SIGNOFF)/report.json $(FLAT_TOP_NETLIST) $(FLAT_SLICE_NETLIST) \
+  $(foreach corner,$(FLAT_CORNERS),$(call flat_top_spef,$(corner)) $(call flat_slice_spef,$(corner)))
+
+# OpenSTA passes no clock edge through the kit's clock gate while its enable
+# or test input is held at 1, which leaves the registers behind the gate
+# untimed in shift mode, so the sequential views are read from run-time
+# copies without that condition
+FLAT_ROLE_SS := slow
+FLAT_ROLE_FF := fast
+FLAT_SENSOR_LIB_SS = $(SENSOR_LIB)
+FLAT_SENSOR_LIB_FF = $(SENSOR_LIB_FAST)
+flat_libs = $(foreach lib,$(SLICE_LIBS_$(FLAT_ROLE_$(1))),$(if $(findstring _SEQ_,$(lib)),$(FLAT_BUILD)/liberty/$(notdir $(lib)),$(lib))) \
+  $(FLAT_SENSOR_LIB_$(1))
+flat_liberty = mkdir -p $(FLAT_BUILD)/liberty && \
+  for lib in $(foreach lib,$(SLICE_LIBS_slow) $(SLICE_LIBS_fast),$(if $(findstring _SEQ_,$(lib)),$(lib))); do \
+    sed '/when : "(ENA) + (!ENA \* SE)";/d' $$lib > $(FLAT_BUILD)/liberty/$$(basename $$lib); \
+  done
+
+# the top's sign-off must have read the GDS of the slice whose netlist is
+# timed; FLAT_ANY_SLICE=1 times another slice all the same and says so
+FLAT_ANY_SLICE ?= 0
+gds_hash = grep -o '"[^"]*/$(SLICE).gds": "[0-9a-f]*"' $(1) | cut -d'"' -f4
+flat_slice_gds = $(if $(FLAT_SLICE_RUN),$(call gds_hash,$(FLAT_SLICE_RUN)),sha256sum $(SLICE_FINAL)/$(SLICE).gds | cut -c1-64)
+flat_same_slice = top=$$($(call gds_hash,$(TOP_SIGNOFF)/report.json)); slice=$$($(flat_slice_gds)); \
+  test -n "$$top" -a "$$top" = "$$slice" || { \
+    echo "$(1): the top's sign-off read slice GDS $${top:0:12}, and the timed slice's is $${slice:0:12}"; \
+    test $(FLAT_ANY_SLICE) -eq 1; }
+
+flat_sources = echo "$(1): top $(FLAT_TOP_NETLIST) of $$(date -r $(FLAT_TOP_NETLIST) '+%F %T'), slice $(FLAT_SLICE_NETLIST) of $$(date -r $(FLAT_SLICE_NETLIST) '+%F %T')"
+
+# one session of sta, in the background
+# $(1) script, $(2) corner, $(3) mode, $(4) threads, $(5) log, $(6) further settings
+flat_sta = CORNER=$(2) MODE=$(3) SIGNOFF_MODE=$(3) TOP=$(TOP) SLICE=$(SLICE) LIBS='$(call flat_libs,$(2))' \
+  TOP_NETLIST=$(FLAT_TOP_NETLIST) SLICE_NETLIST=$(FLAT_SLICE_NETLIST) \
+  TOP_SPEF=$(call flat_top_spef,$(2)) SLICE_SPEF=$(call flat_slice_spef,$(2)) SDC=constraints/$(TOP)_$(3).sdc $(6) \
+  timeout $(FLAT_TIMEOUT) sta -no_init -no_splash -threads $(4) -exit $(1) > $(5) 2>&1 &
+
+# the verdict lines of each log; a log without one fails
+# $(1) check, $(2) logs
+flat_verdicts = status=0; \
+  for log in $(2); do \
+    grep -h "^$(1): .* \(PASS\|FAIL\)$$" $$log || { echo "$(1): $$log ended without a verdict"; tail -n 3 $$log; status=1; }; \
+    grep -q "^$(1): .* PASS$$" $$log || status=1; \
+  done; \
+  test $$status -eq 0
+
+# setup and hold across both levels, in both modes at both corners, four
+# sessions of one thread side by side
+flat-timing:
+	@$(call require,$(FLAT_INPUTS),$@)
+	@$(call flat_sources,$@)
+	@$(call flat_same_slice,$@)
+	@rm -rf $(FLAT_BUILD)/timing_* && $(flat_liberty)
+	@$(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),\
+	  $(call flat_sta,scripts/flat_timing.tcl,$(corner),$(mode),1,$(FLAT_BUILD)/timing_$(corner)_$(mode).log))) wait
+	@grep -h "^flat: .* \(max\|min\)  " $(FLAT_BUILD)/timing_*.log || true
+	@($(call flat_verdicts,$@,$(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),$(FLAT_BUILD)/timing_$(corner)_$(mode).log)))) \
+	  || { echo "$@: FAIL"; exit 1; }
+	@echo "$@: PASS, setup and hold met across both levels in both modes at both corners"
 
 # every check above, the SLVT shares and the slice's utilization, each with
 # its own log; one line each, then the count
