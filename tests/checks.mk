@@ -32,7 +32,7 @@ SCAN_SLICE_MODELS := macros/fakeram_256x64.sv macros/fakeregfile_128x64.sv
 SCAN_TOP_MODELS := $(SCAN_SLICE_MODELS) tb/sensor_stim_pkg.sv macros/droop_temp_sensor_model.sv
 SCAN_SLICE_NETLISTS := $(SLICE_BUILD)/place/placed.v $(SLICE_FINAL)/$(SLICE).v
 
-.PHONY: checks scan-sim-slice scan-sim-top reset-sim alarm-path-top flat-timing
+.PHONY: checks scan-sim-slice scan-sim-top reset-sim alarm-path-top flat-timing port-budgets
 
 scan-sim-slice:
 	@$(call require,$(SCAN_SLICE_NETLISTS),$@)
@@ -159,6 +159,33 @@ flat-timing:
 	@($(call flat_verdicts,$@,$(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),$(FLAT_BUILD)/timing_$(corner)_$(mode).log)))) \
 	  || { echo "$@: FAIL"; exit 1; }
 	@echo "$@: PASS, setup and hold met across both levels in both modes at both corners"
+
+# the slice's functional port budgets in each of the eight positions, at both
+# corners, counted from the mean clock arrival at its port registers as its
+# constraints set them: inputs arrive between 0 and 409 ps after it, outputs
+# leave 500 ps before the capture and change no earlier than it, and the
+# clock's uncertainty falls on the slice's side
+PORT_INPUT_BUDGET := 409
+PORT_OUTPUT_BUDGET := 500
+PORT_INPUT_HOLD := 0
+PORT_OUTPUT_HOLD := 0
+PORT_SETUP_UNCERTAINTY := 27
+PORT_HOLD_UNCERTAINTY := 8
+PORT_SETTINGS = INPUT_BUDGET=$(PORT_INPUT_BUDGET) OUTPUT_BUDGET=$(PORT_OUTPUT_BUDGET) \
+  INPUT_HOLD=$(PORT_INPUT_HOLD) OUTPUT_HOLD=$(PORT_OUTPUT_HOLD) \
+  SETUP_UNCERTAINTY=$(PORT_SETUP_UNCERTAINTY) HOLD_UNCERTAINTY=$(PORT_HOLD_UNCERTAINTY)
+
+port-budgets:
+	@$(call require,$(FLAT_INPUTS),$@)
+	@$(call flat_sources,$@)
+	@$(call flat_same_slice,$@)
+	@rm -rf $(FLAT_BUILD)/budgets_* && $(flat_liberty)
+	@$(foreach corner,$(FLAT_CORNERS),\
+	  $(call flat_sta,scripts/port_budgets.tcl,$(corner),func,2,$(FLAT_BUILD)/budgets_$(corner).log,$(PORT_SETTINGS))) wait
+	@grep -h "^port-budgets: .* margin" $(FLAT_BUILD)/budgets_*.log || true
+	@($(call flat_verdicts,$@,$(foreach corner,$(FLAT_CORNERS),$(FLAT_BUILD)/budgets_$(corner).log))) \
+	  || { echo "$@: FAIL"; exit 1; }
+	@echo "$@: PASS, every slice port within its budget in all eight positions at both corners"
 
 # every check above, the SLVT shares and the slice's utilization, each with
 # its own log; one line each, then the count
