@@ -79,3 +79,12 @@ stated; area is the standard-cell area in um2.
      - n/a
      - n/a
      - n/a
+   * - `flat_timing <flat_timing.rst>`_
+     - both
+     - flat timing and slice port budgets, routed and extracted
+     - +4.7 (flat), port budgets -74.9
+     - 0
+     - +1.4 fast (flat)
+     - n/a
+     - n/a
+     - n/a
