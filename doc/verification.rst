@@ -247,11 +247,28 @@ signoff/pending with its figure.
        The bench fails a run on any unknown control output after the first
        reset, and a run passes only with ``BENCH PASS`` as its last line.
    * - flat timing
-     - setup and hold across both levels, with every slice's netlist and
-       parasitics in place, in both modes at both corners
+     - ``make flat-timing`` reads the final netlists and extracted parasitics
+       of both levels from their whole sign-off runs, the slice's parasitics
+       once for each of the eight instances, and times setup and hold in
+       both modes at the slow and fast corners with the top's constraints,
+       the clocks propagated and the 5% derates. The top's port budgets
+       count from the mean clock arrival at its own registers, as at its
+       sign-off. Each endpoint's worst path is sorted by where it starts and
+       ends, within the top, into or out of a slice, or within a slice, and
+       the clock arrival at each slice's registers is set against the top's.
+       The check fails on any negative slack, and on a slice other than the
+       one whose GDS the top's sign-off read.
    * - slice port budgets
-     - each slice port's budget holds in all eight placed positions, in both
-       orientations
+     - ``make port-budgets`` times the same flat design in the functional
+       mode at both corners. Every slice port but the clock, the scan ports
+       and the tied ``slice_id`` is held to the slice's budgets, counted from
+       the mean clock arrival at that slice's port registers. An input must
+       reach the first cells inside the slice between 0 and 409 ps after it,
+       and an output must leave the slice's driver 500 ps before the capture
+       and not change before the mean arrival. The whole boundary net counts
+       on the top's side. The check reports the worst margin of each slice
+       and of each group of pins, in all eight positions, and fails on any
+       negative margin.
    * - floorplan check
      - utilization, keep-outs, pin sides, macro orientation, scan chains and
        routing layers of the placed design and the flow's settings (in CI)
@@ -277,8 +294,9 @@ signoff/pending with its figure.
 simulation, the alarm path, both SLVT shares and the slice's utilization. It
 prints one line for each and closes with the count of passed and failed
 checks. The checks read the netlists and DEFs as the flow last wrote them and
-rebuild no level. Flat timing, the slice port budgets, the channel widths and
-the sensor check have no script yet.
+rebuild no level. Flat timing and the slice port budgets read the whole
+sign-off runs of both levels, so they run on their own, after those runs. The
+channel widths and the sensor check have no script yet.
 
 Each check was seen to fail on a planted fault in a copy of its input. The
 scan shift simulation failed on a routed slice with one flop's scan enable
@@ -289,7 +307,10 @@ register moved to ``clk``. The reset simulation failed with the occupancy
 count of ``prim_in`` left out of reset, where ``prim_ready`` and
 ``req_ready`` stayed unknown, and with ``ret_valid`` left out of reset. The
 alarm path failed on a synthesized top with the ``sens_alarm`` register fed
-straight from the pin.
+straight from the pin. Flat timing failed on a copy of the top's slow
+parasitics with the net from ``u_slice_5``'s ``list_valid`` pin scaled up 300
+times, at -279.9 ps. The port budget check passed with every budget loosened
+by 100 ps, and failed with every budget tightened by 300 ps.
 
 Latest results
 ~~~~~~~~~~~~~~
@@ -329,6 +350,35 @@ slice and on the placed top with its own chains stitched, gave these results.
      - pass
      - 50.8% on the placed slice, with 2,232 um2 of cells and 3,652 um2 of
        macros in a core of 11,571 um2.
+
+Flat timing and the port budgets were run on the top under its sign-off and
+the rebuilt slice, which passed its own. The top's sign-off had read the
+slice's earlier GDS, so both were run with ``FLAT_ANY_SLICE=1``, as the run
+record Flat timing of both levels describes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 60
+
+   * - check
+     - result
+     - figures
+   * - flat timing
+     - pass
+     - Setup +4.7 ps and hold +14.3 ps at the slow corner, setup +190.6 ps
+       and hold +1.4 ps at the fast corner, in both modes, all on the top's
+       own paths. Between the top's registers and the slices' the least
+       setup slack is +162.1 ps and the least hold slack +53.1 ps. Inside the slices the
+       figures lie within 0.1 ps of the slice's own sign-off, +50.2 ps
+       setup and +16.3 ps hold.
+   * - slice port budgets
+     - fail
+     - At the slow corner the broadcast and lookup inputs arrive up to
+       74.9 ps after their 409 ps and the list outputs leave up to 22.3 ps
+       late. The spine's registers are clocked up to 58 ps after the
+       slices' port registers and reach the slices through chains of repair
+       buffers. At the fast corner every margin holds, the least being
+       21.2 ps.
 
 Status
 ------
