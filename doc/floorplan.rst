@@ -467,6 +467,12 @@ rows, and so taps and endcaps, out of it, and a hard placement blockage from
 (238.968, 112.480) to (264.968, 133.480) um keeps the placer out. The spine
 keeps 7.50 um of rows below the halo and 7.50 um above it.
 
+Sign-off's drop analysis, fed at the chip's bumps (see Power grid), puts
+the sensor's ``VDD`` pin 6.32 mV (0.90%) and its ``VSS`` pin 6.08 mV (0.87%)
+from the supply, within the 1% allowed. ``make sensor-ir-top`` reads them
+from the pin voltages of the whole sign-off run, and fails on the case in
+``tests/cases/sensor_ir_drop`` at 1.03%.
+
 The sensor's LEF blocks M1 to M5. M6 and M7 are blocked over its footprint by
 routing blockages that bind signal nets only. They are created after the power
 grid, because pdngen takes any obstruction as a bar to the sensor's own via
@@ -546,6 +552,10 @@ reached by a stack of M6 to M7 and M7 to M8 vias under an M8 strap of its net.
      - 0.12
      - a VDD and VSS pair every 10.8
      - spine, channels and edges, down to the rails
+   * - M6
+     - 0.544, 0.288
+     - VDD along the south edge band, VSS along the north edge band
+     - the edge bands' M5 straps to the channels
    * - M7
      - 0.544
      - a pair every 10.8 over each slice
@@ -563,6 +573,20 @@ reached by a stack of M6 to M7 and M7 to M8 vias under an M8 strap of its net.
      - VSS at x = 5.08 + 21.6k (24 straps), VDD at x = 8.68 + 21.6k (23
        straps)
      - mesh and the block's supply pins, V8 cut pitch 0.114
+
+The rows along the south and north edges, between the core edge and the
+slices, lie under an M8 strap of one net only: VSS over the south band and VDD
+over the north band. Their M5 straps reach the other net's M8 only through
+the cell rails and the channels, which left the north band's VSS 4.0% down at
+sign-off (28.1 mV at x = 204.7 um, 47 um from the centre channel). Each band
+now has an M6 strap of that other net along its length, clear of the M8 strap,
+joined to the band's M5 straps of its net. The north band's VSS still reaches
+M8 only through the single M5 VSS strap of the centre channel and at the east
+edge, and sign-off reads 4.54% (31.7 mV at x = 202.6 um) there, against the
+top's 1.4%. No M8 strap of the other net fits in a band 1.66 um tall beside
+a 1.6 um strap, which needs 1.0 um of spacing, so the north link logic's VSS
+needs its own way down from the VSS M8 strap at y = 240.68 um over the north
+slices, such as M7 straps across the slices' north edge into the band.
 
 The sensor's VSS pin (y = 120.48 to 121.02 um) reaches the VSS strap centred
 at y = 121.88 um, and its VDD pin (y = 125.48 to 126.02 um) the VDD strap
@@ -595,24 +619,22 @@ the two stage regions, and up the centre channel to the north pins.
    * - cells from synthesis
      - 6,881 (2,891 registers)
    * - placed cells, with scan flops, port buffers and repair
-     - 9,588, 1,677 um2
+     - 9,657, 1,682 um2
    * - SLVT cells
-     - 4.9%
+     - 4.8%
    * - taps and endcaps
      - 3,782
    * - worst setup slack, slow corner
-     - -9.1 ps (``ret_ready`` to ``u_ret_merge.queue_count[4]``)
+     - +14.5 ps
    * - worst hold slack, slow corner
-     - +22.6 ps
-   * - trial global route
-     - two gcell edges over their adjusted capacity by three tracks, each
-       with free tracks
+     - +21.8 ps
 
 Timing is taken with ideal clocks, the constraints' derates (5%, and 10% on
 the sensor), the 27 ps setup uncertainty and the functional mode's case
 analysis, with the slices timed by the views of the routed slice. The scan
-flops' longer setup and clock-to-output took the worst path from +81.5 ps
-before the swap to -9.1 ps, which the repair against the clock tree closes.
+flops' longer setup and clock-to-output cost some 20 ps a path. Placements
+of the same floorplan on earlier grids and slice views gave -9.1 to +44.0 ps,
+the worst of them ``ret_ready`` to ``u_ret_merge.queue_count[4]``.
 
 Before the scan swap, placements of the same floorplan without the repair left
 ``prim_valid`` to ``u_req_in.req_ready``, ten gates behind the 455 ps input
@@ -677,19 +699,20 @@ tree of ten buffers, from its west pin to the 246 ring registers.
      - slow corner
      - fast corner
    * - ``clk`` at the top's 2,645 registers
-     - 479 to 506 ps
-     - 255 to 272 ps
+     - 473 to 503 ps
+     - 261 to 277 ps
    * - ``clk`` at the slice clock pins
-     - 240 to 253 ps
-     - 127 to 141 ps
+     - 242 to 255 ps
+     - 128 to 142 ps
    * - ``clk`` at the sensor
-     - 490 ps
-     - 264 ps
+     - 481 ps
+     - 271 ps
    * - ``ring_clk`` at its 246 registers
-     - 189 to 191 ps
-     - 108 to 111 ps
+     - 199 to 203 ps
+     - 113 to 120 ps
 
-The tree has ten levels from the pin to the registers behind the clock gates.
+The ``clk`` tree has 224 buffers in up to ten levels from the pin to the
+registers behind the clock gates, and the ``ring_clk`` tree 13 in four.
 Its latency is the price of balancing the slices: every path from a port
 counts from the mean arrival, so the 5% derates on about 490 ps of latency
 take some 50 ps from each port path at the slow corner, and the same on about
@@ -707,15 +730,19 @@ The flow leaves ``scan_en`` free so that repair sees the shift paths, and
 from the tree on times it for hold alone: at 909 ps its 409 ps input budget
 and the slices' own leave no time to reach the slices' pins, while sign-off
 holds it at 0 in the functional mode and gives it 10 ns in shift mode. The
-setup margin is 15 ps and the hold margin 20 ps.
+setup margin is 15 ps. The hold margin is 10 ps, since the flow's fast-corner
+hold on the routed top came within 2 ps of sign-off's, and each picosecond of
+hold padding on the north inputs costs about two of setup at the slow corner.
 
-Global routing uses M2 to M7 for signals and M4 to M7 for clocks. Repair on
-the global routes adds about 2,200 hold buffers, most of them on the scan
-chains. The centre channel between the north slices carries the 221 north
-buses and their buffers; it is the only place over the adjusted capacity of
-the global router, by 878 tracks on 808 gcell edges, every one with free
-tracks left, and detailed routing finished with no violation. Fill and decap
-cells complete the rows.
+Global routing uses M2 to M7 for signals and M4 to M7 for clocks. Its stage
+repairs setup and then hold on the global routes, and a second round of both
+follows: after the first round the hold buffers on the north inputs had left
+them up to 75 ps late at the slow corner. The repairs add about 3,800 hold
+buffers, most of them on the scan chains. The centre channel between the north
+slices carries the 221 north buses and their buffers. It is the only place
+over the adjusted capacity of the global router, by 994 tracks on 806 gcell
+edges, every one with free tracks left, and detailed routing finished with no
+violation. Fill and decap cells complete the rows.
 
 .. list-table::
    :header-rows: 1
@@ -726,21 +753,33 @@ cells complete the rows.
      - hold, slow
      - hold, fast
    * - clock tree, setup repaired
-     - -75.6 ps
-     - -34.1 ps
-     - -14.9 ps
-   * - global route, repaired
-     - +10.1 ps
-     - +45.4 ps
-     - +19.6 ps
-   * - routed, extracted
+     - -61.5 ps
+     - -55.0 ps
+     - -40.7 ps
+   * - global route, two rounds of repair
+     - -97.0 ps
      - +22.6 ps
-     - +31.4 ps
-     - +9.0 ps
+     - -9.9 ps
+   * - routed, extracted
+     - +6.6 ps
+     - +18.8 ps
+     - +4.2 ps
 
-The routed top holds 16,865 standard cells (2,299 um2): 11,488 of logic and
-port buffers, 2,891 scan flops, 2,235 hold buffers, 224 clock buffers and 27
-clock gates, 9.7% of them SLVT, besides 3,782 taps and the fill.
+At the clock tree the misses are mostly the slices' scan ports, timed in the
+functional mode at the slices' 409 ps budget on wires of up to 300 um from the
+south pins. At the global routes one path misses
+setup, ``prim_valid`` into the enable of the clock gate ``u_prim_in.u_head_gate``,
+whose clock arrives ahead of that of the registers behind it (403 ps against
+the input's reference of 550 ps, late) and which takes 73 ps of setup, and two miss hold, ``ret_ready`` into ``u_ret_merge.queue_count[3]``
+and ``prim_data[102]`` into ``u_prim_in.head[102]``. On other builds of the
+same scripts the north inputs ``prim_data`` into ``u_prim_in.head`` and
+``spare`` missed by up to 75 ps there, where the global routes put their wires
+on the lower layers. Detailed routing met them all. Fast-corner setup on the
+routed top is +196.3 ps.
+
+The routed top holds 18,357 standard cells (2,429 um2): 11,391 of logic and
+port buffers, 2,891 scan flops, 3,811 hold buffers, 237 clock buffers and 27
+clock gates, 11.2% of them SLVT, besides 3,782 taps and the fill.
 
 Checks
 ------

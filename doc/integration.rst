@@ -152,12 +152,27 @@ Power
 -----
 
 The top carries its grid on M8 and M9, and each slice on M1, M2, M5 and M6
-with its supply pins on the M6 straps. The chip feeds the block by connecting
-to the top's M9 straps. The feed points are the M9 strap positions given by the
-top's power grid, and their exact coordinates are given in the top's power-grid
-script.
+with its supply pins on the M6 straps. The chip feeds the block through bumps
+on the top's M9 straps, 1.6 um wide and running the full height of the core.
+Each rail is fed on every second of its straps, in six rows 43.2 um apart, so
+the VDD and VSS bumps alternate along each row.
 
-The static drop budget counts from those feed points.
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - rail
+     - x (um), i = 0 to 11
+     - y (um), j = 0 to 5
+   * - ``VDD``
+     - 8.68 + 43.2i
+     - 14.98 + 43.2j
+   * - ``VSS``
+     - 26.68 + 43.2i
+     - 14.98 + 43.2j
+
+The static drop budget counts from those feed points, and the sign-off
+configuration of the top gives the same 144 points to its drop analysis.
 
 .. list-table::
    :header-rows: 1
