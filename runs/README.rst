@@ -70,6 +70,15 @@ stated; area is the standard-cell area in um2.
      - trial global route: 6 gcell edges over the adjusted capacity, all with free tracks
      - not run
      - 1,494
+   * - `binner_routed <binner_routed.rst>`_
+     - binner
+     - GDS with the slices, whole sign-off: FAIL on the VSS drop alone (4.54%)
+     - +4.7 (sign-off)
+     - 0
+     - +1.4 (sign-off, fast)
+     - global route: 994 tracks over the adjusted capacity on 806 gcell edges, all with free tracks
+     - 0 (router and deck)
+     - 2,429
    * - `function_first <function_first.rst>`_
      - both
      - RTL bench

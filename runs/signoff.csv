@@ -22,3 +22,27 @@ bin_slice,setup_slack_ns,0.050131
 bin_slice,synth_cells,13215
 bin_slice,timed_endpoints,12994
 bin_slice,wire_length_um,111437
+binner,bench_alarm_cycles,3
+binner,bench_first_word_cycles,9
+binner,bench_prims_per_kcycle,1000
+binner,bench_strip_column2_appends_per_kcycle,2000
+binner,bench_strip_column2_prims_per_kcycle,1000
+binner,bench_strip_column32_appends_per_kcycle,14514
+binner,bench_strip_column32_prims_per_kcycle,453
+binner,bench_strip_row16_appends_per_kcycle,16000
+binner,bench_strip_row16_prims_per_kcycle,1000
+binner,bench_strip_row64_appends_per_kcycle,14498
+binner,bench_strip_row64_prims_per_kcycle,226
+binner,cell_area_um2,2428.5
+binner,core_area_um2,122201
+binner,die_area_um2,123954
+binner,excepted_endpoints,284
+binner,exceptions,16
+binner,hold_slack_ns,0.001401
+binner,max_delays_ns,15.909
+binner,period_ns,0.909
+binner,power_mw,104.519
+binner,setup_slack_ns,0.004711
+binner,synth_cells,6879
+binner,timed_endpoints,14024
+binner,wire_length_um,283771
