@@ -148,7 +148,7 @@ $(SLICE_POWER_VIEWS)/fakeram_256x64.lib: scripts/sram_power_views.tcl
 # whole sign-off of the routed slice
 .PHONY: signoff-slice
 signoff-slice: $(SLICE_DONE) power-views-slice
-	$(call signoff,signoff/bin_slice.toml,--out build/signoff/bin_slice)
+	$(call signoff,signoff/bin_slice.toml,--out build/signoff/bin_slice_full)
 
 # early sign-off of the constraints and taps on the placed slice
 early-slice: $(SLICE_PLACE)
