@@ -351,10 +351,10 @@ slice and on the placed top with its own chains stitched, gave these results.
      - 50.8% on the placed slice, with 2,232 um2 of cells and 3,652 um2 of
        macros in a core of 11,571 um2.
 
-Flat timing and the port budgets were run on the top under its sign-off and
-the rebuilt slice, which passed its own. The top's sign-off had read the
-slice's earlier GDS, so both were run with ``FLAT_ANY_SLICE=1``, as the run
-record Flat timing of both levels describes.
+Flat timing and the port budgets were run after the whole sign-off runs of
+the routed top and of the rebuilt slice, which passed its own, on the slice
+whose GDS the top's run read. The run record Flat timing of both levels gives
+the figures in full.
 
 .. list-table::
    :header-rows: 1

@@ -13,12 +13,9 @@ views. The top's constraints for each mode were read with the tree built, the
 clocks propagated and the 5% derates, and its port budgets counted from the
 mean clock arrival at its own registers, as at its sign-off.
 
-The top's sign-off read the GDS of the slice's earlier build, before the
-mask-write fix, while the netlist and parasitics timed here are those of the
-rebuilt slice. Both checks refuse such a pair, so the figures below were taken
-with ``FLAT_ANY_SLICE=1``. They time the rebuilt slice inside the top's
-layout, and become sign-off figures once the top is signed off on that
-slice's GDS.
+The top's sign-off read the GDS of the same rebuilt slice, so the pair is
+the one that both checks require. The top's run itself failed only on its
+static drop check.
 
 Setup and hold
 --------------
@@ -270,5 +267,4 @@ What was not checked
 
 Not checked here: the typical corner, the port budgets of the shift mode,
 crosstalk, whose coupling the extraction grounds, and the slices' scan ports,
-whose timing is left to the flat paths. The pairing of the top's layout with
-the rebuilt slice is timed, but not yet signed off.
+whose timing is left to the flat paths.
