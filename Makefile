@@ -51,7 +51,7 @@ clean:
 .PHONY: signoff handoff
 signoff:
 	failed=""; \
-	for target in final-slice signoff-slice routed-views-top final-top signoff-top checks; do \
+	for target in final-slice signoff-slice routed-views-top final-top signoff-top checks flat-timing port-budgets sensor-ir-top; do \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
