@@ -211,8 +211,9 @@ Open
 ----
 
 The north edge band's VSS stays at 4.54% against the top's 1.4%, and is
-listed in ``signoff/pending``. Its VSS reaches M8 only through the centre
-channel's single M5 VSS strap and the east edge: the band's voltage falls
+listed in ``tb/pending``, the project's one list of open items. Its VSS
+reaches M8 only through the centre channel's single M5 VSS strap and the east
+edge: the band's voltage falls
 from 31.7 mV at x = 200 um to 6.6 mV at the channel and to 0.7 mV at the east
 edge. No M8 strap of VSS fits beside the band's VDD strap, which needs 1.0 um
 of spacing, so the next step is a way down from the VSS M8 strap at
