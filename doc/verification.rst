@@ -220,7 +220,7 @@ Project scripts
 
 These scripts cover the targets that the sign-off command does not measure. A
 script that cannot run fails. A target that is not yet met stands in
-signoff/pending with its figure.
+tb/pending, the project's one list of open items, with its figure.
 
 .. list-table::
    :header-rows: 1
@@ -383,7 +383,13 @@ the figures in full.
 Status
 ------
 
-The specification and interface chapters and the locked limits are
-committed. The reference model, the testbench and its runs, the Murphi models,
-the sign-off configurations and every project script above are planned, and
-none of them has run yet.
+Every part of this plan has run. The bench's twelve runs pass in Verilator and
+from a four-state start, coverage passes, and the mutation check catches 27 of
+30 mutants over all modules and 19 of 20 in control logic, with four survivors
+that change nothing at any port (tb/README.rst). Both Murphi models pass
+(doc/models.rst). ``make checks`` passes all seven of its checks, and
+``make flat-timing`` passes. ``make port-budgets`` fails at the slow corner and
+stands in tb/pending. The slice passes its whole sign-off run, and the top
+fails it on the static drop of VSS alone (runs bin_slice_routed and
+binner_routed). ``make signoff`` has not yet been run as one command from a
+clean checkout; its parts have each been run.
