@@ -40,12 +40,16 @@ synthesize = mkdir -p $(4) && \
 # $(1) output folder
 synthesis_summary = grep -h "FLOW-040" $(1)/synth.log
 
+# layout keeps the same cells out but for the kit's HB delay cells, which hold
+# repair needs: a BUFx2 gives 11 to 14 ps at the fast corner
+LAYOUT_DONT_USE := $(filter-out *xp*_ASAP7*,$(DONT_USE)) [A-G]*xp*_ASAP7* [I-Z]*xp*_ASAP7* HA*xp*_ASAP7*
+
 # layout: OpenROAD-flow-scripts run by the router in place of openroad
 # $(1) level, $(2) stages
 layout = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=flow/$(1)/config.mk WORK_HOME=build/$(1)/orfs \
   OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) \
-  DONT_USE_CELLS='$(DONT_USE)' $(2)
+  DONT_USE_CELLS='$(LAYOUT_DONT_USE)' $(2)
 
 # clock tree options: the router's tree builder spends skew on late paths
 # unless its skew is bounded, which took port registers 30 to 47 ps off the
