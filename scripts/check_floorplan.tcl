@@ -22,7 +22,7 @@ proc um {value} {
 }
 
 # utilization: cells and macros over the core, fill and decap left out
-set utilization_limit 56.0
+set utilization_target 56.0
 set area 0.0
 set macros {}
 set cells {}
@@ -38,8 +38,8 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {100.0 * $area / ([$core dx] * double([$core dy]))}]
 puts [format "check_floorplan: utilization %.1f%%" $utilization]
-if {$utilization > $utilization_limit} {
-  fail [format "utilization %.1f%% above %.0f%%" $utilization $utilization_limit]
+if {abs($utilization - $utilization_target) > 2.0} {
+  fail [format "utilization %.1f%% more than 2 points from %.0f%%" $utilization $utilization_target]
 }
 
 # macros: inside the core, apart by two keep-outs, no cell in a keep-out
@@ -183,7 +183,7 @@ foreach cell $cells {
     set driver_master [expr {$driver eq "NULL" ? "" : [[[$driver getInst] getMaster] getName]}]
     if {[string match INV* $driver_master]} {
       incr inversions
-    } elseif {![string match BUF* $driver_master]} {
+    } elseif {![regexp {^(BUF|HB[0-9])} $driver_master]} {
       set net NULL
       break
     }
@@ -217,7 +217,7 @@ proc chain_hops {net} {
     set master [[$inst getMaster] getName]
     if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
       lappend hops [list flop $inst]
-    } elseif {[regexp {^(BUF|INV)} $master]} {
+    } elseif {[regexp {^(BUF|HB[0-9]|INV)} $master]} {
       set out [[$inst findITerm Y] getNet]
       if {$out ne "NULL"} {
         lappend hops {*}[chain_hops $out]

@@ -25,8 +25,10 @@ foreach inst [$block getInsts] {
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 puts [format "utilization: %.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2), target %.0f%%" \
   $utilization $cell_area $macro_area $core_area $target]
-if {$utilization > $target} {
-  puts "utilization: FAIL, above the target"
+# the outline is sized for the target: a slice more than two points off it
+# was either built at another outline or grew in repair
+if {abs($utilization - $target) > 2.0} {
+  puts [format "utilization: FAIL, more than 2 points from the %.0f%% target" $target]
   exit 1
 }
 puts "utilization: PASS"

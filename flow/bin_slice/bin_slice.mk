@@ -30,7 +30,7 @@ SLICE_PLACE_HASH := $(call content_hash,flow/common/scan_stitch.tcl flow/common/
 SLICE_PLACE := $(call stamp,$(SLICE_STAMPS),place,$(SLICE_PLACE_HASH))
 
 # clock tree, with timing repaired against it
-SLICE_CTS_HASH := $(call content_hash,$(addprefix flow/common/,pre_cts.tcl post_cts.tcl report_stage.tcl),$(SLICE_PLACE_HASH))
+SLICE_CTS_HASH := $(call content_hash,$(addprefix flow/common/,pre_cts.tcl post_cts.tcl scan_restitch.tcl report_stage.tcl),$(SLICE_PLACE_HASH))
 SLICE_CTS := $(call stamp,$(SLICE_STAMPS),cts,$(SLICE_CTS_HASH))
 
 # global route, repair on its wires and antenna repair

@@ -23,9 +23,9 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export SYNTH_NETLIST_FILES = build/bin_slice/synth/bin_slice.v
 export SDC_FILE = constraints/bin_slice_func.sdc
 
-# floorplan: 2185 sites by 374 rows, the core two rows and twenty sites in
-export DIE_AREA = 0 0 117.99 100.98
-export CORE_AREA = 1.08 0.54 116.91 100.44
+# floorplan: 2008 sites by 368 rows, the core two rows and twenty sites in
+export DIE_AREA = 0 0 108.432 99.36
+export CORE_AREA = 1.08 0.54 107.352 98.82
 export REMOVE_ABC_BUFFERS = 0
 export POST_FLOORPLAN_TCL = flow/common/scan_swap.tcl
 export IO_CONSTRAINTS = flow/bin_slice/pins.tcl
@@ -50,7 +50,7 @@ export SCAN_CHAINS = scan_in[0]:scan_out[0] scan_in[1]:scan_out[1]
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export SETUP_SLACK_MARGIN = 15
-export HOLD_SLACK_MARGIN = 20
+export HOLD_SLACK_MARGIN = 10
 
 # clock tree, with the memories' clock pins taken off while it is built and
 # hung on its leaves after, then timing repaired against the built tree

@@ -11,10 +11,11 @@ add_pdn_stripe -grid slice -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followp
 add_pdn_stripe -grid slice -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid slice -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 
-# VSS every 10.8 um from 1.89 um, VDD halfway between: symmetric about the
+# VSS every 11.28 um from 4.56 um, VDD halfway between: symmetric about the
 # slice's middle, so the straps keep their places when the top mirrors a
-# slice (MX) and lie under the same M8 straps in both rows
-add_pdn_stripe -grid slice -layer M6 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 1.35 \
+# slice (MX), and with the slice and spine heights a whole number of pitches
+# apart they lie under the top's M8 straps of the same net in both rows
+add_pdn_stripe -grid slice -layer M6 -width 0.544 -spacing 5.096 -pitch 11.28 -offset 4.02 \
   -starts_with GROUND
 
 add_pdn_connect -grid slice -layers {M1 M2}

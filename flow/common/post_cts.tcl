@@ -33,10 +33,10 @@ proc driver_location {net} {
 }
 
 # Each memory gets a clock buffer of its own beside its clock pins, driven
-# from the net one level above the leaf nearest to it, so that it is clocked
-# about when the registers are. Hung on a leaf, a memory 60 um from the
-# leaf's driver was clocked up to 100 ps late, and its inputs took thousands
-# of hold buffers.
+# from the net two levels above the leaf nearest to it. Hung on a leaf, a
+# memory 60 um from the leaf's driver was clocked up to 100 ps late; one level
+# above, still 35 ps after the registers, and with the memories' 50 ps hold
+# time their inputs took 1,600 hold buffers.
 set dbu [$block getDbUnitsPerMicron]
 set pins_by_macro [dict create]
 foreach entry $::macro_clock_pins {
@@ -67,6 +67,10 @@ dict for {inst_name pins} $pins_by_macro {
   }
   set leaf_buffer [[$nearest getFirstOutput] getInst]
   set parent [[$leaf_buffer findITerm A] getNet]
+  set upper [$parent getFirstOutput]
+  if {$upper ne "NULL" && [string match BUF* [[[$upper getInst] getMaster] getName]]} {
+    set parent [[[$upper getInst] findITerm A] getNet]
+  }
 
   regsub -all {[.]} $inst_name {_} name
   set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] ${name}_clock_buffer]
@@ -98,6 +102,8 @@ detailed_placement
 set ::clock_tree_built 1
 read_sdc $::env(TIMING_SDC)
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+source [file join [file dirname [info script]] scan_restitch.tcl]
 estimate_parasitics -placement
 
 repair_timing_helper
