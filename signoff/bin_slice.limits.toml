@@ -30,3 +30,7 @@ uncertainty_ns = [0.008, 0.027]
 name = "*"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10.0
+
+[[goal]]
+figure = "die_area_um2"        # the outline at 56% utilization: the routed slice's cells, taps and seven macros over the core, with its present core margins
+max = 11350

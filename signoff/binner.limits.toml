@@ -86,3 +86,7 @@ max = 10
 [[goal]]
 figure = "bench_alarm_cycles"        # sensor alarm pin to the sens_alarm port
 max = 3
+
+[[goal]]
+figure = "die_area_um2"              # eight slices at 56% in two rows of four, 8 um channels, the 36 um spine and 4 um edge bands
+max = 119000
