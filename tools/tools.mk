@@ -42,7 +42,8 @@ synthesis_summary = grep -h "FLOW-040" $(1)/synth.log
 
 # layout keeps the same cells out but for the kit's HB delay cells, which hold
 # repair needs: a BUFx2 gives 11 to 14 ps at the fast corner
-LAYOUT_DONT_USE := $(filter-out *xp*_ASAP7*,$(DONT_USE)) [A-G]*xp*_ASAP7* [I-Z]*xp*_ASAP7* HA*xp*_ASAP7*
+LAYOUT_DONT_USE := $(filter-out *xp*_ASAP7*,$(DONT_USE)) \
+  A*xp*_ASAP7* HA*xp*_ASAP7* INV*xp*_ASAP7* MAJ*xp*_ASAP7* N*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7*
 
 # layout: OpenROAD-flow-scripts run by the router in place of openroad
 # $(1) level, $(2) stages
