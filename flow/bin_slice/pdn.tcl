@@ -9,7 +9,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name slice -voltage_domains CORE -pins M6
 add_pdn_stripe -grid slice -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid slice -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid slice -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+# M5 pairs every 2.7 um: at 5.4 um, a memory's clock buffer in the short rows
+# beside a bin-table half sat 3 um of rail from the nearest VSS strap, whose
+# neighbour the table's keep-out had cut, and dropped 0.79%
+add_pdn_stripe -grid slice -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 
 # VSS every 11.28 um from 4.56 um, VDD halfway between: symmetric about the
 # slice's middle, so the straps keep their places when the top mirrors a
