@@ -26,6 +26,7 @@ def supply_volts(net):
         found = re.search(r"Supply voltage\s*:\s*([-+0-9.eE]+)", log.read())
     if not found:
         fail("%s states no supply voltage" % path)
+    print("sensor_ir: %s, supply %.3f V" % (path, float(found.group(1))))
     return float(found.group(1))
 
 
@@ -38,6 +39,8 @@ def pin_volts(net):
                  if row["Instance"] == arguments.instance and row["Terminal"] == net]
     if not volts:
         fail("%s has no voltage for %s/%s" % (path, arguments.instance, net))
+    print("sensor_ir: %s, %d voltage%s of %s/%s" % (path, len(volts), "" if len(volts) == 1 else "s",
+                                                  arguments.instance, net))
     return volts
 
 
@@ -47,15 +50,20 @@ if supply <= 0:
 
 # the power pin's lowest voltage and the ground pin's highest, each against
 # the supply
-drops = {
-    arguments.power: supply - min(pin_volts(arguments.power)),
+pins = {
+    arguments.power: min(pin_volts(arguments.power)),
     arguments.ground: max(pin_volts(arguments.ground)),
+}
+drops = {
+    arguments.power: supply - pins[arguments.power],
+    arguments.ground: pins[arguments.ground],
 }
 worst = 0.0
 for net, drop in drops.items():
     percent = 100.0 * drop / supply
     worst = max(worst, percent)
-    print("sensor_ir: %s/%s %.2f mV, %.3f%% of %.3f V" % (arguments.instance, net, 1000.0 * drop, percent, supply))
+    print("sensor_ir: %s/%s %.2f mV, %.3f%% of %.3f V (pin at %.6f V)"
+          % (arguments.instance, net, 1000.0 * drop, percent, supply, pins[net]))
 
 verdict = "PASS" if worst <= arguments.limit else "FAIL"
 print("sensor_ir: %s worst %.3f%% (at most %.2f%%)" % (verdict, worst, arguments.limit))
