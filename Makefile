@@ -20,6 +20,7 @@ include flow/bin_slice/bin_slice.mk
 -include flow/binner/binner.mk
 -include tests/ci.mk
 -include tests/checks.mk
+-include tests/sensor.mk
 
 .PHONY: all model sim check-floorplan clean
 all: place-slice early-slice equiv-slice check-floorplan
