@@ -1,161 +1,126 @@
-Integration notes
-=================
+Integration
+===========
 
-``binner`` is delivered as one hard block, about 504 x 246 um in its first
-floorplan. It holds the top's own logic in a spine along its middle, eight
-hardened ``bin_slice`` instances in two rows of four on either side of it, and
-the droop and temperature sensor ``droop_temp_sensor`` at the centre of the
-spine. The chip connects to its ports, feeds its power grid from above, and
-drives its two clocks and two resets. What is seen at the ports is given in the
-interface chapter.
+``binner`` is delivered as one hard block. Its top level holds the spine of
+its own logic along the middle of the block, eight hardened ``bin_slice``
+instances in two rows of four on either side of the spine, and the droop and
+temperature sensor ``u_sensor`` (cell ``droop_temp_sensor``) at the centre of
+the slice array. The chip drives two clocks and two resets, connects the
+ports on all four edges, and feeds the supply grid from above on M9. What is
+seen at the ports is given in the interface chapter.
 
-Hand-off
---------
+Each figure measured on a layout names the run that gave it, whose record is
+in the runs folder. The outline, the pin places and every figure that depends on
+them are those of run binner_routed and will move when the outline is reset.
 
-The Makefile builds every view below from the repository and the installed
-tools.
+Outline
+-------
+
+The outline is derived from the slice's size, so it moves with the slice.
+The core lies 1.08 um in from every edge.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 22 50 28
 
    * - item
-     - content
-   * - top layout
-     - GDS of ``binner`` with its eight slices merged. The sensor instance
-       ``u_sensor`` refers to the cell ``droop_temp_sensor``, whose own layout
-       is merged at chip level.
-   * - top views
-     - LEF abstract, Liberty at the slow and fast corners, netlist and SPEF of
-       ``binner``
-   * - slice abstract
-     - LEF and Liberty of ``bin_slice`` at the slow and fast corners
-   * - sensor views
-     - LEF and Liberty of ``droop_temp_sensor``, written from its stated size,
-       pins and timing
-   * - constraints
-     - one SDC per mode, ``constraints/binner_func.sdc`` and
-       ``constraints/binner_shift.sdc``
-   * - budgets
-     - the top's port budgets below, and the slice's port budgets, which hold
-       in all eight placed positions
-   * - flat timing
-     - setup and hold across both levels with extracted parasitics, in both
-       modes at the slow and fast corners
-   * - IR results
-     - static drop of each supply net in the top and in each slice, and at
-       the sensor's supply pin
+     - sum
+     - run binner_routed
+   * - width
+     - 4 slices x 117.99 + 3 channels x 7.962 + edges 4.032 and 4.082
+     - 503.96 um
+   * - height
+     - 2 rows x 100.98 + spine 36.00 + 2 edges x 4.00
+     - 245.96 um
+   * - area
+     -
+     - 123,954 um2
+   * - sensor origin, R0
+     -
+     - (241.968, 115.480) um
+   * - sensor centre
+     -
+     - (251.968, 122.980) um, 0.013 um from the array's centre
 
-Ports
------
+Signals are routed on M1 to M7 in the top and on M1 to M6 in the slices.
+The supply mesh takes M8 and M9 over the whole block.
 
-Ports are placed by interface on the edges below. The north ports are
-clustered above the centre channel, and the south ports below it.
+Pins
+----
+
+Every signal pin is a rectangle 0.4 um deep at the die edge, as wide as its
+layer's wire. The north pins are clustered above the centre channel, the
+south pins below it, and the ring pins level with the middle of the spine.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 10 14 48
+   :widths: 36 10 8 12 34
 
-   * - interface
+   * - ports, west to east or south to north
      - edge
-     - clock
-     - delay outside the block
-   * - primitive link ``prim_*``
+     - layer
+     - pitch (um)
+     - span (um), run binner_routed
+   * - ``prim_valid``, ``prim_ready``, ``prim_data[127:0]``
      - north
-     - ``clk``
-     - 455 ps
-   * - bin request ``req_*``
-     - north
-     - ``clk``
-     - 364 ps
-   * - return stream ``ret_*``
-     - north
-     - ``clk``
-     - 409 ps
+     - M7
+     - 0.128
+     - x = 235.344 to 251.856
    * - ``clk``, ``rst_n``
      - north
-     -
-     -
-   * - sensor outputs ``sens_*``
+     - M7
+     - 0.128
+     - x = 251.984 and 252.112
+   * - ``req_valid``, ``req_ready``, ``req_bin[10:0]``, ``ret_valid``,
+       ``ret_ready``, ``ret_last``, ``ret_overflow``, ``ret_data[71:0]``
+     - north
+     - M7
+     - 0.128
+     - x = 252.240 to 263.504
+   * - ``sens_alarm``, ``sens_droop[7:0]``, ``sens_temp[9:0]``,
+       ``sens_temp_valid``, ``scan_en``, ``scan_in[17:0]``, ``scan_out[17:0]``
      - south
-     - ``clk``
-     - 500 ps
-   * - scan ``scan_en``, ``scan_in[17:0]``, ``scan_out[17:0]``
-     - south
-     - shift clocks
-     - 3.0 ns of 10 ns
-   * - ring in ``ring_clk``, ``ring_rst_n``, ``ring_in_*``
+     - M5
+     - 0.144
+     - x = 247.884 to 256.092
+   * - ``ring_clk``, ``ring_rst_n``, ``ring_in_valid``, ``ring_in_write``,
+       ``ring_in_addr[15:0]``, ``ring_in_data[31:0]``
      - west
-     - ``ring_clk``
-     - 2.0 ns
-   * - ring out ``ring_out_*``
+     - M4
+     - 0.144
+     - y = 119.292 to 126.636
+   * - ``ring_out_valid``, ``ring_out_write``, ``ring_out_addr[15:0]``,
+       ``ring_out_data[31:0]``
      - east
-     - ``ring_clk``
-     - 2.0 ns
+     - M4
+     - 0.144
+     - y = 119.436 to 126.492
+   * - ``VDD``, ``VSS``
+     - top face
+     - M9
+     - 21.6 per net
+     - full core height, see `Power`_
 
-The delays count from the mean clock arrival at the block's registers. Inputs
-are timed as driven by ``BUFx2_ASAP7_75t_R`` and outputs as loaded with 10 fF.
-Every output is driven from a register.
-
-Clocks and modes
-----------------
-
-.. list-table::
-   :header-rows: 1
-   :widths: 20 25 55
-
-   * - clock
-     - period
-     - note
-   * - ``clk``
-     - 0.909 ns (1.1 GHz)
-     - enters at the north centre and is balanced to the slices, the sensor
-       and the top's registers
-   * - ``ring_clk``
-     - 5.0 ns (200 MHz)
-     - asynchronous to ``clk``, with its own small tree
-
-The modes are ``func`` and ``shift``. In ``func`` ``scan_en`` is held at 0. In
-``shift`` ``scan_en`` is 1 and both clocks run at 10 ns (100 MHz) on the same
-ports. Timing is signed off at SS, 0.63 V, 100 C, and hold also at FF, with
-27 ps setup and 8 ps hold uncertainty.
-
-Resets
-------
-
-Each domain has its own reset, active low and asynchronous at its pin. The
-exact behaviour, with edges a and b counted from the first edge at which the
-pin is sampled low and high, is given in the interface chapter (section
-Resets).
-
-- ``rst_n`` must be low for at least 4 ``clk`` cycles, with ``clk`` running.
-  Between edges a and a + 3 a transfer can still take place. Nothing taken
-  before the reset survives it, and ``prim_ready`` and ``req_ready`` rise no
-  later than edge b + 160. The ring domain goes on.
-- ``ring_rst_n`` must be low for at least 4 ``ring_clk`` cycles, with
-  ``ring_clk`` running. Packets sampled at edges a + 1 to b + 2 are dropped,
-  and the first packet served is one sampled at edge b + 3. Integration holds
-  ring traffic from a + 1 to b + 2. The ``clk`` domain goes on.
-
-The two resets may overlap in any way.
-
-Register ring
--------------
-
-The ring enters on the west edge and leaves on the east edge. Every packet
-leaves three ring edges after it is sampled, whether or not it is addressed to
-the binner. The layout is built with ``RING_NODE`` at its default, 8'h10, so
-the binner answers to addresses 0x1000 to 0x10FF. Another node number needs a
-rebuild.
+``clk`` sits on the M7 track nearest the middle of the centre channel.
+Within each row the ports stand in the order listed, each bus with bit 0 at
+its west or south end.
 
 Power
 -----
 
-The top carries its grid on M8 and M9, and each slice on M1, M2, M5 and M6
-with its supply pins on the M6 straps. The chip feeds the block through bumps
-on the top's M9 straps, 1.6 um wide and running the full height of the core.
-Each rail is fed on every second of its straps, in six rows 43.2 um apart, so
-the VDD and VSS bumps alternate along each row.
+The block's supply pins are its M9 straps, 1.6 um wide and running the full
+height of the core: 23 ``VDD`` straps at x = 8.68 + 21.6k um and 24 ``VSS``
+straps at x = 5.08 + 21.6k um. Below them the top's mesh carries M8 straps
+1.6 um wide every 10.8 um (``VSS`` at y = 3.08 + 10.8k um, ``VDD`` at
+y = 6.68 + 10.8k um), M5 straps down to the cell rails, M7 straps that join
+the slices' M6 supply pins to M8, and the sensor's own stacks. The floorplan
+chapter (Top level, Power grid) gives the grid in full.
+
+The chip feeds the block through bumps on every second M9 strap of each rail,
+in six rows 43.2 um apart, so the ``VDD`` and ``VSS`` bumps alternate along
+each row. The drop analysis of sign-off takes exactly these 72 points of each
+rail as ideal supplies at 0.7 V, and every drop figure below counts from
+them.
 
 .. list-table::
    :header-rows: 1
@@ -171,70 +136,428 @@ the VDD and VSS bumps alternate along each row.
      - 26.68 + 43.2i
      - 14.98 + 43.2j
 
-The static drop budget counts from those feed points, and the sign-off
-configuration of the top gives the same 144 points to its drop analysis.
+The sensor lies between the ``VDD`` feed points at x = 224.68 and 267.88 um
+in the rows at y = 101.38 and 144.58 um. The drop above the M9 straps, in the
+chip's own grid and bumps, is outside the budget below.
+
+Drop budget
+-----------
+
+The static drop allowed is 2% of the supply on each rail, counted from the
+feed points to a cell's supply pin, and split between the levels. The sensor
+has a budget of its own from the feed points to its pins.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 50
+   :widths: 30 14 34 22
 
    * - part
-     - limit of the supply
-   * - each slice's own grid
+     - budget
+     - measured
+     - run
+   * - each slice's own grid, from its M6 supply pins
      - 0.6%
-   * - the top's grid
+     - 0.40% (2.8 mV)
+     - bin_slice_routed
+   * - the top's grid, from the feed points to its cells and the slices'
+       supply pins
      - 1.4%
-   * - the two added, per rail
+     - ``VDD`` 1.36% (9.53 mV), ``VSS`` 4.54% (31.7 mV)
+     - binner_routed
+   * - the two levels added, per rail
      - 2%
-   * - feed points to the sensor's supply pin
+     -
+     -
+   * - feed points to the sensor's supply pins
      - 1%
+     - ``VDD`` 0.903% (6.32 mV), ``VSS`` 0.868% (6.08 mV)
+     - binner_routed
 
-The drop above the M9 straps, in the chip's own grid, is not part of this
-budget. The analysis takes 1.8 mW for each list bank, 1.2 mW for each 128x64
-macro, 10.8 mW per slice in all, and 2 mA for the sensor.
+The top's ``VSS`` misses its share in the band along the north edge, whose
+rows lie under a ``VDD`` M8 strap only, with its worst point at
+(202.6, 243.5) um. The miss stands in the project's list of open items, and
+the run record Top level routed gives its cause. The currents of the
+analysis are the power figures of `Estimates`_: each slice at its own run's
+figure (about 12.5 mW) and the sensor at 1.4 mW (2 mA at 0.7 V).
 
-Sensor
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 24 36
+
+   * - clock
+     - ``func``
+     - ``shift``
+     - tree, run binner_routed
+   * - ``clk``
+     - 0.909 ns (1.1 GHz)
+     - 10 ns (100 MHz)
+     - 473 to 503 ps at the top's registers and 481 ps at the sensor
+       (slow corner), 261 to 277 ps (fast corner)
+   * - ``ring_clk``
+     - 5.0 ns (200 MHz), asynchronous to ``clk``
+     - 10 ns (100 MHz)
+     - 199 to 203 ps at its 246 registers (slow corner), 113 to 120 ps
+       (fast corner)
+
+``clk`` enters at the north centre. Its tree reaches each slice's clock pin
+about one slice insertion delay ahead of the top's registers, so the slices'
+registers are clocked with the top's. At sign-off the mean latency at the
+top's registers is 474 ps with 24 ps of skew at the slow corner (run
+binner_routed), and the chip's clock must allow for it, because every port
+budget counts from that mean arrival.
+
+Both modes are timed with 27 ps setup and 8 ps hold uncertainty, 5% derates
+on cells and wires, and 10% on the sensor, whose views state one timing for
+every corner. Inputs are timed as driven by ``BUFx2_ASAP7_75t_R`` and outputs
+as loaded with 10 fF. Sign-off times setup and hold at the slow (0.63 V,
+100 C), typical and fast (0.77 V, 0 C) corners.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - sign-off figure, run binner_routed
+     - slow corner
+     - fast corner
+   * - setup slack, ``func``
+     - +4.7 ps
+     - +190.6 ps
+   * - hold slack, ``func``
+     - +14.3 ps
+     - +1.4 ps
+   * - setup slack, ``shift``
+     - +6.35 ns
+     -
+   * - port skew
+     - 12 ps
+     -
+
+Port budgets of the top
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each budget is the delay outside the block, counted from the mean clock
+arrival at the block's registers. Every output is driven straight from a
+register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 24 22
+
+   * - ports
+     - clock
+     - ``func``, late
+     - ``shift``, late
+   * - primitive link ``prim_*``
+     - ``clk``
+     - 455 ps
+     - 3.0 ns
+   * - bin request ``req_*``
+     - ``clk``
+     - 364 ps
+     - 3.0 ns
+   * - return stream ``ret_*``
+     - ``clk``
+     - 409 ps
+     - 3.0 ns
+   * - sensor outputs ``sens_*``
+     - ``clk``
+     - 500 ps
+     - 3.0 ns
+   * - ``scan_en``, ``scan_in[16:0]``, ``scan_out[16:0]``
+     - ``clk``
+     - 409 ps
+     - 3.0 ns
+   * - ring ``ring_in_*``, ``ring_out_*``, ``scan_in[17]``, ``scan_out[17]``
+     - ``ring_clk``
+     - 2.0 ns
+     - 3.0 ns
+
+The early budget of every port is 0 ps, so an input may change right after
+the clock edge. Every budget was met at sign-off in both modes at every corner
+(run binner_routed). The functional constraints hold ``scan_en`` at 0 in
+sign-off. ``rst_n`` and ``ring_rst_n`` are asynchronous, and their path to
+the first synchronizer stage is bounded by one period of their own clock.
+In ``func`` the crossings between ``clk`` and ``ring_clk`` are bounded by one
+``clk`` period and carry no hold check.
+
+Port budgets of the slice
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every slice port but ``clk``, the tied ``slice_id`` and the scan ports meets
+a register on each side, and the 909 ps are split between the slice and the
+spine, counted from the mean clock arrival at each level's registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - ports
+     - delay in the slice's constraints
+     - slice side
+     - top side
+   * - inputs from the spine
+     - 409 ps
+     - 500 ps to the port register
+     - 409 ps from the spine register
+   * - outputs to the spine
+     - 500 ps
+     - 409 ps from the port register
+     - 500 ps to the spine register
+   * - every port in ``shift``
+     - 3.0 ns of 10 ns
+     -
+     -
+
+In the flat design of both levels the inputs from the spine arrive up to
+74.9 ps late and the list outputs leave up to 22.3 ps late at the slow
+corner, while every margin holds at the fast corner, the least being 21.2 ps
+(run flat_timing). Flat timing across both levels passes in both modes at
+both corners, and the miss stands in the project's list of open items.
+
+Register ring
+~~~~~~~~~~~~~
+
+The ring enters on the west edge and leaves on the east edge. Every packet
+leaves three ring edges after it is sampled, whether or not it is addressed
+to the binner. The layout is built with ``RING_NODE`` at its default, 8'h10,
+so the binner answers to addresses 0x1000 to 0x10FF. Another node number
+needs a rebuild.
+
+Resets
 ------
 
-The sensor sits in the spine within 2 um of the array's centre, inside a 3 um
-halo free of cells. It blocks M1 to M5 itself, and signal routing over it is
-blocked on M6 and M7, so no signal crosses it below M8. Its ``VDD`` and ``VSS``
-pins take their own via stacks from the top's M8 and M9 grid.
+Each domain has its own reset, active low and asynchronous at its pin. It is
+synchronized in its domain by two flip-flops and a reset register, and it
+acts on flip-flops that all have a synchronous reset or none. Edge a is the
+first edge of the domain's clock at which the pin is sampled low, and edge b
+the first at which it is sampled high. The table follows the specification
+(Reset lengths), and the interface chapter (section Resets) gives every
+output in every cycle.
 
-Its outputs are registered just south of the halo and again at the south edge.
-An alarm on its pin in the cycle after edge n is on ``sens_alarm`` after edge
-n + 2, so the power controller samples it at edge n + 3, within the three
-cycles allowed. ``sens_alarm`` leaves the south edge with the 500 ps output
-budget above.
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - edge
+     - ``rst_n`` (``clk``)
+     - ``ring_rst_n`` (``ring_clk``)
+   * - a
+     - first synchronizer stage, and transfers can still take place up to
+       a + 3
+     - first synchronizer stage, and packets sampled from a + 1 to b + 2
+       are dropped
+   * - a + 2
+     - reset register, clock gates forced open
+     - reset register, clock gates forced open
+   * - a + 3
+     - every top flip-flop reset, and ``prim_ready``, ``req_ready``,
+       ``ret_*`` and ``sens_*`` are 0 from here until the reset ends
+     - every ring flip-flop reset, and ``ring_out_*`` is 0 from here until
+       b + 5
+   * - a + 4
+     - every slice flip-flop reset
+     -
+   * - b
+     - no earlier than a + 4, so the pin is low for at least 4 ``clk``
+       cycles with ``clk`` running
+     - no earlier than a + 4, so the pin is low for at least 4 ``ring_clk``
+       cycles with ``ring_clk`` running
+   * - b + 3
+     - the bin tables start to clear (INIT)
+     - the first packet served is one sampled here, and it leaves at b + 5
+   * - b + 135
+     - ``prim_ready`` and ``req_ready`` rise in the design, and the
+       interface allows up to b + 160
+     -
+
+Nothing taken before ``rst_n`` survives it: descriptors, requests and lists
+are lost, while the ring domain goes on. After ``ring_rst_n`` the ring
+registers take their reset values and are sent to the ``clk`` domain within
+12 ring cycles after b + 3, while lists and passes in progress are kept.
+Integration holds ring traffic from a + 1 to b + 2. The two resets may
+overlap in any way.
 
 Scan
 ----
 
-The block has 18 scan chains. They are stitched after placement, so their
-lengths are known only from a placed design. In ``shift`` every chain shifts on
-the rising edge of its clock.
+The block has 18 scan chains, stitched after placement, so their lengths are
+known only from a placed design. Every chain shifts on the rising edge of its
+own clock, no chain mixes clocks, and none starts or ends on a
+synchronizer's first stage.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 20 50
+   :widths: 18 14 40 28
 
    * - chain
      - clock
      - flip-flops
-   * - 2k + j (0 to 15)
+     - length
+   * - 2k (k = 0 to 7)
      - ``clk``
-     - chain j of slice k (``u_slice_k``), k = 0 to 7, j = 0 or 1
+     - chain 0 of ``u_slice_k``
+     - 1,454
+   * - 2k + 1 (k = 0 to 7)
+     - ``clk``
+     - chain 1 of ``u_slice_k``
+     - 1,453, inverting
    * - 16
      - ``clk``
      - the top's ``clk`` domain
+     - 2,645, inverting
    * - 17
      - ``ring_clk``
      - the top's ``ring_clk`` domain, alone on this chain
+     - 246
 
-No chain mixes clocks, and none starts or ends on a synchronizer's first stage.
+An inverting chain delivers at ``scan_out`` the complement of the bit shifted
+in. ``make scan-sim-top`` traced these lengths and inversions on the routed
+netlist of run binner_routed and shifted every chain without a mismatch.
 
-Status
+In ``func`` ``scan_en`` is held at 0. To shift, ``scan_en`` is set to 1 and
+both clocks run at 10 ns on their own ports. The clock gates are then held
+open by their test inputs, and every flip-flop takes its scan input. Neither
+mode times a change of ``scan_en``, since the functional constraints hold it
+at 0 and the shift constraints at 1, so it should be changed only while both
+clocks are stopped. The shift simulation holds both resets high and every
+other input at 0, and shifts a pattern 128 bits longer than the longest chain
+through all 18 chains at once.
+
+Sensor
 ------
 
-The block is not signed off yet. The table of targets in the README gives the
-present figures.
+The sensor sits in the spine at the centre of the array, inside a 3 um halo
+free of cells. It blocks M1 to M5 itself, and signal routing over it is
+blocked on M6 and M7, so no signal crosses it below M8. Its ``VDD`` and
+``VSS`` pins are M6 bars, each reached from an M8 strap of its net by stacks
+of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 28 22
+
+   * - requirement
+     - measured
+     - run
+   * - no cell within 3 um of the sensor
+     - nearest 3.010 um
+     - binner_routed
+   * - no signal shape over the sensor below M8
+     - none, besides the 27 wires that end on its own pins
+     - binner_routed
+   * - drop at each supply pin at most 1%
+     - 0.903% (``VDD``), 0.868% (``VSS``)
+     - binner_routed
+   * - own via stacks from M8 to each supply pin
+     - five on each pin, M6 to M7 and M7 to M8
+     - binner_routed
+   * - an alarm on ``sens_alarm`` within 3 cycles, through two flip-flops
+     - 3 cycles in the bench, two flip-flops on ``clk``
+     - binner_routed
+
+The run record Sensor on the routed top gives the commands
+(``make sensor-record``) and their output. An alarm on the sensor's pin in the
+cycle after edge n is taken by the register just south of the halo at edge
+n + 1 and by the register at the south edge at edge n + 2, which drives
+``sens_alarm``. The power controller samples it at edge n + 3, with the
+500 ps output budget above.
+
+Sensor views
+~~~~~~~~~~~~
+
+The sensor's LEF and its Liberty views at three corners are written by
+``macros/droop_temp_sensor_views.tcl`` from its stated size, pins and timing.
+None of them comes from a layout or a characterisation of the sensor, and the
+block's GDS holds no layout of it: the cell ``droop_temp_sensor`` is merged at
+chip level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 36 30
+
+   * - figure in the views
+     - value
+     - written from
+   * - size, in the LEF
+     - 20 x 15 um
+     - specification, Sensor
+   * - signal pins, in the LEF
+     - 27 pins on M5 at the south edge, 0.48 um apart, 0.024 x 0.4 um
+     - specification, Sensor (pins on the south edge)
+   * - supply pins, in the LEF
+     - ``VSS`` and ``VDD`` bars on M6, 19.0 x 0.544 um, 5.0 and 10.0 um
+       above the sensor's origin
+     - chosen for the top's own via stacks (interface, Sensor)
+   * - obstructions, in the LEF
+     - M1 to M5 over the whole body
+     - specification, Sensor
+   * - outputs after the rising edge of ``clk``
+     - latest 150 ps, earliest 0 ps, at every corner
+     - specification and interface, Sensor
+   * - ``cfg[5:0]``
+     - 90 ps setup, 20 ps hold
+     - interface, Sensor
+   * - pin loads and output transitions
+     - ``clk`` 1.0 fF and ``cfg`` 0.5 fF, outputs up to 40 fF with 20 to
+       70 ps transitions
+     - chosen for the views
+   * - corners
+     - SS 0.63 V 100 C, TT 0.70 V 25 C, FF 0.77 V 0 C, with the same times
+     - the kit's corners
+   * - supply current, in sign-off's settings rather than the views
+     - 2 mA, taken as 1.4 mW in the power and drop analysis
+     - interface, Sensor
+
+Because the times are the same at every corner, the constraints give the
+sensor a 10% derate each way, as for a typical view. Hold at the first
+register behind the sensor is checked against the earliest output of 0 ps.
+
+Estimates
+---------
+
+The kit's memories (``fakeram_256x64`` and ``fakeregfile_128x64``, seven in
+each slice) have Liberty views at the typical corner only, with a 218 ps
+clock-to-output and 50 ps setup and hold, and no power tables. Every figure
+below rests on them and is an estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 30 20
+
+   * - figure
+     - value
+     - run
+   * - the slice's slack, which covers the paths into and out of the
+       memories with a 10% derate on them each way
+     - setup +50.1 ps (slow), hold +16.3 ps (fast)
+     - bin_slice_routed
+   * - the slice's timing views, and so the top's timing and flat timing of
+       both levels
+     - see `Clocks and modes`_
+     - binner_routed, flat_timing
+   * - memory power, at fixed figures (1.8 mW a list bank, 1.2 mW a
+       128x64 macro)
+     - 10.8 mW a slice
+     - bin_slice_routed
+   * - slice power, typical corner
+     - 12.42 mW
+     - bin_slice_routed
+   * - block power, typical corner
+     - 104.5 mW, 100.7 mW of it the slices' and the sensor's
+     - binner_routed
+   * - every drop figure, which takes its currents from that power
+     - see `Drop budget`_
+     - bin_slice_routed, binner_routed
+
+The bin-table loop, from a table's read clock to the same macro's write pins,
+keeps 587.2 ps for logic and wire after the derated clock-to-output and
+setup (specification, Bin-table loop budget).
+
+Hand-off files
+--------------
+
+``make handoff`` collects the files for chip integration in
+``build/handoff``.
