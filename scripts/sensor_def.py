@@ -406,8 +406,7 @@ def routing():
         or "none"))
     print("sensor_routing: ending on the sensor's own pins: %d shapes on %d of its %d signal pins" % (
         sum(at_pins.values()), len(at_pins), len([pin for pin in sensor_pins if pin not in supplies])))
-    blocked = [layer for layer, box in re.findall(
-        r"-\s+LAYER\s+(\S+).*?RECT\s+\(\s*(-?\d+\s+-?\d+)\s*\)", section("BLOCKAGES"), re.S)]
+    blocked = re.findall(r"-\s+LAYER\s+(\S+)", section("BLOCKAGES"))
     print("sensor_routing: routing blockages in the DEF: %s" % (", ".join(sorted(set(blocked))) or "none"))
     for crossing in crossings[:5]:
         print("sensor_routing: over the sensor below %s: %s" % (arguments.free_layer, crossing))
