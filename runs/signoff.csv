@@ -10,18 +10,18 @@ bin_slice,bench_strip_row16_appends_per_kcycle,16000
 bin_slice,bench_strip_row16_prims_per_kcycle,1000
 bin_slice,bench_strip_row64_appends_per_kcycle,14498
 bin_slice,bench_strip_row64_prims_per_kcycle,226
-bin_slice,cell_area_um2,2436.42
-bin_slice,core_area_um2,11571.4
-bin_slice,die_area_um2,11914.6
+bin_slice,cell_area_um2,2283.46
+bin_slice,core_area_um2,10444.4
+bin_slice,die_area_um2,10773.8
 bin_slice,excepted_endpoints,0
 bin_slice,exceptions,2
-bin_slice,hold_slack_ns,0.016336
+bin_slice,hold_slack_ns,0.012096
 bin_slice,period_ns,0.909
-bin_slice,power_mw,12.4175
-bin_slice,setup_slack_ns,0.050131
+bin_slice,power_mw,12.4359
+bin_slice,setup_slack_ns,0.044757
 bin_slice,synth_cells,13215
 bin_slice,timed_endpoints,12994
-bin_slice,wire_length_um,111437
+bin_slice,wire_length_um,109732
 binner,bench_alarm_cycles,3
 binner,bench_first_word_cycles,9
 binner,bench_prims_per_kcycle,1000

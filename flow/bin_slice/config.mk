@@ -46,6 +46,9 @@ export PDN_TCL = flow/bin_slice/pdn.tcl
 # placement, with the scan chains stitched after global placement
 export PLACE_DENSITY = 0.50
 export POST_GLOBAL_PLACE_TCL = flow/common/scan_stitch.tcl
+# port buffers named, or the placer's port buffering takes the smallest
+# buffer, which with the HB cells free is a delay cell
+export BUFFER_PORTS_ARGS = -buffer_cell BUFx2_ASAP7_75t_R
 export SCAN_CHAINS = scan_in[0]:scan_out[0] scan_in[1]:scan_out[1]
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
