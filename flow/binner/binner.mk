@@ -21,7 +21,12 @@ TOP_MACRO_LEFS = $(SLICE_VIEWS)/bin_slice.lef $(SENSOR_LEF)
 TOP_MACRO_LIBS = $(SLICE_VIEWS)/bin_slice_slow.lib $(SENSOR_LIB)
 TOP_MACRO_LIBS_FAST = $(SLICE_VIEWS)/bin_slice_fast.lib $(SENSOR_LIB_FAST)
 TOP_MACRO_GDS = $(wildcard $(SLICE_VIEWS)/bin_slice.gds)
-top_layout = TOP_MACRO_LEFS='$(TOP_MACRO_LEFS)' TOP_MACRO_LIBS='$(TOP_MACRO_LIBS)' \
+
+# placement, the tree and repair time the routed slice by its budgeted view
+# at the slow corner, so that the top keeps to its side of the port budgets
+TOP_FLOW_MACRO_LIBS = $(firstword $(wildcard $(SLICE_VIEWS)/budgeted/bin_slice_slow.lib) \
+  $(SLICE_VIEWS)/bin_slice_slow.lib) $(SENSOR_LIB)
+top_layout = TOP_MACRO_LEFS='$(TOP_MACRO_LEFS)' TOP_MACRO_LIBS='$(TOP_FLOW_MACRO_LIBS)' \
   TOP_MACRO_LIBS_FAST='$(TOP_MACRO_LIBS_FAST)' TOP_MACRO_GDS='$(TOP_MACRO_GDS)' \
   TOP_SDC=$(TOP_SDC) $(call layout,$(TOP),$(1))
 
@@ -61,15 +66,17 @@ SLICE_ROUTED_FILES := $(SLICE_HANDOFF)/bin_slice.lef \
   $(foreach corner,slow typical fast,$(SLICE_HANDOFF)/bin_slice_$(corner).lib) $(SLICE_FINAL)/bin_slice.gds
 .PHONY: routed-views-top
 routed-views-top: $(if $(SLICE_BUILT),abstract-slice-routed)
-	mkdir -p $(SLICE_ROUTED)
+	mkdir -p $(SLICE_ROUTED)/budgeted
 	cp $(SLICE_ROUTED_FILES) $(SLICE_ROUTED)
+	python3 scripts/budget_view.py --lib $(SLICE_ROUTED)/bin_slice_slow.lib --sdc constraints/bin_slice_func.sdc \
+	  --arrival $(SLICE_HANDOFF)/bin_slice_port_arrival.txt --out $(SLICE_ROUTED)/budgeted/bin_slice_slow.lib
 
 $(SLICE_ROUTED)/bin_slice.lef:
 	$(MAKE) --no-print-directory routed-views-top
 
 # synthesis with the slices and the sensor as black boxes
 TOP_SYNTH_HASH := $(call content_hash,$(TOP_RTL) $(TOP_SDC) tools/synth.tcl tools/tools.mk \
-  $(wildcard $(SLICE_VIEWS)/bin_slice.lef $(SLICE_VIEWS)/bin_slice_slow.lib),$(VTS) $(DONT_USE) \
+  $(wildcard $(SLICE_VIEWS)/bin_slice.lef $(SLICE_VIEWS)/bin_slice_slow.lib $(SLICE_VIEWS)/budgeted/bin_slice_slow.lib),$(VTS) $(DONT_USE) \
   $(SLICE_VIEW_SOURCE))
 TOP_SYNTH := $(call stamp,$(TOP_STAMPS),synth,$(TOP_SYNTH_HASH))
 
