@@ -87,20 +87,20 @@ reason = "the top's own flops are swapped to scan flops after the floorplan and 
 # rows 43.2 um apart, as the integration notes give them
 [power]
 sources.VDD = [
-  ["M9", 8.68, 14.98], ["M9", 51.88, 14.98], ["M9", 95.08, 14.98], ["M9", 138.28, 14.98], ["M9", 181.48, 14.98], ["M9", 224.68, 14.98], ["M9", 267.88, 14.98], ["M9", 311.08, 14.98], ["M9", 354.28, 14.98], ["M9", 397.48, 14.98], ["M9", 440.68, 14.98], ["M9", 483.88, 14.98],
-  ["M9", 8.68, 58.18], ["M9", 51.88, 58.18], ["M9", 95.08, 58.18], ["M9", 138.28, 58.18], ["M9", 181.48, 58.18], ["M9", 224.68, 58.18], ["M9", 267.88, 58.18], ["M9", 311.08, 58.18], ["M9", 354.28, 58.18], ["M9", 397.48, 58.18], ["M9", 440.68, 58.18], ["M9", 483.88, 58.18],
-  ["M9", 8.68, 101.38], ["M9", 51.88, 101.38], ["M9", 95.08, 101.38], ["M9", 138.28, 101.38], ["M9", 181.48, 101.38], ["M9", 224.68, 101.38], ["M9", 267.88, 101.38], ["M9", 311.08, 101.38], ["M9", 354.28, 101.38], ["M9", 397.48, 101.38], ["M9", 440.68, 101.38], ["M9", 483.88, 101.38],
-  ["M9", 8.68, 144.58], ["M9", 51.88, 144.58], ["M9", 95.08, 144.58], ["M9", 138.28, 144.58], ["M9", 181.48, 144.58], ["M9", 224.68, 144.58], ["M9", 267.88, 144.58], ["M9", 311.08, 144.58], ["M9", 354.28, 144.58], ["M9", 397.48, 144.58], ["M9", 440.68, 144.58], ["M9", 483.88, 144.58],
-  ["M9", 8.68, 187.78], ["M9", 51.88, 187.78], ["M9", 95.08, 187.78], ["M9", 138.28, 187.78], ["M9", 181.48, 187.78], ["M9", 224.68, 187.78], ["M9", 267.88, 187.78], ["M9", 311.08, 187.78], ["M9", 354.28, 187.78], ["M9", 397.48, 187.78], ["M9", 440.68, 187.78], ["M9", 483.88, 187.78],
-  ["M9", 8.68, 230.98], ["M9", 51.88, 230.98], ["M9", 95.08, 230.98], ["M9", 138.28, 230.98], ["M9", 181.48, 230.98], ["M9", 224.68, 230.98], ["M9", 267.88, 230.98], ["M9", 311.08, 230.98], ["M9", 354.28, 230.98], ["M9", 397.48, 230.98], ["M9", 440.68, 230.98], ["M9", 483.88, 230.98],
+  ["M9", 8.68, 14.98], ["M9", 51.88, 14.98], ["M9", 95.08, 14.98], ["M9", 138.28, 14.98], ["M9", 181.48, 14.98], ["M9", 224.68, 14.98], ["M9", 267.88, 14.98], ["M9", 311.08, 14.98], ["M9", 354.28, 14.98], ["M9", 397.48, 14.98], ["M9", 440.68, 14.98],
+  ["M9", 8.68, 58.18], ["M9", 51.88, 58.18], ["M9", 95.08, 58.18], ["M9", 138.28, 58.18], ["M9", 181.48, 58.18], ["M9", 224.68, 58.18], ["M9", 267.88, 58.18], ["M9", 311.08, 58.18], ["M9", 354.28, 58.18], ["M9", 397.48, 58.18], ["M9", 440.68, 58.18],
+  ["M9", 8.68, 101.38], ["M9", 51.88, 101.38], ["M9", 95.08, 101.38], ["M9", 138.28, 101.38], ["M9", 181.48, 101.38], ["M9", 224.68, 101.38], ["M9", 267.88, 101.38], ["M9", 311.08, 101.38], ["M9", 354.28, 101.38], ["M9", 397.48, 101.38], ["M9", 440.68, 101.38],
+  ["M9", 8.68, 144.58], ["M9", 51.88, 144.58], ["M9", 95.08, 144.58], ["M9", 138.28, 144.58], ["M9", 181.48, 144.58], ["M9", 224.68, 144.58], ["M9", 267.88, 144.58], ["M9", 311.08, 144.58], ["M9", 354.28, 144.58], ["M9", 397.48, 144.58], ["M9", 440.68, 144.58],
+  ["M9", 8.68, 187.78], ["M9", 51.88, 187.78], ["M9", 95.08, 187.78], ["M9", 138.28, 187.78], ["M9", 181.48, 187.78], ["M9", 224.68, 187.78], ["M9", 267.88, 187.78], ["M9", 311.08, 187.78], ["M9", 354.28, 187.78], ["M9", 397.48, 187.78], ["M9", 440.68, 187.78],
+  ["M9", 8.68, 230.98], ["M9", 51.88, 230.98], ["M9", 95.08, 230.98], ["M9", 138.28, 230.98], ["M9", 181.48, 230.98], ["M9", 224.68, 230.98], ["M9", 267.88, 230.98], ["M9", 311.08, 230.98], ["M9", 354.28, 230.98], ["M9", 397.48, 230.98], ["M9", 440.68, 230.98],
 ]
 sources.VSS = [
-  ["M9", 26.68, 14.98], ["M9", 69.88, 14.98], ["M9", 113.08, 14.98], ["M9", 156.28, 14.98], ["M9", 199.48, 14.98], ["M9", 242.68, 14.98], ["M9", 285.88, 14.98], ["M9", 329.08, 14.98], ["M9", 372.28, 14.98], ["M9", 415.48, 14.98], ["M9", 458.68, 14.98], ["M9", 501.88, 14.98],
-  ["M9", 26.68, 58.18], ["M9", 69.88, 58.18], ["M9", 113.08, 58.18], ["M9", 156.28, 58.18], ["M9", 199.48, 58.18], ["M9", 242.68, 58.18], ["M9", 285.88, 58.18], ["M9", 329.08, 58.18], ["M9", 372.28, 58.18], ["M9", 415.48, 58.18], ["M9", 458.68, 58.18], ["M9", 501.88, 58.18],
-  ["M9", 26.68, 101.38], ["M9", 69.88, 101.38], ["M9", 113.08, 101.38], ["M9", 156.28, 101.38], ["M9", 199.48, 101.38], ["M9", 242.68, 101.38], ["M9", 285.88, 101.38], ["M9", 329.08, 101.38], ["M9", 372.28, 101.38], ["M9", 415.48, 101.38], ["M9", 458.68, 101.38], ["M9", 501.88, 101.38],
-  ["M9", 26.68, 144.58], ["M9", 69.88, 144.58], ["M9", 113.08, 144.58], ["M9", 156.28, 144.58], ["M9", 199.48, 144.58], ["M9", 242.68, 144.58], ["M9", 285.88, 144.58], ["M9", 329.08, 144.58], ["M9", 372.28, 144.58], ["M9", 415.48, 144.58], ["M9", 458.68, 144.58], ["M9", 501.88, 144.58],
-  ["M9", 26.68, 187.78], ["M9", 69.88, 187.78], ["M9", 113.08, 187.78], ["M9", 156.28, 187.78], ["M9", 199.48, 187.78], ["M9", 242.68, 187.78], ["M9", 285.88, 187.78], ["M9", 329.08, 187.78], ["M9", 372.28, 187.78], ["M9", 415.48, 187.78], ["M9", 458.68, 187.78], ["M9", 501.88, 187.78],
-  ["M9", 26.68, 230.98], ["M9", 69.88, 230.98], ["M9", 113.08, 230.98], ["M9", 156.28, 230.98], ["M9", 199.48, 230.98], ["M9", 242.68, 230.98], ["M9", 285.88, 230.98], ["M9", 329.08, 230.98], ["M9", 372.28, 230.98], ["M9", 415.48, 230.98], ["M9", 458.68, 230.98], ["M9", 501.88, 230.98],
+  ["M9", 26.68, 14.98], ["M9", 69.88, 14.98], ["M9", 113.08, 14.98], ["M9", 156.28, 14.98], ["M9", 199.48, 14.98], ["M9", 242.68, 14.98], ["M9", 285.88, 14.98], ["M9", 329.08, 14.98], ["M9", 372.28, 14.98], ["M9", 415.48, 14.98], ["M9", 458.68, 14.98],
+  ["M9", 26.68, 58.18], ["M9", 69.88, 58.18], ["M9", 113.08, 58.18], ["M9", 156.28, 58.18], ["M9", 199.48, 58.18], ["M9", 242.68, 58.18], ["M9", 285.88, 58.18], ["M9", 329.08, 58.18], ["M9", 372.28, 58.18], ["M9", 415.48, 58.18], ["M9", 458.68, 58.18],
+  ["M9", 26.68, 101.38], ["M9", 69.88, 101.38], ["M9", 113.08, 101.38], ["M9", 156.28, 101.38], ["M9", 199.48, 101.38], ["M9", 242.68, 101.38], ["M9", 285.88, 101.38], ["M9", 329.08, 101.38], ["M9", 372.28, 101.38], ["M9", 415.48, 101.38], ["M9", 458.68, 101.38],
+  ["M9", 26.68, 144.58], ["M9", 69.88, 144.58], ["M9", 113.08, 144.58], ["M9", 156.28, 144.58], ["M9", 199.48, 144.58], ["M9", 242.68, 144.58], ["M9", 285.88, 144.58], ["M9", 329.08, 144.58], ["M9", 372.28, 144.58], ["M9", 415.48, 144.58], ["M9", 458.68, 144.58],
+  ["M9", 26.68, 187.78], ["M9", 69.88, 187.78], ["M9", 113.08, 187.78], ["M9", 156.28, 187.78], ["M9", 199.48, 187.78], ["M9", 242.68, 187.78], ["M9", 285.88, 187.78], ["M9", 329.08, 187.78], ["M9", 372.28, 187.78], ["M9", 415.48, 187.78], ["M9", 458.68, 187.78],
+  ["M9", 26.68, 230.98], ["M9", 69.88, 230.98], ["M9", 113.08, 230.98], ["M9", 156.28, 230.98], ["M9", 199.48, 230.98], ["M9", 242.68, 230.98], ["M9", 285.88, 230.98], ["M9", 329.08, 230.98], ["M9", 372.28, 230.98], ["M9", 415.48, 230.98], ["M9", 458.68, 230.98],
 ]
 
 # floorplan faults, each planted in the placed DEF and caught by the top's own check
@@ -117,6 +117,13 @@ name = "unmirrored_slice"
 build = "make fault-top FAULT=unmirrored_slice"
 command = "make check-floorplan-top"
 says = "FAIL orientation"
+needs = ["build/binner/place/binner.def"]
+
+[[fault]]
+name = "slice_off_grid"
+build = "make fault-top FAULT=slice_off_grid"
+command = "make check-floorplan-top"
+says = "FAIL slice_supply_under_m8"
 needs = ["build/binner/place/binner.def"]
 
 [[fault]]

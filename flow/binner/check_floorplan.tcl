@@ -239,6 +239,49 @@ foreach pin {VDD VSS} {
     "net [expr {$net eq "NULL" ? "none" : [$net getName]}], pin on $pin_layer, stack [expr {$stack eq "" ? "none" : [join $stack " "]}], M8 over the sensor [expr {$over_sensor ? "yes" : "no"}]"
 }
 
+# slice supply: every M6 supply pin of every slice along an M8 strap of its
+# net, which spans the pin's width
+set m8 [dict create VDD {} VSS {}]
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} continue
+  foreach swire [$net getSWires] {
+    foreach shape [$swire getWires] {
+      if {![$shape isVia] && [[$shape getTechLayer] getName] eq "M8"} {
+        dict lappend m8 $net_name [box $shape]
+      }
+    }
+  }
+}
+set uncovered {}
+set slice_pins 0
+foreach slice $slices {
+  set transform [$slice getTransform]
+  foreach net_name {VDD VSS} {
+    foreach mpin [[[$slice getMaster] findMTerm $net_name] getMPins] {
+      foreach geometry [$mpin getGeometry] {
+        if {[[$geometry getTechLayer] getName] ne "M6"} continue
+        set rect [odb::Rect]
+        $rect init [$geometry xMin] [$geometry yMin] [$geometry xMax] [$geometry yMax]
+        $transform apply $rect
+        incr slice_pins
+        set under 0
+        foreach strap [dict get $m8 $net_name] {
+          if {[lindex $strap 1] <= [$rect yMin] && [lindex $strap 3] >= [$rect yMax] &&
+              [lindex $strap 0] < [$rect xMax] && [lindex $strap 2] > [$rect xMin]} {
+            set under 1
+          }
+        }
+        if {!$under} {
+          lappend uncovered "[$slice getName] $net_name y [um [$rect yMin]]"
+        }
+      }
+    }
+  }
+}
+verdict slice_supply_under_m8 [expr {$slice_pins > 0 && $uncovered eq ""}] \
+  "[expr {$slice_pins - [llength $uncovered]}] of $slice_pins slice M6 supply pins under an M8 strap of their net [lrange $uncovered 0 4]"
+
 # pin sides: the links north, sensor outputs and scan south, the ring west and east
 set sides {
   north {prim_* req_* ret_* clk rst_n}

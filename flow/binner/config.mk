@@ -50,6 +50,9 @@ export PLACE_DENSITY = 0.45
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = flow/binner/scan_stitch.tcl
+# port buffers named, or the placer's port buffering takes the smallest
+# buffer, which with the HB cells free is a delay cell
+export BUFFER_PORTS_ARGS = -buffer_cell BUFx2_ASAP7_75t_R
 export SCAN_CHAINS = clk:scan_in[16]:scan_out[16] ring_clk:scan_in[17]:scan_out[17]
 export POST_DETAIL_PLACE_TCL = flow/binner/repair_placed.tcl
 export SKIP_REPORT_METRICS = 1

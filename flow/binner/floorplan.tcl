@@ -56,9 +56,11 @@ foreach positions {{0 1} {2 3}} orient {R0 MX} y [list $edge [expr {$edge + $sli
 }
 
 # rows where the top's logic belongs
-# Rows stay in the spine, in the centre channel that the north buses and the
-# clock descend, and along the north and south edges where the ports are
-# buffered. The other channels and the west and east edges carry no logic, and
+# Rows stay in the spine and in the centre channel, which the clock and the
+# north buses descend and where the ports are buffered, both under M8 straps
+# of both nets. The edge bands lie under one M8 net only, and the north link
+# logic there dropped VSS by 4.5%, so they carry no rows.
+# The other channels and the west and east edges carry no logic either, and
 # rows there would only hold an endcap pair in every row.
 set slice_boxes [lmap inst [$block getInsts] {
   expr {[[$inst getMaster] getName] eq "bin_slice" ? [$inst getBBox] : [continue]}
@@ -73,9 +75,7 @@ set channel_west [tcl::mathfunc::max {*}[lmap box $slice_boxes {expr {[$box xMax
 set channel_east [tcl::mathfunc::min {*}[lmap box $slice_boxes {expr {[$box xMin] > $middle ? [$box xMin] : [continue]}}]]
 set areas [list \
   [list [$core xMin] $south_top [$core xMax] $north_bottom] \
-  [list $channel_west [$core yMin] $channel_east [$core yMax]] \
-  [list [$core xMin] [$core yMin] [$core xMax] $south_bottom] \
-  [list [$core xMin] $north_top [$core xMax] [$core yMax]]]
+  [list $channel_west $south_bottom $channel_east $north_top]]
 foreach row [$block getRows] {
   set box [$row getBBox]
   set site [$row getSite]
@@ -288,9 +288,9 @@ proc cone_between {nets registers depth} {
 
 # north link handshakes
 # The registers that req_valid and ret_ready reach, the request order and the
-# return queue's count and pointers, are held to the top of the centre channel
-# and the north edge beside it, next to their pins, with the logic between
-# those pins, prim_valid's included, and them. These inputs arrive 364 to
+# return queue's count and pointers, are held to the top of the centre
+# channel, below their pins, with the logic between those pins, prim_valid's
+# included, and them. These inputs arrive 364 to
 # 455 ps into the cycle and feed counters, which leaves no time for the 120 um
 # down to the spine and back. prim_valid's own registers stay out: its skid
 # buffer count selects 128 head registers that belong beside the range
@@ -304,8 +304,7 @@ set logic [cone_between $handshakes $members 20]
 set region [odb::dbRegion_create $block north_links]
 $region setRegionType INCLUSIVE
 set reach [expr {round(40.0 * $dbu)}]
-odb::dbBox_create $region $channel_west [expr {[$core yMax] - $reach}] $channel_east [$core yMax]
-odb::dbBox_create $region [expr {$channel_west - $reach}] $north_top [expr {$channel_east + $reach}] [$core yMax]
+odb::dbBox_create $region $channel_west [expr {$north_top - $reach}] $channel_east $north_top
 set link_group [odb::dbGroup_create $region north_links]
 foreach inst [concat $members $logic] {
   $link_group addInst $inst

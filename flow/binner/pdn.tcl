@@ -14,68 +14,58 @@ define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 2.7
-set m8_width 1.6
-set m8_spacing 2.0
-set m8_pitch 10.8
-set m8_offset 2.0
-add_pdn_stripe -grid top -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch -offset $m8_offset
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 2.0 -pitch 21.6 -offset 4.0
 
-# edge bands
-# The rows along the south and north edges, between the core edge and the
-# slices, lie under an M8 strap of one net only, so their M5 straps reach the
-# other net's M8 only through the cell rails, which dropped the north band's
-# VSS by 4%. Each band gets an M6 strap of that other net, in the part of the
-# band clear of the M8 strap and its stacked vias, at the widest of M6's
-# allowed widths that fits. It joins the band's M5 straps of its net and so
-# the channels' M5 straps, which rise to M8 of both nets.
+# a second M5 pair in the centre channel
+# The channel's rows hold the port buffers and the north link logic, 6 um
+# wide, and the one pair of the pattern above lies at their west end; the
+# cells at the east end dropped VSS by 1.5% through 5 um of rail.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
-set core_bottom [expr {double([$core yMin]) / $dbu}]
-set slice_bottoms {}
-set slice_tops {}
+set middle [expr {([$core xMin] + [$core xMax]) / 2}]
+set channel_east [tcl::mathfunc::min {*}[lmap inst [$block getInsts] {
+  expr {[[$inst getMaster] getName] eq "bin_slice" && [[$inst getBBox] xMin] > $middle ? [[$inst getBBox] xMin] : [continue]}
+}]]
+set pair_x [expr {double($channel_east) / $dbu - $::env(MACRO_ROWS_HALO_X) - 1.2}]
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 50.0 -number_of_straps 1 \
+  -offset [format %.3f [expr {$pair_x - double([$core xMin]) / $dbu}]]
+
+# M8 straps over the slices' M6 supply pins
+# The slice's straps repeat every 11.28 um, VSS and VDD halfway apart and
+# symmetric about its middle, and the rows' origins lie twelve pitches apart,
+# so one M8 pattern lies over the same net's M6 in both rows.
+set core_bottom [expr {double([[$block getCoreArea] yMin]) / $dbu}]
+set m8_width 1.6
+set m8_pitch 11.28
+set m8_spacing [expr {$m8_pitch / 2 - $m8_width}]
+set south_slice {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "bin_slice"} {
-    lappend slice_bottoms [expr {double([[$inst getBBox] yMin]) / $dbu}]
-    lappend slice_tops [expr {double([[$inst getBBox] yMax]) / $dbu}]
+  if {[[$inst getMaster] getName] eq "bin_slice" && [$inst getOrient] eq "R0"} {
+    set south_slice $inst
+    break
   }
 }
-set halo $::env(MACRO_ROWS_HALO_Y)
-set bands [list \
-  [list $core_bottom [expr {[tcl::mathfunc::min {*}$slice_bottoms] - $halo}]] \
-  [list [expr {[tcl::mathfunc::max {*}$slice_tops] + $halo}] [expr {double([$core yMax]) / $dbu}]]]
-set gap 0.2
-foreach band $bands {
-  lassign $band bottom top
-  set middle [expr {($bottom + $top) / 2.0}]
-  foreach net {VSS VDD} first [list [expr {$core_bottom + $m8_offset}] [expr {$core_bottom + $m8_offset + $m8_width + $m8_spacing}]] {
-    set centre [expr {$first + $m8_pitch * round(($middle - $first) / $m8_pitch)}]
-    if {$centre - $m8_width / 2 < $top && $centre + $m8_width / 2 > $bottom} {
-      set covered $net
-      set low [expr {$centre - $m8_width / 2}]
-      set high [expr {$centre + $m8_width / 2}]
+set slice_vss {}
+foreach mpin [[[$south_slice getMaster] findMTerm VSS] getMPins] {
+  foreach shape [$mpin getGeometry] {
+    if {[[$shape getTechLayer] getName] eq "M6"} {
+      lappend slice_vss [expr {double([$shape yMin] + [$shape yMax]) / 2 / $dbu}]
     }
   }
-  set other [expr {$covered eq "VDD" ? "VSS" : "VDD"}]
-  if {$low - $bottom > $top - $high} {
-    lassign [list $bottom [expr {$low - $gap}]] from to
-  } else {
-    lassign [list [expr {$high + $gap}] $top] from to
-  }
-  foreach width {0.544 0.416 0.288 0.16} {
-    if {$width <= $to - $from} {
-      break
-    }
-  }
-  add_pdn_stripe -grid top -layer M6 -nets $other -width $width \
-    -pitch 200 -offset [format %.3f [expr {($from + $to - $width) / 2 - $core_bottom}]] -number_of_straps 1
-  utl::info FLW 30 [format "edge band %.2f to %.2f um: %s strap on M6, %.3f um wide" $bottom $top $other $width]
 }
+set vss_centre [expr {double([[$south_slice getBBox] yMin]) / $dbu + [tcl::mathfunc::min {*}$slice_vss]}]
+set m8_vss_offset [expr {fmod($vss_centre - $core_bottom, $m8_pitch)}]
+set m8_vdd_offset [expr {fmod($m8_vss_offset + $m8_pitch / 2, $m8_pitch)}]
+set m8_first [expr {min($m8_vss_offset, $m8_vdd_offset)}]
+set m8_first_net [expr {$m8_first == $m8_vss_offset ? "GROUND" : "POWER"}]
+add_pdn_stripe -grid top -layer M8 -width $m8_width -spacing [format %.3f $m8_spacing] -pitch $m8_pitch \
+  -offset [format %.3f $m8_first] -starts_with $m8_first_net
+utl::info FLW 31 [format "M8 straps every %.2f um, VSS from %.3f um and VDD from %.3f um above the core" \
+  $m8_pitch $m8_vss_offset $m8_vdd_offset]
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 2.0 -pitch 21.6 -offset 4.0
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
-add_pdn_connect -grid top -layers {M5 M6}
 # The stacks from M5 to M8 pass M6 as pads one via wide and as tall as their
 # cut rows; at 20 rows these stood 1.57 um tall, over M6's largest width
 # across its direction of 0.64 um (M6.W.2), so a stack takes 7 rows at most.

@@ -37,6 +37,13 @@ switch $::env(FAULT) {
     set after [$slice getBBox]
     $slice setLocation [expr {$x + $x0 - [$after xMin]}] [expr {$y + $y0 - [$after yMin]}]
   }
+  slice_off_grid {
+    # the north-east slice 2.7 um higher: its M6 supply pins leave the M8 straps
+    set slice [lindex $slices end]
+    $slice setPlacementStatus PLACED
+    lassign [$slice getLocation] x y
+    $slice setLocation $x [expr {$y + round(2.7 * $dbu)}]
+  }
   sensor_off_centre {
     $sensor setPlacementStatus PLACED
     lassign [$sensor getLocation] x y
