@@ -20,6 +20,7 @@ include flow/bin_slice/bin_slice.mk
 -include flow/binner/binner.mk
 -include tests/ci.mk
 -include tests/checks.mk
+include flow/handoff.mk
 
 .PHONY: all model sim check-floorplan clean
 all: place-slice early-slice equiv-slice check-floorplan
@@ -48,21 +49,10 @@ clean:
 
 # every level from RTL to GDS, its whole sign-off, and the project's checks;
 # each part runs even when an earlier one fails, and the failures are listed
-.PHONY: signoff handoff
+.PHONY: signoff
 signoff:
 	failed=""; \
 	for target in final-slice signoff-slice routed-views-top final-top signoff-top checks flat-timing port-budgets sensor-ir-top; do \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
-
-# hand-off views for chip integration
-HANDOFF := build/handoff
-handoff:
-	mkdir -p $(HANDOFF)
-	cp build/binner/final/binner.gds build/binner/final/binner.v build/binner/final/binner.spef $(HANDOFF)
-	cp build/bin_slice/final/bin_slice.gds build/bin_slice/final/bin_slice.v build/bin_slice/final/bin_slice.spef $(HANDOFF)
-	cp build/bin_slice/views/bin_slice.lef build/bin_slice/views/bin_slice_*.lib $(HANDOFF)
-	cp macros/droop_temp_sensor.lef macros/droop_temp_sensor_*.lib $(HANDOFF)
-	cp constraints/binner_func.sdc constraints/binner_shift.sdc constraints/bin_slice_func.sdc constraints/bin_slice_shift.sdc $(HANDOFF)
-	ls -l $(HANDOFF)
