@@ -1,5 +1,9 @@
 HANDOFF := build/handoff
+HANDOFF_REPORTS := $(HANDOFF)/reports
 HANDOFF_WORK := build/handoff_work
+HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),python3)
+TOP_SIGNOFF ?= build/signoff/binner_full
+SLICE_SIGNOFF ?= build/signoff/bin_slice_full
 
 # timing views at sign-off's three corners, and parasitics under the names of
 # its extraction corners; ASAP7's rules hold one model, so every corner is
@@ -24,16 +28,33 @@ HANDOFF_SLICE := bin_slice.lef $(VIEW_CORNERS:%=bin_slice_%.lib) bin_slice.v \
   $(EXTRACT_CORNERS:%=bin_slice_%.spef) bin_slice_func.sdc bin_slice_shift.sdc bin_slice_budgets.sdc
 HANDOFF_SENSOR := droop_temp_sensor.lef $(foreach corner,$(VIEW_CORNERS),$(SENSOR_LIB_$(corner))) \
   droop_temp_sensor_model.sv
-HANDOFF_FILES := $(addprefix $(HANDOFF)/,$(HANDOFF_TOP) $(HANDOFF_SLICE) $(HANDOFF_SENSOR))
+HANDOFF_FLAT_LOGS := $(foreach corner,SS FF,$(foreach mode,func shift,timing_$(corner)_$(mode)))
+HANDOFF_BUDGET_LOGS := budgets_SS budgets_FF
+HANDOFF_CHECKS := signed_off.txt flat_timing.txt $(HANDOFF_FLAT_LOGS:timing_%=flat_timing_%.log) \
+  port_budgets.txt $(HANDOFF_BUDGET_LOGS:budgets_%=port_budgets_%.log) sensor_ir.txt \
+  $(foreach net,VDD VSS,binner_ir_$(net).log binner_ir_$(net).png bin_slice_ir_$(net).log)
+HANDOFF_FILES := $(addprefix $(HANDOFF)/,$(HANDOFF_TOP) $(HANDOFF_SLICE) $(HANDOFF_SENSOR)) \
+  $(addprefix $(HANDOFF_REPORTS)/,$(HANDOFF_CHECKS))
 
 # the stages in order: the slice to GDS with its views, the top's copy of
 # them, the top to GDS, then the files; each make reads the top's stamps
 # afresh, since their names follow the slice views that the top holds
-.PHONY: handoff handoff-routed-views handoff-files
+.PHONY: handoff handoff-signed-off handoff-routed-views handoff-files
 handoff:
+	$(MAKE) --no-print-directory handoff-signed-off
 	$(MAKE) --no-print-directory handoff-routed-views
 	$(MAKE) --no-print-directory SLICE_VIEW_SOURCE=routed final-top
 	$(MAKE) --no-print-directory SLICE_VIEW_SOURCE=routed handoff-files
+
+# the reports come from the whole sign-off of both levels, which only
+# make signoff runs
+HANDOFF_SIGNOFF_FILES := $(SLICE_SIGNOFF)/report.json $(TOP_SIGNOFF)/report.json \
+  $(foreach net,VDD VSS,$(TOP_SIGNOFF)/ir/$(net).log $(TOP_SIGNOFF)/ir/$(net).voltage.csv $(SLICE_SIGNOFF)/ir/$(net).log)
+handoff-signed-off: $(HANDOFF_SIGNOFF_FILES)
+
+$(HANDOFF_SIGNOFF_FILES):
+	@echo "handoff: $@ is missing; the hand-off's reports come from the whole sign-off of both levels (make signoff)"
+	@exit 1
 
 # the slice's views, written again only when the routed slice or their
 # scripts change
@@ -60,7 +81,9 @@ handoff-files: $(HANDOFF_FILES)
 	  esac; \
 	done
 	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
-	ls $(HANDOFF)
+	grep -h "^signed_off: .*verdict\|^flat-timing: \(PASS\|FAIL\)\|^port-budgets: \(PASS\|FAIL\)\|^sensor_ir: \(PASS\|FAIL\)" \
+	  $(addprefix $(HANDOFF_REPORTS)/,signed_off.txt flat_timing.txt port_budgets.txt sensor_ir.txt)
+	ls $(HANDOFF) $(HANDOFF_REPORTS)
 
 # top: layout with the slices merged, netlist, constraints
 $(HANDOFF)/binner.gds $(HANDOFF)/binner.v: $(HANDOFF)/binner.%: $(TOP_DONE)
@@ -128,3 +151,64 @@ $(HANDOFF)/bin_slice_budgets.sdc: $(HANDOFF)/bin_slice.v constraints/bin_slice_f
 $(addprefix $(HANDOFF)/,$(HANDOFF_SENSOR)): $(HANDOFF)/%: macros/%
 	mkdir -p $(@D)
 	cp $< $@
+
+# reports: first that both sign-off runs read the layouts, views and
+# constraints handed off, then the project's checks on that pair
+$(HANDOFF_REPORTS)/signed_off.txt: $(HANDOFF_SIGNOFF_FILES) scripts/signed_off.py \
+  $(addprefix $(HANDOFF)/,binner.gds bin_slice.lef $(VIEW_CORNERS:%=bin_slice_%.lib) $(HANDOFF_SENSOR) \
+    binner_func.sdc binner_shift.sdc bin_slice_func.sdc bin_slice_shift.sdc)
+	mkdir -p $(@D)
+	{ python3 scripts/signed_off.py --report $(TOP_SIGNOFF)/report.json \
+	    build/binner/final/binner.gds=$(HANDOFF)/binner.gds build/binner/final/binner.def=$(TOP_FINAL)/binner.def \
+	    $(foreach file,bin_slice.lef $(VIEW_CORNERS:%=bin_slice_%.lib),build/binner/routed/$(file)=$(HANDOFF)/$(file)) \
+	    build/binner/routed/bin_slice.gds=$(SLICE_ROUTED)/bin_slice.gds \
+	    $(foreach file,$(HANDOFF_SENSOR),macros/$(file)=$(HANDOFF)/$(file)) \
+	    $(foreach file,binner_func.sdc binner_shift.sdc,constraints/$(file)=$(HANDOFF)/$(file)) && \
+	  python3 scripts/signed_off.py --report $(SLICE_SIGNOFF)/report.json \
+	    build/bin_slice/final/bin_slice.gds=$(SLICE_ROUTED)/bin_slice.gds build/bin_slice/final/bin_slice.def=$(SLICE_FINAL)/bin_slice.def \
+	    $(foreach file,bin_slice_func.sdc bin_slice_shift.sdc,constraints/$(file)=$(HANDOFF)/$(file)); } > $@.part \
+	  || { grep FAIL $@.part; echo "handoff: the sign-off runs are not of the layouts handed off; sign both levels off again (make signoff)"; exit 1; }
+	mv $@.part $@
+
+# a check's output and session logs, each log holding a verdict, or the
+# check did not run to its end; the output goes to the work folder first,
+# since make -n runs the line that calls make
+# $(1) check, $(2) logs under build/checks/flat without .log, $(3) name of the copies
+collect_check = for log in $(2); do \
+    grep -q "^$(1): .* \(PASS\|FAIL\)$$" $(FLAT_BUILD)/$$log.log \
+      || { echo "handoff: make $(1) left $(FLAT_BUILD)/$$log.log without a verdict"; tail -n 3 $(HANDOFF_WORK)/$(3).txt; exit 1; }; \
+    cp $(FLAT_BUILD)/$$log.log $(HANDOFF_REPORTS)/$(3)_$${log\#*_}.log; \
+  done; \
+  cp $(HANDOFF_WORK)/$(3).txt $(HANDOFF_REPORTS)/$(3).txt
+
+# a FAIL of the checks below is handed off as it stands; the open items say why
+$(addprefix $(HANDOFF_REPORTS)/,flat_timing.txt $(HANDOFF_FLAT_LOGS:timing_%=flat_timing_%.log)) &: \
+  $(HANDOFF_REPORTS)/signed_off.txt scripts/flat_timing.tcl scripts/flat_design.tcl
+	rm -f $(HANDOFF_FLAT_LOGS:%=$(FLAT_BUILD)/%.log)
+	mkdir -p $(HANDOFF_WORK) && $(MAKE) --no-print-directory flat-timing > $(HANDOFF_WORK)/flat_timing.txt 2>&1 || true
+	$(call collect_check,flat-timing,$(HANDOFF_FLAT_LOGS),flat_timing)
+
+$(addprefix $(HANDOFF_REPORTS)/,port_budgets.txt $(HANDOFF_BUDGET_LOGS:budgets_%=port_budgets_%.log)) &: \
+  $(HANDOFF_REPORTS)/signed_off.txt scripts/port_budgets.tcl scripts/flat_design.tcl
+	rm -f $(HANDOFF_BUDGET_LOGS:%=$(FLAT_BUILD)/%.log)
+	mkdir -p $(HANDOFF_WORK) && $(MAKE) --no-print-directory port-budgets > $(HANDOFF_WORK)/port_budgets.txt 2>&1 || true
+	$(call collect_check,port-budgets,$(HANDOFF_BUDGET_LOGS),port_budgets)
+
+$(HANDOFF_REPORTS)/sensor_ir.txt: $(HANDOFF_REPORTS)/signed_off.txt scripts/sensor_ir.py
+	mkdir -p $(HANDOFF_WORK) && $(MAKE) --no-print-directory sensor-ir-top SENSOR_IR=$(TOP_SIGNOFF)/ir > $(HANDOFF_WORK)/sensor_ir.txt 2>&1 || true
+	grep -q "^sensor_ir: \(PASS\|FAIL\) worst" $(HANDOFF_WORK)/sensor_ir.txt || { cat $(HANDOFF_WORK)/sensor_ir.txt; exit 1; }
+	cp $(HANDOFF_WORK)/sensor_ir.txt $@
+
+# static drop of each rail as sign-off's drop analysis left it, and a picture
+# of the top's
+$(HANDOFF_REPORTS)/binner_ir_%.log: $(TOP_SIGNOFF)/ir/%.log $(HANDOFF_REPORTS)/signed_off.txt
+	cp $< $@
+
+$(HANDOFF_REPORTS)/bin_slice_ir_%.log: $(SLICE_SIGNOFF)/ir/%.log $(HANDOFF_REPORTS)/signed_off.txt
+	cp $< $@
+
+TOP_DROP_LIMIT := $(shell sed -n 's/^ir_drop_pct *= *\([0-9.]*\).*/\1/p' signoff/binner.limits.toml)
+$(HANDOFF_REPORTS)/binner_ir_%.png: $(TOP_SIGNOFF)/ir/%.voltage.csv $(HANDOFF_REPORTS)/signed_off.txt \
+  scripts/drop_map.py $(HANDOFF)/bin_slice.lef $(HANDOFF)/droop_temp_sensor.lef
+	$(HANDOFF_PYTHON) scripts/drop_map.py --ir $(TOP_SIGNOFF)/ir --net $* --def $(TOP_FINAL)/binner.def \
+	  --lef $(HANDOFF)/bin_slice.lef --lef $(HANDOFF)/droop_temp_sensor.lef --limit $(TOP_DROP_LIMIT) --png $@
