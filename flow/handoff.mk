@@ -212,3 +212,76 @@ $(HANDOFF_REPORTS)/binner_ir_%.png: $(TOP_SIGNOFF)/ir/%.voltage.csv $(HANDOFF_RE
   scripts/drop_map.py $(HANDOFF)/bin_slice.lef $(HANDOFF)/droop_temp_sensor.lef
 	$(HANDOFF_PYTHON) scripts/drop_map.py --ir $(TOP_SIGNOFF)/ir --net $* --def $(TOP_FINAL)/binner.def \
 	  --lef $(HANDOFF)/bin_slice.lef --lef $(HANDOFF)/droop_temp_sensor.lef --limit $(TOP_DROP_LIMIT) --png $@
+
+# every hand-off view read back once by the tool that would use it: the LEFs
+# and Liberty by the router, each level's netlist linked against each
+# corner's Liberty with its SPEF and constraints by the timer, the top's GDS
+# by KLayout and the sensor's model by Verilator; a missing or unreadable
+# file, or a session without its closing line, fails
+HANDOFF_CHECKED ?= $(HANDOFF)
+HANDOFF_CHECK_WORK := $(HANDOFF_WORK)/check
+CHECK_SDC_binner_slow := binner_func.sdc
+CHECK_SDC_binner_typical := binner_shift.sdc
+CHECK_SDC_bin_slice_slow := bin_slice_func.sdc
+CHECK_SDC_bin_slice_typical := bin_slice_shift.sdc
+CHECK_SDC_bin_slice_fast := bin_slice_budgets.sdc
+CHECK_LIBS_binner = $(CELL_LIBS_$(1)) $(HANDOFF_CHECKED)/bin_slice_$(1).lib $(HANDOFF_CHECKED)/$(SENSOR_LIB_$(1))
+CHECK_LIBS_bin_slice = $(SLICE_LIBS_$(1))
+CHECK_INSTANCES_binner := bin_slice 8 droop_temp_sensor 1
+
+# a session's verdict lines, and one more that fails when it ends without
+# its closing line
+# $(1) log
+check_session = grep -h "^handoff_check: [^ ]* \(PASS\|FAIL\) " $(1) || true; \
+  tail -n 1 $(1) | grep -q "^handoff_check: \(PASS\|FAIL\)" \
+    || echo "handoff_check: $(notdir $(1)) FAIL ended without a verdict: $$(tail -n 1 $(1) | cut -c1-120)"
+
+# $(1) level, $(2) corner
+check_timing = LIBS='$(call CHECK_LIBS_$(1),$(2))' NETLIST=$(HANDOFF_CHECKED)/$(1).v DESIGN=$(1) CORNER_NAME=$(2) \
+  OWN_LIB=$(HANDOFF_CHECKED)/$(1)_$(2).lib SPEF=$(HANDOFF_CHECKED)/$(1)_$(EXTRACT_$(2)).spef \
+  SDCS='$(addprefix $(HANDOFF_CHECKED)/,$(CHECK_SDC_$(1)_$(2)))' INSTANCES='$(CHECK_INSTANCES_$(1))' \
+  timeout 900 sta -no_init -no_splash -threads 1 -exit scripts/handoff_timing.tcl > $(HANDOFF_CHECK_WORK)/$(1)_$(2).log 2>&1 || true; \
+  $(call check_session,$(HANDOFF_CHECK_WORK)/$(1)_$(2).log)
+
+.PHONY: handoff-check handoff-fault
+handoff-check:
+	@rm -rf $(HANDOFF_CHECK_WORK) && mkdir -p $(HANDOFF_CHECK_WORK)
+	@{ \
+	  for file in $(HANDOFF_TOP) $(HANDOFF_SLICE) $(HANDOFF_SENSOR); do \
+	    test -s $(HANDOFF_CHECKED)/$$file || echo "handoff_check: $$file FAIL missing or empty"; \
+	  done; \
+	  TECH_LEF=$(ASAP7)/lef/asap7_tech_1x_201209.lef CELL_LEFS='$(call cell_lefs,$(VTS))' \
+	    LEFS='$(addprefix $(HANDOFF_CHECKED)/,binner.lef bin_slice.lef droop_temp_sensor.lef)' \
+	    LIBS='$(addprefix $(HANDOFF_CHECKED)/,$(foreach corner,$(VIEW_CORNERS),binner_$(corner).lib bin_slice_$(corner).lib $(SENSOR_LIB_$(corner))))' \
+	    NETLIST=$(HANDOFF_CHECKED)/binner.v DESIGN=binner MACROS='binner bin_slice droop_temp_sensor' \
+	    INSTANCES='$(CHECK_INSTANCES_binner)' \
+	    $(call pnr_script,scripts/handoff_lef.tcl,$(HANDOFF_CHECK_WORK)/views.log) || true; \
+	  $(call check_session,$(HANDOFF_CHECK_WORK)/views.log); \
+	  $(foreach level,binner bin_slice,$(foreach corner,$(VIEW_CORNERS),$(call check_timing,$(level),$(corner));)) \
+	  $(HANDOFF_PYTHON) scripts/handoff_gds.py --gds $(HANDOFF_CHECKED)/binner.gds --top binner \
+	    $(addprefix --lef $(HANDOFF_CHECKED)/,binner.lef bin_slice.lef droop_temp_sensor.lef) \
+	    --instances bin_slice=8 droop_temp_sensor=1 --empty 'fake*' droop_temp_sensor > $(HANDOFF_CHECK_WORK)/gds.log 2>&1 || true; \
+	  $(call check_session,$(HANDOFF_CHECK_WORK)/gds.log); \
+	  verilator --lint-only --top-module droop_temp_sensor tb/sensor_stim_pkg.sv \
+	    $(HANDOFF_CHECKED)/droop_temp_sensor_model.sv > $(HANDOFF_CHECK_WORK)/model.log 2>&1 \
+	    && echo "handoff_check: droop_temp_sensor_model.sv PASS compiles with the bench's stimulus package" \
+	    || echo "handoff_check: droop_temp_sensor_model.sv FAIL $$(grep -m 1 Error $(HANDOFF_CHECK_WORK)/model.log | cut -c1-120)"; \
+	} | tee $(HANDOFF_CHECK_WORK)/verdicts.txt; \
+	passed=$$(grep -c " PASS " $(HANDOFF_CHECK_WORK)/verdicts.txt || true); \
+	failed=$$(grep -c " FAIL" $(HANDOFF_CHECK_WORK)/verdicts.txt || true); \
+	echo "handoff-check: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0 -a $$passed -gt 0
+
+# one deliberate fault in a hard-linked copy of the hand-off, for
+# make handoff-check HANDOFF_CHECKED=build/handoff_fault
+HANDOFF_FAULT := build/handoff_fault
+handoff-fault:
+	rm -rf $(HANDOFF_FAULT) && cp -al $(HANDOFF) $(HANDOFF_FAULT)
+	case "$(FAULT)" in \
+	  short_lib) head -c 400000 $(HANDOFF)/binner_slow.lib > $(HANDOFF_FAULT)/binner_slow.lib.part && \
+	    mv $(HANDOFF_FAULT)/binner_slow.lib.part $(HANDOFF_FAULT)/binner_slow.lib;; \
+	  no_slice) $(HANDOFF_PYTHON) tests/faults/handoff_gds.py --gds $(HANDOFF)/binner.gds --top binner \
+	    --cell bin_slice --out $(HANDOFF_FAULT)/binner.gds;; \
+	  no_spef) rm $(HANDOFF_FAULT)/bin_slice_TT.spef;; \
+	  *) echo "handoff-fault: FAULT is short_lib, no_slice or no_spef"; exit 1;; \
+	esac
