@@ -9,42 +9,113 @@ spine. The chip connects to its ports, feeds its power grid from above, and
 drives its two clocks and two resets. What is seen at the ports is given in the
 interface chapter.
 
-Hand-off
---------
+Hand-off files
+--------------
 
-The Makefile builds every view below from the repository and the installed
-tools.
+``make handoff`` writes the files below to ``build/handoff``. It runs the
+stages that make each of them first, so that every file comes from the
+layouts as they now stand: the slice to GDS and its views, the top's copy of
+those views, and the top to GDS. The reports come from the whole sign-off run
+of each level, which ``make handoff`` never starts. It stops when either run
+is missing, and when a run read a layout, view or SDC other than the one
+handed off. ``SHA256SUMS`` lists the content of every file.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 34 40 26
 
-   * - item
+   * - file
      - content
-   * - top layout
-     - GDS of ``binner`` with its eight slices merged. The sensor instance
-       ``u_sensor`` refers to the cell ``droop_temp_sensor``, whose own layout
-       is merged at chip level.
-   * - top views
-     - LEF abstract, Liberty at the slow and fast corners, netlist and SPEF of
-       ``binner``
-   * - slice abstract
-     - LEF and Liberty of ``bin_slice`` at the slow and fast corners
-   * - sensor views
-     - LEF and Liberty of ``droop_temp_sensor``, written from its stated size,
-       pins and timing
-   * - constraints
-     - one SDC per mode, ``constraints/binner_func.sdc`` and
-       ``constraints/binner_shift.sdc``
-   * - budgets
-     - the top's port budgets below, and the slice's port budgets, which hold
-       in all eight placed positions
-   * - flat timing
-     - setup and hold across both levels with extracted parasitics, in both
-       modes at the slow and fast corners
-   * - IR results
-     - static drop of each supply net in the top and in each slice, and at
-       the sensor's supply pin
+     - made by
+   * - ``binner.gds``
+     - the top's layout with the eight slices merged; the sensor
+       instance ``u_sensor`` refers to an empty ``droop_temp_sensor`` cell,
+       whose layout is merged at chip level
+     - ``make final-top``
+   * - ``binner.lef``
+     - the top's abstract, with its pins on M7 and ``VDD`` and ``VSS`` on the
+       M9 straps
+     - ``make handoff``, from ``make final-top``
+   * - ``binner_slow.lib``, ``binner_typical.lib``, ``binner_fast.lib``
+     - the top's timing model at each corner, written with one corner loaded
+       from the functional SDC without its driving cell, on the slices'
+       views and the sensor's
+     - ``make handoff``, from ``make final-top``
+   * - ``binner.v``
+     - the top's routed netlist
+     - ``make final-top``
+   * - ``binner_SS.spef``, ``binner_TT.spef``, ``binner_FF.spef``
+     - the top's parasitics at sign-off's extraction corners
+     - ``make handoff``, from ``make final-top``
+   * - ``binner_func.sdc``, ``binner_shift.sdc``
+     - the top's constraints in each mode
+     - committed
+   * - ``bin_slice.lef``, ``bin_slice_slow.lib``, ``bin_slice_typical.lib``,
+       ``bin_slice_fast.lib``
+     - the slice's abstract and timing models, the ones that the top was
+       built and signed off with
+     - ``make abstract-slice-routed``, copied by ``make routed-views-top``
+   * - ``bin_slice.v``
+     - the slice's routed netlist
+     - ``make final-slice``
+   * - ``bin_slice_SS.spef``, ``bin_slice_TT.spef``, ``bin_slice_FF.spef``
+     - the slice's parasitics, read once for each instance
+     - ``make handoff``, from ``make final-slice``
+   * - ``bin_slice_func.sdc``, ``bin_slice_shift.sdc``
+     - the slice's constraints in each mode
+     - committed
+   * - ``bin_slice_budgets.sdc``
+     - the slice's functional port budgets, generated from its functional
+       SDC, with ``clk`` and a plain input or output delay on every other port
+     - ``make handoff``
+   * - ``droop_temp_sensor.lef``, ``droop_temp_sensor_SS.lib``,
+       ``droop_temp_sensor_TT.lib``, ``droop_temp_sensor_FF.lib``
+     - the sensor's abstract and timing models
+     - committed
+   * - ``droop_temp_sensor_model.sv``
+     - the sensor's bench model, which takes its outputs from the bench's
+       stimulus package
+     - committed
+   * - ``reports/signed_off.txt``
+     - both sign-off verdicts, and the content of each layout, view and SDC
+       that the runs read
+     - ``make handoff``, from ``make signoff``
+   * - ``reports/flat_timing.txt``, ``reports/flat_timing_*.log``
+     - setup and hold across both levels, each mode at each corner
+     - ``make flat-timing``
+   * - ``reports/port_budgets.txt``, ``reports/port_budgets_*.log``
+     - the slice's port budgets in all eight positions
+     - ``make port-budgets``
+   * - ``reports/sensor_ir.txt``
+     - static drop at the sensor's supply pins
+     - ``make sensor-ir-top``
+   * - ``reports/binner_ir_VDD.log``, ``reports/binner_ir_VSS.log``,
+       ``reports/bin_slice_ir_VDD.log``, ``reports/bin_slice_ir_VSS.log``
+     - static drop of each rail in the top and in the slice
+     - ``make signoff``
+   * - ``reports/binner_ir_VDD.png``, ``reports/binner_ir_VSS.png``
+     - the top's drop map of each rail, the worst pin drop on 1.08 um tiles
+       in ten steps up to the rail's worst, with the slices and the sensor
+       outlined
+     - ``make handoff``, from ``make signoff``
+
+A check that fails is handed off as it stands, and the open items give its
+figure and cause. The SDC files take their port delays from the mean clock
+arrival at the registers through the sign-off command's ``sdc.tcl``, which a
+tool must source with them. ASAP7's extraction rules hold one model, so the
+three SPEF files of a level are the same. They are the router's extraction,
+whose total capacitance is 6.7% (top) and 9.0% (slice) above that of
+sign-off's extraction, on which the timing figures of this document rest.
+
+``make handoff-check`` reads every file back once with the tool that would
+use it, and fails on a file that is missing or can't be read. The router
+reads the LEF and Liberty files and links the top's netlist. The timer links
+each level's netlist at each corner with that corner's Liberty, SPEF and one
+SDC. KLayout counts 8 ``bin_slice`` instances with their layout and the
+sensor instance in the top's GDS, and Verilator compiles the sensor's model.
+``make handoff-fault FAULT=short_lib``, ``no_slice`` or ``no_spef`` plants one
+fault in a copy, ``build/handoff_fault``, which
+``make handoff-check HANDOFF_CHECKED=build/handoff_fault`` must fail on.
 
 Ports
 -----

@@ -97,3 +97,12 @@ stated; area is the standard-cell area in um2.
      - n/a
      - n/a
      - n/a
+   * - `handoff <handoff.rst>`_
+     - both
+     - hand-off views, parasitics and reports, read back
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
