@@ -181,35 +181,37 @@ collect_check = for log in $(2); do \
   done; \
   cp $(HANDOFF_WORK)/$(3).txt $(HANDOFF_REPORTS)/$(3).txt
 
-# a FAIL of the checks below is handed off as it stands; the open items say why
+# a FAIL of the checks below is handed off as it stands; the open items say
+# why. They run again only when a sign-off run does, after the check above
+HANDOFF_RUNS := $(TOP_SIGNOFF)/report.json $(SLICE_SIGNOFF)/report.json
 $(addprefix $(HANDOFF_REPORTS)/,flat_timing.txt $(HANDOFF_FLAT_LOGS:timing_%=flat_timing_%.log)) &: \
-  $(HANDOFF_REPORTS)/signed_off.txt scripts/flat_timing.tcl scripts/flat_design.tcl
+  $(HANDOFF_RUNS) scripts/flat_timing.tcl scripts/flat_design.tcl | $(HANDOFF_REPORTS)/signed_off.txt
 	rm -f $(HANDOFF_FLAT_LOGS:%=$(FLAT_BUILD)/%.log)
 	mkdir -p $(HANDOFF_WORK) && $(MAKE) --no-print-directory flat-timing > $(HANDOFF_WORK)/flat_timing.txt 2>&1 || true
 	$(call collect_check,flat-timing,$(HANDOFF_FLAT_LOGS),flat_timing)
 
 $(addprefix $(HANDOFF_REPORTS)/,port_budgets.txt $(HANDOFF_BUDGET_LOGS:budgets_%=port_budgets_%.log)) &: \
-  $(HANDOFF_REPORTS)/signed_off.txt scripts/port_budgets.tcl scripts/flat_design.tcl
+  $(HANDOFF_RUNS) scripts/port_budgets.tcl scripts/flat_design.tcl | $(HANDOFF_REPORTS)/signed_off.txt
 	rm -f $(HANDOFF_BUDGET_LOGS:%=$(FLAT_BUILD)/%.log)
 	mkdir -p $(HANDOFF_WORK) && $(MAKE) --no-print-directory port-budgets > $(HANDOFF_WORK)/port_budgets.txt 2>&1 || true
 	$(call collect_check,port-budgets,$(HANDOFF_BUDGET_LOGS),port_budgets)
 
-$(HANDOFF_REPORTS)/sensor_ir.txt: $(HANDOFF_REPORTS)/signed_off.txt scripts/sensor_ir.py
+$(HANDOFF_REPORTS)/sensor_ir.txt: $(HANDOFF_RUNS) scripts/sensor_ir.py | $(HANDOFF_REPORTS)/signed_off.txt
 	mkdir -p $(HANDOFF_WORK) && $(MAKE) --no-print-directory sensor-ir-top SENSOR_IR=$(TOP_SIGNOFF)/ir > $(HANDOFF_WORK)/sensor_ir.txt 2>&1 || true
 	grep -q "^sensor_ir: \(PASS\|FAIL\) worst" $(HANDOFF_WORK)/sensor_ir.txt || { cat $(HANDOFF_WORK)/sensor_ir.txt; exit 1; }
 	cp $(HANDOFF_WORK)/sensor_ir.txt $@
 
 # static drop of each rail as sign-off's drop analysis left it, and a picture
 # of the top's
-$(HANDOFF_REPORTS)/binner_ir_%.log: $(TOP_SIGNOFF)/ir/%.log $(HANDOFF_REPORTS)/signed_off.txt
+$(HANDOFF_REPORTS)/binner_ir_%.log: $(TOP_SIGNOFF)/ir/%.log | $(HANDOFF_REPORTS)/signed_off.txt
 	cp $< $@
 
-$(HANDOFF_REPORTS)/bin_slice_ir_%.log: $(SLICE_SIGNOFF)/ir/%.log $(HANDOFF_REPORTS)/signed_off.txt
+$(HANDOFF_REPORTS)/bin_slice_ir_%.log: $(SLICE_SIGNOFF)/ir/%.log | $(HANDOFF_REPORTS)/signed_off.txt
 	cp $< $@
 
 TOP_DROP_LIMIT := $(shell sed -n 's/^ir_drop_pct *= *\([0-9.]*\).*/\1/p' signoff/binner.limits.toml)
-$(HANDOFF_REPORTS)/binner_ir_%.png: $(TOP_SIGNOFF)/ir/%.voltage.csv $(HANDOFF_REPORTS)/signed_off.txt \
-  scripts/drop_map.py $(HANDOFF)/bin_slice.lef $(HANDOFF)/droop_temp_sensor.lef
+$(HANDOFF_REPORTS)/binner_ir_%.png: $(TOP_SIGNOFF)/ir/%.voltage.csv scripts/drop_map.py \
+  $(HANDOFF)/bin_slice.lef $(HANDOFF)/droop_temp_sensor.lef | $(HANDOFF_REPORTS)/signed_off.txt
 	$(HANDOFF_PYTHON) scripts/drop_map.py --ir $(TOP_SIGNOFF)/ir --net $* --def $(TOP_FINAL)/binner.def \
 	  --lef $(HANDOFF)/bin_slice.lef --lef $(HANDOFF)/droop_temp_sensor.lef --limit $(TOP_DROP_LIMIT) --png $@
 
