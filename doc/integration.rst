@@ -33,8 +33,8 @@ handed off. ``SHA256SUMS`` lists the content of every file.
        whose layout is merged at chip level
      - ``make final-top``
    * - ``binner.lef``
-     - the top's abstract, with its pins on M7 and ``VDD`` and ``VSS`` on the
-       M9 straps
+     - the top's abstract, with its signal pins on M4, M5 and M7 and ``VDD``
+       and ``VSS`` on the M9 straps
      - ``make handoff``, from ``make final-top``
    * - ``binner_slow.lib``, ``binner_typical.lib``, ``binner_fast.lib``
      - the top's timing model at each corner, written with one corner loaded
