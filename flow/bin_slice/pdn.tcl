@@ -9,12 +9,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name slice -voltage_domains CORE -pins M6
 add_pdn_stripe -grid slice -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid slice -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid slice -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+# M5 pairs every 2.7 um: at 5.4 um, a memory's clock buffer in the short rows
+# beside a bin-table half sat 3 um of rail from the nearest VSS strap, whose
+# neighbour the table's keep-out had cut, and dropped 0.79%
+add_pdn_stripe -grid slice -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 
-# VSS every 10.8 um from 1.89 um, VDD halfway between: symmetric about the
+# VSS every 11.28 um from 4.56 um, VDD halfway between: symmetric about the
 # slice's middle, so the straps keep their places when the top mirrors a
-# slice (MX) and lie under the same M8 straps in both rows
-add_pdn_stripe -grid slice -layer M6 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 1.35 \
+# slice (MX), and with the slice and spine heights a whole number of pitches
+# apart they lie under the top's M8 straps of the same net in both rows
+add_pdn_stripe -grid slice -layer M6 -width 0.544 -spacing 5.096 -pitch 11.28 -offset 4.02 \
   -starts_with GROUND
 
 add_pdn_connect -grid slice -layers {M1 M2}
