@@ -35,7 +35,7 @@ add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 50.0 -numbe
 # symmetric about its middle, and the rows' origins lie twelve pitches apart,
 # so one M8 pattern lies over the same net's M6 in both rows.
 set core_bottom [expr {double([[$block getCoreArea] yMin]) / $dbu}]
-set m8_width 1.6
+set m8_width 2.0
 set m8_pitch 11.28
 set m8_spacing [expr {$m8_pitch / 2 - $m8_width}]
 set south_slice {}
@@ -62,7 +62,9 @@ add_pdn_stripe -grid top -layer M8 -width $m8_width -spacing [format %.3f $m8_sp
   -offset [format %.3f $m8_first] -starts_with $m8_first_net
 utl::info FLW 31 [format "M8 straps every %.2f um, VSS from %.3f um and VDD from %.3f um above the core" \
   $m8_pitch $m8_vss_offset $m8_vdd_offset]
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 2.0 -pitch 21.6 -offset 4.0
+# M9 pairs every 10.8 um, 2 um wide: sign-off reads M9 as thin, and at
+# 21.6 um and 1.6 um the north slices dropped VDD by 1.42% through it
+add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 1.6 -pitch 10.8 -offset 4.0
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
@@ -76,7 +78,10 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 # pdngen's default V6 arrays break the cut spacing rule, hence the cut pitch.
 define_pdn_grid -name slices -macro -cells bin_slice -voltage_domains CORE \
   -halo {0.5 0.5 0.5 0.5}
-add_pdn_stripe -grid slices -layer M7 -width 0.544 -spacing 1.6 -pitch 10.8 -offset 1.0
+# M7 pairs every 5.4 um: at 10.8 um, with one M8 strap of each net every
+# 11.28 um, the slices' supply pins met the grid through 80 to 90 stacks each
+# and dropped 1.7% on VDD
+add_pdn_stripe -grid slices -layer M7 -width 0.544 -spacing 1.6 -pitch 5.4 -offset 1.0
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.08 0.08}
 add_pdn_connect -grid slices -layers {M7 M8}
 
