@@ -141,7 +141,16 @@ set top_level [[$tech findLayer M6] getRoutingLevel]
 foreach net [$block getNets] {
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
-      set layer [expr {[$box isVia] ? [[$box getBlockVia] getTopLayer] : [$box getTechLayer]}]
+      # a via of the grid is a block via or one of the technology's own
+      if {[$box isVia]} {
+        set via [$box getBlockVia]
+        if {$via eq "NULL"} {
+          set via [$box getTechVia]
+        }
+        set layer [$via getTopLayer]
+      } else {
+        set layer [$box getTechLayer]
+      }
       if {[$layer getRoutingLevel] > $top_level} {
         fail "[$net getName] has a supply shape on [$layer getName]"
       }
@@ -166,7 +175,7 @@ if {![regexp -line {^export MAX_ROUTING_LAYER = (\S+)$} $config -> max_layer] ||
 }
 
 # scan: every flop a scan flop, its enable reached from scan_en through
-# buffers and pairs of inverters alone
+# buffers and pairs of inverters (the clock inverters too) alone
 set scan_flops 0
 set unchained 0
 foreach cell $cells {
@@ -181,7 +190,7 @@ foreach cell $cells {
   while {$net ne "NULL" && [$net getBTerms] eq ""} {
     set driver [$net getFirstOutput]
     set driver_master [expr {$driver eq "NULL" ? "" : [[[$driver getInst] getMaster] getName]}]
-    if {[string match INV* $driver_master]} {
+    if {[regexp {^(INV|CKINV)} $driver_master]} {
       incr inversions
     } elseif {![regexp {^(BUF|HB[0-9])} $driver_master]} {
       set net NULL
