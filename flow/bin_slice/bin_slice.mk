@@ -22,7 +22,7 @@ SLICE_SYNTH := $(call stamp,$(SLICE_STAMPS),synth,$(SLICE_SYNTH_HASH))
 # floorplan: netlist in, macros, taps, grid, pins and scan flops
 SLICE_FLOORPLAN_HASH := $(call content_hash,flow/bin_slice/config.mk \
   $(addprefix flow/common/,scan_swap.tcl tapcell.tcl wire_rc.tcl) \
-  $(addprefix flow/bin_slice/,macros.tcl pins.tcl pdn.tcl),$(SLICE_SYNTH_HASH))
+  $(addprefix flow/bin_slice/,macros.tcl pins.tcl pdn.tcl post_pdn.tcl),$(SLICE_SYNTH_HASH))
 SLICE_FLOORPLAN := $(call stamp,$(SLICE_STAMPS),floorplan,$(SLICE_FLOORPLAN_HASH))
 
 # global placement, resizing, detailed placement and placed timing

@@ -42,6 +42,7 @@ export TAPCELL_TCL = flow/common/tapcell.tcl
 
 # power grid
 export PDN_TCL = flow/bin_slice/pdn.tcl
+export POST_PDN_TCL = flow/bin_slice/post_pdn.tcl
 
 # placement, with the scan chains stitched after global placement
 export PLACE_DENSITY = 0.50
