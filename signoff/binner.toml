@@ -39,16 +39,12 @@ lef = "macros/droop_temp_sensor.lef"
 lib = { slow = "macros/droop_temp_sensor_SS.lib", typical = "macros/droop_temp_sensor_TT.lib", fast = "macros/droop_temp_sensor_FF.lib" }
 model = ["macros/droop_temp_sensor_model.sv"]
 
-# the memories' own LEFs give the pins of their empty cells in the slices'
-# GDS, as at the slice's sign-off
 [[macro]]
 name = "fakeram_256x64"
-lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x64.lef"
 model = ["macros/fakeram_256x64.sv"]
 
 [[macro]]
 name = "fakeregfile_128x64"
-lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
 model = ["macros/fakeregfile_128x64.sv"]
 
 # crossings between clk and ring_clk, and the asynchronous resets
