@@ -48,12 +48,16 @@ endif
 clean:
 	rm -rf build/bin_slice build/signoff_early_slice build/binner build/signoff_early_top
 
-# every level from RTL to GDS, its whole sign-off, and the project's checks;
-# each part runs even when an earlier one fails, and the failures are listed
+# every level from RTL to GDS, its whole sign-off, the project's checks, the
+# sensor's record and the hand-off views, read back; each part runs even when
+# an earlier one fails, and the failures are listed
+SIGNOFF_PARTS := final-slice signoff-slice routed-views-top final-top signoff-top checks flat-timing \
+  port-budgets sensor-ir-top sensor-record handoff handoff-check
+
 .PHONY: signoff
 signoff:
 	failed=""; \
-	for target in final-slice signoff-slice routed-views-top final-top signoff-top checks flat-timing port-budgets sensor-ir-top; do \
+	for target in $(SIGNOFF_PARTS); do \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi

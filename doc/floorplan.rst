@@ -1,7 +1,7 @@
 Slice floorplan
 ===============
 
-The hardened slice ``bin_slice`` is a block of 117.99 x 100.98 um with seven
+The hardened slice ``bin_slice`` is a block of 108.432 x 99.36 um with seven
 macros, its 215 signal pins on the north edge and its supply pins on M6. The
 same layout serves all eight instances: the south row places it R0 and the
 north row MX, so the north edge faces the spine in both rows. This chapter
@@ -12,7 +12,7 @@ hooks in ``flow/common``.
 Outline and utilization
 -----------------------
 
-The die is 2,185 sites of 0.054 um by 374 rows of 0.27 um. The core lies two
+The die is 2,008 sites of 0.054 um by 368 rows of 0.27 um. The core lies two
 rows in from the south and north edges and twenty sites in from the west and
 east edges.
 
@@ -24,11 +24,11 @@ east edges.
      - size (um)
      - area (um2)
    * - die
-     - 117.99 x 100.98
-     - 11,915
-   * - core, from (1.08, 0.54)
-     - 115.83 x 99.90
-     - 11,571
+     - 108.432 x 99.36
+     - 10,774
+   * - core, from (1.08, 0.54) to (107.352, 98.82)
+     - 106.272 x 98.28
+     - 10,444
    * - list banks, four ``fakeram_256x64``
      - 16.72 x 42.00 each
      - 2,809
@@ -39,14 +39,29 @@ east edges.
      -
      - 3,652
 
-Utilization is counted as standard cells and macros over the core, with fill
-and decap cells left out. At the 56% target the core holds
-0.56 x 11,571 = 6,480 um2, which leaves 2,828 um2 for standard cells. The
-slice at six bin-test lanes synthesizes to 1,790 um2 of cells. The scan swap
-adds 0.073 um2 to each of its 2,904 flip-flops (212 um2), and port buffers,
-taps and placement repair bring the placed slice to 2,235 um2, or 50.9%.
-The clock tree, 2,693 hold buffers and repair bring the routed slice to
-2,498 um2 of cells and taps, or 53.1%, which leaves the outline as it is.
+Utilization is counted as standard cells and taps with macros over the core,
+with fill and decap cells left out, and the slice's checks hold it within two
+points of the 56% target. The outline was sized from the routed slice of the
+first floorplan once its hold buffers had been cut (run bin_slice_hold), which
+held 2,298 um2 of cells and taps besides the 3,652 um2 of macros. At 57% of
+the core, a point above the target to allow for the outline's own effect on
+repair, they need a core of 10,444 um2. The height is fixed by the power grid
+(see Power grid) and the width follows with the same margins, which gives a
+die of 10,774 um2 against the goal of 11,350 um2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - slice, run closure
+     - cells and taps (um2)
+     - utilization
+   * - placed
+     - 2,227
+     - 56.3%
+   * - routed
+     - 2,333
+     - 57.3%
 
 Macros
 ------
@@ -55,9 +70,8 @@ The list banks stand along the south edge, flush with the core, in two pairs.
 The kit's RAM has all its pins on its west edge on M4, so the western bank of
 each pair is mirrored (MY) and the two banks of a pair face each other across
 a 16 um channel. The channel holds the bank's address, data and enable
-drivers and room for about five hold buffers on each of the 2 x 74 bank
-inputs. The gap between the inner banks, 16.95 um wide, holds the list-write
-logic that both halves share.
+drivers and the hold buffers of the 2 x 74 bank inputs. The gap between the
+inner banks, 7.39 um wide, holds the list-write logic that both halves share.
 
 The bin-table halves stand above the outer banks against the west and east
 core edges, 2.16 um above the banks, with their pins toward the middle of the
@@ -87,12 +101,12 @@ both halves and the list reads reach it over the same distance.
    * - ``u_bank_2``
      - ``fakeram_256x64``
      - MY
-     - 67.470, 0.576
+     - 57.912, 0.576
      - east
    * - ``u_bank_3``
      - ``fakeram_256x64``
      - R0
-     - 100.190, 0.576
+     - 90.632, 0.576
      - west
    * - ``u_table_0``
      - ``fakeregfile_128x64``
@@ -102,31 +116,31 @@ both halves and the list reads reach it over the same distance.
    * - ``u_table_1``
      - ``fakeregfile_128x64``
      - R0
-     - 108.550, 44.736
+     - 98.992, 44.736
      - west
    * - ``u_mask``
      - ``fakeregfile_128x64``
      - R0
-     - 54.810, 44.736
+     - 50.058, 44.736
      - west
 
 The placement script finds each macro by its instance name and sets it on
 the pin tracks. Rows are cut 1 um around every macro, which is the keep-out
-that the floorplan check holds. Every macro lies on the core's south, west or
-east edge or leaves row pieces longer than 14 um beside it, so every row piece
-gets a tap. Taps stand every 20 um along the rows, inside the 30 um that the
-kit allows between a cell and a tap.
+that the floorplan check holds. The tap cell also serves as the endcap, so
+every row piece starts and ends on a tap, down to the 5.3 um pieces between
+the inner banks. Taps stand every 20 um along the rows, inside the 30 um that
+the kit allows between a cell and a tap.
 
 Pins
 ----
 
 All signal pins lie on the north edge on M5, 0.432 um apart (nine tracks),
-with ``clk`` at the middle of the edge, x = 59.0 um. They are ordered by the
+with ``clk`` at the middle of the edge, x = 54.20 um. They are ordered by the
 top's data flow. West of the clock come scan chain 0 at the far end, then
 reset, clear and the grid, the descriptor broadcast and, nearest the clock,
 the credit, end and drop pulses that return to the spine. East of the clock
 come the render lookup and its grant, the list word and scan chain 1 at the
-far end. The signal pins span x = 5.0 to 97.5 um.
+far end. The signal pins span x = 0.20 to 92.65 um.
 
 .. list-table::
    :header-rows: 1
@@ -162,18 +176,33 @@ Power grid
 ----------
 
 The grid follows the cell rails on M1 and M2 (0.018 um, every 0.54 um), has
-VDD and VSS straps on M5 (0.12 um, a pair every 5.4 um from x = 1.38 um), and
+VDD and VSS straps on M5 (0.12 um, a pair every 2.7 um from x = 1.38 um), and
 carries the supply pins as straps on M6. The memories' M4 supply pins are
-joined from the M5 straps that cross them.
+joined from the M5 straps that cross them. At the first sign-off of this
+outline the M5 pairs stood every 5.4 um, and the clock buffer of
+``u_table_1``, in the short rows between the table and the mask store, sat
+3 um of rail from the nearest VSS strap that the table's keep-out had left. It
+dropped VSS by 0.79% against the slice's 0.6% (run bin_slice_hold), so the
+pitch was halved.
 
-The M6 straps are 0.544 um wide, with VSS centred at y = 1.89 + 10.8k um
-(k = 0 to 9) and VDD at y = 7.29 + 10.8k um (k = 0 to 8). Because
-2 x 1.89 + 9 x 10.8 equals the slice height of 100.98 um, the set of straps of
+A memory's M4 supply rails start 48 nm inside the edge that holds its signal
+pins, level with some of them, and the router's wires end on those pins
+24 nm inside the edge. Where an M5 strap crosses that edge, its via onto a
+rail left the via's M4 enclosure 27 nm from the next wire's end, against the
+40 nm of ``M4.S.2`` (run binner_outline). After the grid is built,
+``flow/bin_slice/post_pdn.tcl`` takes out the M4 to M5 vias within 0.2 um
+of each memory's pin edge, 264 of them, and every rail keeps the vias of the
+straps further in.
+
+The M6 straps are 0.544 um wide, with VSS centred at y = 4.56 + 11.28k um
+(k = 0 to 8) and VDD at y = 10.2 + 11.28k um (k = 0 to 7). Because
+2 x 4.56 + 8 x 11.28 equals the slice height of 99.36 um, the set of straps of
 each net maps onto itself when the slice is mirrored about its middle, so a
-slice placed MX has its straps at the same heights as one placed R0. The top
-reaches them from its M8 straps with M7 straps over the slices, and a top
-whose M8 straps follow the same 10.8 um pitch can cross both rows with the
-same straps. Signals are routed on M2 to M6, and nothing in the slice uses
+slice placed MX has its straps at the same heights as one placed R0. The
+slice height and the 36 um spine add up to 135.36 um, twelve pitches, so the
+straps of both rows lie on one 11.28 um pattern and the top crosses both rows
+with the same M8 straps (Top level, Power grid). This is what fixes the
+slice's height. Signals are routed on M2 to M6, and nothing in the slice uses
 M7 or above.
 
 Port budgets
@@ -206,27 +235,28 @@ from the mean clock arrival at the registers of each level.
      -
 
 The top's side carries the long wire. The descriptor and lookup registers of
-each spine half stand at the middle of the half, x = 126 um and 378 um in the
-top's outline of 504 um, with slices at x = 4, 130, 256 and 382 um. A pin at
-x = p on a slice of the first or third column is 122 - p um from its half's
-registers, and on a slice of the second or fourth column 4 + p um. Over the
-pin span of 5.0 to 97.5 um the farthest pin lies 117 um away along the spine,
-and 18 um across, from the middle of the 36 um spine to the pin edge, which
-faces the spine in both rows. The worst case is therefore 135 um in every one
-of the eight positions, and the same for the return registers, which stand at
-the same places.
+each spine half stand at the middle of the half, x = 116.4 um and 349.2 um in
+the top's outline of 465.7 um, with slices at x = 4.0, 120.4, 236.8 and
+353.2 um. A pin at x = p on a slice of the first or third column is
+112.4 - p um from its half's registers, and on a slice of the second or
+fourth column 4.0 + p um. Over the pin span of 0.20 to 92.65 um the farthest
+pin lies 112 um away along the spine, and 18 um across, from the middle of
+the 36 um spine to the pin edge, which faces the spine in both rows. The worst
+case is therefore 130 um in every one of the eight positions, and the same for
+the return registers, which stand at the same places.
 
-Over 135 um of M7 (12.5 ohm and 0.147 fF per um) with four slice pins as load,
+Over 130 um of M7 (12.5 ohm and 0.147 fF per um) with four slice pins as load,
 a flip-flop at the slow corner (about 65 ps from clock to output) and one
-BUFx4 driving about 29 fF (about 45 ps), with 26 ps for the wire, arrive at
-the far pin after about 136 ps, or 143 ps with the 5% derate. With the 27 ps
-setup uncertainty that leaves 239 ps of the 409 ps, which also covers the
+BUFx4 driving about 28 fF (about 44 ps), with 24 ps for the wire, arrive at
+the far pin after about 133 ps, or 140 ps with the 5% derate. With the 27 ps
+setup uncertainty that leaves 242 ps of the 409 ps, which also covers the
 30 ps within which the registers on port paths must sit from the mean clock
 arrival. For outputs the top has 500 ps for the same wire, a four-way return
 multiplexer and the setup time of its register.
 
-The slice's own side was measured at placement, with ideal clocks at the slow
-corner, 5% derates and the setup uncertainty. The latest input reaches its
+The slice's own side was measured at placement on the first floorplan (run
+bin_slice_placement), with ideal clocks at the slow corner, 5% derates and the
+setup uncertainty. The latest input reaches its
 port register with 226 ps to spare (``desc_valid``, which fans out over the
 descriptor FIFO). The list word leaves its registers and reaches its pins by
 209 ps, 173 ps ahead of its required time, and ``scan_out[0]``, driven by the
@@ -235,8 +265,32 @@ last flop of chain 0, by 238 ps.
 ``slice_id`` is tied at the top, and it is registered at the port like every
 other input, so it takes the ordinary budget and needs no exception.
 
-In the routed slice the registers on port paths lie within 21.6 ps of the
-mean clock arrival at every corner, inside the 30 ps that the budgets assume.
+In the routed slice the port registers' clock arrivals lie within 20.0 ps of
+one another at the slow corner, inside the 30 ps that the budgets assume (run
+closure).
+
+The top's placement, clock tree and repair time the slices at the slow corner
+by a budgeted view, which ``make routed-views-top`` writes from the routed
+slice's own view. In it every budgeted input has a setup time of at least
+909 - 27 - 409 - a ps and every budgeted output a delay of at least
+a + 409 - 27 ps, where a is the mean clock arrival from the clock pin at the
+slice's port registers, so the top keeps to its own side of each budget. The
+scan ports and ``slice_id`` keep their own arcs, and so do the hold checks
+and the typical and fast views. Sign-off and the hand-off take the slice's
+own views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - budgeted view, slow corner, run closure
+     - value
+   * - mean clock arrival at the 206 port registers
+     - 173.0 ps
+   * - setup time of the budgeted inputs, at least
+     - 300.0 ps
+   * - delay of the budgeted outputs, at least
+     - 555.0 ps
 
 Clock tree
 ----------
@@ -250,71 +304,103 @@ gates' branches are balanced with the rest.
 
 The memories' clock pins leave the clock net while the tree is built, since
 the builder would give them a tree of their own. Afterwards each memory gets
-a BUFx12f beside its clock pins, driven from the net one level above the leaf
+a BUFx12f beside its clock pins, driven from the net two levels above the leaf
 nearest to it, so that it is clocked about when the registers are. Hung on a
 leaf instead, a bank 63 um from the leaf's driver was clocked 110 ps late and
-hold repair ran out of buffers. Timing is then repaired against the built
-tree, with the constraints read again so that the port budgets count from its
-mean arrival, and with margins of 15 ps for setup and 20 ps for hold.
+hold repair ran out of buffers.
+
+The scan chains are stitched by location before the tree exists, so many of
+their links run from one leaf of the tree to another and take hold buffers
+wherever the next leaf is clocked later. Once the tree is built, each chain
+keeps its flops but is stitched again leaf by leaf, from the latest clocked
+leaf to the earliest, and the buffers of the old links are removed. Timing is
+then repaired against the built tree, with the constraints read again so that
+the port budgets count from its mean arrival, and with margins of 15 ps for
+setup and 10 ps for hold. Repair may use the kit's HB delay cells, which
+synthesis keeps out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - hold buffers of the routed slice, run bin_slice_hold
+     - buffers
+     - area (um2)
+     - scan links across leaves
+   * - first floorplan, chains as stitched, memories one level above the leaf,
+       20 ps margin
+     - 2,693
+     - 222.0
+     - 1,226
+   * - this floorplan, with the fixes above
+     - 1,113
+     - 74.2
+     - 89
+
+Of the 1,113 buffers, 676 reach memory inputs only. The memories' views ask
+for 50 ps of hold at every corner, which takes about one HB cell on each
+memory input.
 
 .. list-table::
    :header-rows: 1
    :widths: 50 25 25
 
-   * - figure (routed, extracted)
+   * - figure (routed, extracted), run closure
      - slow
      - fast
-   * - clock latency at the registers
-     - 217 to 242 ps
-     - 111 to 133 ps
-   * - memories' clock pins
-     - 240 to 270 ps
-     - 131 to 148 ps
+   * - mean clock arrival at the registers, at sign-off
+     - 214.8 ps
+     - 109.8 ps
    * - skew between registers joined by a path, at sign-off
-     - 27.1 ps
+     - 26.1 ps
      -
-   * - clock buffers
-     - 110 BUFx12f
+   * - skew between the port registers, at sign-off
+     - 20.0 ps
+     -
+   * - clock slew, at sign-off
+     - 27.3 ps
      -
 
 ``scan_en`` reaches the 2,907 scan flops and both clock gates' test pins
-through a tree of 168 buffers that repair builds, at most 48 loads a net and
-seven levels deep.
+through a tree of buffers that repair builds. In run bin_slice_routed, on the
+first floorplan, it held 168 buffers, at most 48 loads a net and seven levels
+deep.
 
 Routing
 -------
 
 Signals are routed on M2 to M6 and the tree from M4 up, with antennas
-checked after global and after detailed routing. Global routing ends with
-no overflow, its tightest area at 92% of what detailed routing can fill, and
-detailed routing ends with no violation. The rows are then filled, and the
-final DEF, netlist, parasitics and GDS go to ``build/bin_slice/final``, the
-hand-off views to ``build/bin_slice/views`` (``make abstract-slice-routed``).
+repaired after global and after detailed routing. The rows are then filled,
+and the final DEF, netlist, parasitics and GDS go to
+``build/bin_slice/final``, the hand-off views and the mean clock arrival at
+the port registers to ``build/bin_slice/views``
+(``make abstract-slice-routed``).
 
 .. list-table::
    :header-rows: 1
    :widths: 50 50
 
-   * - figure of the routed slice
+   * - figure of the routed slice, run closure
      - value
    * - sign-off verdict
      - SIGNOFF PASS
-   * - setup WNS at sign-off, slow, typical and fast
-     - +50.1, +202.2 and +271.4 ps, TNS 0
-   * - hold WNS at sign-off, slow, typical and fast
-     - +41.1, +27.8 and +16.3 ps
+   * - setup WNS at sign-off, slow corner
+     - +42.5 ps
+   * - hold WNS at sign-off, fast corner
+     - +12.4 ps
+   * - clock skew between port registers, slow corner
+     - 20.0 ps
    * - standard cells, without fill and taps
-     - 17,091, of which 13,211 are logic (2,436 um2)
-   * - utilization, cells and taps with macros over the core
-     - 53.1%
+     - 15,530 cells, 2,276 um2
    * - signal wire
-     - 111,437 um, nothing on M1 or above M6
-   * - router and DRC violations
-     - 0 and 0
+     - 109,455 um, passed by sign-off's routing check
+   * - DRC at sign-off
+     - passed
    * - power at the typical corner (estimate)
-     - 12.42 mW, 10.81 mW of it in the memories
+     - 12.41 mW, 10.8 mW of it the memories' fixed figures
    * - static drop
-     - 0.40% of the supply, against the slice's 0.6%
+     - 0.22% (``VDD``) and 0.23% (``VSS``) of the supply, against the
+       slice's 0.6%
 
 The memories' timing and power rest on their typical views alone, so the
 figures that touch them are estimates. Power counts each memory at its fixed
@@ -323,12 +409,14 @@ figure, from views written at build time without the kit's power tables.
 Top level
 =========
 
-The top level ``binner`` is a block of 503.96 x 245.96 um. It places the eight
-slices as abstracts in two rows of four around a 36 um spine, which holds the
-top's own logic, and the droop and temperature sensor at the centre of the
-array. The scripts are in ``flow/binner``. The figures in this section come
-from the runs recorded in the runs folder (Top level placed, Top level
-routed).
+The top level ``binner`` is a block of 465.728 x 242.72 um. It places the
+eight slices as abstracts in two rows of four around a 36 um spine, which
+holds the top's own logic, and the droop and temperature sensor at the centre
+of the array. The scripts are in ``flow/binner``. The outline, the grid and
+the drop figures are those of run binner_outline. The placement, clock tree
+and routing figures come from runs binner_placed and binner_routed (Top level
+placed, Top level routed), which were built on the first floorplan, before
+the slice's outline was reset, and each of them names its run.
 
 Outline
 -------
@@ -344,16 +432,20 @@ die with it. The core lies 1.08 um in from every edge.
      - sum
      - um
    * - width
-     - 4 slices x 117.99 + 3 channels x 7.962 + edges 4.032 and 4.082
-     - 503.96
+     - 4 slices x 108.432 + 3 channels x 8.00 + 2 edges x 4.00
+     - 465.728
    * - height
-     - 2 rows x 100.98 + spine 36.00 + 2 edges x 4.00
-     - 245.96
+     - 2 rows x 99.36 + spine 36.00 + 2 edges x 4.00
+     - 242.72
+   * - area
+     - 465.728 x 242.72, against the goal of 119,000 um2
+     - 113,042 um2
 
 The first slice of each row is snapped so that its pins lie on the top's M5
-tracks, and the others follow in whole track pitches of 0.048 um. The largest
-such step that does not exceed 117.99 + 8 um is 2,624 pitches, 125.952 um,
-which leaves channels of 7.962 um, all alike.
+tracks, at x = 4.032 um, and the others follow in whole track pitches of
+0.048 um. The largest such step that does not exceed 108.432 + 8 um is 2,425
+pitches, 116.4 um, which leaves channels of 7.968 um, all alike, and
+4.064 um to the east edge.
 
 Slices
 ------
@@ -384,47 +476,54 @@ slice's pins face the spine.
      - west
      - south
      - R0
-     - 129.984, 4.000
+     - 120.432, 4.000
    * - ``u_slice_2``
      - west
      - north
      - MX
-     - 4.032, 140.980
+     - 4.032, 139.360
    * - ``u_slice_3``
      - west
      - north
      - MX
-     - 129.984, 140.980
+     - 120.432, 139.360
    * - ``u_slice_4``
      - east
      - south
      - R0
-     - 255.936, 4.000
+     - 236.832, 4.000
    * - ``u_slice_5``
      - east
      - south
      - R0
-     - 381.888, 4.000
+     - 353.232, 4.000
    * - ``u_slice_6``
      - east
      - north
      - MX
-     - 255.936, 140.980
+     - 236.832, 139.360
    * - ``u_slice_7``
      - east
      - north
      - MX
-     - 381.888, 140.980
+     - 353.232, 139.360
+
+The two rows' origins lie 135.36 um apart, twelve pitches of the slice's M6
+supply straps, which the top's M8 straps follow (see Power grid).
 
 Rows
 ----
 
-Rows stand only where the top's logic goes: across the spine, up and down the
-centre channel, which the north buses and the clock descend, and along the
-north and south edges, where the ports are buffered. The other two channels
-and the west and east edges carry no logic, so they have no rows, which saves
-the endcap pair that every 0.27 um row there would need. The rows hold
-19,425 um2, cut 1 um clear of the slices and 3 um clear of the sensor.
+Rows stand only where the top's logic goes: across the spine, and up and down
+the centre channel from the south row's bottom to the north row's top, which
+the clock and the north buses descend and where the ports are buffered. Both
+lie under M8 straps of both nets. The bands along the south and north edges
+lie under a ``VDD`` M8 strap only, and in run binner_routed the north link
+logic there dropped ``VSS`` by 4.54%, so they carry no rows. The other two
+channels and the west and east edges carry no logic either, so they have no
+rows, which saves the endcap pair that every 0.27 um row there would need. The
+rows hold 16,315 um2, cut 1 um clear of the slices and 3 um clear of the
+sensor.
 
 Spine stages
 ------------
@@ -436,8 +535,8 @@ slice input through at most two inverters or buffers, the first registers
 that the ``list_*`` outputs reach within four levels of logic, and the clock
 gates of both. A register that serves both halves, such as the slices' reset
 register, stays free. Each half's 212 registers and clock gates are held to a
-region 40 um wide across the spine, centred at x = 126.0 um in the west half
-and 377.9 um in the east half. Other cells may share the regions.
+region 40 um wide across the spine, centred at x = 116.4 um in the west half
+and 349.2 um in the east half. Other cells may share the regions.
 
 North links
 -----------
@@ -445,11 +544,11 @@ North links
 ``prim_valid``, ``req_valid`` and ``ret_ready`` arrive 455, 364 and 409 ps
 into the cycle and feed the request order, the return queue's count and
 pointers and ``req_ready``. The 54 registers and clock gates that
-``req_valid`` and ``ret_ready`` reach through logic, and the 120 cells of logic
-between the three pins and those registers, are held to a region at the top of
-the centre channel and along the north edge 40 um either side of it, next to
-their pins. Left free, the return queue's count was placed at the south side
-of the spine, 135 um from ``ret_ready``, and missed by 110.6 ps.
+``req_valid`` and ``ret_ready`` reach through logic, and the cells of logic
+between the three pins and those registers, are held to the top 40 um of the
+centre channel, below their pins. Left free, the return queue's count was
+placed at the south side of the spine, 135 um from ``ret_ready``, and missed
+by 110.6 ps.
 
 The registers that ``prim_valid`` alone reaches stay out. Its skid buffer count
 selects 128 head registers that belong beside the range calculation in the
@@ -459,19 +558,19 @@ spine, and with the count at the north edge the head registers missed by
 Sensor
 ------
 
-The sensor ``u_sensor`` is placed R0 with its origin at (241.968, 115.480) um,
-where its 26 signal pins lie on their M5 tracks. Its centre,
-(251.968, 122.980) um, lies 0.013 um from the array's centre at
-(251.955, 122.980) um. The 3 um halo is kept twice: an instance halo keeps the
+The sensor ``u_sensor`` is placed R0 with its origin at (222.864, 113.860) um,
+where its 27 signal pins lie on their M5 tracks. Its centre,
+(232.864, 121.360) um, lies 0.016 um from the array's centre at
+(232.848, 121.360) um. The 3 um halo is kept twice: an instance halo keeps the
 rows, and so taps and endcaps, out of it, and a hard placement blockage from
-(238.968, 112.480) to (264.968, 133.480) um keeps the placer out. The spine
+(219.864, 110.860) to (245.864, 131.860) um keeps the placer out. The spine
 keeps 7.50 um of rows below the halo and 7.50 um above it.
 
 Sign-off's drop analysis, fed at the chip's bumps (see Power grid), puts
-the sensor's ``VDD`` pin 6.32 mV (0.90%) and its ``VSS`` pin 6.08 mV (0.87%)
-from the supply, within the 1% allowed. ``make sensor-ir-top`` reads them
-from the pin voltages of the whole sign-off run, and fails on the case in
-``tests/cases/sensor_ir_drop`` at 1.03%.
+the sensor's ``VDD`` pin 4.82 mV (0.688%) and its ``VSS`` pin 5.14 mV
+(0.735%) from the supply, within the 1% allowed (run binner_outline).
+``make sensor-ir-top`` reads them from the pin voltages of the whole sign-off
+run, and fails on the case in ``tests/cases/sensor_ir_drop`` at 1.03%.
 
 The sensor's LEF blocks M1 to M5. M6 and M7 are blocked over its footprint by
 routing blockages that bind signal nets only. They are created after the power
@@ -494,38 +593,43 @@ Pins
      - north
      - M7
      - 0.128
-     - x = 235.344 to 251.856
+     - x = 216.208 to 232.720
    * - ``clk``, ``rst_n``
      - north
      - M7
      - 0.128
-     - x = 251.984 and 252.112
+     - x = 232.848 and 232.976
    * - ``req_*``, ``ret_*``
      - north
      - M7
      - 0.128
-     - x = 252.240 to 263.504
+     - x = 233.104 to 244.368
    * - ``sens_*``, ``scan_*``
      - south
      - M5
      - 0.144
-     - x = 247.884 to 256.092
+     - x = 228.780 to 236.988
    * - ``ring_clk``, ``ring_rst_n``, ``ring_in_*``
      - west
      - M4
      - 0.144
-     - y = 119.292 to 126.636
+     - y = 117.708 to 125.052
    * - ``ring_out_*``
      - east
      - M4
      - 0.144
-     - y = 119.436 to 126.492
+     - y = 117.852 to 124.908
 
 ``clk`` sits on the M7 track nearest the centre of the centre channel, which
-runs from x = 247.974 to 255.936 um. The 221 north pins take two M7 tracks
-each and span 28.2 um, so the buses descend the channel and the inner edges
-of ``u_slice_3`` and ``u_slice_6`` on M7, which the slices leave free. The ring
-pins stand level with the middle of the spine.
+runs from x = 228.864 to 236.832 um. The 221 north pins take two M7 tracks
+each and span 28.2 um, over the channel's mouth and the inner edges of
+``u_slice_3`` and ``u_slice_6``. The north buses descend the centre channel
+to the spine, with their port buffers and the north link logic in the
+channel's rows. The plan has them leave the channel's mouth on M7 over the
+middle north slices, which the slices leave free. Three layouts that tried
+this missed hold or overflowed the channel's mouths, and it stands as an open
+item (run binner_north_buses). The ring pins stand level with the middle of
+the spine.
 
 Power grid
 ----------
@@ -550,56 +654,71 @@ reached by a stack of M6 to M7 and M7 to M8 vias under an M8 strap of its net.
      - cell rails
    * - M5
      - 0.12
-     - a VDD and VSS pair every 10.8
-     - spine, channels and edges, down to the rails
-   * - M6
-     - 0.544, 0.288
-     - VDD along the south edge band, VSS along the north edge band
-     - the edge bands' M5 straps to the channels
+     - a VDD and VSS pair every 10.8, and a second pair at the east end of
+       the centre channel's rows
+     - spine and centre channel, down to the rails, through stacks of at
+       most seven cut rows
    * - M7
      - 0.544
-     - a pair every 10.8 over each slice
+     - a pair every 5.4 over each slice
      - slice M6 pins to M8, V6 cut pitch 0.08
    * - M7
      - 0.544
      - every 4.0 over the sensor
      - sensor's own stacks
    * - M8
-     - 1.6
-     - VSS at y = 3.08 + 10.8k, VDD at y = 6.68 + 10.8k
-     - mesh
+     - 2.0
+     - VDD at y = 2.92 + 11.28k (k = 0 to 21), VSS at y = 8.56 + 11.28k
+       (k = 0 to 20)
+     - mesh, over the slices' M6 supply pins
    * - M9
-     - 1.6
-     - VSS at x = 5.08 + 21.6k (24 straps), VDD at x = 8.68 + 21.6k (23
-       straps)
+     - 2.0
+     - VSS at x = 5.08 + 10.8k, VDD at x = 8.68 + 10.8k (k = 0 to 42, 43
+       straps each)
      - mesh and the block's supply pins, V8 cut pitch 0.114
 
-The rows along the south and north edges, between the core edge and the
-slices, lie under an M8 strap of one net only: VSS over the south band and VDD
-over the north band. Their M5 straps reach the other net's M8 only through
-the cell rails and the channels, which left the north band's VSS 4.0% down at
-sign-off (28.1 mV at x = 204.7 um, 47 um from the centre channel). Each band
-now has an M6 strap of that other net along its length, clear of the M8 strap,
-joined to the band's M5 straps of its net. The north band's VSS still reaches
-M8 only through the single M5 VSS strap of the centre channel and at the east
-edge, and sign-off reads 4.54% (31.7 mV at x = 202.6 um) there, against the
-top's 1.4%. No M8 strap of the other net fits in a band 1.66 um tall beside
-a 1.6 um strap, which needs 1.0 um of spacing, so the north link logic's VSS
-needs its own way down from the VSS M8 strap at y = 240.68 um over the north
-slices, such as M7 straps across the slices' north edge into the band.
+The M8 pattern follows the slices. Their M6 straps repeat every 11.28 um,
+``VSS`` and ``VDD`` 5.64 um apart and symmetric about the slice's middle, and
+the two rows' origins lie twelve pitches apart, so one set of M8 straps lies
+over the same net's M6 pins in both rows. The grid script takes the offsets
+from the lowest ``VSS`` pin of a south slice, which puts the first ``VDD``
+strap 1.84 um and the first ``VSS`` strap 7.48 um above the core's bottom
+edge. The floorplan check counts 136 of 136 slice M6 supply pins under an M8
+strap of their net. M7 pairs every 5.4 um and M9 pairs every 10.8 um, 2.0 um
+wide, are needed because the first grid at this outline, with half as many of
+each and 1.6 um M9 straps, reached the north slices' supply pins through too
+few stacks and missed the top's 1.4% on ``VDD``.
 
-The sensor's VSS pin (y = 120.48 to 121.02 um) reaches the VSS strap centred
-at y = 121.88 um, and its VDD pin (y = 125.48 to 126.02 um) the VDD strap
-centred at y = 125.48 um, each through its own M7 straps. The kit gives M8
-and M9 no resistance, so the grid script sets them to 8.4e-3 and 8.9e-3 ohm
-per um for the flow's own estimates; sign-off takes its own values.
+The centre channel's rows are 6 um wide, and the one pair of the 10.8 um
+pattern that crosses them lies at their west end. The cells at their east end
+dropped ``VSS`` through 5 um of rail, so a second pair stands there, 2.2 um
+from the east slices' edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - static drop at sign-off, run binner_outline
+     - ``VDD``
+     - ``VSS``
+   * - worst point, against the top's 1.4%
+     - 1.18% (8.24 mV, at ``u_slice_6``)
+     - 0.99% (6.93 mV, at ``u_slice_1``)
+
+The sensor's ``VSS`` pin (y = 118.86 to 119.40 um) reaches the ``VSS`` strap
+centred at y = 121.36 um, and its ``VDD`` pin (y = 123.86 to 124.40 um) the
+``VDD`` straps centred at y = 115.72 and 127.00 um, each through five M7 straps
+of its own. The kit gives M8 and M9 no resistance, so the grid script sets
+them to 8.4e-3 and 8.9e-3 ohm per um for the flow's own estimates; sign-off
+takes its own values.
 
 The chip feeds the grid through its bumps on the M9 straps, as the
-integration notes give them: VDD on every second VDD strap, at
-x = 8.68 + 43.2i um (12 straps), and VSS on every second VSS strap, at
-x = 26.68 + 43.2i um (12 straps), each in six rows at y = 14.98 + 43.2j um
-(j = 0 to 5). The sensor lies between the VDD feed points at x = 224.68 and
-267.88 um in the rows at y = 101.38 and 144.58 um.
+integration notes give them: ``VDD`` on every fourth ``VDD`` strap, at
+x = 8.68 + 43.2i um, and ``VSS`` on every fourth ``VSS`` strap, at
+x = 26.68 + 43.2i um (i = 0 to 10), each in six rows at y = 14.98 + 43.2j um
+(j = 0 to 5), 66 points on each rail. The sensor lies between the rows at
+y = 101.38 and 144.58 um, and the ``VDD`` points at x = 224.68 um and the
+``VSS`` points at x = 242.68 um of those rows lie within its width.
 
 Placement
 ---------
@@ -607,14 +726,16 @@ Placement
 Placement runs at a target density of 0.45 and is timing and routability
 driven. After detailed placement, setup timing is repaired in the functional
 mode as sign-off reads it, with ``scan_en`` held at 0, and the cells are
-legalized again. The cells gather along the spine around the sensor's halo, in
-the two stage regions, and up the centre channel to the north pins.
+legalized again. The slices are timed by the budgeted view of the routed
+slice (Slice floorplan, Port budgets). The cells gather along the spine around
+the sensor's halo, in the two stage regions, and up the centre channel to the
+north pins.
 
 .. list-table::
    :header-rows: 1
    :widths: 60 40
 
-   * - figure
+   * - figure, placement of run binner_routed on the first floorplan
      - value
    * - cells from synthesis
      - 6,881 (2,891 registers)
@@ -631,10 +752,11 @@ the two stage regions, and up the centre channel to the north pins.
 
 Timing is taken with ideal clocks, the constraints' derates (5%, and 10% on
 the sensor), the 27 ps setup uncertainty and the functional mode's case
-analysis, with the slices timed by the views of the routed slice. The scan
-flops' longer setup and clock-to-output cost some 20 ps a path. Placements
-of the same floorplan on earlier grids and slice views gave -9.1 to +44.0 ps,
-the worst of them ``ret_ready`` to ``u_ret_merge.queue_count[4]``.
+analysis. In run binner_routed the slices were timed by the routed slice's
+own views. The scan flops' longer setup and clock-to-output cost some 20 ps a
+path. Placements of the same floorplan on earlier grids and slice views gave
+-9.1 to +44.0 ps, the worst of them ``ret_ready`` to
+``u_ret_merge.queue_count[4]``.
 
 Before the scan swap, placements of the same floorplan without the repair left
 ``prim_valid`` to ``u_req_in.req_ready``, ten gates behind the 455 ps input
@@ -687,15 +809,16 @@ and the sensor. The tree is built of BUFx12f with no skew on purpose, at both
 corners, and its wires are priced at M5's resistance. The tree builder takes
 the insertion delay of each slice from the ``max_clock_tree_path`` of its
 timing view, so each slice's clock pin is reached about one slice insertion
-delay (about 246 ps at the slow corner) before the top's registers, and the
-slice's own registers are clocked with the top's. ``ring_clk`` has its own
-tree of ten buffers, from its west pin to the 246 ring registers.
+delay (about 246 ps at the slow corner in run binner_routed) before the top's
+registers, and the slice's own registers are clocked with the top's.
+``ring_clk`` has its own tree of ten buffers, from its west pin to the 246
+ring registers.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
-   * - figure, routed, with the 5% late derate
+   * - figure, routed, with the 5% late derate, run binner_routed
      - slow corner
      - fast corner
    * - ``clk`` at the top's 2,645 registers
@@ -737,18 +860,21 @@ hold padding on the north inputs costs about two of setup at the slow corner.
 Global routing uses M2 to M7 for signals and M4 to M7 for clocks. Its stage
 repairs setup and then hold on the global routes, and a second round of both
 follows: after the first round the hold buffers on the north inputs had left
-them up to 75 ps late at the slow corner. The repairs add about 3,800 hold
-buffers, most of them on the scan chains. The centre channel between the north
-slices carries the 221 north buses and their buffers. It is the only place
-over the adjusted capacity of the global router, by 994 tracks on 806 gcell
-edges, every one with free tracks left, and detailed routing finished with no
-violation. Fill and decap cells complete the rows.
+them up to 75 ps late at the slow corner. In run binner_routed the repairs
+added about 3,800 hold buffers, most of them on the scan chains. The centre
+channel between the north slices carries the 221 north buses and their
+buffers, and it is the only place over the adjusted capacity of the global
+router, every gcell edge there with free tracks left. In run binner_routed,
+with the north link logic along the north edge, it was over by 994 tracks on
+806 gcell edges. With the edge bands bare and the link logic in the channel,
+the runs at the present outline are over by 11 to 29 tracks (run
+binner_north_buses). Fill and decap cells complete the rows.
 
 .. list-table::
    :header-rows: 1
    :widths: 34 22 22 22
 
-   * - stage, one corner at a time as sign-off takes it
+   * - stage, one corner at a time as sign-off takes it, run binner_routed
      - setup, slow
      - hold, slow
      - hold, fast
@@ -774,10 +900,11 @@ the input's reference of 550 ps, late) and which takes 73 ps of setup, and two m
 and ``prim_data[102]`` into ``u_prim_in.head[102]``. On other builds of the
 same scripts the north inputs ``prim_data`` into ``u_prim_in.head`` and
 ``spare`` missed by up to 75 ps there, where the global routes put their wires
-on the lower layers. Detailed routing met them all. Fast-corner setup on the
-routed top is +196.3 ps.
+on the lower layers. Detailed routing met them all, with no violation.
+Fast-corner setup on the routed top was +196.3 ps.
 
-The routed top holds 18,357 standard cells (2,429 um2): 11,391 of logic and
+The routed top of run binner_routed holds 18,357 standard cells (2,429 um2):
+11,391 of logic and
 port buffers, 2,891 scan flops, 3,811 hold buffers, 237 clock buffers and 27
 clock gates, 11.2% of them SLVT, besides 3,782 taps and the fill.
 
@@ -805,13 +932,13 @@ wire beyond that pin counts as crossing the sensor.
    * - channels
      - eight slices in two rows; every channel and every slice-to-edge gap
        above 0 and at most 8 um
-     - ``wide_channel``: 8.562 um
+     - ``wide_channel``: the easternmost slice 0.6 um further east
    * - orientation
      - south row R0, north row MX
      - ``unmirrored_slice``
    * - sensor_centre
      - sensor centre within 2 um of the array's centre
-     - ``sensor_off_centre``: 2.487 um
+     - ``sensor_off_centre``: the sensor 2.5 um west
    * - sensor_halo
      - no cell within 3 um of the sensor, and a hard blockage over the ring
      - ``cell_in_halo``
@@ -823,6 +950,10 @@ wire beyond that pin counts as crossing the sensor.
      - each supply pin on its net, with vias from its layer up to M8 and an
        M8 strap of its net over the sensor
      - ``no_supply_stack``
+   * - slice_supply_under_m8
+     - every M6 supply pin of every slice under an M8 strap of its net that
+       spans the pin's height
+     - ``slice_off_grid``: the north-east slice 2.7 um higher
    * - pin_sides
      - the links, ``clk`` and ``rst_n`` north, ``sens_*`` and ``scan_*``
        south, both within 30 um of the centre channel; ``ring_in_*``,

@@ -10,8 +10,11 @@ ports on all four edges, and feeds the supply grid from above on M9. What is
 seen at the ports is given in the interface chapter.
 
 Each figure measured on a layout names the run that gave it, whose record is
-in the runs folder. The outline, the pin places and every figure that depends on
-them are those of run binner_routed and will move when the outline is reset.
+in the runs folder. The outline, the pin places, the grid and the drop figures
+are those of run binner_outline, at the slice's outline of run
+bin_slice_outline. The figures that name run binner_routed, among them the
+top's clock, timing and power figures, come from the top built on the first
+floorplan, before the slice's outline was reset.
 
 Outline
 -------
@@ -25,24 +28,28 @@ The core lies 1.08 um in from every edge.
 
    * - item
      - sum
-     - run binner_routed
+     - run binner_outline
    * - width
-     - 4 slices x 117.99 + 3 channels x 7.962 + edges 4.032 and 4.082
-     - 503.96 um
+     - 4 slices x 108.432 + 3 channels x 8.00 + 2 edges x 4.00
+     - 465.728 um
    * - height
-     - 2 rows x 100.98 + spine 36.00 + 2 edges x 4.00
-     - 245.96 um
+     - 2 rows x 99.36 + spine 36.00 + 2 edges x 4.00
+     - 242.72 um
    * - area
-     -
-     - 123,954 um2
+     - 465.728 x 242.72, against the goal of 119,000 um2
+     - 113,042 um2
+   * - slice origins
+     - columns at x = 4.032 + 116.4n (n = 0 to 3), rows at y = 4.000 (R0)
+       and 139.360 (MX)
+     - channels 7.968 um
    * - sensor origin, R0
      -
-     - (241.968, 115.480) um
+     - (222.864, 113.860) um
    * - sensor centre
      -
-     - (251.968, 122.980) um, 0.013 um from the array's centre
+     - (232.864, 121.360) um, 0.016 um from the array's centre
 
-Signals are routed on M1 to M7 in the top and on M1 to M6 in the slices.
+Signals are routed on M2 to M7 in the top and on M2 to M6 in the slices.
 The supply mesh takes M8 and M9 over the whole block.
 
 Pins
@@ -60,45 +67,45 @@ south pins below it, and the ring pins level with the middle of the spine.
      - edge
      - layer
      - pitch (um)
-     - span (um), run binner_routed
+     - span (um), run binner_outline
    * - ``prim_valid``, ``prim_ready``, ``prim_data[127:0]``
      - north
      - M7
      - 0.128
-     - x = 235.344 to 251.856
+     - x = 216.208 to 232.720
    * - ``clk``, ``rst_n``
      - north
      - M7
      - 0.128
-     - x = 251.984 and 252.112
+     - x = 232.848 and 232.976
    * - ``req_valid``, ``req_ready``, ``req_bin[10:0]``, ``ret_valid``,
        ``ret_ready``, ``ret_last``, ``ret_overflow``, ``ret_data[71:0]``
      - north
      - M7
      - 0.128
-     - x = 252.240 to 263.504
+     - x = 233.104 to 244.368
    * - ``sens_alarm``, ``sens_droop[7:0]``, ``sens_temp[9:0]``,
        ``sens_temp_valid``, ``scan_en``, ``scan_in[17:0]``, ``scan_out[17:0]``
      - south
      - M5
      - 0.144
-     - x = 247.884 to 256.092
+     - x = 228.780 to 236.988
    * - ``ring_clk``, ``ring_rst_n``, ``ring_in_valid``, ``ring_in_write``,
        ``ring_in_addr[15:0]``, ``ring_in_data[31:0]``
      - west
      - M4
      - 0.144
-     - y = 119.292 to 126.636
+     - y = 117.708 to 125.052
    * - ``ring_out_valid``, ``ring_out_write``, ``ring_out_addr[15:0]``,
        ``ring_out_data[31:0]``
      - east
      - M4
      - 0.144
-     - y = 119.436 to 126.492
+     - y = 117.852 to 124.908
    * - ``VDD``, ``VSS``
      - top face
      - M9
-     - 21.6 per net
+     - 10.8 per net
      - full core height, see `Power`_
 
 ``clk`` sits on the M7 track nearest the middle of the centre channel.
@@ -108,17 +115,18 @@ its west or south end.
 Power
 -----
 
-The block's supply pins are its M9 straps, 1.6 um wide and running the full
-height of the core: 23 ``VDD`` straps at x = 8.68 + 21.6k um and 24 ``VSS``
-straps at x = 5.08 + 21.6k um. Below them the top's mesh carries M8 straps
-1.6 um wide every 10.8 um (``VSS`` at y = 3.08 + 10.8k um, ``VDD`` at
-y = 6.68 + 10.8k um), M5 straps down to the cell rails, M7 straps that join
-the slices' M6 supply pins to M8, and the sensor's own stacks. The floorplan
-chapter (Top level, Power grid) gives the grid in full.
+The block's supply pins are its M9 straps, 2.0 um wide and running the full
+height of the core: 43 ``VDD`` straps at x = 8.68 + 10.8k um and 43 ``VSS``
+straps at x = 5.08 + 10.8k um (k = 0 to 42). Below them the top's mesh
+carries M8 straps 2.0 um wide every 11.28 um (``VDD`` at y = 2.92 + 11.28k um,
+``VSS`` at y = 8.56 + 11.28k um), which lie over the slices' M6 supply pins of
+the same net in both rows, M7 pairs every 5.4 um over the slices that join
+those pins to M8, M5 straps down to the cell rails, and the sensor's own
+stacks. The floorplan chapter (Top level, Power grid) gives the grid in full.
 
-The chip feeds the block through bumps on every second M9 strap of each rail,
+The chip feeds the block through bumps on every fourth M9 strap of each rail,
 in six rows 43.2 um apart, so the ``VDD`` and ``VSS`` bumps alternate along
-each row. The drop analysis of sign-off takes exactly these 72 points of each
+each row. The drop analysis of sign-off takes exactly these 66 points of each
 rail as ideal supplies at 0.7 V, and every drop figure below counts from
 them.
 
@@ -127,7 +135,7 @@ them.
    :widths: 14 43 43
 
    * - rail
-     - x (um), i = 0 to 11
+     - x (um), i = 0 to 10
      - y (um), j = 0 to 5
    * - ``VDD``
      - 8.68 + 43.2i
@@ -136,9 +144,10 @@ them.
      - 26.68 + 43.2i
      - 14.98 + 43.2j
 
-The sensor lies between the ``VDD`` feed points at x = 224.68 and 267.88 um
-in the rows at y = 101.38 and 144.58 um. The drop above the M9 straps, in the
-chip's own grid and bumps, is outside the budget below.
+The sensor lies between the rows at y = 101.38 and 144.58 um, and the
+``VDD`` points at x = 224.68 um and the ``VSS`` points at x = 242.68 um of
+those rows lie within its width. The drop above the M9 straps, in the chip's
+own grid and bumps, is outside the budget below.
 
 Drop budget
 -----------
@@ -157,28 +166,26 @@ has a budget of its own from the feed points to its pins.
      - run
    * - each slice's own grid, from its M6 supply pins
      - 0.6%
-     - 0.40% (2.8 mV)
-     - bin_slice_routed
+     - ``VDD`` 0.22%, ``VSS`` 0.27%
+     - bin_slice_outline
    * - the top's grid, from the feed points to its cells and the slices'
        supply pins
      - 1.4%
-     - ``VDD`` 1.36% (9.53 mV), ``VSS`` 4.54% (31.7 mV)
-     - binner_routed
+     - ``VDD`` 1.18% (8.24 mV), ``VSS`` 0.99% (6.93 mV)
+     - binner_outline
    * - the two levels added, per rail
      - 2%
-     -
-     -
+     - at most ``VDD`` 1.40%, ``VSS`` 1.26%, the two worst added
+     - bin_slice_outline, binner_outline
    * - feed points to the sensor's supply pins
      - 1%
-     - ``VDD`` 0.903% (6.32 mV), ``VSS`` 0.868% (6.08 mV)
-     - binner_routed
+     - ``VDD`` 0.688% (4.82 mV), ``VSS`` 0.735% (5.14 mV)
+     - binner_outline
 
-The top's ``VSS`` misses its share in the band along the north edge, whose
-rows lie under a ``VDD`` M8 strap only, with its worst point at
-(202.6, 243.5) um. The miss stands in the project's list of open items, and
-the run record Top level routed gives its cause. The currents of the
-analysis are the power figures of `Estimates`_: each slice at its own run's
-figure (about 12.5 mW) and the sensor at 1.4 mW (2 mA at 0.7 V).
+The top's worst ``VDD`` point is at ``u_slice_6`` and its worst ``VSS`` point
+at ``u_slice_1``. The currents of the analysis are the power figures of
+`Estimates`_: each slice at its own run's figure (12.44 mW in run
+bin_slice_outline) and the sensor at 1.4 mW (2 mA at 0.7 V).
 
 Clocks and modes
 ----------------
@@ -449,8 +456,8 @@ of its own.
      - none, besides the 27 wires that end on its own pins
      - binner_routed
    * - drop at each supply pin at most 1%
-     - 0.903% (``VDD``), 0.868% (``VSS``)
-     - binner_routed
+     - 0.688% (``VDD``), 0.735% (``VSS``)
+     - binner_outline
    * - own via stacks from M8 to each supply pin
      - five on each pin, M6 to M7 and M7 to M8
      - binner_routed
@@ -532,8 +539,8 @@ below rests on them and is an estimate.
      - run
    * - the slice's slack, which covers the paths into and out of the
        memories with a 10% derate on them each way
-     - setup +50.1 ps (slow), hold +16.3 ps (fast)
-     - bin_slice_routed
+     - setup +44.8 ps (slow), hold +12.1 ps (fast)
+     - bin_slice_outline
    * - the slice's timing views, and so the top's timing and flat timing of
        both levels
      - see `Clocks and modes`_
@@ -541,16 +548,17 @@ below rests on them and is an estimate.
    * - memory power, at fixed figures (1.8 mW a list bank, 1.2 mW a
        128x64 macro)
      - 10.8 mW a slice
-     - bin_slice_routed
+     - bin_slice_outline
    * - slice power, typical corner
-     - 12.42 mW
-     - bin_slice_routed
+     - 12.44 mW
+     - bin_slice_outline
    * - block power, typical corner
      - 104.5 mW, 100.7 mW of it the slices' and the sensor's
      - binner_routed
-   * - every drop figure, which takes its currents from that power
+   * - every drop figure, which takes its currents from the power analysis
+       of its own run
      - see `Drop budget`_
-     - bin_slice_routed, binner_routed
+     - bin_slice_outline, binner_outline
 
 The bin-table loop, from a table's read clock to the same macro's write pins,
 keeps 587.2 ps for logic and wire after the derated clock-to-output and

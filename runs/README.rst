@@ -61,6 +61,24 @@ stated; area is the standard-cell area in um2.
      - 0
      - 0
      - 2,436
+   * - `bin_slice_hold <bin_slice_hold.rst>`_
+     - bin_slice
+     - GDS (scan restitched by leaf, memory clocks, HB cells, margin 10 ps)
+     - +33.9 (flow)
+     - 0
+     - +13.6 fast (flow); 1,113 hold buffers, 74.2 um2, against 2,693 and 222.0 um2
+     - not recorded
+     - not run
+     - not recorded
+   * - `bin_slice_outline <bin_slice_outline.rst>`_
+     - bin_slice
+     - GDS at 108.432 x 99.36 um and whole sign-off (PASS)
+     - +44.8 (sign-off)
+     - 0
+     - +12.1 fast (sign-off)
+     - not recorded
+     - 0
+     - 2,284
    * - `binner_placed <binner_placed.rst>`_
      - binner
      - placement with setup repair
@@ -79,6 +97,24 @@ stated; area is the standard-cell area in um2.
      - global route: 994 tracks over the adjusted capacity on 806 gcell edges, all with free tracks
      - 0 (router and deck)
      - 2,429
+   * - `binner_north_buses <binner_north_buses.rst>`_
+     - binner
+     - placement and global route, three layouts of the north buses
+     - not recorded
+     - not recorded
+     - attempt 1: -91.3 fast
+     - attempt 2: 392 tracks on 266 gcell edges; attempt 3: placement's route check failed
+     - not run
+     - not recorded
+   * - `binner_outline <binner_outline.rst>`_
+     - binner
+     - GDS at 465.728 x 242.72 um, whole sign-off: FAIL on drc alone (64 M4.S.2 markers at memory pins, read without the memories' LEFs)
+     - +28.1 (sign-off)
+     - 0
+     - +10.0 (sign-off, fast)
+     - global route: 11 to 29 tracks over the adjusted capacity
+     - 64 markers (deck)
+     - 2,243
    * - `function_first <function_first.rst>`_
      - both
      - RTL bench
