@@ -412,11 +412,11 @@ Top level
 The top level ``binner`` is a block of 465.728 x 242.72 um. It places the
 eight slices as abstracts in two rows of four around a 36 um spine, which
 holds the top's own logic, and the droop and temperature sensor at the centre
-of the array. The scripts are in ``flow/binner``. The outline, the grid and
-the drop figures are those of run binner_outline. The placement, clock tree
-and routing figures come from runs binner_placed and binner_routed (Top level
-placed, Top level routed), which were built on the first floorplan, before
-the slice's outline was reset, and each of them names its run.
+of the array. The scripts are in ``flow/binner``. The outline and the grid
+were derived in run binner_outline. Unless a figure names another run, it is
+of run closure, the whole sign-off of both levels with the slice's grid fix;
+the earlier runs binner_placed and binner_routed were built on the first
+floorplan, before the slice's outline was reset.
 
 Outline
 -------
@@ -698,12 +698,12 @@ from the east slices' edge.
    :header-rows: 1
    :widths: 40 30 30
 
-   * - static drop at sign-off, run binner_outline
+   * - static drop at sign-off, run closure
      - ``VDD``
      - ``VSS``
    * - worst point, against the top's 1.4%
-     - 1.18% (8.24 mV, at ``u_slice_6``)
-     - 0.99% (6.93 mV, at ``u_slice_1``)
+     - 1.17% (8.22 mV, at ``u_slice_6``'s pins)
+     - 1.15% (8.06 mV, in the spine beside the sensor's halo)
 
 The sensor's ``VSS`` pin (y = 118.86 to 119.40 um) reaches the ``VSS`` strap
 centred at y = 121.36 um, and its ``VDD`` pin (y = 123.86 to 124.40 um) the
@@ -735,25 +735,25 @@ north pins.
    :header-rows: 1
    :widths: 60 40
 
-   * - figure, placement of run binner_routed on the first floorplan
+   * - figure, placement, run closure
      - value
    * - cells from synthesis
-     - 6,881 (2,891 registers)
+     - 6,999 (2,891 registers)
    * - placed cells, with scan flops, port buffers and repair
-     - 9,657, 1,682 um2
+     - 9,702
    * - SLVT cells
-     - 4.8%
+     - 5.8%
    * - taps and endcaps
-     - 3,782
+     - 3,326
    * - worst setup slack, slow corner
-     - +14.5 ps
+     - +22.6 ps
    * - worst hold slack, slow corner
-     - +21.8 ps
+     - +11.1 ps
 
 Timing is taken with ideal clocks, the constraints' derates (5%, and 10% on
 the sensor), the 27 ps setup uncertainty and the functional mode's case
-analysis. In run binner_routed the slices were timed by the routed slice's
-own views. The scan flops' longer setup and clock-to-output cost some 20 ps a
+analysis. The slices are timed by the budgeted view of the routed slice. The
+scan flops' longer setup and clock-to-output cost some 20 ps a
 path. Placements of the same floorplan on earlier grids and slice views gave
 -9.1 to +44.0 ps, the worst of them ``ret_ready`` to
 ``u_ret_merge.queue_count[4]``.
@@ -809,8 +809,8 @@ and the sensor. The tree is built of BUFx12f with no skew on purpose, at both
 corners, and its wires are priced at M5's resistance. The tree builder takes
 the insertion delay of each slice from the ``max_clock_tree_path`` of its
 timing view, so each slice's clock pin is reached about one slice insertion
-delay (about 246 ps at the slow corner in run binner_routed) before the top's
-registers, and the slice's own registers are clocked with the top's.
+delay before the top's registers, and the slice's own registers are clocked
+with the top's.
 ``ring_clk`` has its own tree of ten buffers, from its west pin to the 246
 ring registers.
 
@@ -818,28 +818,24 @@ ring registers.
    :header-rows: 1
    :widths: 40 30 30
 
-   * - figure, routed, with the 5% late derate, run binner_routed
+   * - figure, routed and extracted, run closure
      - slow corner
      - fast corner
-   * - ``clk`` at the top's 2,645 registers
-     - 473 to 503 ps
-     - 261 to 277 ps
-   * - ``clk`` at the slice clock pins
-     - 242 to 255 ps
-     - 128 to 142 ps
-   * - ``clk`` at the sensor
-     - 481 ps
-     - 271 ps
-   * - ``ring_clk`` at its 246 registers
-     - 199 to 203 ps
-     - 113 to 120 ps
+   * - ``clk``, mean arrival at the top's registers, at sign-off
+     - 398.9 ps, 24.8 ps of skew
+     - 214.4 ps
+   * - ``clk`` at each slice's registers, flat timing
+     - 381.0 to 425.2 ps, each slice's mean 6.3 to 26.4 ps after the top's
+     - 201.3 to 239.3 ps
+   * - ``ring_clk``, mean arrival at its 246 registers, at sign-off
+     - 190.0 ps
+     - 107.3 ps
 
-The ``clk`` tree has 224 buffers in up to ten levels from the pin to the
-registers behind the clock gates, and the ``ring_clk`` tree 13 in four.
+The routed top holds 237 clock buffers and inverters and 27 clock gates.
 Its latency is the price of balancing the slices: every path from a port
-counts from the mean arrival, so the 5% derates on about 490 ps of latency
-take some 50 ps from each port path at the slow corner, and the same on about
-265 ps takes about 25 ps from each port's hold at the fast corner.
+counts from the mean arrival, so the 5% derates on about 400 ps of latency
+take some 40 ps from each port path at the slow corner, and the same on about
+215 ps takes about 20 ps from each port's hold at the fast corner.
 
 Repair and routing
 ------------------
@@ -860,53 +856,54 @@ hold padding on the north inputs costs about two of setup at the slow corner.
 Global routing uses M2 to M7 for signals and M4 to M7 for clocks. Its stage
 repairs setup and then hold on the global routes, and a second round of both
 follows: after the first round the hold buffers on the north inputs had left
-them up to 75 ps late at the slow corner. In run binner_routed the repairs
-added about 3,800 hold buffers, most of them on the scan chains. The centre
+them up to 75 ps late at the slow corner. In run binner_routed, on the first
+floorplan, the repairs added about 3,800 hold buffers, most of them on the
+scan chains; the top of run closure holds 1,746. The centre
 channel between the north slices carries the 221 north buses and their
 buffers, and it is the only place over the adjusted capacity of the global
 router, every gcell edge there with free tracks left. In run binner_routed,
 with the north link logic along the north edge, it was over by 994 tracks on
 806 gcell edges. With the edge bands bare and the link logic in the channel,
-the runs at the present outline are over by 11 to 29 tracks (run
-binner_north_buses). Fill and decap cells complete the rows.
+the runs at the present outline are over by 11 to 36 tracks, 36 in run
+closure (runs binner_north_buses, closure). Fill and decap cells complete the rows.
 
 .. list-table::
    :header-rows: 1
    :widths: 34 22 22 22
 
-   * - stage, one corner at a time as sign-off takes it, run binner_routed
+   * - stage, one corner at a time as sign-off takes it, run closure
      - setup, slow
      - hold, slow
      - hold, fast
    * - clock tree, setup repaired
-     - -61.5 ps
-     - -55.0 ps
-     - -40.7 ps
+     - -38.0 ps
+     - -58.3 ps
+     - -31.6 ps
    * - global route, two rounds of repair
-     - -97.0 ps
-     - +22.6 ps
-     - -9.9 ps
+     - +32.3 ps
+     - +24.6 ps
+     - +11.6 ps
    * - routed, extracted
-     - +6.6 ps
-     - +18.8 ps
-     - +4.2 ps
+     - +36.8 ps
+     - +23.4 ps
+     - +11.4 ps
 
-At the clock tree the misses are mostly the slices' scan ports, timed in the
+At the clock tree, hold is not yet repaired and the setup misses are mostly the slices' scan ports, timed in the
 functional mode at the slices' 409 ps budget on wires of up to 300 um from the
-south pins. At the global routes one path misses
+south pins. In run binner_routed, at the global routes, one path missed
 setup, ``prim_valid`` into the enable of the clock gate ``u_prim_in.u_head_gate``,
 whose clock arrives ahead of that of the registers behind it (403 ps against
-the input's reference of 550 ps, late) and which takes 73 ps of setup, and two miss hold, ``ret_ready`` into ``u_ret_merge.queue_count[3]``
+the input's reference of 550 ps, late) and which takes 73 ps of setup, and two missed hold, ``ret_ready`` into ``u_ret_merge.queue_count[3]``
 and ``prim_data[102]`` into ``u_prim_in.head[102]``. On other builds of the
 same scripts the north inputs ``prim_data`` into ``u_prim_in.head`` and
 ``spare`` missed by up to 75 ps there, where the global routes put their wires
-on the lower layers. Detailed routing met them all, with no violation.
-Fast-corner setup on the routed top was +196.3 ps.
+on the lower layers. Detailed routing met them all, with no violation. In run closure the global
+routes meet every path, and fast-corner setup on the routed top is
++220.1 ps.
 
-The routed top of run binner_routed holds 18,357 standard cells (2,429 um2):
-11,391 of logic and
-port buffers, 2,891 scan flops, 3,811 hold buffers, 237 clock buffers and 27
-clock gates, 11.2% of them SLVT, besides 3,782 taps and the fill.
+The routed top of run closure holds 15,921 standard cells (2,201 um2): 11,020
+of logic and port buffers, 2,891 scan flops, 1,746 hold buffers, 237 clock
+buffers and inverters and 27 clock gates, besides 3,326 taps and the fill.
 
 Checks
 ------

@@ -10,11 +10,10 @@ ports on all four edges, and feeds the supply grid from above on M9. What is
 seen at the ports is given in the interface chapter.
 
 Each figure measured on a layout names the run that gave it, whose record is
-in the runs folder. The outline, the pin places, the grid and the drop figures
-are those of run binner_outline, at the slice's outline of run
-bin_slice_outline. The figures that name run binner_routed, among them the
-top's clock, timing and power figures, come from the top built on the first
-floorplan, before the slice's outline was reset.
+in the runs folder. The outline, the pin places and the grid were derived in
+run binner_outline. The measured figures are those of run closure, the whole
+sign-off of both levels and the project's checks on the layouts that
+release 1.0 hands off, unless a figure names another run.
 
 Outline
 -------
@@ -166,26 +165,27 @@ has a budget of its own from the feed points to its pins.
      - run
    * - each slice's own grid, from its M6 supply pins
      - 0.6%
-     - ``VDD`` 0.22%, ``VSS`` 0.27%
-     - bin_slice_outline
+     - ``VDD`` 0.22%, ``VSS`` 0.23%
+     - closure
    * - the top's grid, from the feed points to its cells and the slices'
        supply pins
      - 1.4%
-     - ``VDD`` 1.18% (8.24 mV), ``VSS`` 0.99% (6.93 mV)
-     - binner_outline
+     - ``VDD`` 1.17% (8.22 mV), ``VSS`` 1.15% (8.06 mV)
+     - closure
    * - the two levels added, per rail
      - 2%
-     - at most ``VDD`` 1.40%, ``VSS`` 1.26%, the two worst added
-     - bin_slice_outline, binner_outline
+     - at most ``VDD`` 1.39%, ``VSS`` 1.38%, the two worst added
+     - closure
    * - feed points to the sensor's supply pins
      - 1%
-     - ``VDD`` 0.688% (4.82 mV), ``VSS`` 0.735% (5.14 mV)
-     - binner_outline
+     - ``VDD`` 0.689% (4.82 mV), ``VSS`` 0.734% (5.14 mV)
+     - closure
 
-The top's worst ``VDD`` point is at ``u_slice_6`` and its worst ``VSS`` point
-at ``u_slice_1``. The currents of the analysis are the power figures of
-`Estimates`_: each slice at its own run's figure (12.44 mW in run
-bin_slice_outline) and the sensor at 1.4 mW (2 mA at 0.7 V).
+The top's worst ``VDD`` point is at ``u_slice_6``'s supply pins and its worst
+``VSS`` point in the spine beside the sensor's halo, at (217.1, 115.0) um.
+The currents of the analysis are the power figures of `Estimates`_: each
+slice at its own run's figure (12.41 mW) and the sensor at 1.4 mW (2 mA at
+0.7 V).
 
 Clocks and modes
 ----------------
@@ -197,24 +197,25 @@ Clocks and modes
    * - clock
      - ``func``
      - ``shift``
-     - tree, run binner_routed
+     - tree, run closure
    * - ``clk``
      - 0.909 ns (1.1 GHz)
      - 10 ns (100 MHz)
-     - 473 to 503 ps at the top's registers and 481 ps at the sensor
-       (slow corner), 261 to 277 ps (fast corner)
+     - mean 398.9 ps at the top's registers with 24.8 ps of skew (slow
+       corner), 214.4 ps (fast corner); 381.0 to 425.2 ps at the slices'
+       registers (slow corner, flat timing)
    * - ``ring_clk``
      - 5.0 ns (200 MHz), asynchronous to ``clk``
      - 10 ns (100 MHz)
-     - 199 to 203 ps at its 246 registers (slow corner), 113 to 120 ps
-       (fast corner)
+     - mean 190.0 ps at its 246 registers (slow corner), 107.3 ps (fast
+       corner)
 
 ``clk`` enters at the north centre. Its tree reaches each slice's clock pin
 about one slice insertion delay ahead of the top's registers, so the slices'
 registers are clocked with the top's. At sign-off the mean latency at the
-top's registers is 474 ps with 24 ps of skew at the slow corner (run
-binner_routed), and the chip's clock must allow for it, because every port
-budget counts from that mean arrival.
+top's registers is 398.9 ps with 24.8 ps of skew at the slow corner, and the
+chip's clock must allow for it, because every port budget counts from that
+mean arrival.
 
 Both modes are timed with 27 ps setup and 8 ps hold uncertainty, 5% derates
 on cells and wires, and 10% on the sensor, whose views state one timing for
@@ -226,20 +227,20 @@ as loaded with 10 fF. Sign-off times setup and hold at the slow (0.63 V,
    :header-rows: 1
    :widths: 40 30 30
 
-   * - sign-off figure, run binner_routed
+   * - sign-off figure, run closure
      - slow corner
      - fast corner
    * - setup slack, ``func``
-     - +4.7 ps
-     - +190.6 ps
+     - +37.3 ps
+     - +222.8 ps
    * - hold slack, ``func``
-     - +14.3 ps
-     - +1.4 ps
+     - +30.1 ps
+     - +11.1 ps
    * - setup slack, ``shift``
-     - +6.35 ns
-     -
+     - +6.36 ns
+     - +6.68 ns
    * - port skew
-     - 12 ps
+     - 14.6 ps
      -
 
 Port budgets of the top
@@ -284,7 +285,7 @@ register.
 
 The early budget of every port is 0 ps, so an input may change right after
 the clock edge. Every budget was met at sign-off in both modes at every corner
-(run binner_routed). The functional constraints hold ``scan_en`` at 0 in
+(run closure). The functional constraints hold ``scan_en`` at 0 in
 sign-off. ``rst_n`` and ``ring_rst_n`` are asynchronous, and their path to
 the first synchronizer stage is bounded by one period of their own clock.
 In ``func`` the crossings between ``clk`` and ``ring_clk`` are bounded by one
@@ -422,7 +423,7 @@ synchronizer's first stage.
 
 An inverting chain delivers at ``scan_out`` the complement of the bit shifted
 in. ``make scan-sim-top`` traced these lengths and inversions on the routed
-netlist of run binner_routed and shifted every chain without a mismatch.
+netlist of run closure and shifted every chain without a mismatch.
 
 In ``func`` ``scan_en`` is held at 0. To shift, ``scan_en`` is set to 1 and
 both clocks run at 10 ns on their own ports. The clock gates are then held
@@ -450,20 +451,20 @@ of its own.
      - measured
      - run
    * - no cell within 3 um of the sensor
-     - nearest 3.010 um
-     - binner_routed
+     - nearest 3.030 um
+     - closure
    * - no signal shape over the sensor below M8
      - none, besides the 27 wires that end on its own pins
-     - binner_routed
+     - closure
    * - drop at each supply pin at most 1%
-     - 0.688% (``VDD``), 0.735% (``VSS``)
-     - binner_outline
+     - 0.689% (``VDD``), 0.734% (``VSS``)
+     - closure
    * - own via stacks from M8 to each supply pin
      - five on each pin, M6 to M7 and M7 to M8
-     - binner_routed
+     - closure
    * - an alarm on ``sens_alarm`` within 3 cycles, through two flip-flops
      - 3 cycles in the bench, two flip-flops on ``clk``
-     - binner_routed
+     - closure
 
 The run record Sensor on the routed top gives the commands
 (``make sensor-record``) and their output. An alarm on the sensor's pin in the
@@ -539,26 +540,26 @@ below rests on them and is an estimate.
      - run
    * - the slice's slack, which covers the paths into and out of the
        memories with a 10% derate on them each way
-     - setup +44.8 ps (slow), hold +12.1 ps (fast)
-     - bin_slice_outline
+     - setup +42.5 ps (slow), hold +12.4 ps (fast)
+     - closure
    * - the slice's timing views, and so the top's timing and flat timing of
        both levels
      - see `Clocks and modes`_
-     - binner_routed, flat_timing
+     - closure
    * - memory power, at fixed figures (1.8 mW a list bank, 1.2 mW a
        128x64 macro)
      - 10.8 mW a slice
-     - bin_slice_outline
+     - closure
    * - slice power, typical corner
-     - 12.44 mW
-     - bin_slice_outline
+     - 12.41 mW
+     - closure
    * - block power, typical corner
-     - 104.5 mW, 100.7 mW of it the slices' and the sensor's
-     - binner_routed
+     - 104.0 mW, 100.7 mW of it the slices' and the sensor's
+     - closure
    * - every drop figure, which takes its currents from the power analysis
        of its own run
      - see `Drop budget`_
-     - bin_slice_outline, binner_outline
+     - closure
 
 The bin-table loop, from a table's read clock to the same macro's write pins,
 keeps 587.2 ps for logic and wire after the derated clock-to-output and

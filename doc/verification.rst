@@ -296,7 +296,9 @@ prints one line for each and closes with the count of passed and failed
 checks. The checks read the netlists and DEFs as the flow last wrote them and
 rebuild no level. Flat timing and the slice port budgets read the whole
 sign-off runs of both levels, so they run on their own, after those runs. The
-channel widths and the sensor check have no script yet.
+channel widths and the sensor's placement, halo, blockages and stacks are held
+by ``make check-floorplan-top`` (floorplan chapter, Top level, Checks), and
+``make sensor-record`` writes the sensor's figures from the routed top.
 
 Each check was seen to fail on a planted fault in a copy of its input. The
 scan shift simulation failed on a routed slice with one flop's scan enable
@@ -315,8 +317,9 @@ by 100 ps, and failed with every budget tightened by 300 ps.
 Latest results
 ~~~~~~~~~~~~~~
 
-The run of ``make checks`` after commit 9cfbc9c, on the placed and routed
-slice and on the placed top with its own chains stitched, gave these results.
+The run of ``make checks`` in run closure, on the placed and routed slice
+and on the placed and routed top of the layouts that both signed off, gave
+these results.
 
 .. list-table::
    :header-rows: 1
@@ -344,17 +347,17 @@ slice and on the placed top with its own chains stitched, gave these results.
        on the rising edge of ``clk``, on the placed top.
    * - SLVT share
      - pass
-     - 3.7% of the placed slice's cells (523 of 14,227) and 4.9% of the
-       placed top's (467 of 9,564).
+     - 3.2% of the placed slice's cells (456 of 14,196) and 5.8% of the
+       placed top's (565 of 9,702).
    * - slice utilization
      - pass
-     - 50.8% on the placed slice, with 2,232 um2 of cells and 3,652 um2 of
-       macros in a core of 11,571 um2.
+     - 56.3% on the placed slice, with 2,226 um2 of cells and taps and
+       3,652 um2 of macros in a core of 10,444 um2.
 
 Flat timing and the port budgets were run after the whole sign-off runs of
-the routed top and of the rebuilt slice, which passed its own, on the slice
-whose GDS the top's run read. The run record Flat timing of both levels gives
-the figures in full.
+both levels in run closure, which both passed, on the slice whose GDS the
+top's run read. The run record Flat timing of both levels gives the method
+and the figures of the first floorplan, when the port budgets failed.
 
 .. list-table::
    :header-rows: 1
@@ -365,20 +368,16 @@ the figures in full.
      - figures
    * - flat timing
      - pass
-     - Setup +4.7 ps and hold +14.3 ps at the slow corner, setup +190.6 ps
-       and hold +1.4 ps at the fast corner, in both modes, all on the top's
-       own paths. Between the top's registers and the slices' the least
-       setup slack is +162.1 ps and the least hold slack +53.1 ps. Inside the slices the
-       figures lie within 0.1 ps of the slice's own sign-off, +50.2 ps
-       setup and +16.3 ps hold.
+     - Setup +34.1 ps and hold +26.9 ps at the slow corner, setup +222.8 ps
+       and hold +11.1 ps at the fast corner, in the functional mode; shift
+       mode setup +6.36 ns. The slices' registers are clocked 6.3 to 26.4 ps
+       after the top's at the slow corner.
    * - slice port budgets
-     - fail
-     - At the slow corner the broadcast and lookup inputs arrive up to
-       74.9 ps after their 409 ps and the list outputs leave up to 22.3 ps
-       late. The spine's registers are clocked up to 58 ps after the
-       slices' port registers and reach the slices through chains of repair
-       buffers. At the fast corner every margin holds, the least being
-       21.2 ps.
+     - pass
+     - Every slice port meets its budget in all eight positions at both
+       corners. The least late margin at the slow corner is +104.7 ps, on
+       ``u_slice_0/desc_d0[0]`` (409 ps input budget), and the list outputs
+       keep at least +134.4 ps of their 500 ps.
 
 Status
 ------
@@ -387,9 +386,8 @@ Every part of this plan has run. The bench's twelve runs pass in Verilator and
 from a four-state start, coverage passes, and the mutation check catches 27 of
 30 mutants over all modules and 19 of 20 in control logic, with four survivors
 that change nothing at any port (tb/README.rst). Both Murphi models pass
-(doc/models.rst). ``make checks`` passes all seven of its checks, and
-``make flat-timing`` passes. ``make port-budgets`` fails at the slow corner and
-stands in tb/pending. The slice passes its whole sign-off run, and the top
-fails it on the static drop of VSS alone (runs bin_slice_routed and
-binner_routed). ``make signoff`` has not yet been run as one command from a
-clean checkout; its parts have each been run.
+(doc/models.rst). In run closure both levels pass their whole sign-off
+(SIGNOFF PASS), and ``make checks`` (seven of seven), ``make flat-timing``,
+``make port-budgets``, ``make sensor-ir-top`` and ``make sensor-record`` pass
+on the same pair. ``make signoff`` ran as one command from a clean checkout
+in run release_1_0.
