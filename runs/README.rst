@@ -115,6 +115,24 @@ stated; area is the standard-cell area in um2.
      - global route: 11 to 29 tracks over the adjusted capacity
      - 64 markers (deck)
      - 2,243
+   * - `closure <closure.rst>`_
+     - both
+     - GDS and whole sign-off of both levels after the grid fix (PASS, PASS), project checks
+     - slice +42.5, top +37.3, flat +34.1 (sign-off)
+     - 0
+     - slice +12.4, top +11.1, flat +11.1 (fast)
+     - top global route: 36 tracks over the adjusted capacity, all with free tracks
+     - 0 (router and deck)
+     - slice 2,276, top 2,201
+   * - `sensor <sensor.rst>`_
+     - binner
+     - the sensor's halo, blockage, drop, stacks and alarm on the routed top of run closure
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
    * - `function_first <function_first.rst>`_
      - both
      - RTL bench
