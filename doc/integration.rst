@@ -319,11 +319,15 @@ spine, counted from the mean clock arrival at each level's registers.
      -
      -
 
-In the flat design of both levels the inputs from the spine arrive up to
-74.9 ps late and the list outputs leave up to 22.3 ps late at the slow
-corner, while every margin holds at the fast corner, the least being 21.2 ps
-(run flat_timing). Flat timing across both levels passes in both modes at
-both corners, and the miss stands in the project's list of open items.
+In the flat design of both levels every slice port meets its budget in all
+eight positions at both corners (``make port-budgets``, run closure). The
+least late margin is +104.7 ps at the slow corner, on ``u_slice_0``'s
+``desc_d0[0]``, and the least early margin +8.0 ps at the fast corner, on
+``u_slice_1``'s ``desc_credit``. The top's placement, tree and repair time
+the slices by a budgeted view that holds the top to its side of each budget
+(floorplan chapter, Slice floorplan, Port budgets). On the first floorplan,
+timed by the slice's own views, the inputs from the spine had arrived up to
+74.9 ps late (run flat_timing).
 
 Register ring
 ~~~~~~~~~~~~~
