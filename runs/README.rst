@@ -124,6 +124,15 @@ stated; area is the standard-cell area in um2.
      - top global route: 36 tracks over the adjusted capacity, all with free tracks
      - 0 (router and deck)
      - slice 2,276, top 2,201
+   * - `release_1_0 <release_1_0.rst>`_
+     - both
+     - clean checkout of commit 967571f: make signoff, then the release runs of both levels (PASS, PASS)
+     - as closure
+     - 0
+     - as closure
+     - as closure
+     - 0 (router and deck)
+     - as closure
    * - `sensor <sensor.rst>`_
      - binner
      - the sensor's halo, blockage, drop, stacks and alarm on the routed top of run closure
