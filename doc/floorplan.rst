@@ -804,57 +804,39 @@ each clock pin back through buffers and clock gates to its port.
      - 246
      - ``ring_clk``
 
-A chain runs east in columns 10 um wide along the south half of the die and
-back west along the north half, as a closed loop, which is opened where its two
-ends lie nearest the scan pins at the middle of the south edge. A
-synchronizer's first stage (``stage_1`` of a ``sync_bit``) never starts or
-ends a chain: such a flop found at an end is moved inward. The RTL ties
-``scan_out[17:16]`` low, and the stitch takes the tie off. Where synthesis
-shared that tie with the slices' ``slice_id`` bits, the tie keeps its other
-loads under a net name of its own. ``scan_en`` reaches its 2,966 flops and the
-eight slices through a buffer tree that the placement repair builds.
+A chain first runs east in columns 10 um wide along the south half of the die
+and back west along the north half, as a closed loop, which is opened where
+its two ends lie nearest the scan pins at the middle of the south edge. The
+RTL ties ``scan_out[17:16]`` low, and the stitch takes the tie off. Where
+synthesis shared that tie with the slices' ``slice_id`` bits, the tie keeps
+its other loads under a net name of its own. ``scan_en`` reaches its 2,966
+flops and the eight slices through a buffer tree that the placement repair
+builds.
+
+Once the tree is built, each chain keeps its flops and is stitched again leaf
+by leaf by the slice's script (``flow/common/scan_restitch.tcl``), in strips
+of 58.2 um from west to east and, within a strip, from the latest clocked
+leaf to the earliest (specification, Top scan chains). A synchronizer's first
+stage (``stage_1`` of a ``sync_bit``) never starts or ends a chain: such a
+flop found at an end trades places with the nearest flop inside. The buffers
+of the old links are removed.
 
 Clock trees
 -----------
 
 ``clk`` enters at the north centre and descends the centre channel without a
-buffer, since no row stands there, to the spine, where the tree's first
-buffers stand and where it spreads along both halves to the top's registers, the eight slice clock pins
-and the sensor. The tree is built of BUFx12f with no skew on purpose, at both
-corners, and its wires are priced at M5's resistance. The tree builder takes
-the insertion delay of each slice from the ``max_clock_tree_path`` of its
-timing view, so each slice's clock pin is reached about one slice insertion
-delay before the top's registers, and the slice's own registers are clocked
-with the top's.
-``ring_clk`` has its own tree of ten buffers, from its west pin to the 246
-ring registers.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 30 30
-
-   * - figure, routed and extracted, run binner_north_buses (attempt 4)
-     - slow corner
-     - fast corner
-   * - ``clk``, mean arrival at the top's registers, at sign-off
-     - 412.7 ps, 49.6 ps of skew
-     - 217.2 ps
-   * - ``clk``, earliest and latest arrival at the top's 2,720 registers
-       (``make north-figures``)
-     - 390.4 and 440.1 ps
-     - 196.9 and 236.7 ps
-   * - ``ring_clk``, mean arrival at its 246 registers, at sign-off
-     - 175.5 ps
-     - 104.6 ps
-
-The routed top holds 283 clock buffers and 28 clock gates. Without a buffer
-down the channel, the tree's latency at the slow corner rose by 14 ps against
-run closure and its skew from 24.8 to 49.6 ps.
-
-Its latency is the price of balancing the slices: every path from a port
-counts from the mean arrival, so the 5% derates on about 400 ps of latency
-take some 40 ps from each port path at the slow corner, and the same on about
-215 ps takes about 20 ps from each port's hold at the fast corner.
+buffer, since no row stands there, to two roots on the spine's north rows
+above the sensor's halo (specification, Top clock tree). The tree builder
+builds the register tree from the first, with the slices' clock pins taken
+off the net (``flow/binner/pre_cts.tcl``); it balances the top's registers,
+the clock gates' branches and the sensor to a 15 ps limit, from four buffer
+sizes. ``flow/binner/clock_tree.tcl`` then builds the slice branch from the
+second root, finding the slice pins and the register tree's root by query: a
+BUFx16f at the middle of each half on the spine's centre line and a BUFx6f
+beside each slice pin. It pads the earlier side after its root until the
+slice pins lead the top's registers by the slice's own port arrival, 173.0 ps
+at the slow corner. ``ring_clk`` has its own tree from its west pin to the
+246 ring registers.
 
 Repair and routing
 ------------------

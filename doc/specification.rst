@@ -803,6 +803,154 @@ bits 30 to 60 ps of their 300 ps at the slow corner and ``prim_valid``'s
 logic as much of its 233 ps. The outputs' hold is met by the registers'
 clock-to-output and the port buffer, at least 36 ps, less 23 ps of skew and
 derate, against the 8 ps uncertainty.
+
+Top clock tree
+~~~~~~~~~~~~~~
+
+``clk`` enters at (232.848, 242.52) um on M7 and descends the centre channel
+without a cell, since no row stands there, 103 um to the spine. Two roots
+stand on the spine's north rows at the channel's mouth, above the sensor's
+halo: the root of the register tree and the root of the slice branch. The
+port's BUFx2 drives the descent and both roots, 15.7 fF, so the edge reaches
+the roots about 50 ps after the port with a slew of about 95 ps at the slow
+corner, and each root takes about 60 ps.
+
+The register tree is built by the tree builder from its root to the top's
+2,720 registers on ``clk``, its 28 clock gates with the registers behind them,
+and the sensor's clock pin. It uses BUFx4f, BUFx6f, BUFx8 and BUFx12f and is
+balanced to a 15 ps limit with no skew on purpose, so that the port registers
+stay at the mean arrival from which the port budgets count. Its wires are
+routed on M4 to M7 and priced at M5's values. The eight slice clock pins are
+off the clock net while it is built, because the builder would otherwise
+balance them by their views' insertion delay inside the same tree.
+
+The slice branch is placed by the flow's script. The slice pins stand in
+facing pairs across the spine at x = 58.2, 174.6, 291.0 and 407.4 um, on the
+south row's top edge and the north row's bottom edge, 36 um apart.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 30 30
+
+   * - level
+     - cell
+     - place
+     - drives
+   * - root
+     - BUFx16f
+     - beside the register tree's root
+     - the two half buffers, 116 um each way along the spine
+   * - half
+     - BUFx16f
+     - spine centre line, x = 116.4 and 349.2 um
+     - four pin buffers, 58 um each way and 18 um across
+   * - pin
+     - BUFx6f
+     - 2 um into the spine from each slice's clock pin
+     - that pin alone (10.9 fF)
+
+The last buffer drives only its pin, because four 10.9 fF pins on one half's
+wires gave 36 ps more at the slow corner. Larger cells at the root and the
+halves changed the slice pins' arrival by less than 4 ps, since the branch's
+delay is mostly the slow edge from the descent and the wires.
+
+The slice's own tree clocks its port registers 173.0 ps after its clock pin
+at the slow corner (the routed slice's timing, with an ideal edge at its
+pin). Each slice pin must therefore lead the mean arrival at the top's
+registers by 173.0 ps, so that both sides of every boundary path are clocked
+together. After the tree, the script measures both means at the slow corner
+without derates and pads the earlier side after its root, one buffer at a
+time, each sized from BUFx2 to BUFx24 to bring the lead nearest, until the
+lead is within 4 ps. A lead more than 10 ps off stops the flow. The pads go
+after a root so that the load on the descent does not change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - figure, routed, from the sum above
+     - slow
+     - fast
+   * - descent and root
+     - 109 ps
+     - 55 ps
+   * - half stage, wire and cell
+     - 76 to 81 ps
+     - 40 ps
+   * - pin stage, wire and cell
+     - 49 to 57 ps
+     - 27 ps
+   * - slice pins, mean
+     - about 248 ps
+     - about 135 ps
+   * - the top's registers, mean (slice pins plus the lead)
+     - about 421 ps
+     - about 210 ps
+   * - spread at the top's registers
+     - at most 25 ps
+     - at most 15 ps
+
+The top's registers therefore come about 8 ps later than in release 1.1
+(412.7 ps), where the builder reached the slices in about 233 ps through one
+root shared with the registers and gave them a lead of about 180 ps. Release
+1.1 spread its registers over 49.6 ps; the balanced tree spreads them over
+about 19 ps.
+
+The lead is exact at the slow corner only. At the fast corner the slice's
+port registers come 99.0 ps after its pin, while the top's tree, whose
+buffers speed up more than the slice's wires and macros, leads by about
+75 ps. The slices' port registers are then clocked about 24 ps after the
+top's, which takes that much from the hold of paths from the top into the
+slices and adds it to those from the slices. The port budgets' early margin
+at the fast corner covers it (Port budgets in the floorplan chapter).
+
+The sensor's clock pin is on the register tree, so its configuration input
+and outputs are timed against the registers' mean arrival.
+
+``ring_clk`` has its own tree from its west pin to its 246 registers, built by
+the builder with the same options, about ten buffers and 216 ps at the slow
+corner. In shift mode both clocks run at 10 ns on the same trees, so the
+trees' skews are a few percent of the shift period.
+
+Hold on the north inputs (North links) is summed at the new latency: the
+input comes 30 ps after the mean arrival, and the capture clock can come half
+of the 25 ps spread after the mean, 13 ps, plus 5% late derate on about
+210 ps at the fast corner, 11 ps, a hold time of about 10 ps and the 8 ps
+uncertainty, 42 ps in all. An input straight from its run into a register
+still misses by about 12 ps before hold repair, as in release 1.1, and gets
+the same padding.
+
+Top scan chains
+~~~~~~~~~~~~~~~
+
+The top's 2,720 ``clk`` flops form chain 16 and its 246 ``ring_clk`` flops
+chain 17. After global placement they are stitched by location, so that
+placement sees their wires. Once the tree is built, each chain keeps its
+flops and is stitched again leaf by leaf, by the same script as the slice's:
+within a leaf the flops are taken nearest first, and the leaves from the
+latest clocked to the earliest, so that a link between leaves never runs
+into a later clock and needs no hold buffer. The top is 466 um long, so its
+chains take the leaves in strips half a slice wide, 58.2 um, from west to
+east, latest first within each strip. A chain then passes the sensor once,
+and only the links from one strip into the next can run into a later clock:
+seven in chain 16. A synchronizer's first stage never starts or ends a
+chain, since it would take the scan input or drive the scan output straight;
+such a flop at an end trades places with the nearest flop inside.
+
+In shift mode a link from an earlier clocked leaf into a later one can miss
+hold by at most the spread at the registers, 25 ps, less the launching
+flop's clock-to-output of about 20 ps at the fast corner, so the seven strip
+links and the links that the fast corner orders differently take a few hold
+buffers at most. Chain 16 is 2,720 flops long and sets the shift cycles of a
+pattern at the top, 2,721.
+
+Hold is repaired on the global routes with a margin of 10 ps, the flow's
+fast-corner hold on the routed top having come within 2 ps of sign-off's.
+Before this plan, 1,498 to 1,562 of the top's 1,746 to 1,863 hold buffers
+ended only at scan inputs, since the chains stitched by location crossed
+from one leaf to another at almost every column. With the chains taken leaf
+by leaf, the buffers left are those of the north inputs and of data paths
+between leaves, about 400, and those on scan links at most 50.
 Reset lengths
 ~~~~~~~~~~~~~
 
