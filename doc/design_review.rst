@@ -344,3 +344,111 @@ outline's area, channels and aspect. Two effects were noted without a failing
 case: the buses' M7 wires over the two slices couple to the slices' M6
 wires, which only flat timing with extracted parasitics sees, and the skid
 register loads a word in every cycle of a streaming list.
+
+Clock tree and scan review
+--------------------------
+
+Release 1.2 replaces the top's ``clk`` tree by a balanced register tree and a
+slice branch of its own, and stitches the top's chains again leaf by leaf
+after the tree. The changed plan, in the specification's Top clock tree and
+Top scan chains sections and the floorplan chapter's Clock trees and Scan
+chains sections, was reviewed before any script of the flow changed, by
+working concrete cases through it with only the requirements and the plan:
+each slice pin against the top's registers at both corners, the slice port
+budgets in all eight positions, hold at the fast corner on the north inputs
+and on the scan links, shift mode at 100 MHz, ``ring_clk``, and the channel
+north of the spine. Eight faults were shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 29 20
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - C1
+     - The 173.0 ps lead was taken with an ideal edge at the slice pin, but
+       the slice view's insertion delay grows with the pin's slew (189.8 ps
+       at 0 ps, 196.7 ps at 20 ps, 202.1 ps at 40 ps), and only the mean of
+       the eight pins was trimmed while the plan's own stages differ by
+       13 ps between slices: the worst slice's port registers could come
+       some 17 ps after the top's at the slow corner.
+     - moderate
+     - The lead is taken from the view's table at each pin's measured slew,
+       and each slice's pin buffer is sized to bring that slice nearest its
+       own target; the flow logs each slice's remaining error.
+     - the top's layout runs (FLW-0038 lines); ``make flat-timing``;
+       ``make port-budgets``
+   * - C2
+     - One pad adds 40 to 60 ps at the slow corner, so padding one side
+       could overshoot a 4 ps window and the flow loop or stop.
+     - serious as reported
+     - No change. The pads take every size from BUFx2 to BUFx24 and a pad
+       that does not bring the lead nearer is taken out; in the trial
+       layouts the mean lead came within 0.2 to 1.7 ps after two pads. The
+       flow stops with an error above 10 ps, so a lead that does not
+       converge cannot pass unseen.
+     - the top's layout runs (FLW-0034 and FLW-0036 lines)
+   * - C3
+     - The fast-corner column did not add up (55 + 40 + 27 = 122 ps, not
+       135 ps), and the early margin said to cover the slices' later clock
+       at the fast corner was stated nowhere.
+     - moderate
+     - The table is redone from a trial layout's stages, the fast-corner
+       mismatch is stated (about 20 ps, present in release 1.1 too), and the
+       least early margin of the port budgets is held to release 1.1's
+       +4.0 ps.
+     - ``make port-budgets`` at both corners in all eight positions; flat
+       hold at the fast corner
+   * - C4
+     - The 15.7 fF on ``clk``'s descent is almost all its M7 wire, so the
+       BUFx2 that drives it seemed to stand at the pin, in the channel that
+       must stay free of cells.
+     - minor
+     - No change to the layout: the BUFx2 is the constraints' model of the
+       chip's driver outside the block, not a cell of the layout. The
+       specification says so.
+     - ``make north-buses-top`` on the routed top
+   * - C5
+     - The hold sum for a scan link into a later clocked leaf left out the
+       hold time, the uncertainty, the repair margin and the derates: such a
+       link needs 25 to 45 ps of delay cells, not none, and chain 17's links
+       were not counted.
+     - minor
+     - The sum is redone, chain 17's links are counted, and the leaves are
+       ranked by their arrival at the fast corner, where hold binds.
+     - hold in shift mode at sign-off; ``make cell-census-top``; ``make
+       scan-sim-top``
+   * - C6
+     - A strip boundary at 4 x 58.2 = 232.8 um ran through the sensor and
+       its halo, so a chain could pass the sensor in two strips, through the
+       spine's most crowded part.
+     - minor
+     - Strips are centred on the block's middle, so one strip, 203.8 to
+       262.0 um, holds the sensor and its halo.
+     - the run record's count of links and its global route
+   * - C7
+     - If ``clk`` and ``ring_clk`` were timed together at 10 ns in shift
+       mode, hold repair would pad every bit of the crossings.
+     - minor, a risk only
+     - No change: the shift mode's constraints bound the crossings by one
+       shift period with no hold check either way, as the functional mode's
+       do.
+     - the shift mode's constraints; hold in shift mode at sign-off
+   * - C8
+     - Small figures: a 2,720-flop chain takes 2,720 shift cycles a load,
+       not 2,721; release 1.1's hold buffers outside the chains were 248 to
+       301; the root is about 130 um from each half buffer by wire; the pin
+       buffers stand 16 um across; the slice pin is 11.65 fF at the fast
+       corner.
+     - minor
+     - Corrected in the specification.
+     - none needed
+
+Checked and found consistent: the slice pins' places in both rows and
+orientations, the spine's extent, the root to half distance along the spine,
+the north inputs' hold sum at the new latency (42 ps required, about 12 ps
+short before repair), the count of flops in the two chains, and that no cell
+or bus wire of the plan enters the channel north of the spine.

@@ -811,9 +811,11 @@ Top clock tree
 without a cell, since no row stands there, 103 um to the spine. Two roots
 stand on the spine's north rows at the channel's mouth, above the sensor's
 halo: the root of the register tree and the root of the slice branch. The
-port's BUFx2 drives the descent and both roots, 15.7 fF, so the edge reaches
-the roots about 50 ps after the port with a slew of about 95 ps at the slow
-corner, and each root takes about 60 ps.
+constraints drive every input from a BUFx2 outside the block, so that cell,
+which is the chip's and stands nowhere in the layout, drives the descent's
+15.1 fF of M7 and both roots' inputs. The edge reaches the roots about 50 ps
+after the port with a slew of about 95 ps at the slow corner, and each root
+takes about 60 ps.
 
 The register tree is built by the tree builder from its root to the top's
 2,720 registers on ``clk``, its 28 clock gates with the registers behind them,
@@ -839,70 +841,87 @@ south row's top edge and the north row's bottom edge, 36 um apart.
    * - root
      - BUFx16f
      - beside the register tree's root
-     - the two half buffers, 116 um each way along the spine
+     - the two half buffers, 116 um each way along the spine and 14 um down
    * - half
      - BUFx16f
      - spine centre line, x = 116.4 and 349.2 um
-     - four pin buffers, 58 um each way and 18 um across
+     - four pin buffers, 58 um each way and 16 um across
    * - pin
-     - BUFx6f
+     - BUFx3 to BUFx16f, sized for each slice
      - 2 um into the spine from each slice's clock pin
-     - that pin alone (10.9 fF)
+     - that pin alone (10.9 fF at the slow corner, 11.65 fF at the fast)
 
 The last buffer drives only its pin, because four 10.9 fF pins on one half's
 wires gave 36 ps more at the slow corner. Larger cells at the root and the
 halves changed the slice pins' arrival by less than 4 ps, since the branch's
 delay is mostly the slow edge from the descent and the wires.
 
-The slice's own tree clocks its port registers 173.0 ps after its clock pin
-at the slow corner (the routed slice's timing, with an ideal edge at its
-pin). Each slice pin must therefore lead the mean arrival at the top's
-registers by 173.0 ps, so that both sides of every boundary path are clocked
-together. After the tree, the script measures both means at the slow corner
-without derates and pads the earlier side after its root, one buffer at a
-time, each sized from BUFx2 to BUFx24 to bring the lead nearest, until the
-lead is within 4 ps. A lead more than 10 ps off stops the flow. The pads go
-after a root so that the load on the descent does not change.
+The slice's own tree clocks its port registers 173.0 ps after an ideal edge
+at its clock pin at the slow corner (the routed slice's timing), and later as
+the edge's slew grows, by as much as the insertion delay of the slice's view
+grows: 6.9 ps at a 20 ps slew and 12.3 ps at 40 ps. Each slice pin must lead
+the mean arrival at the top's registers by that sum at its own slew, so that
+both ends of every boundary path are clocked together. After the tree, the
+script measures the means at the slow corner without derates and pads the
+earlier side after its root, one buffer at a time, each sized from BUFx2 to
+BUFx24 to bring the mean lead nearest, until it is within 4 ps. The pads go
+after a root so that the load on the descent does not change. Each slice's
+pin buffer then takes the size, from BUFx3 to BUFx16f, that brings that
+slice nearest its own target, since the two halves' wires and the pins' near
+and far places differ by some 13 ps. A mean lead more than 10 ps off stops
+the flow.
 
 .. list-table::
    :header-rows: 1
    :widths: 52 24 24
 
-   * - figure, routed, from the sum above
+   * - figure, routed, rise edges without derates, from a trial layout of
+       this plan
      - slow
      - fast
    * - descent and root
      - 109 ps
-     - 55 ps
+     - 58 ps
    * - half stage, wire and cell
      - 76 to 81 ps
-     - 40 ps
+     - 40 to 43 ps
    * - pin stage, wire and cell
      - 49 to 57 ps
-     - 27 ps
+     - 26 to 30 ps
    * - slice pins, mean
      - about 248 ps
-     - about 135 ps
-   * - the top's registers, mean (slice pins plus the lead)
-     - about 421 ps
-     - about 210 ps
+     - about 133 ps
+   * - slew at the slice pins
+     - about 28 ps
+     - about 17 ps
+   * - the top's registers, mean (slice pins plus the lead at that slew)
+     - about 430 ps
+     - about 215 ps
    * - spread at the top's registers
      - at most 25 ps
      - at most 15 ps
 
-The top's registers therefore come about 8 ps later than in release 1.1
+The top's registers therefore come about 17 ps later than in release 1.1
 (412.7 ps), where the builder reached the slices in about 233 ps through one
-root shared with the registers and gave them a lead of about 180 ps. Release
-1.1 spread its registers over 49.6 ps; the balanced tree spreads them over
-about 19 ps.
+root shared with the registers and gave them a lead of about 180 ps at the
+slow corner. The latency is set by the unbuffered descent and the slow edge
+it delivers, 109 ps to the root's output, by three stages along 175 um of
+spine to the outer slices, and by the lead. Larger cells, a root shared with
+the register tree, and the half buffers driving the pins directly all gave
+later slice pins in trial layouts. Release 1.1 spread its registers over
+49.6 ps; the balanced tree spreads them over about 19 ps.
 
 The lead is exact at the slow corner only. At the fast corner the slice's
-port registers come 99.0 ps after its pin, while the top's tree, whose
-buffers speed up more than the slice's wires and macros, leads by about
-75 ps. The slices' port registers are then clocked about 24 ps after the
-top's, which takes that much from the hold of paths from the top into the
-slices and adds it to those from the slices. The port budgets' early margin
-at the fast corner covers it (Port budgets in the floorplan chapter).
+port registers come 99.0 ps after an ideal edge at its pin, about 104 ps at
+the pins' slew, while the top's tree leads by about 215 - 133 = 82 ps, since
+its buffers speed up more than the slice's wires and macros. The slices'
+port registers are then clocked some 20 ps after the top's at the fast
+corner, which takes that much from the hold of paths from the top into the
+slices and adds it to those from the slices. In release 1.1 the builder had
+balanced the slice pins by their views' insertion delay at the slow corner,
+and the same mismatch was there. The budgets' least early margin at the fast
+corner was +4.0 ps in release 1.1 and must stay at least that
+(``make port-budgets``, both corners, all eight positions).
 
 The sensor's clock pin is on the register tree, so its configuration input
 and outputs are timed against the registers' mean arrival.
@@ -931,26 +950,34 @@ within a leaf the flops are taken nearest first, and the leaves from the
 latest clocked to the earliest, so that a link between leaves never runs
 into a later clock and needs no hold buffer. The top is 466 um long, so its
 chains take the leaves in strips half a slice wide, 58.2 um, from west to
-east, latest first within each strip. A chain then passes the sensor once,
-and only the links from one strip into the next can run into a later clock:
-seven in chain 16. A synchronizer's first stage never starts or ends a
+east, latest first within each strip. One strip is centred on the block's
+middle, from 203.8 to 262.0 um, and holds the whole sensor and its halo, so
+a chain passes the sensor within one strip only. A synchronizer's first stage never starts or ends a
 chain, since it would take the scan input or drive the scan output straight;
 such a flop at an end trades places with the nearest flop inside.
 
-In shift mode a link from an earlier clocked leaf into a later one can miss
-hold by at most the spread at the registers, 25 ps, less the launching
-flop's clock-to-output of about 20 ps at the fast corner, so the seven strip
-links and the links that the fast corner orders differently take a few hold
-buffers at most. Chain 16 is 2,720 flops long and sets the shift cycles of a
-pattern at the top, 2,721.
+A link from an earlier clocked leaf into a later one at the fast corner
+needs its data to come after the later clock plus the capture flop's hold
+time (about 10 ps), the 8 ps uncertainty, the 10 ps repair margin and the
+derates' difference (about 15 ps), against the launching flop's
+clock-to-output and wire, about 20 ps. Such a link therefore takes 25 to
+45 ps of delay cells, two or three, when its leaves differ by the whole
+spread. The eight strips of chain 16 give seven links into a later strip,
+and chain 17's ten leaves, which lie along the west and east edges of the
+spine, at most nine. Links between leaves of one strip can also run into a
+later clock where the fast corner orders the leaves otherwise than the
+estimate at placement, so the leaves are ranked by their arrival at the fast
+corner, where hold binds. Chain 16 is 2,720 flops long, so a pattern takes
+2,720 shift cycles at the top, and its load and unload overlap.
 
 Hold is repaired on the global routes with a margin of 10 ps, the flow's
 fast-corner hold on the routed top having come within 2 ps of sign-off's.
 Before this plan, 1,498 to 1,562 of the top's 1,746 to 1,863 hold buffers
 ended only at scan inputs, since the chains stitched by location crossed
-from one leaf to another at almost every column. With the chains taken leaf
-by leaf, the buffers left are those of the north inputs and of data paths
-between leaves, about 400, and those on scan links at most 50.
+from one leaf to another at almost every column, and 248 to 301 ended at
+data inputs. With the chains taken leaf by leaf, the buffers left are those
+of the north inputs and of data paths, some 300 to 400 with the slices' port
+registers clocked later at the fast corner, and at most 50 on scan links.
 Reset lengths
 ~~~~~~~~~~~~~
 
