@@ -58,6 +58,14 @@ layout = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # $(1) buffer cells
 clock_tree_args = -buf_list $(1) -max_skew 0
 
+# a tree balanced to a skew limit, still with no skew on purpose: any limit
+# above zero makes the builder balance its branches, those behind clock
+# gates included, and size its buffers from the list; at the top the limits
+# 12, 15 and 20 ps built the same tree of clk, 18 ps of skew at placement,
+# where -max_skew 0 and BUFx12f alone left 93 ps
+# $(1) buffer cells, $(2) skew limit
+balanced_tree_args = -buf_list {$(1)} -max_skew $(2) -may_skew 0 $(3)
+
 # a script in a plain session of the router
 # $(1) script, $(2) log
 pnr_script = $(PNR_EXE) -no_init -threads $(THREADS) -exit $(1) > $(2) 2>&1
