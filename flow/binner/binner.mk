@@ -28,7 +28,7 @@ TOP_FLOW_MACRO_LIBS = $(firstword $(wildcard $(SLICE_VIEWS)/budgeted/bin_slice_s
   $(SLICE_VIEWS)/bin_slice_slow.lib) $(SENSOR_LIB)
 top_layout = TOP_MACRO_LEFS='$(TOP_MACRO_LEFS)' TOP_MACRO_LIBS='$(TOP_FLOW_MACRO_LIBS)' \
   TOP_MACRO_LIBS_FAST='$(TOP_MACRO_LIBS_FAST)' TOP_MACRO_GDS='$(TOP_MACRO_GDS)' \
-  TOP_SDC=$(TOP_SDC) $(call layout,$(TOP),$(1))
+  SLICE_PORT_ARRIVAL=$(SLICE_VIEWS)/bin_slice_port_arrival.txt TOP_SDC=$(TOP_SDC) $(call layout,$(TOP),$(1))
 
 # stand-in views, and the abstract written from the placed slice
 $(TOP_BUILD)/placeholder/bin_slice.lef: flow/binner/placeholder_views.tcl
@@ -63,7 +63,8 @@ $(TOP_BUILD)/abstract/bin_slice.lef: $(SLICE_ABSTRACT)
 # SLICE_BUILT= as the slice stands
 SLICE_ROUTED := $(TOP_BUILD)/routed
 SLICE_ROUTED_FILES := $(SLICE_HANDOFF)/bin_slice.lef \
-  $(foreach corner,slow typical fast,$(SLICE_HANDOFF)/bin_slice_$(corner).lib) $(SLICE_FINAL)/bin_slice.gds
+  $(foreach corner,slow typical fast,$(SLICE_HANDOFF)/bin_slice_$(corner).lib) $(SLICE_FINAL)/bin_slice.gds \
+  $(SLICE_HANDOFF)/bin_slice_port_arrival.txt
 .PHONY: routed-views-top
 routed-views-top: $(if $(SLICE_BUILT),abstract-slice-routed)
 	mkdir -p $(SLICE_ROUTED)/budgeted
@@ -91,7 +92,8 @@ TOP_PLACE_HASH := $(call content_hash,$(addprefix flow/binner/,scan_stitch.tcl r
 TOP_PLACE := $(call stamp,$(TOP_STAMPS),place,$(TOP_PLACE_HASH))
 
 # clock trees, with timing repaired against them
-TOP_CTS_HASH := $(call content_hash,flow/binner/post_cts.tcl flow/common/report_stage.tcl,$(TOP_PLACE_HASH))
+TOP_CTS_HASH := $(call content_hash,$(addprefix flow/binner/,pre_cts.tcl clock_tree.tcl post_cts.tcl) \
+  $(addprefix flow/common/,scan_restitch.tcl report_stage.tcl) $(wildcard $(SLICE_VIEWS)/bin_slice_port_arrival.txt),$(TOP_PLACE_HASH))
 TOP_CTS := $(call stamp,$(TOP_STAMPS),cts,$(TOP_CTS_HASH))
 
 # global route, repair on its wires and antenna repair
@@ -111,7 +113,7 @@ TOP_FINAL := $(TOP_BUILD)/final
 $(TOP_SYNTH) $(TOP_FLOORPLAN) $(TOP_PLACE) $(TOP_CTS) $(TOP_GRT) $(TOP_ROUTE) $(TOP_DONE) $(SLICE_ABSTRACT): THREADS = 4
 
 .PHONY: abstract-slice synth-top floorplan-top place-top cts-top grt-top route-top final-top \
-  early-top check-floorplan-top check-floorplan-top-routed check-placed-top slvt-top fault-top picture-top picture-top-routed signoff-top sensor-ir-top
+  early-top check-floorplan-top check-floorplan-top-routed check-placed-top slvt-top fault-top picture-top picture-top-routed picture-clock-top signoff-top sensor-ir-top
 abstract-slice: $(SLICE_ABSTRACT)
 synth-top: $(TOP_SYNTH)
 floorplan-top: $(TOP_FLOORPLAN)
@@ -201,6 +203,13 @@ picture-top-routed: $(TOP_DONE)
 	DEF=$(TOP_FINAL)/$(TOP).def PNG=runs/binner_routed.png RESOLUTION=0.45 \
 	  LEFS='$(ASAP7)/lef/asap7_tech_1x_201209.lef $(call cell_lefs,$(VTS)) $(TOP_MACRO_LEFS)' \
 	  $(call view_script,flow/binner/picture.tcl,$(TOP_BUILD)/picture_routed.log)
+
+# clk's tree over the routed top
+picture-clock-top: $(TOP_DONE)
+	mkdir -p runs
+	DEF=$(TOP_FINAL)/$(TOP).def PNG=runs/binner_clock_tree.png \
+	  LEFS='$(ASAP7)/lef/asap7_tech_1x_201209.lef $(call cell_lefs,$(VTS)) $(TOP_MACRO_LEFS)' \
+	  $(call view_script,flow/binner/clock_picture.tcl,$(TOP_BUILD)/picture_clock.log)
 
 # floorplan rules of the top on a placed or routed DEF
 TOP_CHECK_DEF ?= $(TOP_BUILD)/place/binner.def

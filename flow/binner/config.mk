@@ -54,6 +54,11 @@ export POST_GLOBAL_PLACE_TCL = flow/binner/scan_stitch.tcl
 # buffer, which with the HB cells free is a delay cell
 export BUFFER_PORTS_ARGS = -buffer_cell BUFx2_ASAP7_75t_R
 export SCAN_CHAINS = clk:scan_in[16]:scan_out[16] ring_clk:scan_in[17]:scan_out[17]
+# after the tree the chains are stitched again leaf by leaf, in strips half a
+# slice wide from west to east, so that they pass the sensor once, and the
+# leaves ranked by their arrival at the fast corner, where hold binds
+export SCAN_CHAIN_STRIP = 58.2
+export SCAN_CHAIN_RANK = early
 export POST_DETAIL_PLACE_TCL = flow/binner/repair_placed.tcl
 export SKIP_REPORT_METRICS = 1
 export SETUP_SLACK_MARGIN = 15
@@ -62,13 +67,18 @@ export SETUP_SLACK_MARGIN = 15
 # about two of setup at the slow corner
 export HOLD_SLACK_MARGIN = 10
 
-# clock tree: the slices' clock pins are balanced against the top's registers
-# with the insertion delay of their timing views, then timing is repaired
-# against the built tree
-export CTS_ARGS = $(call clock_tree_args,BUFx12f_ASAP7_75t_R)
+# clock tree: the builder balances the top's registers with the slices'
+# clock pins taken off clk, and the post-tree hook gives the slices a branch
+# that leads the registers by the slice's own port arrival; root-only rules,
+# since double-spaced clock wires crowded the lanes beside the sensor (two
+# tracks of global-route overflow with the builder's default); then timing
+# is repaired against the built tree
+export PRE_CTS_TCL = flow/binner/pre_cts.tcl
+export CTS_ARGS = $(call balanced_tree_args,BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R,15,-apply_ndr root_only)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/binner/post_cts.tcl
 export TIMING_SDC = $(TOP_SDC)
+export SLICE_PORT_ARRIVAL
 
 # routing: signals on M2 to M7, clocks from M4, a second round of repair on
 # the global routes, antennas repaired after global and after detailed routing

@@ -1,8 +1,12 @@
+source [file join [file dirname [info script]] clock_tree.tcl]
+
 # port budgets count from the built tree's mean arrival, so the constraints
 # are read again before timing is repaired
 set ::clock_tree_built 1
 read_sdc $::env(TIMING_SDC)
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+source [file join [file dirname [info script]] .. common scan_restitch.tcl]
 
 # scan_en for hold only
 # Sign-off holds scan_en at 0 in the functional mode and gives it 10 ns in

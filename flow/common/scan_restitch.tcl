@@ -54,9 +54,13 @@ proc port_load {net port} {
   return {}
 }
 
+# Leaves are ranked by their late arrival, at the slow corner; with
+# SCAN_CHAIN_RANK = early, by their early arrival, at the fast corner, where
+# hold binds.
 proc leaf_arrival {inst} {
   set pin [get_pins [$inst getName]/CLK]
-  set arrival [get_property $pin arrival_max_rise]
+  set bound [expr {[info exists ::env(SCAN_CHAIN_RANK)] && $::env(SCAN_CHAIN_RANK) eq "early" ? "min" : "max"}]
+  set arrival [get_property $pin arrival_${bound}_rise]
   expr {[string is double -strict $arrival] ? $arrival : 0.0}
 }
 
@@ -92,6 +96,22 @@ foreach chain $::env(SCAN_CHAINS) {
   set order_of_leaves [lsort -real -decreasing -index 1 [lmap name [dict keys $leaves] {
     list $name [leaf_arrival [lindex [dict get $leaves $name] 0]]
   }]]
+
+  # A long, narrow block gives SCAN_CHAIN_STRIP, a width in microns: the
+  # chain then takes strips of that width from west to east, and the leaves
+  # of each strip latest first, so that it crosses the block once. Only a
+  # link into the next strip may run into a later clock. One strip is
+  # centred on the block's middle, where the top's sensor stands, so that no
+  # strip boundary runs through it.
+  if {[info exists ::env(SCAN_CHAIN_STRIP)]} {
+    set strip_width [expr {$::env(SCAN_CHAIN_STRIP) * [$block getDbUnitsPerMicron]}]
+    set die [$block getDieArea]
+    set strip_origin [expr {([$die xMin] + [$die xMax]) / 2.0 - $strip_width / 2.0}]
+    set order_of_leaves [lsort -integer -index 2 [lmap entry $order_of_leaves {
+      set xs [lmap inst [dict get $leaves [lindex $entry 0]] {lindex [$inst getLocation] 0}]
+      list {*}$entry [expr {int(floor(([tcl::mathop::+ {*}$xs] / double([llength $xs]) - $strip_origin) / $strip_width))}]
+    }]]
+  }
   set order {}
   lassign [[lindex $members 0] getLocation] x y
   foreach entry $order_of_leaves {
@@ -111,6 +131,21 @@ foreach chain $::env(SCAN_CHAINS) {
       set left [lreplace $left $best $best]
       lappend order $inst
       lassign [$inst getLocation] x y
+    }
+  }
+
+  # A synchronizer's first stage never starts or ends a chain, since it
+  # would then take the scan input or drive the scan output straight; such a
+  # flop at either end trades places with the nearest one inside.
+  set inner [lsearch -all -not -regexp [lmap inst $order {$inst getName}] {\.stage_1(\$|$)}]
+  if {[llength $inner] < 2} {
+    error "scan chain from $in_port: fewer than two flops may end it"
+  }
+  foreach {end inside} [list 0 [lindex $inner 0] [expr {[llength $order] - 1}] [lindex $inner end]] {
+    if {$end != $inside} {
+      set flop [lindex $order $end]
+      lset order $end [lindex $order $inside]
+      lset order $inside $flop
     }
   }
 
