@@ -287,3 +287,17 @@ checks:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# the routed top's cells by kind, and where its hold buffers end: at most 500
+# named hold buffers, at most 50 of them ending only at scan inputs
+# tests/cases/hold_census holds a netlist with two such buffers, which fails
+# at CELL_CENSUS_SCAN=1
+CELL_CENSUS_NETLIST ?= $(TOP_FINAL)/$(TOP).v
+CELL_CENSUS_HOLD ?= 500
+CELL_CENSUS_SCAN ?= 50
+
+.PHONY: cell-census-top
+cell-census-top:
+	@$(call require,$(CELL_CENSUS_NETLIST),$@)
+	python3 scripts/cell_census.py --netlist $(CELL_CENSUS_NETLIST) --top $(TOP) --clock clk --clock ring_clk \
+	  --check-hold $(CELL_CENSUS_HOLD) --check-hold-scan $(CELL_CENSUS_SCAN)
