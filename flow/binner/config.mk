@@ -55,10 +55,10 @@ export POST_GLOBAL_PLACE_TCL = flow/binner/scan_stitch.tcl
 export BUFFER_PORTS_ARGS = -buffer_cell BUFx2_ASAP7_75t_R
 export SCAN_CHAINS = clk:scan_in[16]:scan_out[16] ring_clk:scan_in[17]:scan_out[17]
 # after the tree the chains are stitched again leaf by leaf, in strips half a
-# slice wide from west to east, so that they pass the sensor once, and the
-# leaves ranked by their arrival at the fast corner, where hold binds
+# slice wide from west to east, so that they pass the sensor once, and within
+# a strip in the tree's order
 export SCAN_CHAIN_STRIP = 58.2
-export SCAN_CHAIN_RANK = early
+export SCAN_CHAIN_ORDER = tree
 export POST_DETAIL_PLACE_TCL = flow/binner/repair_placed.tcl
 export SKIP_REPORT_METRICS = 1
 export SETUP_SLACK_MARGIN = 15

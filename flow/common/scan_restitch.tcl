@@ -54,14 +54,44 @@ proc port_load {net port} {
   return {}
 }
 
-# Leaves are ranked by their late arrival, at the slow corner; with
-# SCAN_CHAIN_RANK = early, by their early arrival, at the fast corner, where
-# hold binds.
+# whether a buffer's output leads to the port and to nothing else
+proc serves_port_alone {output port} {
+  set net [$output getNet]
+  set bterms [$net getBTerms]
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $bterms] == 1 && [[lindex $bterms 0] getName] eq $port} {
+    return [expr {[llength $loads] == 0}]
+  }
+  if {[llength $bterms] || [llength $loads] != 1} {
+    return 0
+  }
+  set inst [[lindex $loads 0] getInst]
+  if {![regexp {^(BUF|HB[0-9])} [[$inst getMaster] getName]]} {
+    return 0
+  }
+  serves_port_alone [$inst findITerm Y] $port
+}
+
 proc leaf_arrival {inst} {
   set pin [get_pins [$inst getName]/CLK]
-  set bound [expr {[info exists ::env(SCAN_CHAIN_RANK)] && $::env(SCAN_CHAIN_RANK) eq "early" ? "min" : "max"}]
-  set arrival [get_property $pin arrival_${bound}_rise]
+  set arrival [get_property $pin arrival_max_rise]
   expr {[string is double -strict $arrival] ? $arrival : 0.0}
+}
+
+# the tree's cells from the clock port down to a leaf net, through buffers,
+# inverters and clock gates
+proc leaf_path {net} {
+  set path {}
+  for {set depth 0} {$depth < 40} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    set input [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} break
+    set path [linsert $path 0 [$inst getName]]
+    set net [$input getNet]
+  }
+  join $path /
 }
 
 set orphans {}
@@ -96,6 +126,17 @@ foreach chain $::env(SCAN_CHAINS) {
   set order_of_leaves [lsort -real -decreasing -index 1 [lmap name [dict keys $leaves] {
     list $name [leaf_arrival [lindex [dict get $leaves $name] 0]]
   }]]
+
+  # With SCAN_CHAIN_ORDER = tree the leaves follow the tree instead, so
+  # that each link joins two leaves with as much of the tree in common as the
+  # tree allows: timing takes the derates off the common part, and two leaves
+  # of different branches near the root differ by 5% of the whole latency
+  # either way, some 20 ps at the fast corner.
+  if {[info exists ::env(SCAN_CHAIN_ORDER)] && $::env(SCAN_CHAIN_ORDER) eq "tree"} {
+    set order_of_leaves [lsort -index 1 [lmap entry $order_of_leaves {
+      list [lindex $entry 0] [leaf_path [$block findNet [lindex $entry 0]]]
+    }]]
+  }
 
   # A long, narrow block gives SCAN_CHAIN_STRIP, a width in microns: the
   # chain then takes strips of that width from west to east, and the leaves
@@ -161,7 +202,13 @@ foreach chain $::env(SCAN_CHAINS) {
     }
     set previous [[$inst findITerm QN] getNet]
   }
+  # A buffer on the way to the scan output that also drives other loads,
+  # such as a functional output port that the old last flop drives, stays
+  # where it is, and the port itself moves to the new last flop.
   lassign $tail kind term
+  if {$kind eq "iterm" && ![serves_port_alone [[$term getInst] findITerm Y] $out_port]} {
+    set term [$block findBTerm $out_port]
+  }
   set old [$term getNet]
   $term disconnect
   $term connect $previous
