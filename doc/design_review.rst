@@ -417,8 +417,11 @@ north of the spine. Eight faults were shown.
        link needs 25 to 45 ps of delay cells, not none, and chain 17's links
        were not counted.
      - minor
-     - The sum is redone, chain 17's links are counted, and the leaves are
-       ranked by their arrival at the fast corner, where hold binds.
+     - The sum is redone and chain 17's links are counted. Within a strip
+       the leaves follow the tree's order, since the timing takes the
+       derates off only the part of the tree that two leaves share: ranked
+       by arrival at the fast corner, a trial layout kept 59 such buffers,
+       in the tree's order 13.
      - hold in shift mode at sign-off; ``make cell-census-top``; ``make
        scan-sim-top``
    * - C6

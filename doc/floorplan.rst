@@ -815,8 +815,8 @@ builds.
 
 Once the tree is built, each chain keeps its flops and is stitched again leaf
 by leaf by the slice's script (``flow/common/scan_restitch.tcl``), in strips
-of 58.2 um from west to east and, within a strip, from the latest clocked
-leaf to the earliest (specification, Top scan chains). A synchronizer's first
+of 58.2 um from west to east and, within a strip, in the tree's order
+(specification, Top scan chains). A synchronizer's first
 stage (``stage_1`` of a ``sync_bit``) never starts or ends a chain: such a
 flop found at an end trades places with the nearest flop inside. The buffers
 of the old links are removed.

@@ -945,29 +945,33 @@ Top scan chains
 The top's 2,720 ``clk`` flops form chain 16 and its 246 ``ring_clk`` flops
 chain 17. After global placement they are stitched by location, so that
 placement sees their wires. Once the tree is built, each chain keeps its
-flops and is stitched again leaf by leaf, by the same script as the slice's:
-within a leaf the flops are taken nearest first, and the leaves from the
-latest clocked to the earliest, so that a link between leaves never runs
-into a later clock and needs no hold buffer. The top is 466 um long, so its
+flops and is stitched again leaf by leaf, by the same script as the slice's,
+with the flops of a leaf taken nearest first. The top is 466 um long, so its
 chains take the leaves in strips half a slice wide, 58.2 um, from west to
-east, latest first within each strip. One strip is centred on the block's
-middle, from 203.8 to 262.0 um, and holds the whole sensor and its halo, so
-a chain passes the sensor within one strip only. A synchronizer's first stage never starts or ends a
-chain, since it would take the scan input or drive the scan output straight;
-such a flop at an end trades places with the nearest flop inside.
+east. One strip is centred on the block's middle, from 203.8 to 262.0 um,
+and holds the whole sensor and its halo, so a chain passes the sensor within
+one strip only. Within a strip the leaves follow the tree, so that each link
+between leaves joins two leaves with as much of the tree in common as the
+strip allows. A synchronizer's first stage never starts or ends a chain,
+since it would take the scan input or drive the scan output straight; such a
+flop at an end trades places with the nearest flop inside. Where the buffer
+that leads the old last flop to the scan output also drives a functional
+output, the buffer stays with that output and the scan output port moves to
+the new last flop.
 
-A link from an earlier clocked leaf into a later one at the fast corner
-needs its data to come after the later clock plus the capture flop's hold
-time (about 10 ps), the 8 ps uncertainty, the 10 ps repair margin and the
-derates' difference (about 15 ps), against the launching flop's
-clock-to-output and wire, about 20 ps. Such a link therefore takes 25 to
-45 ps of delay cells, two or three, when its leaves differ by the whole
-spread. The eight strips of chain 16 give seven links into a later strip,
-and chain 17's ten leaves, which lie along the west and east edges of the
-spine, at most nine. Links between leaves of one strip can also run into a
-later clock where the fast corner orders the leaves otherwise than the
-estimate at placement, so the leaves are ranked by their arrival at the fast
-corner, where hold binds. Chain 16 is 2,720 flops long, so a pattern takes
+A link between leaves at the fast corner needs its data to come after the
+capture clock plus the capture flop's hold time (about 10 ps), the 8 ps
+uncertainty and the 10 ps repair margin, against the launching flop's
+clock-to-output and wire, about 20 ps. The timing takes the early and late
+derates off the two leaves' common part of the tree only, so two leaves
+whose paths part near the root differ by 5% of the whole latency either
+way, about 20 ps at the fast corner, even where their clocks arrive
+together. Ranking the leaves of a strip by arrival, latest first, therefore
+still left 59 links with delay cells in a trial layout, nearly all between
+leaves whose paths part near the root, while leaves taken in the tree's
+order left 13 (run binner_clock_tree). Chain 16's eight strips give seven
+links into a new strip, and chain 17's ten leaves lie along the west and
+east edges of the spine. Chain 16 is 2,720 flops long, so a pattern takes
 2,720 shift cycles at the top, and its load and unload overlap.
 
 Hold is repaired on the global routes with a margin of 10 ps, the flow's
