@@ -8,6 +8,7 @@ parser = argparse.ArgumentParser(description="cells of a routed netlist by kind,
 parser.add_argument("--netlist", required=True)
 parser.add_argument("--top", required=True)
 parser.add_argument("--clock", action="append", default=[], help="clock ports whose networks are counted")
+parser.add_argument("--power", help="a sign-off run's power/instances.tsv, for the power of each kind")
 parser.add_argument("--check-hold", type=int, help="fail above this many named hold buffers")
 parser.add_argument("--check-hold-scan", type=int, help="fail above this many ending only at scan inputs")
 arguments = parser.parse_args()
@@ -126,6 +127,26 @@ for key in ("cells", "flops", "clock gates", "clock buffers", "hold buffers", "H
     print("cell_census: %s %d" % (key, counts[key]))
 for key in ("scan only", "data only", "scan and data", "no load"):
     print("cell_census: hold buffers ending at %s %d" % (key, ends[key]))
+
+# power of the top's own cells by kind, from the sign-off run's table
+if arguments.power:
+    kinds = {}
+    for cell, name, _ in top.instances:
+        what = kind(cell, name)
+        if what is None or what == "macro":
+            continue
+        kinds[name] = "clock network" if name in clock_cells else what
+    watts = collections.Counter()
+    with open(arguments.power) as table:
+        header = table.readline().rstrip("\n").split("\t")
+        column = header.index("total_w")
+        for line in table:
+            fields = line.rstrip("\n").split("\t")
+            if fields[0] in kinds:
+                watts[kinds[fields[0]]] += float(fields[column])
+                watts["the top's cells"] += float(fields[column])
+    for key in ("the top's cells", "clock network", "hold buffer", "flop", "logic"):
+        print("cell_census: power of %s %.3f mW" % (key + ("s" if key in ("hold buffer", "flop") else ""), watts[key] * 1000))
 
 failures = []
 if arguments.check_hold is not None and counts["hold buffers"] > arguments.check_hold:
