@@ -64,7 +64,7 @@ $(TOP_BUILD)/abstract/bin_slice.lef: $(SLICE_ABSTRACT)
 SLICE_ROUTED := $(TOP_BUILD)/routed
 SLICE_ROUTED_FILES := $(SLICE_HANDOFF)/bin_slice.lef \
   $(foreach corner,slow typical fast,$(SLICE_HANDOFF)/bin_slice_$(corner).lib) $(SLICE_FINAL)/bin_slice.gds \
-  $(SLICE_HANDOFF)/bin_slice_port_arrival.txt
+  $(SLICE_HANDOFF)/bin_slice_port_arrival.txt $(SLICE_HANDOFF)/bin_slice_port_arrival_fast.txt
 .PHONY: routed-views-top
 routed-views-top: $(if $(SLICE_BUILT),abstract-slice-routed)
 	mkdir -p $(SLICE_ROUTED)/budgeted
@@ -97,7 +97,8 @@ TOP_CTS_HASH := $(call content_hash,$(addprefix flow/binner/,pre_cts.tcl clock_t
 TOP_CTS := $(call stamp,$(TOP_STAMPS),cts,$(TOP_CTS_HASH))
 
 # global route, repair on its wires and antenna repair
-TOP_GRT_HASH := $(call content_hash,flow/binner/post_grt.tcl,$(TOP_CTS_HASH))
+TOP_GRT_HASH := $(call content_hash,flow/binner/post_grt.tcl flow/binner/slice_output_hold.tcl \
+  $(wildcard $(SLICE_VIEWS)/bin_slice_port_arrival_fast.txt),$(TOP_CTS_HASH))
 TOP_GRT := $(call stamp,$(TOP_STAMPS),grt,$(TOP_GRT_HASH))
 
 # detailed route and fill

@@ -6,5 +6,6 @@ global_route -start_incremental
 repair_timing_helper -setup
 repair_timing_helper -hold
 detailed_placement
+source [file join [file dirname [info script]] slice_output_hold.tcl]
 global_route -end_incremental
 estimate_parasitics -global_routing
