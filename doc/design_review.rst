@@ -399,7 +399,10 @@ north of the spine. Eight faults were shown.
      - The table is redone from a trial layout's stages, the fast-corner
        mismatch is stated (about 20 ps, present in release 1.1 too), and the
        least early margin of the port budgets is held to release 1.1's
-       +4.0 ps.
+       +4.0 ps. The built layout missed the slice outputs' early budget at
+       the slow corner by 17.4 ps, so the flow now sets their earliest
+       change to the budget after the repairs at global route and pads each
+       register reached too early.
      - ``make port-budgets`` at both corners in all eight positions; flat
        hold at the fast corner
    * - C4

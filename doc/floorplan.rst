@@ -838,6 +838,34 @@ slice pins lead the top's registers by the slice's own port arrival, 173.0 ps
 at the slow corner. ``ring_clk`` has its own tree from its west pin to the
 246 ring registers.
 
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure, routed and extracted, run binner_clock_tree
+     - slow corner
+     - fast corner
+   * - ``clk``, earliest, latest and mean arrival at the top's 2,720
+       registers (``make north-figures``)
+     - 430.2, 448.8, 438.4 ps
+     - 212.6, 229.2, 220.5 ps
+   * - ``clk`` skew at sign-off
+     - 18.6 ps
+     -
+   * - ``ring_clk``, mean arrival at its 246 registers
+     - 190.7 ps
+     - 106.9 ps
+
+The routed top holds 374 clock buffers, against 283 in release 1.1, and 28
+clock gates, and its clock network takes 0.958 mW at the typical corner
+against 1.053 mW. The picture below shows the clock wires over the routed
+top (``make picture-clock-top``): the descent of the centre channel, the
+slice branch along the spine's centre line and the register tree around the
+sensor and in the stage regions.
+
+.. image:: ../runs/binner_clock_tree.png
+   :width: 90%
+
 Repair and routing
 ------------------
 
@@ -859,7 +887,20 @@ repairs setup and then hold on the global routes, and a second round of both
 follows: after the first round the hold buffers on the north inputs had left
 them up to 75 ps late at the slow corner. In run binner_routed, on the first
 floorplan, the repairs added about 3,800 hold buffers, most of them on the
-scan chains; the top of run binner_north_buses (attempt 4) holds 1,863.
+scan chains; the top of run binner_north_buses (attempt 4) holds 1,863, and
+with the chains stitched again leaf by leaf after the tree, the top of run
+binner_clock_tree holds 288, 13 of them on scan links. Timing repair after
+detailed placement sets the list of cells kept out again, since its stage
+sets none, and no ``INVxp33`` is placed at the top since.
+
+After the second round, the slice outputs' earliest change is set to their
+port budgets, and every top register that a slice output reaches too early
+gets one delay cell before its data pin (``flow/binner/slice_output_hold.tcl``;
+specification, Top clock tree). In run binner_clock_tree that took 15 cells
+and the slices' least early margin from -17.4 to +21.1 ps at the slow
+corner; the stage's own hold repair, given the same delays, added six and
+more hold buffers for each register, 771 to 1,206 in all.
+
 While the north buses descended the centre channel, the channel was the only
 place over the adjusted capacity of the global router: 994 tracks on 806
 gcell edges in run binner_routed, with the north link logic along the north
@@ -905,10 +946,11 @@ fast-corner setup on the routed top is +238.4 ps. Its routed fast-corner
 hold, +6.4 ps in the flow's timing and +6.8 ps at sign-off, is a scan path
 of the return queue.
 
-The routed top of run binner_north_buses (attempt 4) holds 16,294 standard
-cells (2,255 um2): 11,154 of logic and port buffers, 2,966 scan flops, 1,863
-hold buffers, 283 clock buffers and 28 clock gates, besides 2,588 taps and
-the fill.
+The routed top of run binner_clock_tree holds 14,709 standard cells
+(2,156 um2): 11,053 of logic and port buffers, 2,966 scan flops, 288 hold
+buffers, 374 clock buffers and 28 clock gates, besides 2,588 taps and the
+fill (``make cell-census-top``). Release 1.1 held 16,294 (2,255 um2), with
+1,863 hold buffers and 283 clock buffers.
 
 Checks
 ------

@@ -206,25 +206,28 @@ Clocks and modes
    * - clock
      - ``func``
      - ``shift``
-     - tree, run closure
+     - tree, run binner_clock_tree
    * - ``clk``
      - 0.909 ns (1.1 GHz)
      - 10 ns (100 MHz)
-     - mean 398.9 ps at the top's registers with 24.8 ps of skew (slow
-       corner), 214.4 ps (fast corner); 381.0 to 425.2 ps at the slices'
-       registers (slow corner, flat timing)
+     - mean 438.4 ps at the top's registers, 430.2 to 448.8 ps, with
+       18.6 ps of skew (slow corner); mean 220.5 ps, 212.6 to 229.2 ps
+       (fast corner)
    * - ``ring_clk``
      - 5.0 ns (200 MHz), asynchronous to ``clk``
      - 10 ns (100 MHz)
-     - mean 190.0 ps at its 246 registers (slow corner), 107.3 ps (fast
+     - mean 190.7 ps at its 246 registers (slow corner), 106.9 ps (fast
        corner)
 
-``clk`` enters at the north centre. Its tree reaches each slice's clock pin
-about one slice insertion delay ahead of the top's registers, so the slices'
-registers are clocked with the top's. At sign-off the mean latency at the
-top's registers is 398.9 ps with 24.8 ps of skew at the slow corner, and the
-chip's clock must allow for it, because every port budget counts from that
-mean arrival.
+``clk`` enters at the north centre and descends the centre channel on M7
+without a cell. One root on the spine drives the tree of the top's
+registers, and a second drives the slices' branch, whose pins lead the top's
+registers by the slices' own clock arrival at their port registers, so the
+slices' registers are clocked with the top's. Every port budget counts from
+the mean arrival at the top's registers, 438.4 ps at the slow corner, and the
+chip's clock must allow for it. Release 1.1, the signed-off release, has a
+mean of 412.7 ps with 49.6 ps of skew at the slow corner and 217.2 ps at the
+fast corner (run release_1_1).
 
 Both modes are timed with 27 ps setup and 8 ps hold uncertainty, 5% derates
 on cells and wires, and 10% on the sensor, whose views state one timing for
@@ -236,20 +239,20 @@ as loaded with 10 fF. Sign-off times setup and hold at the slow (0.63 V,
    :header-rows: 1
    :widths: 40 30 30
 
-   * - sign-off figure, run closure
+   * - sign-off figure, run binner_clock_tree
      - slow corner
      - fast corner
    * - setup slack, ``func``
-     - +37.3 ps
-     - +222.8 ps
+     - +42.8 ps
+     - +230.6 ps
    * - hold slack, ``func``
-     - +30.1 ps
-     - +11.1 ps
+     - +30.2 ps
+     - +12.0 ps
    * - setup slack, ``shift``
-     - +6.36 ns
-     - +6.68 ns
+     - +6.26 ns
+     - +6.63 ns
    * - port skew
-     - 14.6 ps
+     - 7.9 ps
      -
 
 Port budgets of the top

@@ -923,6 +923,17 @@ and the same mismatch was there. The budgets' least early margin at the fast
 corner was +4.0 ps in release 1.1 and must stay at least that
 (``make port-budgets``, both corners, all eight positions).
 
+The top's repair cannot see the early side of the slice output budgets by
+itself, because the slices' views give each output the delay of the slice's
+own logic, long after the budget lets it change. After the repairs at global
+route, each output's earliest change is therefore set to the budget, the
+slice's port-register arrival at that corner after its clock pin, given back
+the 5% early derate on the pin's clock and on that delay, and 4 ps earlier,
+and each top register that a slice output then reaches too early gets one
+delay cell before its data pin, sized to the shortfall at the slow corner.
+Captures of ``end_retired``, ``desc_credit`` and ``drop`` sit on leaves
+that come late against the mean behind one gate, so they need it most.
+
 The sensor's clock pin is on the register tree, so its configuration input
 and outputs are timed against the registers' mean arrival.
 

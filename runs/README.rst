@@ -117,6 +117,27 @@ stated; area is the standard-cell area in um2.
      - global route: none over the adjusted capacity
      - 0 (router and deck)
      - 2,255
+   * - `binner_clock_tree <binner_clock_tree.rst>`_, attempts 1 to 11
+     - binner
+     - clock tree, chain and hold variants judged at the tree and global
+       route, some routed; attempt 9 signed off whole (all checks passed
+       but ``levels``)
+     - attempt 9: +43.3 (sign-off)
+     - 0
+     - attempt 9: +12.0 (sign-off, fast)
+     - attempts 4 and 5: 12 and 2 tracks; from attempt 6: none
+     - 0 (router and deck, attempt 9)
+     - attempt 9: 2,154
+   * - `binner_clock_tree <binner_clock_tree.rst>`_, attempt 12
+     - both
+     - clean checkout of commit 8424f96: make signoff passed every part
+       (PASS, PASS); not released, one target open
+     - slice +42.5, top +42.8, flat +42.5 (sign-off)
+     - 0
+     - slice +12.4, top +12.0, flat +12.0 (fast)
+     - top global route: none over the adjusted capacity
+     - 0 (router and deck)
+     - slice 2,276, top 2,156
    * - `binner_outline <binner_outline.rst>`_
      - binner
      - GDS at 465.728 x 242.72 um, whole sign-off: FAIL on drc alone (64 M4.S.2 markers at memory pins, read without the memories' LEFs)
