@@ -783,43 +783,60 @@ Scan chains
 
 All 2,966 flip-flops of the top become scan flops (SDFH of the same size and
 threshold voltage) right after the floorplan, with their scan enable on
-``scan_en``. After global placement they are stitched into the top's two
-chains by location. Each chain takes the flops of one clock, found by tracing
-each clock pin back through buffers and clock gates to its port.
+``scan_en``. After global placement they are stitched into two chains by
+location, one for each clock, found by tracing each clock pin back through
+buffers and clock gates to its port, so that placement sees their wires: 16
+on ``clk`` and 17 on ``ring_clk``. A chain first runs east in columns 10 um
+wide along the south half of the die and back west along the north half, as
+a closed loop, which is opened where its two ends lie nearest the scan pins
+at the middle of the south edge. The RTL ties ``scan_out[17:16]`` low, and
+the stitch takes the tie off. Where synthesis shared that tie with the
+slices' ``slice_id`` bits, the tie keeps its other loads under a net name of
+its own. ``scan_en`` reaches its 2,966 flops and the eight slices through a
+buffer tree that the placement repair builds.
+
+Once the tree is built, each chain keeps its flops and is stitched again leaf
+by leaf by the slice's script (``flow/common/scan_restitch.tcl``), in strips
+of 58.2 um from west to east and, within a strip, in the tree's order. A
+synchronizer's first stage (``stage_1`` of a ``sync_bit``) never starts or
+ends a chain: such a flop found at an end trades places with the nearest flop
+inside. The buffers of the old links are removed.
+
+``flow/binner/scan_segments.tcl`` then cuts a segment for each slice chain
+out of chain 16 as one run of its order, 74 flops behind a slice's
+``scan_out[0]`` pin and 75 behind ``scan_out[1]`` (``SCAN_SEGMENT_FLOPS``),
+nearest first by the distance from the pin to the run's first flop
+(specification, Top scan chains). The segment's first flop takes the slice
+pin's net and its last flop drives the chain's scan output port, and the
+buffers that led the slice pin to the port are removed. Chain 16 keeps the
+other 1,528 flops in its order.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 20 14 52
+   :widths: 14 22 14 50
 
    * - chain
      - ports
      - flops
-     - clock
+     - parts
+   * - 2k, 2k + 1 (k = 0 to 7)
+     - ``scan_in[2k+j]``, ``scan_out[2k+j]``
+     - 1,528
+     - chain j of ``u_slice_k``, then 74 (j = 0) or 75 (j = 1) top flops
    * - 16
      - ``scan_in[16]``, ``scan_out[16]``
-     - 2,720
-     - ``clk``
+     - 1,528
+     - the other top flops on ``clk``
    * - 17
      - ``scan_in[17]``, ``scan_out[17]``
      - 246
-     - ``ring_clk``
+     - the top's flops on ``ring_clk``
 
-A chain first runs east in columns 10 um wide along the south half of the die
-and back west along the north half, as a closed loop, which is opened where
-its two ends lie nearest the scan pins at the middle of the south edge. The
-RTL ties ``scan_out[17:16]`` low, and the stitch takes the tie off. Where
-synthesis shared that tie with the slices' ``slice_id`` bits, the tie keeps
-its other loads under a net name of its own. ``scan_en`` reaches its 2,966
-flops and the eight slices through a buffer tree that the placement repair
-builds.
-
-Once the tree is built, each chain keeps its flops and is stitched again leaf
-by leaf by the slice's script (``flow/common/scan_restitch.tcl``), in strips
-of 58.2 um from west to east and, within a strip, in the tree's order
-(specification, Top scan chains). A synchronizer's first
-stage (``stage_1`` of a ``sync_bit``) never starts or ends a chain: such a
-flop found at an end trades places with the nearest flop inside. The buffers
-of the old links are removed.
+The slices' chain pins stand on the edges that face the spine, chain 0's at
+4.2 to 4.7 um and chain 1's at 96.3 to 96.7 um from each slice's west edge.
+No top flop stands beside the outer slices, so their chains reach their
+segments along the spine, and the segments of the two middle columns' inner
+chains stand around the sensor's halo, which their wires pass round.
 
 Clock trees
 -----------

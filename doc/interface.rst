@@ -422,9 +422,11 @@ registered twice, so a value on its pins in the cycle after edge n is on the
 Scan
 ----
 
-``scan_in[2k+j]`` and ``scan_out[2k+j]`` are chain j of slice k
-(k = 0..7, j = 0, 1). ``scan_in[17:16]`` and ``scan_out[17:16]`` are the top's
-own two chains. In the RTL the scan outputs are 0, and the chains are stitched
+``scan_in[2k+j]`` enters chain j of slice k (k = 0..7, j = 0, 1), and
+``scan_out[2k+j]`` leaves a segment of the top's own flops that follows that
+slice chain. ``scan_in[17:16]`` and ``scan_out[17:16]`` are the top's own two
+chains. Chains 0 to 16 each hold 1,528 flip-flops and chain 17 holds 246;
+none inverts. In the RTL the scan outputs are 0, and the chains are stitched
 after placement. Chains shift on the rising edge of ``clk`` with ``scan_en`` at
 1. The ``ring_clk`` domain's flip-flops sit on chain 17 alone, clocked by
 ``ring_clk``; every other chain is clocked by ``clk``.

@@ -953,46 +953,124 @@ the same padding.
 Top scan chains
 ~~~~~~~~~~~~~~~
 
-The top's 2,720 ``clk`` flops form chain 16 and its 246 ``ring_clk`` flops
-chain 17. After global placement they are stitched by location, so that
-placement sees their wires. Once the tree is built, each chain keeps its
-flops and is stitched again leaf by leaf, by the same script as the slice's,
-with the flops of a leaf taken nearest first. The top is 466 um long, so its
-chains take the leaves in strips half a slice wide, 58.2 um, from west to
-east. One strip is centred on the block's middle, from 203.8 to 262.0 um,
-and holds the whole sensor and its halo, so a chain passes the sensor within
-one strip only. Within a strip the leaves follow the tree, so that each link
-between leaves joins two leaves with as much of the tree in common as the
-strip allows. A synchronizer's first stage never starts or ends a chain,
-since it would take the scan input or drive the scan output straight; such a
-flop at an end trades places with the nearest flop inside. Where the buffer
-that leads the old last flop to the scan output also drives a functional
-output, the buffer stays with that output and the scan output port moves to
-the new last flop.
+The block has 18 chains, one on each ``scan_in`` and ``scan_out`` pair. The
+top's 2,966 flops are shared out so that no chain on ``clk`` is much longer
+than another: 17 chains share the 25,976 flops on ``clk``, 1,528 each, and
+chain 17 keeps the top's 246 ``ring_clk`` flops alone, since the shift
+constraints relate neither clock to the other (design review, C7). Chain
+2k + j enters slice k's chain j at its ``scan_in[j]`` pin, leaves it at its
+``scan_out[j]`` pin and then passes a segment of the top's own ``clk`` flops
+before it reaches ``scan_out[2k + j]``. A segment holds 74 flops behind
+chain 0 of a slice (1,454 flops) and 75 behind chain 1 (1,453), and chain 16
+keeps the other 1,528 of the top's 2,720 ``clk`` flops.
 
-A link between leaves at the fast corner needs its data to come after the
-capture clock plus the capture flop's hold time (about 10 ps), the 8 ps
-uncertainty and the 10 ps repair margin, against the launching flop's
-clock-to-output and wire, about 20 ps. The timing takes the early and late
-derates off the two leaves' common part of the tree only, so two leaves
-whose paths part near the root differ by 5% of the whole latency either
-way, about 20 ps at the fast corner, even where their clocks arrive
-together. Ranking the leaves of a strip by arrival, latest first, therefore
-still left 59 links with delay cells in a trial layout, nearly all between
-leaves whose paths part near the root, while leaves taken in the tree's
-order left 13 (run binner_clock_tree). Chain 16's eight strips give seven
-links into a new strip, and chain 17's ten leaves lie along the west and
-east edges of the spine. Chain 16 is 2,720 flops long, so a pattern takes
-2,720 shift cycles at the top, and its load and unload overlap.
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 12 14 48
+
+   * - chain
+     - clock
+     - flops
+     - inverting
+     - parts from ``scan_in`` to ``scan_out``
+   * - 2k (k = 0 to 7)
+     - ``clk``
+     - 1,528
+     - no
+     - chain 0 of ``u_slice_k`` (1,454), then 74 top flops
+   * - 2k + 1 (k = 0 to 7)
+     - ``clk``
+     - 1,528
+     - no
+     - chain 1 of ``u_slice_k`` (1,453), then 75 top flops
+   * - 16
+     - ``clk``
+     - 1,528
+     - no
+     - 1,528 top flops
+   * - 17
+     - ``ring_clk``
+     - 246
+     - no
+     - 246 top flops
+
+Every scan flop shows its scan input inverted, so a chain inverts when it
+holds an odd number of flops. Chain 1 of a slice inverts alone, and its
+75-flop segment makes the whole chain even again. A pattern takes 1,528
+shift cycles, against 2,720 when chain 16 held every top flop on ``clk``.
+The table is kept as tests/cases/scan_chains_top.txt, against which the
+scan shift simulation checks every chain's length, clock, inversion and
+parts.
+
+The top's flops lie on the spine and in the centre channel between x = 87
+and 378 um, most of them at the halves' middles and at the centre, and none
+beside the outer slices (runs binner_clock_tree and binner_scan_balance).
+Segments are therefore taken where the flops are, nearest each slice pin.
+After the tree, chain 16 is first ordered over all 2,720 flops leaf by
+leaf, in strips of 58.2 um from west to east and within a strip in the
+tree's order, as before. Each segment is then cut out of that order as one
+run of consecutive flops, so that its links are links of that order. Runs
+are taken nearest first: of all runs of the right length that overlap no
+run already taken, the one whose first flop lies nearest its slice's
+``scan_out`` pin goes to that slice chain, until every slice chain has one.
+Chain 16 keeps the rest in the same order, joined across each gap, and its
+own last flop. A segment's first flop takes the slice pin's net, and its
+last flop drives the chain's scan output port, whose buffers from the slice
+pin are removed once they drive nothing. Chain 16's 1,528 flops span every
+strip, so its load and unload still overlap.
+
+A synchronizer's first stage never starts or ends a chain or a segment,
+since at a chain's end it would take the scan input or drive the scan output
+straight. A run whose first or last flop is such a stage is not taken, and
+chain 16 keeps its ends as the restitch set them. A flop that drives a
+functional output port on its own net never ends a segment, since the scan
+output port can't join that net. Where the buffer that leads chain 16's last
+flop to ``scan_out[16]`` also drives a functional output, the buffer stays
+with that output and the scan output moves to the new last flop, as before.
+
+Sixteen links now cross a slice's boundary outwards, from each slice's
+``scan_out[j]`` pin to its segment's first flop. Each starts at the last flop
+of the slice's chain. The slice's shift budget lets the pin change as soon
+as its port registers are clocked, at their mean arrival, and no later than
+3.0 ns after it. The ``scan_in[j]`` pins are still driven from the top's
+``scan_in`` ports, as before. At the fast corner the slice branch clocks the
+slices' port registers at the top registers' mean, about 220 ps, so a slice
+output may change at about 220 ps at its pin, and the first segment flop may
+be clocked as late as the spread allows, about 229 ps, plus 5% late derate
+on the branch below the common root, about 5 ps. With a hold time of at
+most 2 ps for SI, the 8 ps uncertainty and the flow's 10 ps margin, the
+data must come at about 254 ps, and the budget brings it at about 222 ps
+with the wire. Every such link can therefore need one delay cell of up to
+about 30 ps, which the hold on slice outputs after global route places (Top
+clock tree), 16 at most. The slice's real output comes later than its
+budget, after its own clock-to-output and wire of some 20 ps more, so the
+sign-off timing, which reads the slice's view, shows more margin than the
+budget check. In shift mode the links have the whole 10 ns period less the
+slice's 3.0 ns, and in the flow's functional timing, which leaves
+``scan_en`` free, they have 909 - 500 - 27 = 382 ps for at most 200 um of
+wire and a delay cell, some 100 ps at the slow corner. The sign-off's
+functional mode holds ``scan_en`` at 0, where the scan inputs are not
+timed. The port budget check judges the scan pins in shift mode in all
+eight positions, with the budgets of the slice's shift constraints.
+
+A segment's last flop drives its scan output port, at the middle of the
+south edge, across at most 280 um of the spine and the centre channel. At
+the slow corner the port's functional budget of 409 ps leaves
+909 - 409 - 27 = 473 ps after the mean arrival for the flop's clock to
+output and the buffered wire, some 170 ps. Its hold is met by the clock to
+output and the wire alone.
 
 Hold is repaired on the global routes with a margin of 10 ps, the flow's
 fast-corner hold on the routed top having come within 2 ps of sign-off's.
-Before this plan, 1,498 to 1,562 of the top's 1,746 to 1,863 hold buffers
-ended only at scan inputs, since the chains stitched by location crossed
-from one leaf to another at almost every column, and 248 to 301 ended at
-data inputs. With the chains taken leaf by leaf, the buffers left are those
-of the north inputs and of data paths, some 300 to 400 with the slices' port
-registers clocked later at the fast corner, and at most 50 on scan links.
+Links between leaves of one tree branch need no hold buffer, and those
+between leaves whose paths part near the root need one where the capture
+leaf comes later (Clock tree and scan review, C5). With chain 16 ordered
+leaf by leaf, 13 of the top's 288 hold buffers ended only at scan inputs in
+release 1.2 (run binner_clock_tree). Cutting 16 runs out of that order adds
+at most 16 joins across gaps in chain 16, and the 16 links from the slices'
+outputs, so at most 50 hold buffers may end only at scan inputs, and at most
+338 in all.
+
 Reset lengths
 ~~~~~~~~~~~~~
 
