@@ -458,3 +458,118 @@ orientations, the spine's extent, the root to half distance along the spine,
 the north inputs' hold sum at the new latency (42 ps required, about 12 ps
 short before repair), the count of flops in the two chains, and that no cell
 or bus wire of the plan enters the channel north of the spine.
+
+Scan balance review
+-------------------
+
+Release 1.3 shares the top's ``clk`` flops out over the slices' chains: each
+slice chain takes a segment of 74 or 75 top flops behind its ``scan_out``
+pin, cut as one run out of chain 16's order, so that chains 0 to 16 hold
+1,528 flops each. The plan, in the specification's Top scan chains section,
+the floorplan chapter's Scan chains section and the interface's Scan
+section, was reviewed with only the requirements and the plan, by working
+concrete cases through it: a segment beside the sensor's halo, the links into
+and out of a slice at both corners, the scan output moved off a shared
+buffer, chain 17, and a shift resumed after ``scan_en`` falls in mid-pattern.
+Eight faults were shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 29 20
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - S1
+     - The hold sum of the 16 links out of the slices was made at the fast
+       corner with the slices' port registers at the top's mean (they come
+       about 20 ps later there) and 5 ps of derate on a capture clock with
+       some 171 ps of tree below the common point. At the slow corner, where
+       the lead is exact and the hold on slice outputs sizes its cells, a
+       link needs up to 50 ps after the budget, 73 ps once the script's
+       early allowances are added, against the 30 ps planned.
+     - moderate
+     - Sums redone at both corners. The hold on slice outputs times the scan
+       inputs with the other endpoints and places one delay cell a round,
+       in up to three rounds, so a link can take one to three cells.
+     - ``make port-budgets`` in shift mode on the 16 ``scan_out`` pins in
+       all eight positions, least early margin at least +4.0 ps;
+       ``make cell-census-top``
+   * - S2
+     - The slice's shift constraints give every port 3.0 ns outside the
+       slice, and the top's ``scan_in`` ports also had 3.0 ns outside the
+       block, so each ``scan_in`` reached its slice pin late by the top's
+       wire, up to 364 um. The plan's text also read the 3.0 ns the other
+       way for the links out of the slices.
+     - moderate
+     - The top's shift constraints give ``scan_in[15:0]`` 2.5 ns outside
+       the block and keep 0.5 ns for the wire; the text states the split
+       for each direction.
+     - ``make port-budgets`` in shift mode on the 16 ``scan_in`` pins
+   * - S3
+     - The nearest run for an outer slice could take chain 16's first flop,
+       whose successor then begins chain 16 unchecked against the
+       synchronizer rule, or its last flop, which drives ``scan_out[16]``
+       and would drive two ports on one net.
+     - moderate
+     - Runs lie strictly inside chain 16's order, so chain 16 keeps the ends
+       that the restitch chose.
+     - ``make scan-sim-top`` traces chain 16 at 1,528 flops from
+       ``scan_in[16]`` to ``scan_out[16]``
+   * - S4
+     - The hold buffer limit of 338 was summed as 288 plus 50, counting
+       release 1.2's 13 scan buffers twice, and it counted one buffer a
+       link where a link can need more.
+     - minor
+     - The limits are stated as targets, release 1.2's 288 and 50 more in
+       all and 50 ending only at scan inputs, with the expected count of
+       each kind beside them.
+     - ``make cell-census-top``
+   * - S5
+     - With ``scan_en`` at 0, a segment's last flop drives ``scan_out`` from
+       a functional register, while the RTL gives 0, so an equivalence
+       check that compares the scan outputs fails on the routed top.
+     - minor
+     - Every ``scan_out`` port is listed as rewired after synthesis, with
+       ``scan_en`` held at 0, so the equivalence check and the netlist runs
+       of the testbench leave them out; the testbench checks no scan
+       output.
+     - sign-off's equivalence and gate-level runs of the routed top
+   * - S6
+     - A test that lowers ``scan_en`` in mid-pattern for a capture and
+       raises it again with the clocks running is timed by no mode; its
+       latest load is some 360 um and the slice's own tree away, so a slice
+       and its segment could take the change on different edges.
+     - minor
+     - The interface states the sequence: ``scan_en`` changes only while
+       both clocks are stopped low, at least 10 ns before the next rising
+       edge; the latest load needs about 1.35 ns at the slow corner.
+     - none: the shift simulation runs no capture cycle, which is listed
+       as a weakness
+   * - S7
+     - A pattern generator needs each flop's place in its chain, and the
+       chain table gives only parts and counts.
+     - minor
+     - The hand-off holds the chains in shift order as traced on the
+       routed netlists, the top's and the slice's.
+     - ``make handoff-check``, which requires both files
+   * - S8
+     - Small figures: a link out of a slice has the top's side of an output
+       budget, 473 ps, not 382; the slice's ``scan_out[0]`` leaves 238 ps
+       after its clock pin at the slow corner; the slices' chain pins stand
+       0.2 to 0.6 and 92.2 to 92.6 um from their west edges; a segment's
+       last flop can be 282 um from its port; the integration chapter still
+       gave the old chains.
+     - minor
+     - Corrected in the specification, the floorplan and integration
+       chapters.
+     - none needed
+
+Checked and found consistent: the counts (8 x 2,907 + 2,720 = 25,976 =
+17 x 1,528) and every chain's inversion, a segment beside the sensor's halo
+(at most 10.8 um of detour round its east side, no cell in the halo and no
+wire over the sensor), the hold and setup of a segment's last flop to its
+port, the links' setup in shift mode, chain 17 untouched on ``ring_clk``
+alone, and some 30 uW of functional power for the longer scan wires.

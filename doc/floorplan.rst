@@ -805,8 +805,8 @@ inside. The buffers of the old links are removed.
 ``flow/binner/scan_segments.tcl`` then cuts a segment for each slice chain
 out of chain 16 as one run of its order, 74 flops behind a slice's
 ``scan_out[0]`` pin and 75 behind ``scan_out[1]`` (``SCAN_SEGMENT_FLOPS``),
-nearest first by the distance from the pin to the run's first flop
-(specification, Top scan chains). The segment's first flop takes the slice
+nearest first by the distance from the pin to the run's first flop, and
+never at either end of chain 16 (specification, Top scan chains). The segment's first flop takes the slice
 pin's net and its last flop drives the chain's scan output port, and the
 buffers that led the slice pin to the port are removed. Chain 16 keeps the
 other 1,528 flops in its order.
@@ -832,8 +832,8 @@ other 1,528 flops in its order.
      - 246
      - the top's flops on ``ring_clk``
 
-The slices' chain pins stand on the edges that face the spine, chain 0's at
-4.2 to 4.7 um and chain 1's at 96.3 to 96.7 um from each slice's west edge.
+The slices' chain pins stand on the edges that face the spine, chain 0's
+0.2 to 0.6 um and chain 1's 92.2 to 92.6 um from each slice's west edge.
 No top flop stands beside the outer slices, so their chains reach their
 segments along the spine, and the segments of the two middle columns' inner
 chains stand around the sensor's halo, which their wires pass round.

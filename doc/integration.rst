@@ -286,10 +286,14 @@ register.
      - ``clk``
      - 500 ps
      - 3.0 ns
-   * - ``scan_en``, ``scan_in[16:0]``, ``scan_out[16:0]``
+   * - ``scan_en``, ``scan_in[16]``, ``scan_out[16:0]``
      - ``clk``
      - 409 ps
      - 3.0 ns
+   * - ``scan_in[15:0]``, into the slices' chains
+     - ``clk``
+     - 409 ps
+     - 2.5 ns
    * - ring ``ring_in_*``, ``ring_out_*``, ``scan_in[17]``, ``scan_out[17]``
      - ``ring_clk``
      - 2.0 ns
@@ -328,8 +332,8 @@ spine, counted from the mean clock arrival at each level's registers.
      - 500 ps to the spine register
    * - every port in ``shift``
      - 3.0 ns of 10 ns
-     -
-     -
+     - 7.0 ns
+     - 3.0 ns; 0.5 ns of the wire from ``scan_in`` to the slice's pin
 
 In the flat design of both levels every slice port meets its budget in all
 eight positions at both corners (``make port-budgets``, run release_1_1).
@@ -407,48 +411,54 @@ overlap in any way.
 Scan
 ----
 
-The block has 18 scan chains, stitched after placement, so their lengths are
-known only from a placed design. Every chain shifts on the rising edge of its
-own clock, no chain mixes clocks, and none starts or ends on a
-synchronizer's first stage.
+The block has 18 scan chains, stitched after placement and again after the
+clock tree. Every chain shifts on the rising edge of its own clock, no chain
+mixes clocks, and none starts or ends on a synchronizer's first stage.
+Chains 0 to 15 each pass one chain of a slice and then a segment of the
+top's own flops, so that every chain on ``clk`` holds 1,528 flops and a
+pattern takes 1,528 shift cycles.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 14 40 28
+   :widths: 16 12 50 22
 
    * - chain
      - clock
-     - flip-flops
+     - parts from ``scan_in`` to ``scan_out``
      - length
    * - 2k (k = 0 to 7)
      - ``clk``
-     - chain 0 of ``u_slice_k``
-     - 1,454
+     - chain 0 of ``u_slice_k`` (1,454), then 74 of the top's flops
+     - 1,528
    * - 2k + 1 (k = 0 to 7)
      - ``clk``
-     - chain 1 of ``u_slice_k``
-     - 1,453, inverting
+     - chain 1 of ``u_slice_k`` (1,453), then 75 of the top's flops
+     - 1,528
    * - 16
      - ``clk``
-     - the top's ``clk`` domain
-     - 2,720
+     - 1,528 of the top's flops
+     - 1,528
    * - 17
      - ``ring_clk``
-     - the top's ``ring_clk`` domain, alone on this chain
+     - the top's 246 ``ring_clk`` flops, alone on this chain
      - 246
 
-An inverting chain delivers at ``scan_out`` the complement of the bit shifted
-in. ``make scan-sim-top`` traced these lengths and inversions on the routed
-netlist of run closure and shifted every chain without a mismatch.
+No chain inverts: every scan flop shows its scan input inverted, and every
+chain holds an even number of flops. The hand-off's binner_scan_chains.txt
+gives each chain's flops in shift order, from the flop nearest ``scan_in``,
+with each slice chain as one part, and bin_slice_scan_chains.txt gives the
+slice's two chains in the same way. Both were traced on the routed netlists
+by ``make scan-sim-top`` and ``make scan-sim-slice``.
 
 In ``func`` ``scan_en`` is held at 0. To shift, ``scan_en`` is set to 1 and
 both clocks run at 10 ns on their own ports. The clock gates are then held
 open by their test inputs, and every flip-flop takes its scan input. Neither
 mode times a change of ``scan_en``, since the functional constraints hold it
-at 0 and the shift constraints at 1, so it should be changed only while both
-clocks are stopped. The shift simulation holds both resets high and every
-other input at 0, and shifts a pattern 128 bits longer than the longest chain
-through all 18 chains at once.
+at 0 and the shift constraints at 1, so it is changed only while both clocks
+are stopped low, at least 10 ns before the next rising edge (interface
+chapter, Scan). The shift simulation holds both resets high and every other
+input at 0, and shifts a pattern 128 bits longer than the longest chain
+through all 18 chains at once. It runs no capture cycle.
 
 Sensor
 ------

@@ -431,6 +431,15 @@ after placement. Chains shift on the rising edge of ``clk`` with ``scan_en`` at
 1. The ``ring_clk`` domain's flip-flops sit on chain 17 alone, clocked by
 ``ring_clk``; every other chain is clocked by ``clk``.
 
+A test loads a pattern by shifting 1,528 cycles with ``scan_en`` at 1,
+captures with ``scan_en`` at 0 and one or more rising edges, and unloads
+while the next pattern is shifted in. ``scan_en`` is changed only while both
+clocks are stopped low, at least one shift period (10 ns) before the next
+rising edge of either, since neither mode times it. At the slow corner its
+latest load, ``u_slice_5``'s ``scan_en`` pin with the slice's own tree
+behind it, needs it about 1.35 ns before the edge (run
+binner_scan_balance).
+
 Arbitration and ordering
 ------------------------
 

@@ -1000,7 +1000,10 @@ holds an odd number of flops. Chain 1 of a slice inverts alone, and its
 shift cycles, against 2,720 when chain 16 held every top flop on ``clk``.
 The table is kept as tests/cases/scan_chains_top.txt, against which the
 scan shift simulation checks every chain's length, clock, inversion and
-parts.
+parts. A pattern generator also needs each flop's place in its chain, which
+the layouts decide: the hand-off holds the chains in shift order as the
+simulation traced them on the routed netlists, the top's with each slice
+chain as one part and the slice's own.
 
 The top's flops lie on the spine and in the centre channel between x = 87
 and 378 um, most of them at the halves' middles and at the centre, and none
@@ -1010,11 +1013,12 @@ After the tree, chain 16 is first ordered over all 2,720 flops leaf by
 leaf, in strips of 58.2 um from west to east and within a strip in the
 tree's order, as before. Each segment is then cut out of that order as one
 run of consecutive flops, so that its links are links of that order. Runs
-are taken nearest first: of all runs of the right length that overlap no
-run already taken, the one whose first flop lies nearest its slice's
-``scan_out`` pin goes to that slice chain, until every slice chain has one.
-Chain 16 keeps the rest in the same order, joined across each gap, and its
-own last flop. A segment's first flop takes the slice pin's net, and its
+lie strictly inside that order, so that chain 16 keeps the first and last
+flops that the restitch chose, and are taken nearest first: of all runs of
+the right length that overlap no run already taken, the one whose first flop
+lies nearest its slice's ``scan_out`` pin goes to that slice chain, until
+every slice chain has one. Chain 16 keeps the rest in the same order, joined
+across each gap. A segment's first flop takes the slice pin's net, and its
 last flop drives the chain's scan output port, whose buffers from the slice
 pin are removed once they drive nothing. Chain 16's 1,528 flops span every
 strip, so its load and unload still overlap.
@@ -1030,46 +1034,63 @@ with that output and the scan output moves to the new last flop, as before.
 
 Sixteen links now cross a slice's boundary outwards, from each slice's
 ``scan_out[j]`` pin to its segment's first flop. Each starts at the last flop
-of the slice's chain. The slice's shift budget lets the pin change as soon
-as its port registers are clocked, at their mean arrival, and no later than
-3.0 ns after it. The ``scan_in[j]`` pins are still driven from the top's
-``scan_in`` ports, as before. At the fast corner the slice branch clocks the
-slices' port registers at the top registers' mean, about 220 ps, so a slice
-output may change at about 220 ps at its pin, and the first segment flop may
-be clocked as late as the spread allows, about 229 ps, plus 5% late derate
-on the branch below the common root, about 5 ps. With a hold time of at
-most 2 ps for SI, the 8 ps uncertainty and the flow's 10 ps margin, the
-data must come at about 254 ps, and the budget brings it at about 222 ps
-with the wire. Every such link can therefore need one delay cell of up to
-about 30 ps, which the hold on slice outputs after global route places (Top
-clock tree), 16 at most. The slice's real output comes later than its
-budget, after its own clock-to-output and wire of some 20 ps more, so the
-sign-off timing, which reads the slice's view, shows more margin than the
-budget check. In shift mode the links have the whole 10 ns period less the
-slice's 3.0 ns, and in the flow's functional timing, which leaves
-``scan_en`` free, they have 909 - 500 - 27 = 382 ps for at most 200 um of
-wire and a delay cell, some 100 ps at the slow corner. The sign-off's
-functional mode holds ``scan_en`` at 0, where the scan inputs are not
-timed. The port budget check judges the scan pins in shift mode in all
-eight positions, with the budgets of the slice's shift constraints.
+of the slice's chain, and the slice's budget lets the pin change as soon as
+the slice's port registers are clocked, at their mean arrival. At the slow
+corner the slice branch clocks those registers at the top registers' mean,
+438.4 ps in release 1.2, and a capture flop may be clocked as late as
+448.8 ps, plus 5% late derate on the 400 ps of the register tree below the
+descent, 20 ps. With a hold time of at most 2 ps for SI, the 8 ps
+uncertainty and the flow's 10 ps margin, the data must come 50 ps after the
+budget lets it change. The hold on slice outputs after global route (Top
+clock tree) takes the budget 5% early on the pin's clock and on the slice's
+port arrival and 4 ps earlier, 23 ps more, so a link can need up to 73 ps at
+the slow corner. At the fast corner the slices' port registers come about
+20 ps after the top's mean, at about 237 ps, against a capture as late as
+229 ps plus 10 ps of derate, so a link needs up to about 22 ps there. The
+hold on slice outputs times the scan inputs among its endpoints and places
+one delay cell a round before each one still reached too early, sized to the
+shortfall at the slow corner, in up to three rounds, so each link gets one
+to three cells. The slice's real output comes after its own clock to output
+and wire (238 ps after its clock pin at the slow corner for ``scan_out[0]``,
+against a port arrival of 173.0 ps; floorplan chapter, Port budgets), so
+sign-off, which reads the slice's view, shows more margin on these links than
+the budget check.
+
+In shift mode the slice's constraints give every port 3.0 ns of the 10 ns
+period outside the slice. A link out of a slice therefore has 3.0 ns from the
+slice pin to its capture, and a slice's ``scan_in[j]`` pin must be reached
+within 3.0 ns of the mean arrival. Its ``scan_in`` port passes the top
+without a register, across as much as 364 um of the centre channel and the
+spine, so the top's shift constraints give those 16 ports 2.5 ns outside the
+block and keep 0.5 ns for the wire. In the flow's functional timing, which
+leaves ``scan_en`` free, a link out of a slice has the top's side of an
+output's budget, 500 - 27 = 473 ps, for at most 200 um of wire and its delay
+cells, some 170 ps at the slow corner. Sign-off's functional mode holds
+``scan_en`` at 0, where the scan inputs are not timed. The port budget check
+judges every slice's scan pins in shift mode in all eight positions, with
+the budgets of the slice's shift constraints, and its other pins in the
+functional mode.
 
 A segment's last flop drives its scan output port, at the middle of the
-south edge, across at most 280 um of the spine and the centre channel. At
+south edge, across at most 282 um of the spine and the centre channel. At
 the slow corner the port's functional budget of 409 ps leaves
 909 - 409 - 27 = 473 ps after the mean arrival for the flop's clock to
 output and the buffered wire, some 170 ps. Its hold is met by the clock to
-output and the wire alone.
+output and the wire alone. The scan outputs now differ from the RTL, where
+they are 0, so the equivalence check and the netlist runs of the testbench
+hold ``scan_en`` at 0 and leave every ``scan_out`` port out of the compare.
+The testbench does not check ``scan_out``.
 
 Hold is repaired on the global routes with a margin of 10 ps, the flow's
 fast-corner hold on the routed top having come within 2 ps of sign-off's.
 Links between leaves of one tree branch need no hold buffer, and those
 between leaves whose paths part near the root need one where the capture
-leaf comes later (Clock tree and scan review, C5). With chain 16 ordered
-leaf by leaf, 13 of the top's 288 hold buffers ended only at scan inputs in
-release 1.2 (run binner_clock_tree). Cutting 16 runs out of that order adds
-at most 16 joins across gaps in chain 16, and the 16 links from the slices'
-outputs, so at most 50 hold buffers may end only at scan inputs, and at most
-338 in all.
+leaf comes later (Clock tree and scan review, C5). In release 1.2, 288 hold
+buffers stood at the top, 275 on data paths and 13 ending only at scan
+inputs (run binner_clock_tree). Cutting the runs adds up to 16 joins across
+gaps in chain 16 and the 16 links out of the slices, each of which can take
+one to three cells, so the limits are set at 50 hold buffers ending only at
+scan inputs and 338 in all, release 1.2's count and 50 more.
 
 Reset lengths
 ~~~~~~~~~~~~~
