@@ -504,10 +504,13 @@ Eight faults were shown.
        wire, up to 364 um. The plan's text also read the 3.0 ns the other
        way for the links out of the slices.
      - moderate
-     - The top's shift constraints give ``scan_in[15:0]`` 2.5 ns outside
-       the block and keep 0.5 ns for the wire; the text states the split
-       for each direction.
-     - ``make port-budgets`` in shift mode on the 16 ``scan_in`` pins
+     - The specification's budgets give every port of both levels 3.0 ns
+       in shift mode, so the top's wire on these 16 feedthroughs can't be
+       fitted into either; their late side is judged across both levels by
+       flat timing in shift mode, and the budget check judges their early
+       side. The text states the split for each direction.
+     - ``make flat-timing`` in shift mode; ``make port-budgets`` in shift
+       mode on the early side of the 16 ``scan_in`` pins
    * - S3
      - The nearest run for an outer slice could take chain 16's first flop,
        whose successor then begins chain 16 unchecked against the

@@ -286,14 +286,10 @@ register.
      - ``clk``
      - 500 ps
      - 3.0 ns
-   * - ``scan_en``, ``scan_in[16]``, ``scan_out[16:0]``
+   * - ``scan_en``, ``scan_in[16:0]``, ``scan_out[16:0]``
      - ``clk``
      - 409 ps
      - 3.0 ns
-   * - ``scan_in[15:0]``, into the slices' chains
-     - ``clk``
-     - 409 ps
-     - 2.5 ns
    * - ring ``ring_in_*``, ``ring_out_*``, ``scan_in[17]``, ``scan_out[17]``
      - ``ring_clk``
      - 2.0 ns
@@ -333,7 +329,7 @@ spine, counted from the mean clock arrival at each level's registers.
    * - every port in ``shift``
      - 3.0 ns of 10 ns
      - 7.0 ns
-     - 3.0 ns; 0.5 ns of the wire from ``scan_in`` to the slice's pin
+     - 3.0 ns
 
 In the flat design of both levels every slice port meets its budget in all
 eight positions at both corners (``make port-budgets``, run release_1_1).

@@ -1056,13 +1056,15 @@ against a port arrival of 173.0 ps; floorplan chapter, Port budgets), so
 sign-off, which reads the slice's view, shows more margin on these links than
 the budget check.
 
-In shift mode the slice's constraints give every port 3.0 ns of the 10 ns
-period outside the slice. A link out of a slice therefore has 3.0 ns from the
-slice pin to its capture, and a slice's ``scan_in[j]`` pin must be reached
-within 3.0 ns of the mean arrival. Its ``scan_in`` port passes the top
-without a register, across as much as 364 um of the centre channel and the
-spine, so the top's shift constraints give those 16 ports 2.5 ns outside the
-block and keep 0.5 ns for the wire. In the flow's functional timing, which
+In shift mode the specification's budgets give every port of both levels
+3.0 ns of the 10 ns period outside it. A link out of a slice therefore has
+3.0 ns from the slice pin to its capture. A slice's ``scan_in[j]`` pin is fed
+from its ``scan_in`` port through the top's wire alone, across as much as
+364 um of the centre channel and the spine, and that wire falls outside both
+levels' 3.0 ns, so the late side of those 16 paths can't be split between
+the levels. It is judged across both levels by flat timing in shift mode,
+where the slice's own side has 7.0 ns, and the port budget check judges their
+early side only. In the flow's functional timing, which
 leaves ``scan_en`` free, a link out of a slice has the top's side of an
 output's budget, 500 - 27 = 473 ps, for at most 200 um of wire and its delay
 cells, some 170 ps at the slow corner. Sign-off's functional mode holds
