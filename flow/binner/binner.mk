@@ -92,7 +92,8 @@ TOP_PLACE_HASH := $(call content_hash,$(addprefix flow/binner/,scan_stitch.tcl r
 TOP_PLACE := $(call stamp,$(TOP_STAMPS),place,$(TOP_PLACE_HASH))
 
 # clock trees, with timing repaired against them
-TOP_CTS_HASH := $(call content_hash,$(addprefix flow/binner/,pre_cts.tcl clock_tree.tcl post_cts.tcl) \
+TOP_CTS_HASH := $(call content_hash,$(addprefix flow/binner/,pre_cts.tcl clock_tree.tcl post_cts.tcl scan_segments.tcl \
+  placed_netlist.tcl) \
   $(addprefix flow/common/,scan_restitch.tcl report_stage.tcl) $(wildcard $(SLICE_VIEWS)/bin_slice_port_arrival.txt),$(TOP_PLACE_HASH))
 TOP_CTS := $(call stamp,$(TOP_STAMPS),cts,$(TOP_CTS_HASH))
 
@@ -162,6 +163,7 @@ $(TOP_CTS): | $(TOP_PLACE)
 	$(call clear_stamps,$(TOP_STAMPS),cts)
 	$(call top_layout,do-cts)
 	mkdir -p $(TOP_BUILD)/cts
+	ODB=$(TOP_ORFS)/4_cts.odb OUT=$(TOP_BUILD)/cts $(call pnr_script,flow/binner/placed_netlist.tcl,$(TOP_BUILD)/cts/def.log)
 	$(call top_timing,4_cts,placement,cts)
 	touch $@
 

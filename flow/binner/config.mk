@@ -59,6 +59,9 @@ export SCAN_CHAINS = clk:scan_in[16]:scan_out[16] ring_clk:scan_in[17]:scan_out[
 # a strip in the tree's order
 export SCAN_CHAIN_STRIP = 58.2
 export SCAN_CHAIN_ORDER = tree
+# each slice chain, 1,454 flops on scan_in[0] and 1,453 on scan_in[1], takes
+# this many of the top's clk flops behind it, which leaves 1,528 on chain 16
+export SCAN_SEGMENT_FLOPS = 74 75
 export POST_DETAIL_PLACE_TCL = flow/binner/repair_placed.tcl
 export SKIP_REPORT_METRICS = 1
 export SETUP_SLACK_MARGIN = 15

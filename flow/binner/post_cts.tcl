@@ -7,6 +7,7 @@ read_sdc $::env(TIMING_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 source [file join [file dirname [info script]] .. common scan_restitch.tcl]
+source [file join [file dirname [info script]] scan_segments.tcl]
 
 # scan_en for hold only
 # Sign-off holds scan_en at 0 in the functional mode and gives it 10 ns in

@@ -9,7 +9,8 @@
 # path reaches too early gets a delay cell before its data pin. Hold timing
 # takes the slice pin's clock and this delay 5% early, where the budgets
 # count from the mean, so both are given back in the delay. The 4 ps of early
-# margin that the budgets keep at the fast corner are asked for at both.
+# margin that the budgets keep at the fast corner are asked for at both. The scan
+# outputs count too, since each leads to the scan input of a top flop.
 # Given to the stage's own hold repair, the same delays took six and more
 # hold buffers for each register, 771 to 1,206 in all.
 set block [ord::get_db_block]
@@ -60,7 +61,7 @@ foreach corner {slow fast} {
     puts $file "(CELL\n (CELLTYPE \"bin_slice\")\n (INSTANCE [$inst getName])\n (DELAY\n  (ABSOLUTE"
     foreach iterm [$inst getITerms] {
       set name [[$iterm getMTerm] getName]
-      if {[$iterm getIoType] ne "OUTPUT" || [string match scan_* $name] || [$iterm getNet] eq "NULL"} continue
+      if {[$iterm getIoType] ne "OUTPUT" || [$iterm getNet] eq "NULL"} continue
       puts $file "   (IOPATH (posedge clk) $name (${earliest}::) (${earliest}::))"
     }
     puts $file "  )\n )\n)"
@@ -74,7 +75,6 @@ foreach corner {slow fast} {
 # one delay cell a round before each data pin still too early, sized to the
 # shortfall at the slow corner, where the cells are slowest
 set outputs [get_pins -of_objects [get_cells -filter "ref_name == bin_slice" *] -filter "direction == output"]
-set outputs [lmap pin $outputs {expr {[string match scan_* [get_property $pin lib_pin_name]] ? [continue] : $pin}}]
 set delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set added 0
 for {set round 1} {$round <= 3} {incr round} {
