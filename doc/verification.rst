@@ -239,8 +239,14 @@ tb/pending, the project's one list of open items, with its figure.
        where the chain inverts. The cells are modelled from their Liberty
        functions and the memories from their models, all starting unknown.
        ``make scan-sim-slice`` takes the placed and the routed slice, and
-       ``make scan-sim-top`` takes the top's newest netlist or placed DEF with
-       the routed slice inside, where chain 17 must be on ``ring_clk`` alone.
+       ``make scan-sim-top`` takes the top's placed DEF written after the
+       clock tree, where its chains take their last form, and its routed
+       netlist, each with the routed slice inside, where chain 17 must be on
+       ``ring_clk`` alone.
+       There each chain must also match the planned chain table of the test
+       cases in its clock, its length, its inversion and its parts in order,
+       a slice's own chain or a run of the top's flops, each with its size.
+       A chain off the plan fails the check and is still shifted.
    * - four-state reset simulation
      - ``make reset-sim`` runs test=reset_alone and test=reset_cross with
        seeds 1 and 2 in four states, from unknown flip-flops and memories.
@@ -266,9 +272,18 @@ tb/pending, the project's one list of open items, with its figure.
        reach the first cells inside the slice between 0 and 409 ps after it,
        and an output must leave the slice's driver 500 ps before the capture
        and not change before the mean arrival. The whole boundary net counts
-       on the top's side. The check reports the worst margin of each slice
-       and of each group of pins, in all eight positions, and fails on any
-       negative margin.
+       on the top's side. The scan inputs and outputs are held to these
+       budgets too, since the chains' links are timed at the functional
+       clock as well, and again in the shift mode, where the chains run, to
+       the slice's shift budgets: 3.0 ns each way of the 10 ns shift clock
+       and no change before the mean arrival, counted from the same
+       port-register mean, which the shift sessions must find again to the
+       tenth of a picosecond. A slice's scan input is fed from a top port
+       through wire alone, and both levels' budgets give it the same time
+       outside, so only its early side is judged; its late side is printed
+       and left to flat timing. The check reports the
+       worst margin of each slice and of each group of pins, in all eight
+       positions, and fails on any negative margin.
    * - floorplan check
      - utilization, keep-outs, pin sides, macro orientation, scan chains and
        routing layers of the placed design and the flow's settings (in CI)
@@ -313,6 +328,14 @@ straight from the pin. Flat timing failed on a copy of the top's slow
 parasitics with the net from ``u_slice_5``'s ``list_valid`` pin scaled up 300
 times, at -279.9 ps. The port budget check passed with every budget loosened
 by 100 ps, and failed with every budget tightened by 300 ps.
+
+``make scan-fault-top SCAN_FAULT=broken_link`` or ``wrong_length`` plants a
+fault in a copy of the top's netlist, in the top flops behind the first slice
+chain that has them, or on a chain of top flops alone while none has, and
+passes only when the top's scan check fails on it. ``broken_link`` ties one
+flop's scan input to 0, which cuts the chain. ``wrong_length`` bypasses one
+flop, which leaves a chain one flop short that still shifts, so only the
+planned table catches it. Sign-off plants both as its own faults.
 
 Latest results
 ~~~~~~~~~~~~~~

@@ -23,13 +23,14 @@ SENSOR_LIB_typical := droop_temp_sensor_TT.lib
 SENSOR_LIB_fast := droop_temp_sensor_FF.lib
 
 HANDOFF_TOP := binner.gds binner.lef $(VIEW_CORNERS:%=binner_%.lib) binner.v \
-  $(EXTRACT_CORNERS:%=binner_%.spef) binner_func.sdc binner_shift.sdc
+  $(EXTRACT_CORNERS:%=binner_%.spef) binner_func.sdc binner_shift.sdc binner_scan_chains.txt
 HANDOFF_SLICE := bin_slice.lef $(VIEW_CORNERS:%=bin_slice_%.lib) bin_slice.v \
-  $(EXTRACT_CORNERS:%=bin_slice_%.spef) bin_slice_func.sdc bin_slice_shift.sdc bin_slice_budgets.sdc
+  $(EXTRACT_CORNERS:%=bin_slice_%.spef) bin_slice_func.sdc bin_slice_shift.sdc bin_slice_budgets.sdc \
+  bin_slice_scan_chains.txt
 HANDOFF_SENSOR := droop_temp_sensor.lef $(foreach corner,$(VIEW_CORNERS),$(SENSOR_LIB_$(corner))) \
   droop_temp_sensor_model.sv
 HANDOFF_FLAT_LOGS := $(foreach corner,SS FF,$(foreach mode,func shift,timing_$(corner)_$(mode)))
-HANDOFF_BUDGET_LOGS := budgets_SS budgets_FF
+HANDOFF_BUDGET_LOGS := budgets_SS budgets_FF budgets_SS_shift budgets_FF_shift
 HANDOFF_CHECKS := signed_off.txt flat_timing.txt $(HANDOFF_FLAT_LOGS:timing_%=flat_timing_%.log) \
   port_budgets.txt $(HANDOFF_BUDGET_LOGS:budgets_%=port_budgets_%.log) sensor_ir.txt \
   $(foreach net,VDD VSS,binner_ir_$(net).log binner_ir_$(net).png bin_slice_ir_$(net).log)
@@ -146,6 +147,14 @@ $(HANDOFF)/bin_slice_budgets.sdc: $(HANDOFF)/bin_slice.v constraints/bin_slice_f
 	  sta -no_init -no_splash -threads 1 -exit scripts/slice_budgets.tcl > $(HANDOFF_WORK)/slice_budgets.log 2>&1 \
 	  || { grep -h "^slice_budgets\|Error" $(HANDOFF_WORK)/slice_budgets.log; exit 1; }
 	grep -h "^slice_budgets" $(HANDOFF_WORK)/slice_budgets.log
+
+# each chain's flops in shift order, as the scan shift simulation traced
+# them on the routed netlists; the top's list names a slice chain as one part
+$(HANDOFF)/binner_scan_chains.txt: $(CHECKS_BUILD)/scan_top_final/chains.txt
+	mkdir -p $(HANDOFF) && cp $< $@
+
+$(HANDOFF)/bin_slice_scan_chains.txt: $(CHECKS_BUILD)/scan_slice_final/chains.txt
+	mkdir -p $(HANDOFF) && cp $< $@
 
 # sensor: its own views and bench model
 $(addprefix $(HANDOFF)/,$(HANDOFF_SENSOR)): $(HANDOFF)/%: macros/%

@@ -1,5 +1,7 @@
 source [file join [file dirname [info script]] flat_design.tcl]
 set corner $::env(CORNER)
+set mode $::env(MODE)
+set judged $::env(PINS)
 set input_budget $::env(INPUT_BUDGET)
 set output_budget $::env(OUTPUT_BUDGET)
 set input_hold $::env(INPUT_HOLD)
@@ -7,6 +9,10 @@ set output_hold $::env(OUTPUT_HOLD)
 set setup_uncertainty $::env(SETUP_UNCERTAINTY)
 set hold_uncertainty $::env(HOLD_UNCERTAINTY)
 set period [get_property [get_clocks clk] period]
+if {$judged ni {functional scan}} {
+  error "port-budgets: PINS is $judged, not functional or scan"
+}
+set label [expr {$mode eq "func" ? $corner : "$corner $mode"}]
 
 proc group {port} {
   switch -glob -- $port {
@@ -16,6 +22,7 @@ proc group {port} {
     ret_grant* { return ret_grant* }
     list_* { return list_* }
     grid_* { return grid_* }
+    scan_* { return scan_* }
   }
   return $port
 }
@@ -38,12 +45,60 @@ proc finite {values} {
   lmap value $values { if {![string is double -strict $value]} continue; set value }
 }
 
-# the pins under budget: every slice port but the clock and the scan ports;
+# the functional pins: every slice port but the clock and the scan ports;
 # slice_id is tied at the top and carries no arrival
-proc budgeted {slice} {
+proc functional {slice} {
   lmap pin [get_pins $slice/*] {
     set port [get_property $pin lib_pin_name]
     if {$port eq "clk" || [string match scan_* $port] || [string match slice_id* $port]} continue
+    set pin
+  }
+}
+
+# the chains' data pins; scan_en is held constant in either mode
+proc scan {slice} {
+  lmap pin [get_pins $slice/*] {
+    set port [get_property $pin lib_pin_name]
+    if {![string match scan_in* $port] && ![string match scan_out* $port]} continue
+    set pin
+  }
+}
+
+# the loads of each input and the drivers of each output inside the slice
+proc boundary {pins} {
+  set found {loads {} drivers {}}
+  foreach pin $pins {
+    set port [get_property $pin lib_pin_name]
+    set leaves [inside $pin]
+    if {![llength $leaves]} {
+      puts "port-budgets: $::label [get_full_name $pin] is unconnected inside the slice"
+    } elseif {[get_property $pin direction] eq "input"} {
+      dict set found loads $port $leaves
+    } else {
+      dict set found drivers $port $leaves
+    }
+  }
+  return $found
+}
+
+# the clock pins of the slice's registers that the boundary's inputs reach
+# and its outputs come from
+proc behind {slice ends} {
+  set loads [concat {*}[dict values [dict get $ends loads]]]
+  set drivers [concat {*}[dict values [dict get $ends drivers]]]
+  set cells {}
+  if {[llength $loads]} {
+    foreach pin [get_fanout -from $loads -endpoints_only -flat] {
+      dict set cells [get_full_name [get_cells -of_objects $pin]] 1
+    }
+  }
+  if {[llength $drivers]} {
+    foreach pin [get_fanin -to $drivers -startpoints_only -flat] {
+      dict set cells [get_full_name [get_cells -of_objects $pin]] 1
+    }
+  }
+  lmap pin [dict get $::registers $slice] {
+    if {![dict exists $cells [get_full_name [get_cells -of_objects $pin]]]} continue
     set pin
   }
 }
@@ -56,38 +111,38 @@ set failed 0
 set registers [registers]
 set top_mean [mean [clock_arrivals [dict get $registers top]]]
 foreach slice $slices {
-  set loads {}
-  set drivers {}
-  foreach pin [budgeted $slice] {
-    set port [get_property $pin lib_pin_name]
-    set leaves [inside $pin]
-    if {![llength $leaves]} {
-      puts "port-budgets: $corner $slice/$port is unconnected inside the slice"
-    } elseif {[get_property $pin direction] eq "input"} {
-      dict set loads $port $leaves
-    } else {
-      dict set drivers $port $leaves
-    }
-  }
+  set ports [boundary [functional $slice]]
 
   # the port registers and the mean of their clock arrivals
-  set ports {}
-  foreach pin [get_fanout -from [concat {*}[dict values $loads]] -endpoints_only -flat] {
-    dict set ports [get_full_name [get_cells -of_objects $pin]] 1
-  }
-  foreach pin [get_fanin -to [concat {*}[dict values $drivers]] -startpoints_only -flat] {
-    dict set ports [get_full_name [get_cells -of_objects $pin]] 1
-  }
-  set clock_pins [lmap pin [dict get $registers $slice] {
-    if {![dict exists $ports [get_full_name [get_cells -of_objects $pin]]]} continue
-    set pin
-  }]
+  set clock_pins [behind $slice $ports]
   set arrivals [clock_arrivals $clock_pins]
   set mean [mean $arrivals]
   set all_mean [mean [clock_arrivals [dict get $registers $slice]]]
   puts [format "port-budgets: %s %s %d port registers clocked %.1f to %.1f ps, mean %.1f, %+.1f from all its registers' and %+.1f from the top's" \
-    $corner $slice [llength $clock_pins] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
+    $label $slice [llength $clock_pins] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
     $mean [expr {$mean - $all_mean}] [expr {$mean - $top_mean}]]
+
+  # The scan pins count from the same mean as the functional pins, so that
+  # both modes hold the slice to one reference; the registers at the ends of
+  # its chains are too few to set one and are only shown beside it. The
+  # functional run judges them too, at the functional budgets, since the
+  # chains' links are timed at the functional clock as well.
+  set scan_ports [boundary [scan $slice]]
+  set chain_arrivals [clock_arrivals [behind $slice $scan_ports]]
+  puts [format "port-budgets: %s %s scan pins counted from the mean of its %d functional port registers, %.1f ps; the %d registers behind them are clocked at a mean of %.1f ps, %+.1f from it" \
+    $label $slice [llength $clock_pins] $mean [llength $chain_arrivals] [mean $chain_arrivals] \
+    [expr {[mean $chain_arrivals] - $mean}]]
+  if {$judged eq "scan"} {
+    set ports $scan_ports
+  } else {
+    dict for {side entries} $scan_ports {
+      dict for {port pins} $entries {
+        dict set ports $side $port $pins
+      }
+    }
+  }
+  set loads [dict get $ports loads]
+  set drivers [dict get $ports drivers]
 
   # margins against the budgets, late and early
   dict for {port pins} $loads {
@@ -98,14 +153,24 @@ foreach slice $slices {
       list [get_property $pin arrival_min_rise] [get_property $pin arrival_min_fall]
     }]]]
     if {![llength $late] || ![llength $early]} {
-      puts "port-budgets: $corner $slice/$port has no arrival"
+      puts "port-budgets: $label $slice/$port has no arrival"
       set failed 1
       continue
     }
     set late [tcl::mathfunc::max {*}$late]
     set early [tcl::mathfunc::min {*}$early]
-    lappend margins($slice) [list late [expr {$mean + $input_budget - $late}] $port]
     lappend margins($slice) [list early [expr {$early - $mean - $input_hold}] $port]
+
+    # A slice's scan input is fed from its top port through the top's wire
+    # alone, and the specification's budgets give both levels the same time
+    # outside, so the wire belongs to neither budget. Its late side is shown
+    # and left to flat timing.
+    if {[string match scan_in* $port]} {
+      puts [format "port-budgets: %s %s/%s late margin %.1f ps not judged, a feedthrough from the top's scan input port" \
+        $label $slice $port [expr {$mean + $input_budget - $late}]]
+      continue
+    }
+    lappend margins($slice) [list late [expr {$mean + $input_budget - $late}] $port]
   }
   dict for {port pins} $drivers {
     set required {}
@@ -123,7 +188,7 @@ foreach slice $slices {
       }
     }
     if {![llength $required] || ![llength $held]} {
-      puts "port-budgets: $corner $slice/$port has no required time at the top"
+      puts "port-budgets: $label $slice/$port has no required time at the top"
       set failed 1
       continue
     }
@@ -151,7 +216,7 @@ foreach slice $slices {
   lassign [worst $margins($slice) late] -> late late_port
   lassign [worst $margins($slice) early] -> early early_port
   puts [format "port-budgets: %s %s worst late margin %6.1f ps at %s, early %6.1f ps at %s" \
-    $corner $slice $late $late_port $early $early_port]
+    $label $slice $late $late_port $early $early_port]
   if {$late < 0 || $early < 0} {
     set failed 1
   }
@@ -160,8 +225,8 @@ foreach name [lsort [array names by_group]] {
   lassign [worst $by_group($name) late] -> late late_port late_slice
   lassign [worst $by_group($name) early] -> early early_port early_slice
   puts [format "port-budgets: %s %-16s worst late margin %6.1f ps at %s/%s, early %6.1f ps at %s/%s" \
-    $corner $name $late $late_slice $late_port $early $early_slice $early_port]
+    $label $name $late $late_slice $late_port $early $early_slice $early_port]
 }
 
 # verdict
-puts "port-budgets: $corner [expr {$failed ? "FAIL" : "PASS"}]"
+puts "port-budgets: $label [expr {$failed ? "FAIL" : "PASS"}]"

@@ -1,4 +1,5 @@
 import argparse
+import collections
 import os
 import random
 import re
@@ -12,6 +13,8 @@ parser.add_argument("--lib", action="append", default=[])
 parser.add_argument("--source", action="append", default=[], help="further simulation sources: cell models, memories")
 parser.add_argument("--chains", type=int, required=True)
 parser.add_argument("--clock", action="append", default=[], help="CHAIN=PORT, the clock of a chain other than clk")
+parser.add_argument("--expect", help="the planned chain table, which every chain must match in clock, length, "
+                    "inversion and parts; --clock is then not read")
 parser.add_argument("--margin", type=int, default=128)
 parser.add_argument("--seed", type=int, default=1)
 parser.add_argument("--out", required=True)
@@ -92,6 +95,68 @@ for path, copy in zip(arguments.netlist, simulated):
 
 clocks = {int(item.split("=")[0]): item.split("=")[1] for item in arguments.clock}
 
+Chain = collections.namedtuple("Chain", "length inverted members parts clock")
+UNTRACED = Chain(0, False, [], [], None)
+PART = re.compile(r"(top|[^\s/:]+/\d+):(\d+)")
+
+
+def read_plan(path):
+    """the planned chains by number, and what in the table could not be read"""
+    plan = {}
+    problems = []
+    try:
+        with open(path) as handle:
+            rows = handle.read().splitlines()
+    except OSError as error:
+        return plan, ["the planned chain table can't be read: %s" % error]
+    for number, row in enumerate(rows, 1):
+        fields = row.split()
+        if not fields or fields[0].startswith("#"):
+            continue
+        parts = [PART.fullmatch(field) for field in fields[4:]]
+        if (len(fields) < 5 or not fields[0].isdigit() or not fields[2].isdigit() or fields[3] not in ("yes", "no")
+                or not all(parts)):
+            problems.append("line %d of the planned chain table can't be read: %s" % (number, row.strip()))
+            continue
+        index = int(fields[0])
+        parts = [(part.group(1), int(part.group(2))) for part in parts]
+        if sum(count for _, count in parts) != int(fields[2]):
+            problems.append("line %d of the planned chain table: the parts of chain %d add up to %d flops, not %s" % (
+                number, index, sum(count for _, count in parts), fields[2]))
+            continue
+        if index in plan:
+            problems.append("line %d of the planned chain table plans chain %d a second time" % (number, index))
+            continue
+        plan[index] = Chain(int(fields[2]), fields[3] == "yes", [], parts, fields[1])
+    return plan, problems
+
+
+def describe(chain):
+    return "%s, %d flops" % (" ".join("%s:%d" % part for part in chain.parts), chain.length)
+
+
+def compare(index, planned, traced):
+    """the ways in which a traced chain differs from its planned one"""
+    name = "%s chain %d" % (arguments.top, index)
+    if traced is None:
+        return ["%s is off the plan: planned %s on %s, and the chain could not be traced" % (
+            name, describe(planned), planned.clock)]
+    differences = []
+    if traced.clock != planned.clock:
+        differences.append("%s is off the plan in its clock: planned %s, the netlist clocks it from %s" % (
+            name, planned.clock, traced.clock))
+    if traced.length != planned.length:
+        differences.append("%s is off the plan in its length: planned %d flops, the netlist holds %d" % (
+            name, planned.length, traced.length))
+    if traced.inverted != planned.inverted:
+        differences.append("%s is off the plan in its inversion: planned %s, the netlist holds %s" % (
+            name, *["an inverting chain" if inverted else "a chain that does not invert"
+                    for inverted in (planned.inverted, traced.inverted)]))
+    if traced.parts != planned.parts:
+        differences.append("%s is off the plan in its parts: planned %s, the netlist holds %s" % (
+            name, " ".join("%s:%d" % part for part in planned.parts), " ".join("%s:%d" % part for part in traced.parts)))
+    return differences
+
 
 def clock_source(graph, instance, pin):
     """the port that clocks a pin, back through buffers, inverters and clock gates"""
@@ -117,18 +182,19 @@ def clock_source(graph, instance, pin):
     return "a loop"
 
 
-def trace(module_name, chain):
-    """flops, inversion and the first flops of chain number `chain` inside a module"""
+def trace(module_name, chain, clock):
+    """flops, inversion, members and parts of chain number `chain` inside a module, all on one clock,
+    which the first flop or block sets when none is given"""
     graph = graphs[module_name]
     module = modules[module_name]
     start = "scan_in[%d]" % chain
     if start not in module.bits("scan_in"):
         raise ValueError("%s has no port %s" % (module_name, start))
     net = graph.find(start)
-    clock = clocks.get(chain, "clk") if module_name == arguments.top else "clk"
     length = 0
     inverted = False
     members = []
+    parts = []
     visited = set()
     while True:
         if net in visited:
@@ -147,26 +213,33 @@ def trace(module_name, chain):
                 raise ValueError("chain %d of %s ends on %s" % (chain, module_name, target))
             if length == 0:
                 raise ValueError("chain %d of %s holds no flop" % (chain, module_name))
-            return length, inverted, members
+            return Chain(length, inverted, members, parts, clock)
         if kind == "flop":
             clock_pin = [group["clocked_on"] for group in cells[graph.cell(target)].groups][0]
             source = clock_source(graph, target, clock_pin)
+            clock = clock or source
             if source != clock:
                 raise ValueError("chain %d of %s: %s is clocked from %s, not %s" % (chain, module_name, target, source, clock))
             length += 1
             inverted ^= scan_flop_inverts(graph.cell(target))
             members.append(target)
+            if parts and parts[-1][0] == "top":
+                parts[-1] = ("top", parts[-1][1] + 1)
+            else:
+                parts.append(("top", 1))
             output = [pin for pin, direction in cells[graph.cell(target)].pins.items() if direction == "output"][0]
             net = graph.net(target, output)
         else:
             instance, inner = target
             source = clock_source(graph, instance, "clk")
+            clock = clock or source
             if source != clock:
                 raise ValueError("chain %d of %s: %s is clocked from %s, not %s" % (chain, module_name, instance, source, clock))
-            inner_length, inner_inverted, _ = block_chains[graph.cell(instance)][inner]
-            length += inner_length
-            inverted ^= inner_inverted
-            members.append("%s (%d flops)" % (instance, inner_length))
+            inner_chain = block_chains[graph.cell(instance)][inner]
+            length += inner_chain.length
+            inverted ^= inner_chain.inverted
+            members.append("%s/%d (%d flops)" % (instance, inner, inner_chain.length))
+            parts.append(("%s/%d" % (instance, inner), inner_chain.length))
             net = graph.net(instance, "scan_out[%d]" % inner)
         if net is None:
             raise ValueError("chain %d of %s: the output of %s is unconnected" % (chain, module_name, members[-1]))
@@ -224,32 +297,48 @@ for name in modules:
         continue
     module = modules[name]
     count = len(module.bits("scan_in")) if "scan_in" in module.directions else 0
-    block_chains[name] = {index: trace(name, index) for index in range(count)}
-    for index, (length, inverted, _) in block_chains[name].items():
-        print("scan_bench: %s chain %d holds %d flops%s" % (name, index, length, ", inverted" if inverted else ""))
+    block_chains[name] = {index: trace(name, index, "clk") for index in range(count)}
+    for index, chain in block_chains[name].items():
+        print("scan_bench: %s chain %d holds %d flops%s" % (name, index, chain.length, ", inverted" if chain.inverted else ""))
 
+# with a plan, each chain takes the clock of its first flop and is held
+# against the plan's afterwards
+plan, failures = read_plan(arguments.expect) if arguments.expect else ({}, [])
 top = modules[arguments.top]
 chains = []
-failures = []
 for index in range(arguments.chains):
     try:
-        chains.append(trace(arguments.top, index))
+        chains.append(trace(arguments.top, index, None if arguments.expect else clocks.get(index, "clk")))
     except ValueError as error:
         failures.append(str(error))
         chains.append(None)
 for index, chain in enumerate(chains):
     if chain:
         print("scan_bench: %s chain %d holds %d flops%s, on %s" % (
-            arguments.top, index, chain[0], ", inverted" if chain[1] else "", clocks.get(index, "clk")))
+            arguments.top, index, chain.length, ", inverted" if chain.inverted else "", chain.clock))
+
+# planned against traced
+if arguments.expect:
+    for index in sorted(set(plan) - set(range(arguments.chains))):
+        failures.append("the planned chain table holds chain %d, and %s has chains 0 to %d" % (
+            index, arguments.top, arguments.chains - 1))
+    for index, chain in enumerate(chains):
+        if index not in plan:
+            failures.append("%s chain %d is missing from the planned chain table" % (arguments.top, index))
+            continue
+        differences = compare(index, plan[index], chain)
+        failures += differences
+        if not differences:
+            print("scan_bench: %s chain %d matches the plan: %s" % (arguments.top, index, describe(chain)))
 for failure in failures:
     print("scan_bench: FAIL %s" % failure)
-if len(failures) == len(chains):
+if not any(chains):
     raise SystemExit(1)
 
 # the bench, with the chains that were traced; the others are held at 0
-chains = [chain or (0, False, []) for chain in chains]
+chains = [chain or UNTRACED for chain in chains]
 random.seed(arguments.seed)
-cycles = max(length for length, _, _ in chains) + arguments.margin
+cycles = max(chain.length for chain in chains) + arguments.margin
 patterns = [random.getrandbits(cycles) for _ in chains]
 lines = ["// written by scripts/scan_bench.py from %s; do not edit" % arguments.netlist[0], "`timescale 1ns/1ps", "",
          "module scan_shift_tb;", "",
@@ -287,10 +376,10 @@ for port in top.ports:
     connections.append("    .%s(%s)" % (port, value))
 lines.append(",\n".join(connections))
 lines += ["  );", "", "  initial begin"]
-for index, (length, inverted, _) in enumerate(chains):
+for index, chain in enumerate(chains):
     lines.append("    pattern[%d] = %d'h%x;" % (index, cycles, patterns[index]))
-    lines.append("    length[%d] = %d;" % (index, length))
-    lines.append("    inverted[%d] = 1'b%d;" % (index, inverted))
+    lines.append("    length[%d] = %d;" % (index, chain.length))
+    lines.append("    inverted[%d] = 1'b%d;" % (index, chain.inverted))
 lines += [
     "    for (int chain = 0; chain < CHAINS; chain++) begin",
     "      checked[chain] = 0;",
@@ -340,9 +429,10 @@ with open(bench, "w") as handle:
 with open(os.path.join(arguments.out, "scan_shift.f"), "w") as handle:
     handle.write("\n".join(arguments.source + simulated[::-1] + [bench]) + "\n")
 with open(os.path.join(arguments.out, "chains.txt"), "w") as handle:
-    for index, (length, inverted, members) in enumerate(chains):
-        handle.write("chain %d: %d flops%s\n" % (index, length, ", inverted" if inverted else ""))
-        handle.writelines("  %s\n" % member for member in members)
+    for index, chain in enumerate(chains):
+        handle.write("chain %d: %d flops%s%s\n" % (
+            index, chain.length, ", inverted" if chain.inverted else "", ", on %s" % chain.clock if chain.clock else ""))
+        handle.writelines("  %s\n" % member for member in chain.members)
 print("scan_bench: %d chains, %d shift cycles, bench in %s" % (len(chains), cycles, bench))
 if failures:
     raise SystemExit(1)

@@ -79,9 +79,9 @@ reason = "descriptor bits [127:114] are reserved and ignored (Descriptor in the 
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in[16]", "scan_in[17]", "scan_out[16]", "scan_out[17]"]
+ports = ["scan_in[16]", "scan_in[17]", "scan_out*"]
 stage = "layout"
-reason = "the top's own flops are swapped to scan flops after the floorplan and its two chains stitched after placement"
+reason = "the top's own flops are swapped to scan flops after the floorplan and its two chains stitched after placement; after the tree each slice chain's scan output passes a segment of the top's flops before its port"
 
 # feed points: the chip's bumps on every second M9 strap of each rail, in six
 # rows 43.2 um apart, as the integration notes give them
@@ -174,3 +174,20 @@ build = "make fault-top FAULT=signal_on_m8"
 command = "make check-floorplan-top"
 says = "FAIL signal_layers"
 needs = ["build/binner/place/binner.def"]
+
+# scan faults, each planted in a copy of the top's netlist and caught by the
+# top's scan check against the planned chain table
+
+[[fault]]
+name = "scan_broken_link"
+build = "make scan-fault-netlist SCAN_FAULT=broken_link"
+command = "make scan-sim-top SCAN_FAULT=broken_link"
+says = "reaches no further scan input"
+needs = ["build/binner/final/binner.v", "build/binner/cts/binner.def", "build/bin_slice/final/bin_slice.v"]
+
+[[fault]]
+name = "scan_wrong_length"
+build = "make scan-fault-netlist SCAN_FAULT=wrong_length"
+command = "make scan-sim-top SCAN_FAULT=wrong_length"
+says = "is off the plan in its length"
+needs = ["build/binner/final/binner.v", "build/binner/cts/binner.def", "build/bin_slice/final/bin_slice.v"]

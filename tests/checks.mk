@@ -10,10 +10,10 @@ require = for file in $(1); do test -s $$file || { echo "$(2): $$file is missing
 # scan shift simulation: the chains read from the netlist, a pattern 128 bits
 # longer than the longest chain shifted through all at once on the 10 ns
 # shift clock, the cells modelled from their Liberty functions
-# A chain that can't be traced fails the check, and the others are still
-# shifted.
-# $(1) folder, $(2) top, $(3) netlists with the top's first, $(4) chains,
-# $(5) memory and sensor models
+# A chain that can't be traced or is off its plan fails the check, and the
+# others are still shifted.
+# $(1) folder, $(2) top, $(3) netlists with the top's first, $(4) chains and
+# their clocks or plan, $(5) memory and sensor models
 SCAN_MARGIN := 128
 SCAN_MODELLED := fakeram_256x64 fakeregfile_128x64 droop_temp_sensor
 scan_sim = rm -rf $(1) && mkdir -p $(1) && traced=0 && \
@@ -22,7 +22,8 @@ scan_sim = rm -rf $(1) && mkdir -p $(1) && traced=0 && \
   python3 scripts/scan_bench.py --top $(2) $(addprefix --netlist ,$(3)) $(addprefix --lib ,$(CHECK_LIBS)) \
     --chains $(4) --margin $(SCAN_MARGIN) $(addprefix --source ,$(1)/cells.v $(5)) --out $(1) >> $(1)/bench.log 2>&1 \
   || traced=1; \
-  grep -h "^scan_bench: .* holds\|^scan_bench: FAIL\|^cell_models: [^0-9]\|Error" $(1)/bench.log || true; \
+  grep -h "^scan_bench: .* holds\|^scan_bench: .* matches the plan\|^scan_bench: FAIL\|^cell_models: [^0-9]\|Error" \
+    $(1)/bench.log || true; \
   test -e $(1)/scan_shift_tb.sv || exit 1; \
   $(call simulate,$(1)/scan_shift.f,scan_shift_tb,$(1)/sim.log) || { tail -n 5 $(1)/sim.log; exit 1; }; \
   grep -h "^scan chain\|^chain" $(1)/sim.log || true; \
@@ -32,7 +33,7 @@ SCAN_SLICE_MODELS := macros/fakeram_256x64.sv macros/fakeregfile_128x64.sv
 SCAN_TOP_MODELS := $(SCAN_SLICE_MODELS) tb/sensor_stim_pkg.sv macros/droop_temp_sensor_model.sv
 SCAN_SLICE_NETLISTS := $(SLICE_BUILD)/place/placed.v $(SLICE_FINAL)/$(SLICE).v
 
-.PHONY: checks scan-sim-slice scan-sim-top reset-sim alarm-path-top flat-timing port-budgets
+.PHONY: checks scan-sim-slice scan-sim-top scan-fault-netlist scan-fault-top reset-sim alarm-path-top flat-timing port-budgets
 
 scan-sim-slice:
 	@$(call require,$(SCAN_SLICE_NETLISTS),$@)
@@ -44,17 +45,66 @@ scan-sim-slice:
 	done
 	@echo "$@: PASS, both chains shift on the placed and the routed netlist"
 
-# the top's chains are stitched after placement: its latest netlist or placed
-# DEF, with each slice's routed netlist inside
-newest = $(if $(wildcard $(1)),$(firstword $(shell ls -t $(wildcard $(1)))),$(lastword $(1)))
-SCAN_TOP_NETLIST = $(call newest,$(TOP_BUILD)/final/$(TOP).v $(TOP_BUILD)/place/$(TOP).def $(TOP_BUILD)/synth/$(TOP).v)
+# the top's chains take their last form after the tree: its placed DEF from
+# then and its routed netlist, with each slice's routed netlist inside, each
+# chain held against the planned chain table
+SCAN_TOP_NETLISTS := $(TOP_BUILD)/cts/$(TOP).def $(TOP_BUILD)/final/$(TOP).v
+SCAN_TOP_NETLIST = $(lastword $(SCAN_TOP_NETLISTS))
+SCAN_TOP_PLAN := tests/cases/scan_chains_top.txt
+SCAN_TOP_CHAINS = 18 --expect $(SCAN_TOP_PLAN)
+
+# planted scan faults, each in a copy of the top's netlist:
+# make scan-fault-top SCAN_FAULT=broken_link or wrong_length
+# With SCAN_FAULT set, scan-sim-top reads the fault's copy if there is one
+# and the top's own netlist if not, since sign-off runs the fault's command on
+# a clean tree first, where it must pass.
+SCAN_FAULTS := broken_link wrong_length
+SCAN_FAULT_SAYS_broken_link := reaches no further scan input
+SCAN_FAULT_SAYS_wrong_length := is off the plan in its length
+SCAN_FAULT_BUILD = $(CHECKS_BUILD)/scan_fault_$(SCAN_FAULT)
+SCAN_FAULT_NETLIST = $(SCAN_FAULT_BUILD)/$(TOP).v
+SCAN_TOP_CHECKED = $(or $(if $(SCAN_FAULT),$(wildcard $(SCAN_FAULT_NETLIST))),$(SCAN_TOP_NETLISTS))
+SCAN_TOP_WORK = $(if $(SCAN_FAULT),$(SCAN_FAULT_BUILD)/scan_top,$(CHECKS_BUILD)/scan_top)
 
 scan-sim-top:
-	@$(call require,$(SCAN_TOP_NETLIST) $(SLICE_FINAL)/$(SLICE).v,$@)
-	@echo "$@: $(SCAN_TOP_NETLIST) of $$(date -r $(SCAN_TOP_NETLIST) '+%F %T')"
-	@($(call scan_sim,$(CHECKS_BUILD)/scan_top,$(TOP),$(SCAN_TOP_NETLIST) $(SLICE_FINAL)/$(SLICE).v,18 --clock 17=ring_clk,$(SCAN_TOP_MODELS))) \
-	  || { echo "$@: FAIL, the top's 18 chains do not all shift from scan_in to scan_out on their own clocks"; exit 1; }
-	@echo "$@: PASS, all 18 chains shift, chain 17 on ring_clk and the others on clk"
+	@$(call require,$(SCAN_TOP_CHECKED) $(SLICE_FINAL)/$(SLICE).v $(SCAN_TOP_PLAN),$@)
+	@for netlist in $(SCAN_TOP_CHECKED); do \
+	  stage=$$(basename $$(dirname $$netlist)); \
+	  echo "$@: $$netlist of $$(date -r $$netlist '+%F %T')"; \
+	  ($(call scan_sim,$(SCAN_TOP_WORK)_$$stage,$(TOP),$$netlist $(SLICE_FINAL)/$(SLICE).v,$(SCAN_TOP_CHAINS),$(SCAN_TOP_MODELS))) \
+	    || { echo "$@: FAIL on $$netlist, the top's 18 chains do not all match the planned chain table and shift from scan_in to scan_out"; exit 1; }; \
+	done
+	@echo "$@: PASS, all 18 chains match the planned chain table and shift, each on its planned clock, on $(if $(SCAN_FAULT),the fault's copy,the placed and the routed netlist)"
+
+# the chains are traced on the top's own netlist first, so that the fault
+# lands in the first slice chain's top segment or, while no slice chain has
+# one, in the first chain of top flops alone
+scan-fault-netlist:
+	@case " $(SCAN_FAULTS) " in *" $(SCAN_FAULT) "*) ;; *) echo "$@: SCAN_FAULT is one of $(SCAN_FAULTS)"; exit 1;; esac
+	@$(call require,$(SCAN_TOP_NETLIST) $(SLICE_FINAL)/$(SLICE).v $(SCAN_TOP_PLAN),$@)
+	@rm -rf $(SCAN_FAULT_BUILD) && mkdir -p $(SCAN_FAULT_BUILD)
+	@python3 scripts/scan_bench.py --top $(TOP) $(addprefix --netlist ,$(SCAN_TOP_NETLIST) $(SLICE_FINAL)/$(SLICE).v) \
+	  $(addprefix --lib ,$(CHECK_LIBS)) --chains $(SCAN_TOP_CHAINS) --out $(SCAN_FAULT_BUILD)/clean \
+	  > $(SCAN_FAULT_BUILD)/clean.log 2>&1 || true
+	@test -s $(SCAN_FAULT_BUILD)/clean/chains.txt || { \
+	  echo "$@: the chains of $(SCAN_TOP_NETLIST) could not be read"; tail -n 5 $(SCAN_FAULT_BUILD)/clean.log; exit 1; }
+	@python3 tests/faults/scan_chain.py --fault $(SCAN_FAULT) --chains $(SCAN_FAULT_BUILD)/clean/chains.txt \
+	  --netlist $(if $(filter %.def,$(SCAN_TOP_NETLIST)),$(SCAN_FAULT_BUILD)/clean/$(TOP).v,$(SCAN_TOP_NETLIST)) \
+	  --out $(SCAN_FAULT_NETLIST)
+
+# passes only when the scan check fails on the fault's copy with the fault's
+# own message
+# The copy is removed after the check, since a sign-off copy of the tree
+# that held it would fail the fault's command before the fault is planted.
+scan-fault-top: scan-fault-netlist
+	@status=0; \
+	$(MAKE) --no-print-directory scan-sim-top SCAN_FAULT=$(SCAN_FAULT) > $(SCAN_FAULT_BUILD)/check.log 2>&1 || status=$$?; \
+	rm -f $(SCAN_FAULT_NETLIST); \
+	cat $(SCAN_FAULT_BUILD)/check.log; \
+	if test $$status -eq 0; then echo "$@: FAIL, scan-sim-top passed with $(SCAN_FAULT) planted"; exit 1; fi; \
+	grep -q "$(SCAN_FAULT_SAYS_$(SCAN_FAULT))" $(SCAN_FAULT_BUILD)/check.log || { \
+	  echo "$@: FAIL, scan-sim-top failed with $(SCAN_FAULT) planted but did not say '$(SCAN_FAULT_SAYS_$(SCAN_FAULT))'"; exit 1; }
+	@echo "$@: PASS, scan-sim-top failed on $(SCAN_FAULT) and said '$(SCAN_FAULT_SAYS_$(SCAN_FAULT))'"
 
 # four-state reset simulation: both reset runs of the bench from unknown
 # registers and memories, each passing only on BENCH PASS as its last line
@@ -79,6 +129,7 @@ reset-sim:
 	@echo "$@: PASS, no control output unknown after either reset"
 
 # the alarm path on the top's latest netlist or DEF
+newest = $(if $(wildcard $(1)),$(firstword $(shell ls -t $(wildcard $(1)))),$(lastword $(1)))
 ALARM_DESIGN = $(call newest,$(TOP_BUILD)/final/$(TOP).v $(TOP_BUILD)/place/$(TOP).def $(TOP_BUILD)/synth/$(TOP).v)
 
 alarm-path-top:
@@ -171,21 +222,47 @@ PORT_INPUT_HOLD := 0
 PORT_OUTPUT_HOLD := 0
 PORT_SETUP_UNCERTAINTY := 27
 PORT_HOLD_UNCERTAINTY := 8
-PORT_SETTINGS = INPUT_BUDGET=$(PORT_INPUT_BUDGET) OUTPUT_BUDGET=$(PORT_OUTPUT_BUDGET) \
+PORT_SETTINGS = PINS=functional INPUT_BUDGET=$(PORT_INPUT_BUDGET) OUTPUT_BUDGET=$(PORT_OUTPUT_BUDGET) \
   INPUT_HOLD=$(PORT_INPUT_HOLD) OUTPUT_HOLD=$(PORT_OUTPUT_HOLD) \
   SETUP_UNCERTAINTY=$(PORT_SETUP_UNCERTAINTY) HOLD_UNCERTAINTY=$(PORT_HOLD_UNCERTAINTY)
 
+# the scan pins in shift mode, where the chains run, against the slice's
+# shift budgets: 3000 ps each way of the 10 ns shift clock, from the same
+# port-register mean
+PORT_SHIFT_INPUT_BUDGET := 3000
+PORT_SHIFT_OUTPUT_BUDGET := 3000
+PORT_SHIFT_INPUT_HOLD := 0
+PORT_SHIFT_OUTPUT_HOLD := 0
+PORT_SHIFT_SETTINGS = PINS=scan INPUT_BUDGET=$(PORT_SHIFT_INPUT_BUDGET) OUTPUT_BUDGET=$(PORT_SHIFT_OUTPUT_BUDGET) \
+  INPUT_HOLD=$(PORT_SHIFT_INPUT_HOLD) OUTPUT_HOLD=$(PORT_SHIFT_OUTPUT_HOLD) \
+  SETUP_UNCERTAINTY=$(PORT_SETUP_UNCERTAINTY) HOLD_UNCERTAINTY=$(PORT_HOLD_UNCERTAINTY)
+PORT_LOGS = $(foreach corner,$(FLAT_CORNERS),$(FLAT_BUILD)/budgets_$(corner).log $(FLAT_BUILD)/budgets_$(corner)_shift.log)
+
+# The shift sessions find the functional port registers again and must come
+# to the same registers and means as the functional sessions, or the scan
+# margins would count from another reference.
+port_means = sed -n 's/^port-budgets: [A-Z]* \(shift \)\{0,1\}\(u_[a-z_0-9]* [0-9][0-9]* port registers .*\)/\2/p' $(1)
+
+# four sessions of one thread side by side
 port-budgets:
 	@$(call require,$(FLAT_INPUTS),$@)
 	@$(call flat_sources,$@)
 	@$(call flat_same_slice,$@)
 	@rm -rf $(FLAT_BUILD)/budgets_* && $(flat_liberty)
 	@$(foreach corner,$(FLAT_CORNERS),\
-	  $(call flat_sta,scripts/port_budgets.tcl,$(corner),func,2,$(FLAT_BUILD)/budgets_$(corner).log,$(PORT_SETTINGS))) wait
+	  $(call flat_sta,scripts/port_budgets.tcl,$(corner),func,1,$(FLAT_BUILD)/budgets_$(corner).log,$(PORT_SETTINGS)) \
+	  $(call flat_sta,scripts/port_budgets.tcl,$(corner),shift,1,$(FLAT_BUILD)/budgets_$(corner)_shift.log,$(PORT_SHIFT_SETTINGS))) wait
 	@grep -h "^port-budgets: .* margin" $(FLAT_BUILD)/budgets_*.log || true
-	@($(call flat_verdicts,$@,$(foreach corner,$(FLAT_CORNERS),$(FLAT_BUILD)/budgets_$(corner).log))) \
-	  || { echo "$@: FAIL"; exit 1; }
-	@echo "$@: PASS, every slice port within its budget in all eight positions at both corners"
+	@status=0; \
+	for corner in $(FLAT_CORNERS); do \
+	  functional=$$($(call port_means,$(FLAT_BUILD)/budgets_$$corner.log)); \
+	  scan=$$($(call port_means,$(FLAT_BUILD)/budgets_$${corner}_shift.log)); \
+	  test -n "$$functional" -a "$$functional" = "$$scan" || { \
+	    echo "$@: $$corner the shift session's port registers or their means differ from the functional session's"; status=1; }; \
+	done; \
+	($(call flat_verdicts,$@,$(PORT_LOGS))) || status=1; \
+	test $$status -eq 0 || { echo "$@: FAIL"; exit 1; }
+	@echo "$@: PASS, every slice port within its budget in all eight positions at both corners, the scan pins in shift mode"
 
 # figures of a layout of the top, for comparing runs
 # The top's sign-off run is timed as the sign-off times it, with the slice's
