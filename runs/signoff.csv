@@ -33,16 +33,16 @@ binner,bench_strip_row16_appends_per_kcycle,16000
 binner,bench_strip_row16_prims_per_kcycle,1000
 binner,bench_strip_row64_appends_per_kcycle,14498
 binner,bench_strip_row64_prims_per_kcycle,226
-binner,cell_area_um2,2154.49
+binner,cell_area_um2,2168.06
 binner,core_area_um2,62702.5
 binner,die_area_um2,113042
 binner,excepted_endpoints,284
 binner,exceptions,16
-binner,hold_slack_ns,0.01195
+binner,hold_slack_ns,0.011934
 binner,max_delays_ns,15.909
 binner,period_ns,0.909
-binner,power_mw,103.614
-binner,setup_slack_ns,0.043312
+binner,power_mw,103.643
+binner,setup_slack_ns,0.046406
 binner,synth_cells,7112
 binner,timed_endpoints,14326
-binner,wire_length_um,264116
+binner,wire_length_um,264508
