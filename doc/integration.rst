@@ -179,16 +179,16 @@ has a budget of its own from the feed points to its pins.
    * - the top's grid, from the feed points to its cells and the slices'
        supply pins
      - 1.4%
-     - ``VDD`` 1.17% (8.18 mV), ``VSS`` 0.99% (6.93 mV)
-     - release_1_1
+     - ``VDD`` 1.17% (8.17 mV), ``VSS`` 0.99% (6.93 mV)
+     - release_1_2
    * - the two levels added, per rail
      - 2%
      - at most ``VDD`` 1.39%, ``VSS`` 1.22%, the two worst added
-     - release_1_1
+     - release_1_2
    * - feed points to the sensor's supply pins
      - 1%
-     - ``VDD`` 0.681% (4.77 mV), ``VSS`` 0.734% (5.14 mV)
-     - release_1_1
+     - ``VDD`` 0.682% (4.77 mV), ``VSS`` 0.734% (5.14 mV)
+     - release_1_2
 
 The top's worst ``VDD`` point is at ``u_slice_6``'s supply pins and its worst
 ``VSS`` point at ``u_slice_1``'s, both where the top's grid meets the slice.
@@ -206,7 +206,7 @@ Clocks and modes
    * - clock
      - ``func``
      - ``shift``
-     - tree, run binner_clock_tree
+     - tree, release 1.2 (run release_1_2)
    * - ``clk``
      - 0.909 ns (1.1 GHz)
      - 10 ns (100 MHz)
@@ -225,9 +225,10 @@ registers, and a second drives the slices' branch, whose pins lead the top's
 registers by the slices' own clock arrival at their port registers, so the
 slices' registers are clocked with the top's. Every port budget counts from
 the mean arrival at the top's registers, 438.4 ps at the slow corner, and the
-chip's clock must allow for it. Release 1.1, the signed-off release, has a
-mean of 412.7 ps with 49.6 ps of skew at the slow corner and 217.2 ps at the
-fast corner (run release_1_1).
+chip's clock must allow for it. Release 1.1 had a mean of 412.7 ps with
+49.6 ps of skew at the slow corner and 217.2 ps at the fast corner, with a
+tree that reached the slices and the registers from one root (run
+release_1_1).
 
 Both modes are timed with 27 ps setup and 8 ps hold uncertainty, 5% derates
 on cells and wires, and 10% on the sensor, whose views state one timing for
@@ -239,7 +240,7 @@ as loaded with 10 fF. Sign-off times setup and hold at the slow (0.63 V,
    :header-rows: 1
    :widths: 40 30 30
 
-   * - sign-off figure, run binner_clock_tree
+   * - sign-off figure, release 1.2 (run release_1_2)
      - slow corner
      - fast corner
    * - setup slack, ``func``
@@ -332,10 +333,10 @@ spine, counted from the mean clock arrival at each level's registers.
      - 3.0 ns
 
 In the flat design of both levels every slice port meets its budget in all
-eight positions at both corners (``make port-budgets``, run release_1_1).
-The least late margin is +76.2 ps at the slow corner, on ``u_slice_2``'s
-``desc_x0[3]``, and the least early margin +4.0 ps at the fast corner, on
-``u_slice_3``'s ``end_retired``. The top's placement, tree and repair time
+eight positions at both corners (``make port-budgets``, run release_1_2).
+The least late margin is +92.0 ps at the slow corner, on ``u_slice_0``'s
+``list_valid``, and the least early margin +22.9 ps at the fast corner, on
+``u_slice_1``'s ``desc_x0[0]``; release 1.1 had +76.2 ps and +4.0 ps. The top's placement, tree and repair time
 the slices by a budgeted view that holds the top to its side of each budget
 (floorplan chapter, Slice floorplan, Port budgets). On the first floorplan,
 timed by the slice's own views, the inputs from the spine had arrived up to
@@ -479,8 +480,8 @@ of its own.
      - none, besides the 27 wires that end on its own pins
      - closure
    * - drop at each supply pin at most 1%
-     - 0.681% (``VDD``), 0.734% (``VSS``)
-     - release_1_1
+     - 0.682% (``VDD``), 0.734% (``VSS``)
+     - release_1_2
    * - own via stacks from M8 to each supply pin
      - five on each pin, M6 to M7 and M7 to M8
      - closure

@@ -174,6 +174,15 @@ stated; area is the standard-cell area in um2.
      - top global route: none over the adjusted capacity
      - 0 (router and deck)
      - slice 2,276, top 2,255
+   * - `release_1_2 <release_1_2.rst>`_
+     - both
+     - clean checkout of commit 8424f96: make signoff, then the release runs of both levels (PASS, PASS)
+     - slice +42.5, top +42.8, flat +42.5 (sign-off)
+     - 0
+     - slice +12.4, top +12.0, flat +12.0 (fast)
+     - top global route: none over the adjusted capacity
+     - 0 (router and deck)
+     - slice 2,276, top 2,156
    * - `sensor <sensor.rst>`_
      - binner
      - the sensor's halo, blockage, drop, stacks and alarm on the routed top of run closure
