@@ -340,7 +340,7 @@ planned table catches it. Sign-off plants both as its own faults.
 Latest results
 ~~~~~~~~~~~~~~
 
-The run of ``make checks`` in run release_1_1, on the placed and routed
+The run of ``make checks`` in run release_1_3, on the placed and routed
 slice and on the placed and routed top of the layouts that both signed off,
 gave these results.
 
@@ -358,9 +358,11 @@ gave these results.
        without a mismatch.
    * - scan shift, top
      - pass
-     - Chains 0 to 15 hold 1,454 and 1,453 flops through the slices, chain 16
-       holds 2,720, and chain 17 holds 246 on ``ring_clk``. Every bit
-       matched.
+     - Chains 0 to 16 hold 1,528 flops each, chains 0 to 15 a slice's chain
+       and then 74 or 75 of the top's flops, and chain 17 holds 246 on
+       ``ring_clk``; none inverts. Every chain matched the planned table on
+       the placed DEF after the tree and on the routed netlist, and every
+       bit matched.
    * - four-state reset
      - pass
      - Both runs with seeds 1 and 2 end in ``BENCH PASS``.
@@ -370,15 +372,15 @@ gave these results.
        on the rising edge of ``clk``, on the placed top.
    * - SLVT share
      - pass
-     - 3.2% of the placed slice's cells (456 of 14,196) and 4.7% of the
-       placed top's (451 of 9,547).
+     - 3.2% of the placed slice's cells (456 of 14,196) and 4.0% of the
+       placed top's (377 of 9,526).
    * - slice utilization
      - pass
      - 56.3% on the placed slice, with 2,226 um2 of cells and taps and
        3,652 um2 of macros in a core of 10,444 um2.
 
 Flat timing and the port budgets were run after the whole sign-off runs of
-both levels in run release_1_1, which both passed, on the slice whose GDS the
+both levels in run release_1_3, which both passed, on the slice whose GDS the
 top's run read. The run record Flat timing of both levels gives the method
 and the figures of the first floorplan, when the port budgets failed.
 
@@ -391,16 +393,16 @@ and the figures of the first floorplan, when the port budgets failed.
      - figures
    * - flat timing
      - pass
-     - Setup +42.5 ps and hold +27.9 ps at the slow corner, setup +244.3 ps
-       and hold +6.8 ps at the fast corner, in the functional mode; shift
-       mode setup +6.32 ns.
+     - Setup +42.5 ps and hold +29.6 ps at the slow corner, setup +235.1 ps
+       and hold +11.9 ps at the fast corner, in the functional mode; shift
+       mode setup +6.21 ns.
    * - slice port budgets
      - pass
      - Every slice port meets its budget in all eight positions at both
-       corners. The least late margin at the slow corner is +76.2 ps, on
-       ``u_slice_2/desc_x0[3]`` (409 ps input budget), and the least early
-       margin at the fast corner +4.0 ps, on ``u_slice_3/end_retired``
-       (run release_1_1).
+       corners, the scan pins in shift mode too. The least late margin at the
+       slow corner is +98.8 ps, on ``u_slice_7/rst``, and the least early
+       margin at the fast corner +14.0 ps, on ``u_slice_4/scan_in[0]``
+       (run release_1_3).
 
 Status
 ------
@@ -411,8 +413,8 @@ Verilator and
 from a four-state start, coverage passes, and the mutation check catches 27 of
 30 mutants over all modules and 19 of 20 in control logic, with four survivors
 that change nothing at any port (tb/README.rst). Both Murphi models pass
-(doc/models.rst). In run release_1_1, from a clean checkout of commit
-dc654ce, ``make signoff`` passed every part: both levels' whole sign-off
+(doc/models.rst). In run release_1_3, from a clean checkout of commit
+2d3c82f, ``make signoff`` passed every part: both levels' whole sign-off
 (SIGNOFF PASS), ``make checks`` (seven of seven), ``make flat-timing``,
 ``make port-budgets``, ``make sensor-ir-top``, ``make sensor-record`` and the
 hand-off read back, and both release runs gave SIGNOFF PASS.

@@ -138,6 +138,17 @@ stated; area is the standard-cell area in um2.
      - top global route: none over the adjusted capacity
      - 0 (router and deck)
      - slice 2,276, top 2,156
+   * - `binner_scan_balance <binner_scan_balance.rst>`_, attempts 1 to 3
+     - binner
+     - scan segments behind the slice chains, judged at global route and
+       routed; attempt 2 signed off whole with the slice's run beside it
+       (PASS), renewing the record
+     - attempt 1: +59.1 (flow); attempt 2: +46.4 (sign-off)
+     - 0
+     - attempt 1: +12.5 (flow); attempt 2: +11.9 (sign-off, fast)
+     - global route: none over the adjusted capacity
+     - 0 (router and deck, attempt 2)
+     - attempt 2: 2,168
    * - `binner_outline <binner_outline.rst>`_
      - binner
      - GDS at 465.728 x 242.72 um, whole sign-off: FAIL on drc alone (64 M4.S.2 markers at memory pins, read without the memories' LEFs)
