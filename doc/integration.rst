@@ -180,15 +180,15 @@ has a budget of its own from the feed points to its pins.
        supply pins
      - 1.4%
      - ``VDD`` 1.17% (8.17 mV), ``VSS`` 0.99% (6.93 mV)
-     - release_1_2
+     - release_1_3
    * - the two levels added, per rail
      - 2%
      - at most ``VDD`` 1.39%, ``VSS`` 1.22%, the two worst added
-     - release_1_2
+     - release_1_3
    * - feed points to the sensor's supply pins
      - 1%
-     - ``VDD`` 0.682% (4.77 mV), ``VSS`` 0.734% (5.14 mV)
-     - release_1_2
+     - ``VDD`` 0.683% (4.78 mV), ``VSS`` 0.735% (5.15 mV)
+     - release_1_3
 
 The top's worst ``VDD`` point is at ``u_slice_6``'s supply pins and its worst
 ``VSS`` point at ``u_slice_1``'s, both where the top's grid meets the slice.
@@ -206,17 +206,17 @@ Clocks and modes
    * - clock
      - ``func``
      - ``shift``
-     - tree, release 1.2 (run release_1_2)
+     - tree, release 1.3 (run release_1_3)
    * - ``clk``
      - 0.909 ns (1.1 GHz)
      - 10 ns (100 MHz)
-     - mean 438.4 ps at the top's registers, 430.2 to 448.8 ps, with
-       18.6 ps of skew (slow corner); mean 220.5 ps, 212.6 to 229.2 ps
+     - mean 437.7 ps at the top's registers, 428.7 to 449.6 ps, with
+       20.9 ps of skew (slow corner); mean 220.4 ps, 213.0 to 227.5 ps
        (fast corner)
    * - ``ring_clk``
      - 5.0 ns (200 MHz), asynchronous to ``clk``
      - 10 ns (100 MHz)
-     - mean 190.7 ps at its 246 registers (slow corner), 106.9 ps (fast
+     - mean 192.9 ps at its 246 registers (slow corner), 108.2 ps (fast
        corner)
 
 ``clk`` enters at the north centre and descends the centre channel on M7
@@ -224,7 +224,7 @@ without a cell. One root on the spine drives the tree of the top's
 registers, and a second drives the slices' branch, whose pins lead the top's
 registers by the slices' own clock arrival at their port registers, so the
 slices' registers are clocked with the top's. Every port budget counts from
-the mean arrival at the top's registers, 438.4 ps at the slow corner, and the
+the mean arrival at the top's registers, 437.7 ps at the slow corner, and the
 chip's clock must allow for it. Release 1.1 had a mean of 412.7 ps with
 49.6 ps of skew at the slow corner and 217.2 ps at the fast corner, with a
 tree that reached the slices and the registers from one root (run
@@ -240,20 +240,20 @@ as loaded with 10 fF. Sign-off times setup and hold at the slow (0.63 V,
    :header-rows: 1
    :widths: 40 30 30
 
-   * - sign-off figure, release 1.2 (run release_1_2)
+   * - sign-off figure, release 1.3 (run release_1_3)
      - slow corner
      - fast corner
    * - setup slack, ``func``
-     - +42.8 ps
-     - +230.6 ps
+     - +46.4 ps
+     - +235.7 ps
    * - hold slack, ``func``
-     - +30.2 ps
-     - +12.0 ps
+     - +29.6 ps
+     - +11.9 ps
    * - setup slack, ``shift``
-     - +6.26 ns
-     - +6.63 ns
+     - +6.21 ns
+     - +6.60 ns
    * - port skew
-     - 7.9 ps
+     - 8.6 ps
      -
 
 Port budgets of the top
@@ -333,10 +333,16 @@ spine, counted from the mean clock arrival at each level's registers.
      - 3.0 ns
 
 In the flat design of both levels every slice port meets its budget in all
-eight positions at both corners (``make port-budgets``, run release_1_2).
-The least late margin is +92.0 ps at the slow corner, on ``u_slice_0``'s
-``list_valid``, and the least early margin +22.9 ps at the fast corner, on
-``u_slice_1``'s ``desc_x0[0]``; release 1.1 had +76.2 ps and +4.0 ps. The top's placement, tree and repair time
+eight positions at both corners, and every scan pin meets its shift budget
+too (``make port-budgets``, run release_1_3). The least late margin is
++98.8 ps at the slow corner, on ``u_slice_7``'s ``rst``, and the least early
+margin +14.0 ps at the fast corner, on ``u_slice_4``'s ``scan_in[0]``, and
++19.3 ps on the functional pins (``u_slice_4``'s ``ret_grant``); release 1.2
+had +92.0 ps and +22.9 ps, with the scan pins not judged. A slice's scan
+input is fed from its top port through wire alone, and both levels'
+budgets give it 3.0 ns outside in shift mode, so only its early side is
+judged; it reaches the slice pin up to 216 ps after the slice's budget at
+the slow corner, which flat timing in shift mode covers with +6.21 ns. The top's placement, tree and repair time
 the slices by a budgeted view that holds the top to its side of each budget
 (floorplan chapter, Slice floorplan, Port budgets). On the first floorplan,
 timed by the slice's own views, the inputs from the spine had arrived up to
@@ -480,8 +486,8 @@ of its own.
      - none, besides the 27 wires that end on its own pins
      - closure
    * - drop at each supply pin at most 1%
-     - 0.682% (``VDD``), 0.734% (``VSS``)
-     - release_1_2
+     - 0.683% (``VDD``), 0.735% (``VSS``)
+     - release_1_3
    * - own via stacks from M8 to each supply pin
      - five on each pin, M6 to M7 and M7 to M8
      - closure
@@ -629,6 +635,10 @@ handed off. ``SHA256SUMS`` lists the content of every file.
    * - ``binner_func.sdc``, ``binner_shift.sdc``
      - the top's constraints in each mode
      - committed
+   * - ``binner_scan_chains.txt``, ``bin_slice_scan_chains.txt``
+     - each chain's flops in shift order from ``scan_in``, the top's with each
+       slice chain as one part, and the slice's two chains (`Scan`_)
+     - ``make scan-sim-top``, ``make scan-sim-slice``
    * - ``bin_slice.lef``, ``bin_slice_slow.lib``, ``bin_slice_typical.lib``,
        ``bin_slice_fast.lib``
      - the slice's abstract and timing models, the ones that the top was

@@ -194,6 +194,15 @@ stated; area is the standard-cell area in um2.
      - top global route: none over the adjusted capacity
      - 0 (router and deck)
      - slice 2,276, top 2,156
+   * - `release_1_3 <release_1_3.rst>`_
+     - both
+     - clean checkout of commit 2d3c82f: make signoff, then the release runs of both levels (PASS, PASS)
+     - slice +42.5, top +46.4, flat +42.5 (sign-off)
+     - 0
+     - slice +12.4, top +11.9, flat +11.9 (fast)
+     - top global route: none over the adjusted capacity
+     - 0 (router and deck)
+     - slice 2,276, top 2,168
    * - `sensor <sensor.rst>`_
      - binner
      - the sensor's halo, blockage, drop, stacks and alarm on the routed top of run closure
