@@ -51,7 +51,7 @@ clean:
 # every level from RTL to GDS, its whole sign-off, the project's checks, the
 # sensor's record and the hand-off views, read back; each part runs even when
 # an earlier one fails, and the failures are listed
-SIGNOFF_PARTS := final-slice signoff-slice routed-views-top final-top north-buses-top cell-census-top signoff-top \
+SIGNOFF_PARTS := final-slice signoff-slice cell-census-slice routed-views-top final-top north-buses-top cell-census-top signoff-top \
   checks flat-timing port-budgets sensor-ir-top sensor-record handoff handoff-check
 
 .PHONY: signoff

@@ -1,5 +1,6 @@
 import argparse
 import collections
+import fnmatch
 import re
 
 import netlist
@@ -11,6 +12,10 @@ parser.add_argument("--clock", action="append", default=[], help="clock ports wh
 parser.add_argument("--power", help="a sign-off run's power/instances.tsv, for the power of each kind")
 parser.add_argument("--check-hold", type=int, help="fail above this many named hold buffers")
 parser.add_argument("--check-hold-scan", type=int, help="fail above this many ending only at scan inputs")
+parser.add_argument("--kept-out", action="append", default=[],
+                    help="cell patterns that layout keeps out (globs, repeated or space-separated); fail on any cell of them")
+parser.add_argument("--excepted", action="append", default=[],
+                    help="kept-out patterns whose cells the flow places on purpose")
 arguments = parser.parse_args()
 
 modules = netlist.read_netlist(arguments.netlist)
@@ -29,6 +34,18 @@ for cell, name, pins in top.instances:
         for bit in bits:
             pins_of_net[bit].append((name, pin))
 output_ports = set(top.port_bits("output"))
+
+
+PARTITIONS = ("bin_slice", "droop_temp_sensor")
+
+
+def is_standard(cell):
+    return cell.endswith(("_ASAP7_75t_R", "_ASAP7_75t_L", "_ASAP7_75t_SL"))
+
+
+def is_memory(name):
+    cell = instances[name][0]
+    return not is_standard(cell) and cell not in PARTITIONS
 
 
 def is_buffer(name):
@@ -60,6 +77,8 @@ def endings(name, seen=None):
             found |= endings(load, seen)
         elif pin == "SI":
             found.add("scan")
+        elif is_memory(load):
+            found.add("memory")
         else:
             found.add("data")
     return found
@@ -68,10 +87,7 @@ def endings(name, seen=None):
 def kind(cell, name):
     if re.match(r"(TAPCELL|FILLER|DECAP)", cell):
         return None
-    if cell not in ("bin_slice", "droop_temp_sensor") and not cell.endswith("_ASAP7_75t_R") \
-            and not cell.endswith("_ASAP7_75t_L") and not cell.endswith("_ASAP7_75t_SL"):
-        return "macro"
-    if cell in ("bin_slice", "droop_temp_sensor"):
+    if not is_standard(cell):
         return "macro"
     if re.match(r"hold\d+$", name):
         return "hold buffer"
@@ -114,19 +130,50 @@ for cell, name, _ in top.instances:
     if cell.startswith("INVxp33"):
         counts["INVxp33 cells"] += 1
 
+ENDING_LABELS = {
+    frozenset(): "no load",
+    frozenset({"scan"}): "scan only",
+    frozenset({"data"}): "data only",
+    frozenset({"scan", "data"}): "scan and data",
+    frozenset({"memory"}): "memory only",
+    frozenset({"memory", "data"}): "memory and data",
+    frozenset({"memory", "scan"}): "memory and scan",
+    frozenset({"memory", "scan", "data"}): "memory, scan and data",
+}
 ends = collections.Counter()
 for cell, name, _ in top.instances:
     if kind(cell, name) != "hold buffer":
         continue
-    found = endings(name)
-    label = "scan and data" if found == {"scan", "data"} else "scan only" if found == {"scan"} else \
-        "data only" if found == {"data"} else "no load"
-    ends[label] += 1
+    ends[ENDING_LABELS[frozenset(endings(name))]] += 1
+
+# cells of the kept-out list, those placed on purpose counted apart
+kept_out = [pattern for value in arguments.kept_out for pattern in value.split()]
+excepted = [pattern for value in arguments.excepted for pattern in value.split()]
+kept_out_cells = collections.Counter()
+excepted_cells = collections.Counter()
+for cell, name, _ in top.instances:
+    what = kind(cell, name)
+    if what is None or what == "macro":
+        continue
+    if not any(fnmatch.fnmatchcase(cell, pattern) for pattern in kept_out):
+        continue
+    family = next((pattern for pattern in excepted if fnmatch.fnmatchcase(cell, pattern)), None)
+    if family:
+        excepted_cells[family] += 1
+    else:
+        kept_out_cells[cell] += 1
 
 for key in ("cells", "flops", "clock gates", "clock buffers", "hold buffers", "HB and DLY cells", "INVxp33 cells"):
     print("cell_census: %s %d" % (key, counts[key]))
-for key in ("scan only", "data only", "scan and data", "no load"):
+for key in ("scan only", "data only", "scan and data", "no load",
+            "memory only", "memory and data", "memory and scan", "memory, scan and data"):
     print("cell_census: hold buffers ending at %s %d" % (key, ends[key]))
+if kept_out:
+    print("cell_census: kept-out cells %d" % sum(kept_out_cells.values()))
+    for cell in sorted(kept_out_cells):
+        print("cell_census: kept-out %s %d" % (cell, kept_out_cells[cell]))
+    for family in excepted:
+        print("cell_census: kept-out but placed on purpose %s %d" % (family, excepted_cells[family]))
 
 # power of the top's own cells by kind, from the sign-off run's table
 if arguments.power:
@@ -155,6 +202,9 @@ if arguments.check_hold_scan is not None and ends["scan only"] > arguments.check
     failures.append("hold buffers ending only at scan inputs %d above %d" % (ends["scan only"], arguments.check_hold_scan))
 if counts["INVxp33 cells"]:
     failures.append("%d INVxp33 cells, which layout keeps out with the other xp cells" % counts["INVxp33 cells"])
+if kept_out_cells:
+    failures.append("%d cells that layout keeps out (%s)" % (sum(kept_out_cells.values()),
+                    ", ".join("%s %d" % (cell, kept_out_cells[cell]) for cell in sorted(kept_out_cells))))
 if ends["no load"]:
     failures.append("%d hold buffers reach no load" % ends["no load"])
 print("cell_census: %s" % ("FAIL " + "; ".join(failures) if failures else "PASS"))

@@ -191,7 +191,7 @@ class Parser:
 
 
 def read_netlist(path):
-    with open(path) as handle:
+    with open_text(path) as handle:
         return Parser(handle.read()).parse()
 
 

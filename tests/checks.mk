@@ -366,15 +366,58 @@ checks:
 	test $$failed -eq 0
 
 # the routed top's cells by kind, and where its hold buffers end: at most 500
-# named hold buffers, at most 50 of them ending only at scan inputs
+# named hold buffers, at most 50 of them ending only at scan inputs, and no
+# cell that layout keeps out but the scan flops and clock gates, which the
+# scan swap and the RTL place
 # tests/cases/hold_census holds a netlist with two such buffers, which fails
 # at CELL_CENSUS_SCAN=1
 CELL_CENSUS_NETLIST ?= $(TOP_FINAL)/$(TOP).v
 CELL_CENSUS_HOLD ?= 500
 CELL_CENSUS_SCAN ?= 50
+CELL_CENSUS_PLACED := SDF* ICG*
 
 .PHONY: cell-census-top
 cell-census-top:
 	@$(call require,$(CELL_CENSUS_NETLIST),$@)
 	python3 scripts/cell_census.py --netlist $(CELL_CENSUS_NETLIST) --top $(TOP) --clock clk --clock ring_clk \
-	  --check-hold $(CELL_CENSUS_HOLD) --check-hold-scan $(CELL_CENSUS_SCAN)
+	  --check-hold $(CELL_CENSUS_HOLD) --check-hold-scan $(CELL_CENSUS_SCAN) \
+	  --kept-out '$(LAYOUT_DONT_USE)' --excepted '$(CELL_CENSUS_PLACED)'
+
+# the same census of the routed slice, at most 560 named hold buffers and no
+# kept-out cell but the scan flops and clock gates
+CELL_CENSUS_SLICE_NETLIST ?= $(SLICE_FINAL)/$(SLICE).v
+CELL_CENSUS_SLICE_HOLD ?= 560
+
+.PHONY: cell-census-slice
+cell-census-slice:
+	@$(call require,$(CELL_CENSUS_SLICE_NETLIST),$@)
+	python3 scripts/cell_census.py --netlist $(CELL_CENSUS_SLICE_NETLIST) --top $(SLICE) --clock clk \
+	  --check-hold $(CELL_CENSUS_SLICE_HOLD) --kept-out '$(LAYOUT_DONT_USE)' --excepted '$(CELL_CENSUS_PLACED)'
+
+# tests/cases/slice_census holds the routed slice of release 1.3 (commit
+# 2d3c82f, written by make final-slice) gzipped; this passes only when the
+# slice census fails on it for both its hold buffers and its kept-out cells
+CELL_CENSUS_SLICE_FAULT := tests/cases/slice_census/$(SLICE).v.gz
+CELL_CENSUS_SLICE_FAULT_LOG := $(CHECKS_BUILD)/cell_census_slice_fault.log
+
+.PHONY: cell-census-slice-fault
+cell-census-slice-fault:
+	@$(call require,$(CELL_CENSUS_SLICE_FAULT),$@)
+	@mkdir -p $(CHECKS_BUILD)
+	@status=0; \
+	$(MAKE) --no-print-directory cell-census-slice CELL_CENSUS_SLICE_NETLIST=$(CELL_CENSUS_SLICE_FAULT) \
+	  > $(CELL_CENSUS_SLICE_FAULT_LOG) 2>&1 || status=$$?; \
+	grep "^cell_census:" $(CELL_CENSUS_SLICE_FAULT_LOG) || tail -n 5 $(CELL_CENSUS_SLICE_FAULT_LOG); \
+	if test $$status -eq 0; then echo "$@: FAIL, cell-census-slice passed on $(CELL_CENSUS_SLICE_FAULT)"; exit 1; fi; \
+	grep -q "^cell_census: FAIL hold buffers [0-9]* above $(CELL_CENSUS_SLICE_HOLD);.* cells that layout keeps out (" \
+	  $(CELL_CENSUS_SLICE_FAULT_LOG) || { \
+	  echo "$@: FAIL, cell-census-slice failed on $(CELL_CENSUS_SLICE_FAULT) without both findings"; exit 1; }
+	@echo "$@: PASS, cell-census-slice failed on the hold buffers and the kept-out cells of $(CELL_CENSUS_SLICE_FAULT)"
+
+# sign-off's fault: release 1.3's routed slice put in place of the routed
+# slice's netlist, on which cell-census-slice must fail
+.PHONY: cell-census-slice-plant
+cell-census-slice-plant:
+	@$(call require,$(CELL_CENSUS_SLICE_FAULT),$@)
+	@$(call require,$(CELL_CENSUS_SLICE_NETLIST),$@)
+	gunzip -c $(CELL_CENSUS_SLICE_FAULT) > $(CELL_CENSUS_SLICE_NETLIST)

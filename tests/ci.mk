@@ -1,7 +1,7 @@
 CI_BUILD := build/ci
 CI_THREADS := 4
 CI_STEPS := function-slice function-top place-slice check-placed-slice equiv-slice \
-  early-slice early-top check-placed-top check-floorplan
+  early-slice early-top check-placed-top check-floorplan cell-census-slice-fault
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
 
@@ -85,3 +85,7 @@ ci-check-placed-top:
 ci-check-floorplan:
 	@$(ci_placed)
 	$(MAKE) --no-print-directory check-floorplan
+
+# the slice census on release 1.3's routed slice, which it must fail
+ci-cell-census-slice-fault:
+	$(MAKE) --no-print-directory cell-census-slice-fault
