@@ -576,3 +576,134 @@ Checked and found consistent: the counts (8 x 2,907 + 2,720 = 25,976 =
 wire over the sensor), the hold and setup of a segment's last flop to its
 port, the links' setup in shift mode, chain 17 untouched on ``ring_clk``
 alone, and some 30 uW of functional power for the longer scan wires.
+
+Slice clock tree review
+-----------------------
+
+Release 1.4 rebuilds the slice's clock tree: LVT buffers balanced by the tree
+builder, the memories on a trunk of their own and each clocked by its own
+slacks against aims for hold at the fast corner and setup at the slow one,
+the chains stitched again after the tree, and the layout's kept-out list set
+before every stage that repairs. The plan, in the floorplan chapter's Clock
+tree section and the specification's Clocks and modes section, was reviewed
+by working concrete cases through it on release 1.3's routed slice and top
+and on a trial of the plan routed on release 1.3's placement: the memories'
+setup and hold at both corners with the designed skew, the port arrival
+against the slice budgets, the top's slice branch against the new port
+arrival, the scan links and the kept-out list. Nine faults were shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 10 26 18
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - T1
+     - The plan said that LVT cells in the top's slice branch would bring
+       the slice pins about 10 ps earlier. Timed on release 1.3's top after
+       the tree, the branch's three buffers in LVT moved the pins' mean from
+       281.6 to 230.2 ps at the slow corner, 51 ps, and from 154.0 to
+       134.9 ps at the fast one. Release 1.3's two pads after the register
+       tree's root, 79.1 ps at the slow corner, then all but vanish, and the
+       register tree's own latency becomes the floor.
+     - moderate
+     - The plan gives the measured figures and names the unpadded register
+       tree as the floor, which the next fault then moves.
+     - the top's tree log (registers and slice pins at the slow corner);
+       sign-off's ``clk`` arrival at the top
+   * - T2
+     - The lead is set at the slow corner alone. An LVT branch ahead of an
+       RVT register tree gains 2.7 times as much at the slow corner as at
+       the fast one, where the register tree gains twice as much, so at the
+       fast corner the top's lead over the slice pins would fall from 79.1
+       to about 60.5 ps, and the slice's port registers would come some
+       16 ps later against the top's registers. Release 1.3's least early
+       margins at the fast corner would fall from +14.0 ps (``u_slice_4``'s
+       ``scan_in[0]``) to about -2 ps, and from +19.3 ps (``ret_grant``) to
+       about +3.5 ps. A trial of the top with only the branch in LVT took
+       603 hold buffers.
+     - major
+     - The top's register tree is built of LVT cells too, so that the
+       branch, the register tree and the slice's tree keep the same ratio
+       between the corners. The trial of that top took 113 hold buffers.
+     - ``make port-budgets`` at both corners, all eight positions, the scan
+       pins in shift mode; ``make cell-census-top``
+   * - T3
+     - The hand-off view's port arrival (173.0 ps in release 1.3, 153.3 ps
+       in the trial) and the mean that the figures script measures at the
+       same 206 registers (235.1 and 193.0 ps) disagree, and fall by
+       different amounts (19.7 against 42.1 ps). In release 1.3 the flat
+       check already found the slice port registers 16.3 to 20.9 ps late
+       against the top's at the slow corner and 25.0 to 37.7 ps late at the
+       fast one.
+     - moderate
+     - The script counts the constraints' BUFx2 driver on ``clk`` and the
+       view an ideal edge at the pin, and the driver's share fell with the
+       new root's load, so the two do not compare. The lead keeps counting
+       from the view, which is what the top reads, and the flat check
+       judges the boundary at both corners.
+     - ``make port-budgets`` at both corners
+   * - T4
+     - The plan said that the tables stay with their registers. In the
+       trial the slack rule put ``u_table_1`` 27.9 ps ahead of its registers
+       at the slow corner and ``u_table_0`` 8.3 ps after, with 46.3 and
+       51.3 ps of setup at the placement estimate, under the 60 ps aim, and
+       ``u_table_0``'s read path sets the slice's setup at sign-off
+       (+58.6 ps).
+     - minor
+     - The text says that every memory follows the same rule and that
+       ``u_table_0``'s read path sets the slice's setup.
+     - none needed
+   * - T5
+     - The banks' clocks in release 1.3 stood 2.8 to 9.0 ps ahead of their
+       registers at the slow corner, not after them as written.
+     - minor
+     - Corrected.
+     - none needed
+   * - T6
+     - The text asked for the banks to lead by at least 36 ps at the fast
+       corner, but in the trial a lead of 23 to 31 ps left no bank input
+       short of hold and +16.6 ps at the least on ``wd_in``.
+     - minor
+     - The 36 ps is given as release 1.3's placement's need, with the
+       trial's figures beside it; the aim is set on slack.
+     - none needed
+   * - T7
+     - The text counted 212 port registers where the view counts 206.
+     - minor
+     - Both counts are named: sign-off's port-skew check counts 212, the
+       view's mean 206, which leaves out the scan and ``slice_id`` paths.
+     - none needed
+   * - T8
+     - The figures script's comment said that its arrivals are sign-off's,
+       but it read 228.4 ps for release 1.3's 214.8 and 192.0 ps for the
+       trial's 182.2, so judged by the script the trial would miss the
+       190 ps goal.
+     - moderate
+     - The goal is judged by sign-off's figure alone, and the comment says
+       what the script counts.
+     - sign-off's clock check of the slice
+   * - T9
+     - Hold at the fast corner in the trial is +12.36 ps against the goal
+       of +10.0 ps, on a scan path (``u_bin_test.test_lcol[9]`` to
+       ``test_row[15]``'s SI).
+     - minor
+     - None needed; the whole sign-off of the rebuilt slice judges it.
+     - sign-off of the slice
+
+Checked and found consistent: the trial's mean arrival (182.2 ps), skew
+(10.5 ps), port skew (6.46 ps), setup (+58.6 ps at the slow corner, +210.5 ps
+at the typical one) and hold (+12.36 ps at the fast corner, +19.5 ps at the
+typical one) against the goals; every memory input group's setup and hold at
+both corners; the read paths' hold out of the early memories (at least
+165.9 ps); the memories' derates in the figures; the stages that set the
+kept-out list, the census's exception of the scan flops and clock gates by
+family, which covers the LVT clock gates, and the tie cells, which the list
+does not name; the top's lead script reading the trial view's insertion
+table; the restitch's leaf order; and 437.7 - 19.7 = 418.0 ps. Not checked
+in the review: power, the memory trunk's load on the root net, the chains'
+lengths after the restitch, equivalence of the LVT clock gates, and antenna
+diodes.

@@ -295,76 +295,253 @@ own views.
 Clock tree
 ----------
 
-The tree is built from ``clk`` at the middle of the north edge with BUFx12f
-cells, with the clock wires taken at M5's resistance and the slow and fast
-corners both loaded. It is built with no skew on purpose, because the tree
-builder otherwise delays the port registers to help the input paths and takes
-them off the mean arrival that the port budgets count from. The two clock
-gates' branches are balanced with the rest.
-
-The memories' clock pins leave the clock net while the tree is built, since
-the builder would give them a tree of their own. Afterwards each memory gets
-a BUFx12f beside its clock pins, driven from the net two levels above the leaf
-nearest to it, so that it is clocked about when the registers are. Hung on a
-leaf instead, a bank 63 um from the leaf's driver was clocked 110 ps late and
-hold repair ran out of buffers.
-
-The scan chains are stitched by location before the tree exists, so many of
-their links run from one leaf of the tree to another and take hold buffers
-wherever the next leaf is clocked later. Once the tree is built, each chain
-keeps its flops but is stitched again leaf by leaf, from the latest clocked
-leaf to the earliest, and the buffers of the old links are removed. Timing is
-then repaired against the built tree, with the constraints read again so that
-the port budgets count from its mean arrival, and with margins of 15 ps for
-setup and 10 ps for hold. Repair may use the kit's HB delay cells, which
-synthesis keeps out.
+``clk`` enters at the middle of the north edge. It clocks the slice's 2,907
+flip-flops, 2,240 of them through the clock gate ``u_binning_gate``, 515
+through ``u_render_gate`` and 152 ungated, and the ten clock pins of the seven
+memories, which are ungated. The flip-flops sit in groups by module. The memories' clock pins
+sit on their inner edges, the banks' at the row y = 42.3 um and the mask's and
+tables' at y = 76.5 um.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 28 14 30 28
 
-   * - hold buffers of the routed slice, run bin_slice_hold
-     - buffers
-     - area (um2)
-     - scan links across leaves
-   * - first floorplan, chains as stitched, memories one level above the leaf,
-       20 ps margin
-     - 2,693
-     - 222.0
-     - 1,226
-   * - this floorplan, with the fixes above
-     - 1,113
-     - 74.2
-     - 89
+   * - clock pins
+     - count
+     - centre (um)
+     - extent x by y (um)
+   * - ``u_slice_in``
+     - 939
+     - 27.7, 81.4
+     - 55.7 by 44.8
+   * - ``u_hit_pack``
+     - 564
+     - 72.2, 67.7
+     - 64.1 by 37.0
+   * - ``u_list_read``
+     - 527
+     - 69.1, 42.4
+     - 40.2 by 87.2
+   * - ``u_list_write``
+     - 298
+     - 57.3, 45.4
+     - 68.8 by 35.6
+   * - ``u_bin_walk``
+     - 244
+     - 38.2, 77.7
+     - 56.6 by 35.9
+   * - ``u_append_0``, ``u_append_1``
+     - 107 each
+     - 31.8, 52.8 and 92.7, 54.1
+     - 41.1 by 33.2 and 11.6 by 23.8
+   * - ``u_bin_test``
+     - 78
+     - 62.1, 77.9
+     - 52.5 by 31.6
+   * - outside those modules (``drop``, ``reset``, grid sizes) and
+       ``u_table_clear``
+     - 43
+     - 48.0, 71.9
+     - 61.9 by 37.8
+   * - ``u_bank_0`` to ``u_bank_3`` ``clk``
+     - 4
+     - x = 17.8, 33.8, 74.6, 90.6; y = 42.3
+     -
+   * - ``u_mask``, ``u_table_0``, ``u_table_1`` ``rclk`` and ``wclk``
+     - 6
+     - x = 50.1, 9.4, 99.0; y = 76.5
+     -
 
-Of the 1,113 buffers, 676 reach memory inputs only. The memories' views ask
-for 50 ps of hold at every corner, which takes about one HB cell on each
-memory input.
+Memory timing
+~~~~~~~~~~~~~
+
+The memories' views ask for 50 ps of hold on every input at every corner,
+against about 40 ps from a flip-flop's clock to its output at the fast
+corner, so an input driven from a register clocked with the memory is short
+by up to 36 ps. The table gives each memory's worst input group in release
+1.3's routed slice, with the constraints' derates, the setup at the slow
+corner, the hold at the fast corner with the delay of the hold buffers on the
+path taken off (the hold need, negative when short), and the setup of the
+read path out of the memory. At the slow corner the banks' clocks then stood
+3 to 9 ps ahead of their registers and the mask's and tables' 2 to 8 ps
+after them; at the fast corner every memory's clock stood 4 to 10 ps after
+its registers.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 18 24 18 22 18
 
-   * - figure (routed, extracted), run closure
-     - slow
-     - fast
-   * - mean clock arrival at the registers, at sign-off
+   * - memory
+     - least input setup, SS
+     - read setup, SS
+     - hold need, FF, worst group
+     - short inputs
+   * - ``u_bank_0`` to ``u_bank_3``
+     - 197.1 to 279.1 ps (``addr_in``)
+     - 297.6 to 308.6 ps
+     - -31.1 to -35.7 ps (``wd_in``)
+     - 72 to 73 each
+   * - ``u_mask``
+     - 59.9 ps (``wmask_in``)
+     - 258.0 ps
+     - -12.7 ps (``waddr_in``)
+     - 4
+   * - ``u_table_0``
+     - 44.9 ps (``wdata_in``)
+     - 53.3 ps
+     - -17.1 ps (``waddr_in``)
+     - 5
+   * - ``u_table_1``
+     - 37.3 ps (``wdata_in``)
+     - 50.4 ps
+     - -26.0 ps (``waddr_in``)
+     - 9
+
+A memory clocked early by t gives its inputs t of hold and takes t of their
+setup, and gives its read path t of setup. The banks' inputs keep over 190 ps
+of setup, so the banks may be clocked well ahead of their registers. On
+release 1.3's placement they would have needed to lead by about 36 ps at the
+fast corner (about 70 ps at the slow one, where the cells take twice as long
+and the wires the same). The mask has 60 ps on ``wmask_in`` to give. The
+tables hold the bin-table loop (see the specification, Bin-table loop
+budget), and their input and read setups sum to about 90 ps, so they can
+lead little, and their few short address inputs take hold buffers.
+``u_table_0``'s read path sets the slice's setup.
+
+The aims are therefore set on slack, not on arrival. Each memory's clock is
+placed where its inputs have +30 ps of hold at the fast corner without hold
+cells, unless setup into or out of the memory would fall below +60 ps at the
+slow corner, in which case it is placed where the lesser of the two setups is
+largest. The 30 ps hold aim is the repair's 10 ps margin and 20 ps for what
+the placement estimate misses: with an aim of 15 ps the routed banks still
+took 213 hold buffers. The 60 ps setup aim is the slice's 40 ps goal and 20 ps
+for routing.
+
+Tree
+~~~~
+
+Every clock cell is an LVT cell: at the slow corner the stock tree's BUFx12f
+stages took 40 to 63 ps each in RVT and 27 to 43 ps in LVT, for a mean arrival
+37 ps earlier, and the 106 buffers' leakage rises from about 0.09 to 0.9 uW,
+which is negligible against the slice's 12.4 mW. The two clock gates, which
+stand at the head of nearly every register's branch, are swapped to LVT
+before the tree is built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - level
+     - cells
+     - place
+   * - root
+     - BUFx12f
+     - the tree builder's, 31 um below the ``clk`` pin
+   * - register tree
+     - BUFx12f and BUFx16f, four to six levels
+     - the builder's, balanced to a 15 ps limit with no skew on purpose,
+       clusters of at most 64 pins
+   * - memory trunk
+     - BUFx16f
+     - after the root, at the mean of the memories' clock pins
+   * - memory buffer
+     - BUFx4f to BUFx16f, after up to two BUFx4f pads
+     - 2 um outside each memory's keep-out, beside its clock pins
+
+The builder balances the tree to the limit with two sizes. Built with
+``-max_skew 0`` and BUFx12f alone, the same slice routed with 25 ps less
+setup and 5 ps less hold in the flow, at a mean arrival 2 ps earlier. The
+memories' clock pins are off the clock net while the tree is built and hang
+on the memory trunk afterwards, so that their buffers load no register leaf:
+hung on the ungated leaves instead, they made the ungated registers up to
+20 ps later than the rest.
+Each memory's buffer size and count of pads are chosen by the flow's script
+from its measured slacks, at the placement estimate, against the aims above.
+Clock wires are priced at M5's resistance and routed on M4 to M6; the builder
+gives the upper half of the levels its double-spaced rule.
+
+A trial of this tree on release 1.3's placement, routed and judged by
+sign-off's clock and slack checks, clocked the registers at 182.2 ps mean at
+the slow corner with 10.5 ps of skew between registers joined by a path, and
+the 212 port registers that sign-off counts within 6.5 ps of the mean. The
+banks stood 39 to 59 ps
+ahead of their registers at the slow corner and 22 to 31 ps at the fast one,
+``u_table_0`` 8 ps after its registers and ``u_table_1`` 28 ps ahead, and the
+mask 14 ps ahead. Setup was +58.6 ps at the slow corner and hold +12.4 ps at
+the fast one, with 212 hold buffers, 9 of them at memory inputs only, and
+no input of any bank short of hold with the banks 23 to 31 ps ahead at the
+fast corner. The hand-off view's port arrival fell from 173.0 to 153.3 ps.
+The flow's own measure of the mean (``scripts/slice_clock_figures.tcl``,
+which counts the constraints' BUFx2 driver on ``clk``) read 192.0 ps against
+release 1.3's 228.4, and only sign-off's figure judges the goal.
+
+The top's slice branch must lead the top's registers by that port arrival.
+In release 1.3 its three RVT buffers and the unbuffered descent put the
+slice pins at 281.6 ps at the flow's estimate, and two pads after the
+register tree's root held the registers back to 464.8 ps. The top's clock
+cells become LVT as the slice's do, the branch's and the register tree's
+alike (design review, Slice clock tree review, T1 and T2): an LVT branch
+ahead of an RVT register tree gains more than twice as much at the slow
+corner as at the fast one and would leave the slice's port registers some
+16 ps later against the top's at the fast corner. The pads take either
+threshold voltage, for finer steps.
+
+A trial of the top on the trial slice's views, routed and judged by
+sign-off's clock and slack checks and by ``make port-budgets``, put the
+slice pins at 227.5 ps and the registers at 380.1 ps at the flow's estimate,
+with no pad on either side. Sign-off read ``clk``'s mean at the top's
+registers as 356.4 ps at the slow corner, against 437.7 ps in release 1.3,
+with setup +55.9 ps and hold +10.3 ps, and the top held 113 named hold
+buffers. The slice budgets held in all eight positions, with +85.1 ps late
+at the slow corner and +8.8 ps early at the fast one at the least, both on
+scan pins.
+
+Scan chains and repair
+~~~~~~~~~~~~~~~~~~~~~~
+
+Once the tree and the memory branch stand, each chain keeps its flops and is
+stitched again leaf by leaf, from the latest clocked leaf to the earliest, so
+that no link runs into a later clock. Chain 0 keeps 1,454 flops and chain 1
+1,453, so the top's segments still make every chain on ``clk`` 1,528 flops.
+Timing is then repaired against the built tree with margins of 15 ps for
+setup and 10 ps for hold, and again on the global routes.
+
+Repair may insert and resize cells in four stages: the floorplan's setup
+repair, the resizing after placement, the repair after the tree and the one
+after global routing. The layout's list of cells kept out (``LAYOUT_DONT_USE``)
+is set before each of them. The floorplan stage of the flow sets none before
+its repair, which is how release 1.3's slice came to hold 261 ``INVxp33`` and
+45 other ``xp`` cells, so the slice sets it in a hook ahead of that stage, and
+again in the hook after the tree. The list frees the kit's HB delay cells on
+purpose, since hold repair needs them, and the census counts every other
+listed cell in the routed slice, the scan flops and clock gates that the
+layout places itself excepted (``make cell-census-slice``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - figure (routed, extracted)
+     - release 1.3, run release_1_3
+     - goal
+   * - mean clock arrival at the registers, slow corner, at sign-off
      - 214.8 ps
-     - 109.8 ps
-   * - skew between registers joined by a path, at sign-off
+     - at most 190 ps
+   * - skew between registers joined by a path, slow corner, at sign-off
      - 26.1 ps
-     -
-   * - skew between the port registers, at sign-off
-     - 20.0 ps
-     -
-   * - clock slew, at sign-off
-     - 27.3 ps
-     -
+     - at most 26.1 ps
+   * - mean clock arrival at the 206 port registers, slow corner, view
+     - 173.0 ps
+     - reported
+   * - named hold buffers
+     - 1,137 (632 ending at memory inputs only)
+     - at most 560
+   * - kept-out cells
+     - 306 (261 ``INVxp33``)
+     - none
 
 ``scan_en`` reaches the 2,907 scan flops and both clock gates' test pins
-through a tree of buffers that repair builds. In run bin_slice_routed, on the
-first floorplan, it held 168 buffers, at most 48 loads a net and seven levels
-deep.
+through a tree of buffers that repair builds.
 
 Routing
 -------

@@ -44,6 +44,14 @@ clock gate of its domain open, so that a synchronous reset reaches flip-flops
 behind a gate that was closed. Clock gates, synchronizers and SRAMs are only
 used through the wrappers ``clock_gate``, ``sync_bit`` and ``sram_*``.
 
+In the slice, ``clk`` reaches the registers through a balanced tree of LVT
+buffers and the memories through a branch of their own, which clocks each
+memory early or on time by its own slacks: the banks early enough that their
+inputs meet the memories' 50 ps hold time without a hold cell, the mask and
+tables by as much as their setup allows, which for the tables is little,
+since the bin-table loop leaves them about 90 ps to share.
+The floorplan chapter (Clock tree) gives the aims, levels and figures.
+
 Top level
 ---------
 
@@ -819,8 +827,9 @@ takes about 60 ps.
 
 The register tree is built by the tree builder from its root to the top's
 2,720 registers on ``clk``, its 28 clock gates with the registers behind them,
-and the sensor's clock pin. It uses BUFx4f, BUFx6f, BUFx8 and BUFx12f and is
-balanced to a 15 ps limit with no skew on purpose, so that the port registers
+and the sensor's clock pin. It uses BUFx4f, BUFx6f, BUFx8 and BUFx12f, LVT
+from release 1.4 like every clock cell of both levels, and is balanced to a
+15 ps limit with no skew on purpose, so that the port registers
 stay at the mean arrival from which the port budgets count. Its wires are
 routed on M4 to M7 and priced at M5's values. The eight slice clock pins are
 off the clock net while it is built, because the builder would otherwise
@@ -864,10 +873,10 @@ the mean arrival at the top's registers by that sum at its own slew, so that
 both ends of every boundary path are clocked together. After the tree, the
 script measures the means at the slow corner without derates and pads the
 earlier side after its root, one buffer at a time, each sized from BUFx2 to
-BUFx24 to bring the mean lead nearest, until it is within 4 ps. The pads go
+BUFx24 in either threshold voltage to bring the mean lead nearest, until it is within 4 ps. The pads go
 after a root so that the load on the descent does not change. Each slice's
-pin buffer then takes the size, from BUFx3 to BUFx16f, that brings that
-slice nearest its own target, since the two halves' wires and the pins' near
+pin buffer then takes the size, from BUFx3 to BUFx16f in either threshold
+voltage, that brings that slice nearest its own target, since the two halves' wires and the pins' near
 and far places differ by some 13 ps. A mean lead more than 10 ps off stops
 the flow.
 
