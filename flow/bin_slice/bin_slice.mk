@@ -21,7 +21,7 @@ SLICE_SYNTH := $(call stamp,$(SLICE_STAMPS),synth,$(SLICE_SYNTH_HASH))
 
 # floorplan: netlist in, macros, taps, grid, pins and scan flops
 SLICE_FLOORPLAN_HASH := $(call content_hash,flow/bin_slice/config.mk \
-  $(addprefix flow/common/,scan_swap.tcl tapcell.tcl wire_rc.tcl) \
+  $(addprefix flow/common/,dont_use.tcl scan_swap.tcl tapcell.tcl wire_rc.tcl) \
   $(addprefix flow/bin_slice/,macros.tcl pins.tcl pdn.tcl post_pdn.tcl),$(SLICE_SYNTH_HASH))
 SLICE_FLOORPLAN := $(call stamp,$(SLICE_STAMPS),floorplan,$(SLICE_FLOORPLAN_HASH))
 
@@ -30,7 +30,8 @@ SLICE_PLACE_HASH := $(call content_hash,flow/common/scan_stitch.tcl flow/common/
 SLICE_PLACE := $(call stamp,$(SLICE_STAMPS),place,$(SLICE_PLACE_HASH))
 
 # clock tree, with timing repaired against it
-SLICE_CTS_HASH := $(call content_hash,$(addprefix flow/common/,pre_cts.tcl post_cts.tcl scan_restitch.tcl report_stage.tcl),$(SLICE_PLACE_HASH))
+SLICE_CTS_HASH := $(call content_hash,$(addprefix flow/common/,scan_restitch.tcl report_stage.tcl) \
+  $(addprefix flow/bin_slice/,pre_cts.tcl clock_tree.tcl post_cts.tcl),$(SLICE_PLACE_HASH))
 SLICE_CTS := $(call stamp,$(SLICE_STAMPS),cts,$(SLICE_CTS_HASH))
 
 # global route, repair on its wires and antenna repair
@@ -186,3 +187,9 @@ picture-slice-routed: $(SLICE_DONE)
 	mkdir -p runs
 	LEFS='$(SLICE_LEFS)' DEF=$(SLICE_FINAL)/$(SLICE).def PNG=runs/bin_slice_routed.png RESOLUTION=0.3 \
 	  $(call view_script,flow/common/picture.tcl,$(SLICE_BUILD)/picture_routed.log)
+
+.PHONY: picture-clock-slice
+picture-clock-slice: $(SLICE_DONE)
+	mkdir -p runs
+	LEFS='$(SLICE_LEFS)' DEF=$(SLICE_FINAL)/$(SLICE).def PNG=runs/bin_slice_clock_tree.png \
+	  $(call view_script,flow/bin_slice/clock_picture.tcl,$(SLICE_BUILD)/picture_clock.log)

@@ -27,6 +27,7 @@ export SDC_FILE = constraints/bin_slice_func.sdc
 export DIE_AREA = 0 0 108.432 99.36
 export CORE_AREA = 1.08 0.54 107.352 98.82
 export REMOVE_ABC_BUFFERS = 0
+export PRE_FLOORPLAN_TCL = flow/common/dont_use.tcl
 export POST_FLOORPLAN_TCL = flow/common/scan_swap.tcl
 export IO_CONSTRAINTS = flow/bin_slice/pins.tcl
 export MIN_ROUTING_LAYER = M2
@@ -56,11 +57,16 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export SETUP_SLACK_MARGIN = 15
 export HOLD_SLACK_MARGIN = 10
 
-# clock tree, with the memories' clock pins taken off while it is built and
-# hung on its leaves after, then timing repaired against the built tree
-export CTS_ARGS = $(call clock_tree_args,BUFx12f_ASAP7_75t_R)
-export PRE_CTS_TCL = flow/common/pre_cts.tcl
-export POST_CTS_TCL = flow/common/post_cts.tcl
+# clock tree: LVT buffers balanced to 15 ps with no skew on purpose, the
+# memories off the clock net while it is built and on a branch of their own
+# after, each clocked by its slacks against the aims below
+export CTS_ARGS = $(call balanced_tree_args,BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L,15)
+export PRE_CTS_TCL = flow/bin_slice/pre_cts.tcl
+export POST_CTS_TCL = flow/bin_slice/post_cts.tcl
+export MEMORY_TRUNK_BUFFER = BUFx16f_ASAP7_75t_L
+export MEMORY_CLOCK_BUFFERS = BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+export MEMORY_HOLD_AIM = 30
+export MEMORY_SETUP_AIM = 60
 export SKIP_CTS_REPAIR_TIMING = 1
 export TIMING_SDC = constraints/bin_slice_func.sdc
 

@@ -83,7 +83,7 @@ TOP_SYNTH := $(call stamp,$(TOP_STAMPS),synth,$(TOP_SYNTH_HASH))
 
 # floorplan: netlist in, slices and sensor, taps, grid, blockages and pins
 TOP_FLOORPLAN_HASH := $(call content_hash,$(addprefix flow/binner/,floorplan.tcl pins.tcl pdn.tcl \
-  blockages.tcl config.mk) $(addprefix flow/common/,tapcell.tcl scan_swap.tcl wire_rc.tcl),$(TOP_SYNTH_HASH))
+  blockages.tcl config.mk) $(addprefix flow/common/,dont_use.tcl tapcell.tcl scan_swap.tcl wire_rc.tcl),$(TOP_SYNTH_HASH))
 TOP_FLOORPLAN := $(call stamp,$(TOP_STAMPS),floorplan,$(TOP_FLOORPLAN_HASH))
 
 # global placement, scan chains, resizing, detailed placement and placed timing

@@ -40,9 +40,10 @@ proc output_net {inst} {
 # through three buffers, and the last of them drives only the pin, whose
 # 10.9 fF would otherwise slow the wires of the half. A half buffer driving
 # its four pins, or one driving its outer pair straight, gave later pins by
-# 20 ps and more.
-set trunk_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_R]
-set pin_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_R]
+# 20 ps and more. The branch's cells are LVT, since the slice pins must lead
+# the registers and every stage the branch saves brings the registers in.
+set trunk_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+set pin_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
 set halves [dict create]
 set pin_rows {}
 foreach entry $::slice_clock_pins {
@@ -150,9 +151,14 @@ proc lead_error {} {
   expr {-$sum / [llength $::slice_pins]}
 }
 
-set pad_masters [lmap name {BUFx24 BUFx16f BUFx12f BUFx10 BUFx8 BUFx6f BUFx5 BUFx4f BUFx4 BUFx3 BUFx2} {
-  [ord::get_db] findMaster ${name}_ASAP7_75t_R
-}]
+# pads in both threshold voltages, for steps fine enough once the slice
+# pins are early by less than an RVT buffer's delay
+set pad_masters {}
+foreach vt {R L} {
+  foreach name {BUFx24 BUFx16f BUFx12f BUFx10 BUFx8 BUFx6f BUFx5 BUFx4f BUFx4 BUFx3 BUFx2} {
+    lappend pad_masters [[ord::get_db] findMaster ${name}_ASAP7_75t_$vt]
+  }
+}
 
 # Pads go on one side only, after the slice branch's root when the
 # registers are late enough and after the register tree's root when they are
@@ -199,11 +205,15 @@ while {abs($error) > 4.0 && $padding < 12} {
 }
 detailed_placement
 
-# each slice's own pin buffer takes the size that brings that slice nearest
-# its target, since the halves' wires differ by some 13 ps at the slow corner
-set trim_masters [lmap name {BUFx3 BUFx4f BUFx6f BUFx8 BUFx12f BUFx16f} {
-  [ord::get_db] findMaster ${name}_ASAP7_75t_R
-}]
+# each slice's own pin buffer takes the size and threshold voltage that bring
+# that slice nearest its target, since the halves' wires differ by some 13 ps
+# at the slow corner
+set trim_masters {}
+foreach vt {L R} {
+  foreach name {BUFx3 BUFx4f BUFx6f BUFx8 BUFx12f BUFx16f} {
+    lappend trim_masters [[ord::get_db] findMaster ${name}_ASAP7_75t_$vt]
+  }
+}
 foreach entry $::slice_clock_pins pin $slice_pins {
   lassign $entry inst_name pin_name
   set buffer [[[[[$block findInst $inst_name] findITerm $pin_name] getNet] getFirstOutput] getInst]

@@ -30,6 +30,7 @@ DIE_HEIGHT := $(shell echo $(SLICE_SIZE) | awk '{printf "%.3f", 2 * $$2 + $(SPIN
 export DIE_AREA = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
 export CORE_AREA = 1.08 1.08 $(shell echo $(DIE_WIDTH) $(DIE_HEIGHT) | awk '{printf "%.3f %.3f", $$1 - 1.08, $$2 - 1.08}')
 export FOOTPRINT_TCL = flow/binner/pins.tcl
+export PRE_FLOORPLAN_TCL = flow/common/dont_use.tcl
 export POST_FLOORPLAN_TCL = flow/common/scan_swap.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
@@ -75,9 +76,11 @@ export HOLD_SLACK_MARGIN = 10
 # that leads the registers by the slice's own port arrival; root-only rules,
 # since double-spaced clock wires crowded the lanes beside the sensor (two
 # tracks of global-route overflow with the builder's default); then timing
-# is repaired against the built tree
+# is repaired against the built tree; every clock cell is LVT, as in the
+# slice, so that the branch, the register tree and the slice's own tree keep
+# the same ratio of delay between the slow and fast corners
 export PRE_CTS_TCL = flow/binner/pre_cts.tcl
-export CTS_ARGS = $(call balanced_tree_args,BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R,15,-apply_ndr root_only)
+export CTS_ARGS = $(call balanced_tree_args,BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L,15,-apply_ndr root_only)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/binner/post_cts.tcl
 export TIMING_SDC = $(TOP_SDC)
