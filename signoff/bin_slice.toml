@@ -44,3 +44,12 @@ name = ["*"]
 modes = ["shift"]
 input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
+
+# release 1.3's routed slice, with its kept-out cells and 1,137 hold buffers,
+# put in place of the routed netlist, which the slice's census must refuse
+[[fault]]
+name = "slice_kept_out_cells"
+build = "make cell-census-slice-plant"
+command = "make cell-census-slice"
+says = "cells that layout keeps out"
+needs = ["build/bin_slice/final/bin_slice.v"]

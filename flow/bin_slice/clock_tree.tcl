@@ -22,9 +22,9 @@ proc worst_slack {delay args} {
   expr {$path eq "" ? 1e6 : [get_property $path slack]}
 }
 
-# how far a memory's clock stands from its aim: its inputs' hold at the
-# fast corner against the aim, unless setup at the slow corner, into or out
-# of the memory, falls below its own aim first
+# how far a memory's clock misses its aims: setup at the slow corner, into
+# and out of the memory, first, then its inputs' hold at the fast corner;
+# zero once both are met
 proc memory_error {inputs outputs} {
   estimate_parasitics -placement
   set hold [worst_slack min -to $inputs]
@@ -32,14 +32,16 @@ proc memory_error {inputs outputs} {
   if {$setup < $::env(MEMORY_SETUP_AIM)} {
     return [expr {1000.0 + $::env(MEMORY_SETUP_AIM) - $setup}]
   }
-  expr {abs($hold - $::env(MEMORY_HOLD_AIM))}
+  expr {max(0.0, $::env(MEMORY_HOLD_AIM) - $hold)}
 }
 
 # memory branch
 # The memories leave the register tree, whose ungated leaves they would load,
 # and hang on a trunk buffer of their own after the tree's root, at the
 # middle of their clock pins. Each memory gets a buffer beside its clock pins
-# and up to two pads ahead of it, sized and counted to meet the aims.
+# and up to two pads ahead of it: the fewest pads and the smallest buffer
+# that meet the aims, since every clock cell costs power, or else those that
+# come nearest.
 set roots {}
 foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
   if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
@@ -102,10 +104,11 @@ dict for {inst_name pin_names} $pins_by_memory {
     foreach master $masters {
       $buffer swapMaster $master
       set error [memory_error $inputs $outputs]
-      if {$best eq "" || $error < [lindex $best 0]} {
+      if {$best eq "" || $error < [lindex $best 0] - 0.1} {
         set best [list $error $count $master]
       }
     }
+    if {[lindex $best 0] == 0.0} break
   }
 
   # back to the best count of pads
