@@ -80,6 +80,7 @@ export HOLD_SLACK_MARGIN = 10
 # slice, so that the branch, the register tree and the slice's own tree keep
 # the same ratio of delay between the slow and fast corners
 export PRE_CTS_TCL = flow/binner/pre_cts.tcl
+export CLOCK_GATE_REACH = 30
 export CTS_ARGS = $(call balanced_tree_args,BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L,15,-apply_ndr root_only)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/binner/post_cts.tcl

@@ -5,6 +5,18 @@
 global_route -start_incremental
 repair_timing_helper -setup
 repair_timing_helper -hold
+
+# the north inputs' hold at 22 ps
+# With the LVT tree the global routes gave the north inputs' M7 wires some
+# 11 ps more delay at the fast corner than extraction did, so those inputs
+# came out near 6 ps of hold once routed. A further round pads the paths
+# from the input ports alone to 22 ps; paths from registers and slices are
+# left out, since at that margin the scan links alone took 250 buffers.
+set_case_analysis 0 [get_ports scan_en]
+set_false_path -hold -from [all_registers]
+repair_timing -hold -hold_margin 22 -setup_margin $::env(SETUP_SLACK_MARGIN)
+unset_path_exceptions -hold -from [all_registers]
+unset_case_analysis [get_ports scan_en]
 detailed_placement
 source [file join [file dirname [info script]] slice_output_hold.tcl]
 global_route -end_incremental
