@@ -10,18 +10,18 @@ bin_slice,bench_strip_row16_appends_per_kcycle,16000
 bin_slice,bench_strip_row16_prims_per_kcycle,1000
 bin_slice,bench_strip_row64_appends_per_kcycle,14498
 bin_slice,bench_strip_row64_prims_per_kcycle,226
-bin_slice,cell_area_um2,2283.46
+bin_slice,cell_area_um2,2241.98
 bin_slice,core_area_um2,10444.4
 bin_slice,die_area_um2,10773.8
 bin_slice,excepted_endpoints,0
 bin_slice,exceptions,2
-bin_slice,hold_slack_ns,0.012096
+bin_slice,hold_slack_ns,0.01271
 bin_slice,period_ns,0.909
-bin_slice,power_mw,12.4359
-bin_slice,setup_slack_ns,0.044757
+bin_slice,power_mw,12.4681
+bin_slice,setup_slack_ns,0.070752
 bin_slice,synth_cells,13215
 bin_slice,timed_endpoints,12994
-bin_slice,wire_length_um,109732
+bin_slice,wire_length_um,108344
 binner,bench_alarm_cycles,3
 binner,bench_first_word_cycles,9
 binner,bench_prims_per_kcycle,1000
@@ -33,16 +33,16 @@ binner,bench_strip_row16_appends_per_kcycle,16000
 binner,bench_strip_row16_prims_per_kcycle,1000
 binner,bench_strip_row64_appends_per_kcycle,14498
 binner,bench_strip_row64_prims_per_kcycle,226
-binner,cell_area_um2,2168.06
+binner,cell_area_um2,2112.77
 binner,core_area_um2,62702.5
 binner,die_area_um2,113042
 binner,excepted_endpoints,284
 binner,exceptions,16
-binner,hold_slack_ns,0.011934
+binner,hold_slack_ns,0.012998
 binner,max_delays_ns,15.909
 binner,period_ns,0.909
-binner,power_mw,103.643
-binner,setup_slack_ns,0.046406
-binner,synth_cells,7112
+binner,power_mw,104.047
+binner,setup_slack_ns,0.075848
+binner,synth_cells,7106
 binner,timed_endpoints,14326
-binner,wire_length_um,264508
+binner,wire_length_um,261780
