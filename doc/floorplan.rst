@@ -517,28 +517,56 @@ purpose, since hold repair needs them, and the census counts every other
 listed cell in the routed slice, the scan flops and clock gates that the
 layout places itself excepted (``make cell-census-slice``).
 
+The built slice (run bin_slice_clock_tree) takes for each memory the fewest
+pads and the smallest buffer that meet its aims, since every clock cell
+costs power. The banks then lead their registers by 50 to 59 ps at the slow
+corner and 27 to 31 ps at the fast one, the mask by 10 ps at both,
+``u_table_1`` by 28 and 18 ps, and ``u_table_0`` comes 8 ps after its
+registers at the slow corner with one pad, where its read path sets the
+slice's setup.
+
 .. list-table::
    :header-rows: 1
-   :widths: 52 24 24
+   :widths: 46 18 18 18
 
-   * - figure (routed, extracted)
+   * - figure (routed, extracted, sign-off unless named)
      - release 1.3, run release_1_3
+     - run bin_slice_clock_tree
      - goal
-   * - mean clock arrival at the registers, slow corner, at sign-off
+   * - mean clock arrival at the registers, slow corner
      - 214.8 ps
+     - 180.9 ps
      - at most 190 ps
-   * - skew between registers joined by a path, slow corner, at sign-off
+   * - skew between registers joined by a path, slow corner
      - 26.1 ps
+     - 10.5 ps
      - at most 26.1 ps
    * - mean clock arrival at the 206 port registers, slow corner, view
      - 173.0 ps
+     - 152.7 ps
      - reported
-   * - named hold buffers
-     - 1,137 (632 ending at memory inputs only)
+   * - named hold buffers (ending at memory inputs only)
+     - 1,137 (632)
+     - 208 (7)
      - at most 560
    * - kept-out cells
      - 306 (261 ``INVxp33``)
      - none
+     - none
+   * - clock network power, typical corner
+     - 0.632 mW
+     - 0.694 mW
+     - reported
+   * - slice power, typical corner
+     - 12.41 mW
+     - 12.468 mW
+     - at most 12.41 mW
+
+The LVT tree costs power: an LVT BUFx12f takes 2.1 uW of internal power at
+the typical corner against 1.6 uW in RVT, and the hold buffers that went had
+taken only 0.008 mW, so the slice misses its power goal by 0.06 mW. The tree
+variants that spent it back missed setup, hold or the mean arrival instead
+(run bin_slice_clock_tree, tb/pending ``slice_power``).
 
 ``scan_en`` reaches the 2,907 scan flops and both clock gates' test pins
 through a tree of buffers that repair builds.
@@ -1060,6 +1088,20 @@ sensor and in the stage regions.
 .. image:: ../runs/binner_clock_tree.png
    :width: 90%
 
+From release 1.4 every buffer of the register tree, the slice branch and its
+pads is LVT, as in the slice (design review, Slice clock tree review, T2),
+and the slices' port arrival in their view is 152.7 ps. The 28 clock gates
+stay RVT: in LVT they left the primitive inputs at +5.2 ps of hold. A gate
+more than 30 um from the middle of its registers moves there before the tree
+is built, since the builder roots a gate's branch at its registers and
+leaves the gate where placement put it; the return queue's 16 entry gates
+and its centre gate stood 33 to 39 um away, and one clocked a port register
+51.6 ps after the mean. The registers then stand at 357.3 ps mean at the
+slow corner, from 337.0 to 376.4 ps, and at 189.4 ps at the fast corner, from
+176.1 to 206.6 ps (run bin_slice_clock_tree). The spread of 39.4 ps misses
+the 25 ps goal: the return queue's gated branches come late, entry 10's
+registers 18 ps after the mean (tb/pending ``clock_spread_ss``).
+
 Repair and routing
 ------------------
 
@@ -1075,6 +1117,11 @@ holds it at 0 in the functional mode and gives it 10 ns in shift mode. The
 setup margin is 15 ps. The hold margin is 10 ps, since the flow's fast-corner
 hold on the routed top came within 2 ps of sign-off's, and each picosecond of
 hold padding on the north inputs costs about two of setup at the slow corner.
+With the LVT tree the global routes give the north inputs' M7 wires some
+11 ps more delay at the fast corner than extraction does, so a further hold
+round on the global routes pads the paths from the input ports alone to
+22 ps, with ``scan_en`` held at 0; padded at that margin everywhere, the
+scan links took 253 buffers.
 
 Global routing uses M2 to M7 for signals and M4 to M7 for clocks. Its stage
 repairs setup and then hold on the global routes, and a second round of both

@@ -203,6 +203,26 @@ stated; area is the standard-cell area in um2.
      - top global route: none over the adjusted capacity
      - 0 (router and deck)
      - slice 2,276, top 2,168
+   * - `bin_slice_clock_tree <bin_slice_clock_tree.rst>`_, slices 0 to 14 and tops A to G
+     - both
+     - the slice's LVT tree, memory trunk and kept-out list, judged routed
+       with the census; the kept slice and top signed off whole with
+       ``--record`` (PASS, PASS)
+     - slice +70.8, top +75.8, flat +70.8 (sign-off)
+     - 0
+     - slice +12.7, top +13.0, flat +12.7 (sign-off, fast)
+     - global route: none over the adjusted capacity
+     - 0 (router and deck)
+     - slice 2,242, top 2,113
+   * - `release_1_4 <release_1_4.rst>`_
+     - both
+     - clean checkout of commit 055354b: make signoff, then the release runs of both levels (PASS, PASS)
+     - slice +70.8, top +75.8, flat +70.8 (sign-off)
+     - 0
+     - slice +12.7, top +13.0, flat +12.7 (fast)
+     - top global route: none over the adjusted capacity
+     - 0 (router and deck)
+     - slice 2,242, top 2,113
    * - `sensor <sensor.rst>`_
      - binner
      - the sensor's halo, blockage, drop, stacks and alarm on the routed top of run closure
