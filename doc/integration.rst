@@ -174,26 +174,26 @@ has a budget of its own from the feed points to its pins.
      - run
    * - each slice's own grid, from its M6 supply pins
      - 0.6%
-     - ``VDD`` 0.22%, ``VSS`` 0.23%
-     - closure
+     - ``VDD`` 0.29%, ``VSS`` 0.27%
+     - release_1_4
    * - the top's grid, from the feed points to its cells and the slices'
        supply pins
      - 1.4%
-     - ``VDD`` 1.17% (8.17 mV), ``VSS`` 0.99% (6.93 mV)
-     - release_1_3
+     - ``VDD`` 1.17% (8.21 mV), ``VSS`` 0.99% (6.96 mV)
+     - release_1_4
    * - the two levels added, per rail
      - 2%
-     - at most ``VDD`` 1.39%, ``VSS`` 1.22%, the two worst added
-     - release_1_3
+     - at most ``VDD`` 1.46%, ``VSS`` 1.26%, the two worst added
+     - release_1_4
    * - feed points to the sensor's supply pins
      - 1%
-     - ``VDD`` 0.683% (4.78 mV), ``VSS`` 0.735% (5.15 mV)
-     - release_1_3
+     - ``VDD`` 0.679% (4.75 mV), ``VSS`` 0.731% (5.12 mV)
+     - release_1_4
 
 The top's worst ``VDD`` point is at ``u_slice_6``'s supply pins and its worst
 ``VSS`` point at ``u_slice_1``'s, both where the top's grid meets the slice.
 The currents of the analysis are the power figures of `Estimates`_: each
-slice at its own run's figure (12.41 mW) and the sensor at 1.4 mW (2 mA at
+slice at its own run's figure (12.468 mW) and the sensor at 1.4 mW (2 mA at
 0.7 V).
 
 Clocks and modes
@@ -206,17 +206,16 @@ Clocks and modes
    * - clock
      - ``func``
      - ``shift``
-     - tree, release 1.3 (run release_1_3)
+     - tree, release 1.4 (run release_1_4)
    * - ``clk``
      - 0.909 ns (1.1 GHz)
      - 10 ns (100 MHz)
-     - mean 437.7 ps at the top's registers, 428.7 to 449.6 ps, with
-       20.9 ps of skew (slow corner); mean 220.4 ps, 213.0 to 227.5 ps
-       (fast corner)
+     - mean 357.3 ps at the top's registers, 337.0 to 376.4 ps (slow
+       corner); mean 189.4 ps, 176.1 to 206.6 ps (fast corner)
    * - ``ring_clk``
      - 5.0 ns (200 MHz), asynchronous to ``clk``
      - 10 ns (100 MHz)
-     - mean 192.9 ps at its 246 registers (slow corner), 108.2 ps (fast
+     - mean 200.1 ps at its 246 registers (slow corner), 123.1 ps (fast
        corner)
 
 ``clk`` enters at the north centre and descends the centre channel on M7
@@ -224,11 +223,12 @@ without a cell. One root on the spine drives the tree of the top's
 registers, and a second drives the slices' branch, whose pins lead the top's
 registers by the slices' own clock arrival at their port registers, so the
 slices' registers are clocked with the top's. Every port budget counts from
-the mean arrival at the top's registers, 437.7 ps at the slow corner, and the
-chip's clock must allow for it. Release 1.1 had a mean of 412.7 ps with
-49.6 ps of skew at the slow corner and 217.2 ps at the fast corner, with a
-tree that reached the slices and the registers from one root (run
-release_1_1).
+the mean arrival at the top's registers, 357.3 ps at the slow corner, and the
+chip's clock must allow for it. From release 1.4 every buffer of both
+levels' trees is LVT, and the slices' own port arrival is 152.7 ps at the
+slow corner (173.0 ps in release 1.3), so the mean fell from release 1.3's
+437.7 ps. Release 1.1 had a mean of 412.7 ps, with a tree that reached the
+slices and the registers from one root (run release_1_1).
 
 Both modes are timed with 27 ps setup and 8 ps hold uncertainty, 5% derates
 on cells and wires, and 10% on the sensor, whose views state one timing for
@@ -240,20 +240,20 @@ as loaded with 10 fF. Sign-off times setup and hold at the slow (0.63 V,
    :header-rows: 1
    :widths: 40 30 30
 
-   * - sign-off figure, release 1.3 (run release_1_3)
+   * - sign-off figure, release 1.4 (run release_1_4)
      - slow corner
      - fast corner
    * - setup slack, ``func``
-     - +46.4 ps
-     - +235.7 ps
+     - +75.8 ps
+     - +247.9 ps
    * - hold slack, ``func``
-     - +29.6 ps
-     - +11.9 ps
+     - +33.4 ps
+     - +13.0 ps
    * - setup slack, ``shift``
-     - +6.21 ns
-     - +6.60 ns
+     - +6.28 ns
+     - +6.63 ns
    * - port skew
-     - 8.6 ps
+     - 20.4 ps
      -
 
 Port budgets of the top
@@ -334,15 +334,14 @@ spine, counted from the mean clock arrival at each level's registers.
 
 In the flat design of both levels every slice port meets its budget in all
 eight positions at both corners, and every scan pin meets its shift budget
-too (``make port-budgets``, run release_1_3). The least late margin is
-+98.8 ps at the slow corner, on ``u_slice_7``'s ``rst``, and the least early
-margin +14.0 ps at the fast corner, on ``u_slice_4``'s ``scan_in[0]``, and
-+19.3 ps on the functional pins (``u_slice_4``'s ``ret_grant``); release 1.2
-had +92.0 ps and +22.9 ps, with the scan pins not judged. A slice's scan
+too (``make port-budgets``, run release_1_4). The least late margin is
++95.8 ps at the slow corner, on ``u_slice_2``'s ``desc_end``, and the least
+early margin +13.1 ps at the fast corner, on ``u_slice_1``'s
+``desc_x0[10]``; release 1.3 had +98.8 ps and +14.0 ps. A slice's scan
 input is fed from its top port through wire alone, and both levels'
 budgets give it 3.0 ns outside in shift mode, so only its early side is
-judged; it reaches the slice pin up to 216 ps after the slice's budget at
-the slow corner, which flat timing in shift mode covers with +6.21 ns. The top's placement, tree and repair time
+judged; it reaches the slice pin up to 227 ps after the slice's budget at
+the slow corner, which flat timing in shift mode covers with +6.28 ns. The top's placement, tree and repair time
 the slices by a budgeted view that holds the top to its side of each budget
 (floorplan chapter, Slice floorplan, Port budgets). On the first floorplan,
 timed by the slice's own views, the inputs from the spine had arrived up to
@@ -486,8 +485,8 @@ of its own.
      - none, besides the 27 wires that end on its own pins
      - closure
    * - drop at each supply pin at most 1%
-     - 0.683% (``VDD``), 0.735% (``VSS``)
-     - release_1_3
+     - 0.679% (``VDD``), 0.731% (``VSS``)
+     - release_1_4
    * - own via stacks from M8 to each supply pin
      - five on each pin, M6 to M7 and M7 to M8
      - closure
@@ -569,22 +568,22 @@ below rests on them and is an estimate.
      - run
    * - the slice's slack, which covers the paths into and out of the
        memories with a 10% derate on them each way
-     - setup +42.5 ps (slow), hold +12.4 ps (fast)
-     - closure
+     - setup +70.8 ps (slow), hold +12.7 ps (fast)
+     - release_1_4
    * - the slice's timing views, and so the top's timing and flat timing of
        both levels
      - see `Clocks and modes`_
-     - closure
+     - release_1_4
    * - memory power, at fixed figures (1.8 mW a list bank, 1.2 mW a
        128x64 macro)
      - 10.8 mW a slice
-     - closure
+     - release_1_4
    * - slice power, typical corner
-     - 12.41 mW
-     - closure
+     - 12.468 mW (release 1.3: 12.41 mW)
+     - release_1_4
    * - block power, typical corner
-     - 104.0 mW, 100.7 mW of it the slices' and the sensor's
-     - closure
+     - 104.05 mW, 101.1 mW of it the slices' and the sensor's
+     - release_1_4
    * - every drop figure, which takes its currents from the power analysis
        of its own run
      - see `Drop budget`_

@@ -340,7 +340,7 @@ planned table catches it. Sign-off plants both as its own faults.
 Latest results
 ~~~~~~~~~~~~~~
 
-The run of ``make checks`` in run release_1_3, on the placed and routed
+The run of ``make checks`` in run release_1_4, on the placed and routed
 slice and on the placed and routed top of the layouts that both signed off,
 gave these results.
 
@@ -372,15 +372,15 @@ gave these results.
        on the rising edge of ``clk``, on the placed top.
    * - SLVT share
      - pass
-     - 3.2% of the placed slice's cells (456 of 14,196) and 4.0% of the
-       placed top's (377 of 9,526).
+     - 3.3% of the placed slice's cells (460 of 14,112) and 3.3% of the
+       placed top's (311 of 9,513).
    * - slice utilization
      - pass
-     - 56.3% on the placed slice, with 2,226 um2 of cells and taps and
+     - 56.2% on the placed slice, with 2,220 um2 of cells and taps and
        3,652 um2 of macros in a core of 10,444 um2.
 
 Flat timing and the port budgets were run after the whole sign-off runs of
-both levels in run release_1_3, which both passed, on the slice whose GDS the
+both levels in run release_1_4, which both passed, on the slice whose GDS the
 top's run read. The run record Flat timing of both levels gives the method
 and the figures of the first floorplan, when the port budgets failed.
 
@@ -393,16 +393,23 @@ and the figures of the first floorplan, when the port budgets failed.
      - figures
    * - flat timing
      - pass
-     - Setup +42.5 ps and hold +29.6 ps at the slow corner, setup +235.1 ps
-       and hold +11.9 ps at the fast corner, in the functional mode; shift
-       mode setup +6.21 ns.
+     - Setup +70.8 ps and hold +33.1 ps at the slow corner, setup +247.9 ps
+       and hold +12.7 ps at the fast corner, in the functional mode; shift
+       mode setup +6.28 ns.
    * - slice port budgets
      - pass
      - Every slice port meets its budget in all eight positions at both
        corners, the scan pins in shift mode too. The least late margin at the
-       slow corner is +98.8 ps, on ``u_slice_7/rst``, and the least early
-       margin at the fast corner +14.0 ps, on ``u_slice_4/scan_in[0]``
-       (run release_1_3).
+       slow corner is +95.8 ps, on ``u_slice_2/desc_end``, and the least
+       early margin at the fast corner +13.1 ps, on ``u_slice_1/desc_x0[10]``
+       (run release_1_4).
+   * - slice census
+     - pass
+     - No cell of the layout's kept-out list in the routed slice, 208 named
+       hold buffers (at most 560), 7 of them ending at memory inputs only.
+       On release 1.3's routed slice, kept in tests/cases, the census fails
+       (1,137 hold buffers, 306 kept-out cells), and sign-off's fault
+       ``slice_kept_out_cells`` is caught (run release_1_4).
 
 Status
 ------
@@ -413,9 +420,10 @@ Verilator and
 from a four-state start, coverage passes, and the mutation check catches 27 of
 30 mutants over all modules and 19 of 20 in control logic, with four survivors
 that change nothing at any port (tb/README.rst). Both Murphi models pass
-(doc/models.rst). In run release_1_3, from a clean checkout of commit
-2d3c82f, ``make signoff`` passed every part: both levels' whole sign-off
-(SIGNOFF PASS), ``make checks`` (seven of seven), ``make flat-timing``,
+(doc/models.rst). In run release_1_4, from a clean checkout of commit
+055354b, ``make signoff`` passed every part: both levels' whole sign-off
+(SIGNOFF PASS), the slice's census, ``make checks`` (seven of seven),
+``make flat-timing``,
 ``make port-budgets``, ``make sensor-ir-top``, ``make sensor-record`` and the
 hand-off read back, and both release runs gave SIGNOFF PASS.
 ``make north-buses-top`` passes on the routed top.
