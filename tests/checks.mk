@@ -421,3 +421,33 @@ cell-census-slice-plant:
 	@$(call require,$(CELL_CENSUS_SLICE_FAULT),$@)
 	@$(call require,$(CELL_CENSUS_SLICE_NETLIST),$@)
 	gunzip -c $(CELL_CENSUS_SLICE_FAULT) > $(CELL_CENSUS_SLICE_NETLIST)
+
+# power of a level's sign-off run by group, unit, clock gate, threshold
+# voltage and drive, from its power report and the routed netlist
+POWER_RUN_SLICE ?= build/signoff/bin_slice_full
+POWER_RUN_TOP ?= build/signoff/binner_full
+
+.PHONY: power-breakdown-slice power-breakdown-top power-breakdown-fault
+power-breakdown-slice:
+	@mkdir -p $(CHECKS_BUILD)
+	python3 scripts/power_breakdown.py --run $(POWER_RUN_SLICE) --netlist $(SLICE_FINAL)/$(SLICE).v --top $(SLICE) \
+	  --out $(CHECKS_BUILD)/power_breakdown_slice.txt
+
+power-breakdown-top:
+	@mkdir -p $(CHECKS_BUILD)
+	python3 scripts/power_breakdown.py --run $(POWER_RUN_TOP) --netlist $(TOP_FINAL)/$(TOP).v --top $(TOP) \
+	  --out $(CHECKS_BUILD)/power_breakdown_top.txt
+
+# tests/cases/power_breakdown holds a power table with a line of five fields;
+# this passes only when the breakdown fails on that line
+POWER_BREAKDOWN_FAULT := tests/cases/power_breakdown
+power-breakdown-fault:
+	@mkdir -p $(CHECKS_BUILD)
+	@status=0; \
+	python3 scripts/power_breakdown.py --run $(POWER_BREAKDOWN_FAULT) --netlist $(POWER_BREAKDOWN_FAULT)/$(SLICE).v \
+	  --top $(SLICE) > $(CHECKS_BUILD)/power_breakdown_fault.log 2>&1 || status=$$?; \
+	cat $(CHECKS_BUILD)/power_breakdown_fault.log; \
+	if test $$status -eq 0; then echo "$@: FAIL, the breakdown passed on $(POWER_BREAKDOWN_FAULT)"; exit 1; fi; \
+	grep -q "^power_breakdown: FAIL instances.tsv line 3 unparsed" $(CHECKS_BUILD)/power_breakdown_fault.log || { \
+	  echo "$@: FAIL, the breakdown failed on $(POWER_BREAKDOWN_FAULT) for another reason"; exit 1; }
+	@echo "$@: PASS, the breakdown failed on the unparsed line of $(POWER_BREAKDOWN_FAULT)"
