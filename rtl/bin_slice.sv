@@ -374,6 +374,7 @@ module bin_slice #(
     .clk                (clk),
     .gated_clk          (render_clk),
     .rst                (reset),
+    .scan_en            (scan_en),
     .row_shift          (row_shift),
     .column_shift       (column_shift),
     .lookup_valid       (lookup_valid),

@@ -1,8 +1,11 @@
 module fifo_reg #(
-  parameter int WIDTH = 8,
-  parameter int DEPTH = 4
+  parameter int WIDTH       = 8,
+  parameter int DEPTH       = 4,
+  parameter bit ENTRY_GATES = 0
 ) (
   input  logic                       clk,
+  input  logic                       storage_clk,
+  input  logic                       test_en,
   input  logic                       rst,
   input  logic                       push,
   input  logic [WIDTH-1:0]           push_data,
@@ -19,9 +22,31 @@ module fifo_reg #(
   logic [POINTER_BITS-1:0] write_pointer;
   logic [POINTER_BITS-1:0] read_pointer;
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      storage[write_pointer] <= push_data;
+  // with entry gates each entry is clocked only when it is written, from a
+  // clock ahead of the caller's gate; the pointers stay on clk
+  if (ENTRY_GATES) begin : g_gated
+    for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+      logic             entry_clk;
+      logic [WIDTH-1:0] word;
+
+      clock_gate u_entry_gate (
+        .clk     (storage_clk),
+        .en      ((push && (write_pointer == POINTER_BITS'(e))) || rst),
+        .test_en (test_en),
+        .gclk    (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        word <= push_data;
+      end
+
+      assign storage[e] = word;
+    end
+  end else begin : g_plain
+    always_ff @(posedge clk) begin
+      if (push) begin
+        storage[write_pointer] <= push_data;
+      end
     end
   end
 

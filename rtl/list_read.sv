@@ -2,6 +2,7 @@ module list_read (
   input  logic        clk,
   input  logic        gated_clk,
   input  logic        rst,
+  input  logic        scan_en,
   input  logic [3:0]  row_shift,
   input  logic [3:0]  column_shift,
 
@@ -69,15 +70,17 @@ module list_read (
     .WIDTH (9),
     .DEPTH (4)
   ) u_queue (
-    .clk       (gated_clk),
-    .rst       (rst),
-    .push      (port_valid && !(queue_empty && take)),
-    .push_data (port_lookup),
-    .pop       (!queue_empty && take),
-    .head      (queue_head),
-    .empty     (queue_empty),
-    .full      (),
-    .count     ()
+    .clk         (gated_clk),
+    .storage_clk (gated_clk),
+    .test_en     (1'b0),
+    .rst         (rst),
+    .push        (port_valid && !(queue_empty && take)),
+    .push_data   (port_lookup),
+    .pop         (!queue_empty && take),
+    .head        (queue_head),
+    .empty       (queue_empty),
+    .full        (),
+    .count       ()
   );
 
   logic       candidate_outside;
@@ -235,18 +238,21 @@ module list_read (
   assign send_word = buffer_empty ? {arrival_last, arrival_overflow, arrival_word} : buffer_head;
 
   fifo_reg #(
-    .WIDTH (74),
-    .DEPTH (4)
+    .WIDTH       (74),
+    .DEPTH       (4),
+    .ENTRY_GATES (1)
   ) u_buffer (
-    .clk       (gated_clk),
-    .rst       (rst),
-    .push      (arrival_valid && !(send && buffer_empty)),
-    .push_data ({arrival_last, arrival_overflow, arrival_word}),
-    .pop       (send && !buffer_empty),
-    .head      (buffer_head),
-    .empty     (buffer_empty),
-    .full      (),
-    .count     (buffer_count)
+    .clk         (gated_clk),
+    .storage_clk (clk),
+    .test_en     (scan_en),
+    .rst         (rst),
+    .push        (arrival_valid && !(send && buffer_empty)),
+    .push_data   ({arrival_last, arrival_overflow, arrival_word}),
+    .pop         (send && !buffer_empty),
+    .head        (buffer_head),
+    .empty       (buffer_empty),
+    .full        (),
+    .count       (buffer_count)
   );
 
   // list output register
@@ -272,6 +278,8 @@ module list_read (
     end
   end
 
-  assign busy = available || reading || arrival_valid || !buffer_empty || list_valid;
+  // open only in cycles that change a gated register: a stalled read or a
+  // buffer waiting for its grant holds its state behind a closed gate
+  assign busy = available || entry_pending || issue || arrival_valid || send || list_valid;
 
 endmodule

@@ -58,15 +58,17 @@ module list_write (
       .WIDTH (17),
       .DEPTH (4)
     ) u_queue (
-      .clk       (clk),
-      .rst       (rst),
-      .push      (word_valid[h]),
-      .push_data ({word_number[h], word_mask[h]}),
-      .pop       (queue_pop[h]),
-      .head      (queue_head[h]),
-      .empty     (queue_empty[h]),
-      .full      (mask_queue_full[h]),
-      .count     (queue_count[h])
+      .clk         (clk),
+      .storage_clk (clk),
+      .test_en     (1'b0),
+      .rst         (rst),
+      .push        (word_valid[h]),
+      .push_data   ({word_number[h], word_mask[h]}),
+      .pop         (queue_pop[h]),
+      .head        (queue_head[h]),
+      .empty       (queue_empty[h]),
+      .full        (mask_queue_full[h]),
+      .count       (queue_count[h])
     );
   end
 

@@ -154,7 +154,8 @@ module ret_merge (
 
   // output stage: the ret_* register and a skid register behind it
   // A forwarded word that the output register cannot take waits in the skid
-  // register, which stops the queue until the output register takes it.
+  // register, which stops the queue until the output register takes it. The
+  // skid register loads only then, when ret_ready is low under a valid word.
   logic        taken;
   logic        output_load;
   logic        skid_load;
@@ -165,7 +166,7 @@ module ret_merge (
 
   assign taken       = ret_valid && ret_ready;
   assign output_load = (taken || !ret_valid) && (skid_valid || forward);
-  assign skid_load   = forward && ret_valid;
+  assign skid_load   = forward && ret_valid && !ret_ready;
   assign output_word = skid_valid ? skid_word : forward_word;
   assign last_taken  = taken && ret_last;
 

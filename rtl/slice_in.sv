@@ -62,15 +62,17 @@ module slice_in (
     .WIDTH (WIDTH),
     .DEPTH (8)
   ) u_fifo (
-    .clk       (gated_clk),
-    .rst       (rst),
-    .push      (port_valid),
-    .push_data (port_data),
-    .pop       (head_pop),
-    .head      (head_data),
-    .empty     (fifo_empty),
-    .full      (fifo_full),
-    .count     (fifo_count)
+    .clk         (gated_clk),
+    .storage_clk (gated_clk),
+    .test_en     (1'b0),
+    .rst         (rst),
+    .push        (port_valid),
+    .push_data   (port_data),
+    .pop         (head_pop),
+    .head        (head_data),
+    .empty       (fifo_empty),
+    .full        (fifo_full),
+    .count       (fifo_count)
   );
 
   assign head_valid = !fifo_empty;
