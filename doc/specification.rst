@@ -204,17 +204,17 @@ output register has taken it.
 
    * - signal
      - depends on ``ret_ready``
-   * - output register's load enable, ``ret_valid``, skid valid
+   * - output register's load enable, ``ret_valid``, skid valid, skid
+       register's load enable
      - yes
    * - ``last_taken`` to ``req_in``'s outstanding count and ``req_ready``
      - yes
    * - FIFO read, pointers and count, grants (which count the skid
-       register's word), skid register's load enable, output register's
-       data select
+       register's word), output register's data select
      - no
 
-With ``ret_ready`` high the skid register stays empty and the stream moves one
-word a cycle. When ``ret_ready`` falls, the word in flight waits in the skid
+With ``ret_ready`` high the skid register stays empty and is not loaded, and
+the stream moves one word a cycle. When ``ret_ready`` falls, the word in flight waits in the skid
 register and the FIFO holds the rest. When ``ret_ready`` rises again, the
 output register takes the skid word and the FIFO forwards again in the next
 cycle, so the stream continues at one word a cycle with no idle cycle. The
@@ -666,6 +666,72 @@ Macro area and power
 
 That is 3,652 um2 of macros per slice and 29,213 um2 in the array. Their power
 is taken as 4 x 1.8 + 3 x 1.2 = 10.8 mW per slice, 86.4 mW in the array.
+
+Power recovery
+~~~~~~~~~~~~~~
+
+Sign-off's power figure is the workload run's activity (test ``workload``,
+mode ``func``, typical corner) on the routed netlist, with zero cell delays,
+so glitches are left out. Release 1.4's slice takes 12.468 mW, of which the
+fixed memory figures are 10.8 mW. Of the 1.658 mW that is not memory, the
+clock network takes 0.694 mW, the registers 0.787 mW, the logic 0.176 mW and
+the hold buffers 0.002 mW. Leakage is 0.0045 mW in all. A register costs
+1.36 uW when it is clocked every cycle, almost all of it the clock pin's
+internal power, so the registers' figure follows how often each clock gate
+is open. The top's own cells take 2.90 mW (0.92 clock network, 1.13
+registers, 0.85 logic), and each slice counts with its own figure in the
+block's 104.05 mW. The breakdowns are made by ``make power-breakdown-slice``
+and ``make power-breakdown-top``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 25 25
+
+   * - recovery
+     - acts on
+     - expected saving, from the breakdown
+     - margin spent
+   * - render gate enable
+     - ``list_read``'s 515 registers behind the render gate, open in 33% of
+       the workload's cycles (0.43 uW a register) while a stalled read or a
+       buffer waiting for its grant changes nothing; the gate now opens only
+       in a cycle that changes a gated register
+     - about 0.15 mW of registers and 0.05 mW of their branch's buffers per
+       slice
+     - none on data paths; the enable is formed from registers only, as
+       before
+   * - output buffer entry gates
+     - the four 74-bit entries of ``list_read``'s output buffer, each now
+       clocked only when it is written, from a gate of its own on ``clk``
+     - about 0.03 mW per slice, and 296 hold multiplexers fewer
+     - none; each enable is the buffer's push and write pointer
+   * - skid register load
+     - the top's 74-bit skid register, loaded in every streaming cycle
+       (0.61 uW a register), now only when ``ret_ready`` is low under a valid
+       word
+     - about 0.04 mW at the top
+     - ``ret_ready`` to the skid gate's enable, the same path that already
+       reaches the output register's gate
+   * - threshold voltage and drive
+     - data-path cells outside the ports' cones and the clock network, moved
+       to RVT and then to a smaller drive on the global routes where the
+       setup slack through them stays at 60 ps or more at the slow corner
+       (40 ps of the specification and 20 ps for the routes' estimate)
+     - at most the leakage, 0.0045 mW per slice and 0.032 mW at the top
+       (0.026 mW of it in 1,542 SLVT cells), and a little internal power
+     - setup slack down to 60 ps on the changed cells, none on the ports'
+       paths; hold only rises
+
+Together they are expected to take the slice near 12.25 mW and the block
+near 102.0 mW. The clock network's buffers were not changed, since each tree
+variant tried for release 1.4 missed setup, hold or the slice's mean arrival.
+Gating the 152 registers that are clocked every cycle (the slice's port
+registers and its copies of the grid) would need an enable from the input
+ports, which spends about 50 ps of the least input budget margin of 95.8 ps
+against its floor of 60 ps, so they stay ungated. Gating each entry of the
+descriptor FIFO saved a further 0.11 mW in a trial, but it removed 824 hold
+multiplexers and left the placed slice at 54.5% against 55.5% at least, so
+it was not kept.
 
 Slice floorplan
 ~~~~~~~~~~~~~~~
