@@ -34,8 +34,8 @@ SLICE_CTS_HASH := $(call content_hash,$(addprefix flow/common/,scan_restitch.tcl
   $(addprefix flow/bin_slice/,pre_cts.tcl clock_tree.tcl post_cts.tcl),$(SLICE_PLACE_HASH))
 SLICE_CTS := $(call stamp,$(SLICE_STAMPS),cts,$(SLICE_CTS_HASH))
 
-# global route, repair on its wires and antenna repair
-SLICE_GRT_HASH := $(call content_hash,,$(SLICE_CTS_HASH))
+# global route, repair on its wires, antenna repair and power recovery
+SLICE_GRT_HASH := $(call content_hash,flow/common/power_recovery.tcl,$(SLICE_CTS_HASH))
 SLICE_GRT := $(call stamp,$(SLICE_STAMPS),grt,$(SLICE_GRT_HASH))
 
 # detailed route and fill

@@ -54,7 +54,9 @@ export BUFFER_PORTS_ARGS = -buffer_cell BUFx2_ASAP7_75t_R
 export SCAN_CHAINS = scan_in[0]:scan_out[0] scan_in[1]:scan_out[1]
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export SETUP_SLACK_MARGIN = 15
+# setup repaired to 45 ps: at 15 ps the render and buffer gates' netlist
+# came out at 33 ps after routing, on the descriptor FIFO's pop
+export SETUP_SLACK_MARGIN = 45
 export HOLD_SLACK_MARGIN = 10
 
 # clock tree: LVT buffers balanced to 15 ps with no skew on purpose, the
@@ -70,6 +72,11 @@ export MEMORY_SETUP_AIM = 60
 export SKIP_CTS_REPAIR_TIMING = 1
 export TIMING_SDC = constraints/bin_slice_func.sdc
 
-# routing: antennas repaired after global and after detailed routing
+# routing: antennas repaired after global and after detailed routing, then
+# power recovered on the global routes above a setup floor of 60 ps, the
+# specification's 40 ps and 20 ps for the routes' estimate
+export POST_GLOBAL_ROUTE_TCL = flow/common/power_recovery.tcl
+export RECOVERY_SETUP_FLOOR = 60
+export RECOVERY_HOLD_FLOOR = 15
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5

@@ -90,6 +90,8 @@ export SLICE_PORT_ARRIVAL
 # routing: signals on M2 to M7, clocks from M4, a second round of repair on
 # the global routes, antennas repaired after global and after detailed routing
 export POST_GLOBAL_ROUTE_TCL = flow/binner/post_grt.tcl
+export RECOVERY_SETUP_FLOOR = 60
+export RECOVERY_HOLD_FLOOR = 15
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 

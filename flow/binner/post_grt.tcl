@@ -21,3 +21,5 @@ detailed_placement
 source [file join [file dirname [info script]] slice_output_hold.tcl]
 global_route -end_incremental
 estimate_parasitics -global_routing
+
+source [file join [file dirname [info script]] .. common power_recovery.tcl]

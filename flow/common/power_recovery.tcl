@@ -1,0 +1,128 @@
+# power recovery on the global routes
+# Data-path cells move to a higher threshold voltage, and then to a smaller
+# drive of the same cell, wherever the worst setup slack through them stays
+# at RECOVERY_SETUP_FLOOR or above and their hold slack does not fall below
+# RECOVERY_HOLD_FLOOR. The clock network, the clock gates and every cell in
+# a port's cone keep their cells, since the tree's balance and the port
+# budgets were set with them. A change that misses either floor is undone;
+# a hold slack that the change leaves no lower than before stands. Hooks
+# run inside a proc, so the floors are global.
+global_route -start_incremental
+estimate_parasitics -global_routing
+set ::setup_floor $::env(RECOVERY_SETUP_FLOOR)
+set ::hold_floor $::env(RECOVERY_HOLD_FLOOR)
+set ::kept_out $::env(DONT_USE_CELLS)
+
+proc kept_out {master} {
+  foreach pattern $::kept_out {
+    if {[string match $pattern $master]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc lib_cell_exists {master} {
+  expr {[llength [get_lib_cells -quiet */$master]] > 0}
+}
+
+proc cell_slacks {cell} {
+  set setup 1e6
+  set hold 1e6
+  foreach pin [get_pins -of_objects $cell] {
+    set late [get_property $pin slack_max]
+    set early [get_property $pin slack_min]
+    if {$late ne "" && $late < $setup} { set setup $late }
+    if {$early ne "" && $early < $hold} { set hold $early }
+  }
+  list $setup $hold
+}
+
+# the cones of the ports, up to their registers
+set port_cells [dict create]
+foreach cell [concat [get_fanout -from [all_inputs -no_clocks] -flat -only_cells] [get_fanin -to [all_outputs] -flat -only_cells]] {
+  dict set port_cells [get_full_name $cell] 1
+}
+
+set candidates {}
+foreach cell [get_cells *] {
+  set master [get_property $cell ref_name]
+  if {![regexp {_ASAP7_75t_(R|L|SL)$} $master]} continue
+  if {[regexp {^(ICG|TAPCELL|FILLER|DECAP)} $master]} continue
+  if {[dict exists $port_cells [get_full_name $cell]]} continue
+  set clocked 0
+  foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+    if {[sta::is_clock $pin]} { set clocked 1 }
+  }
+  if {$clocked} continue
+  lappend candidates [list [lindex [cell_slacks $cell] 0] $cell]
+}
+set candidates [lmap entry [lsort -real -decreasing -index 0 $candidates] {lindex $entry 1}]
+
+# one trial change, kept only if both floors still hold
+proc try_master {cell master} {
+  if {[kept_out $master] || ![lib_cell_exists $master]} {
+    return 0
+  }
+  set before [get_property $cell ref_name]
+  set hold_before [lindex [cell_slacks $cell] 1]
+  replace_cell $cell $master
+  lassign [cell_slacks $cell] setup hold
+  if {$setup < $::setup_floor || ($hold < $::hold_floor && $hold < $hold_before)} {
+    replace_cell $cell $before
+    return 0
+  }
+  return 1
+}
+
+# threshold voltage: straight to RVT where the slack allows, else one step
+set vt_changes 0
+foreach cell $candidates {
+  set master [get_property $cell ref_name]
+  if {![regexp {^(.*)_ASAP7_75t_(L|SL)$} $master -> base vt]} continue
+  if {[try_master $cell ${base}_ASAP7_75t_R]} {
+    incr vt_changes
+  } elseif {$vt eq "SL" && [try_master $cell ${base}_ASAP7_75t_L]} {
+    incr vt_changes
+  }
+}
+
+# drive: the smallest drive of the same cell that meets both floors
+proc drive_value {drive} {
+  if {[string index $drive 0] eq "p"} {
+    return [expr {double("0.[string range $drive 1 end]")}]
+  }
+  expr {double([string map {p .} $drive])}
+}
+
+set drives_by_base [dict create]
+foreach lib_cell [get_lib_cells */*_ASAP7_75t_*] {
+  set name [get_name $lib_cell]
+  if {[regexp {^(\w+?)x(p\d+|\d+(?:p\d+)?)(f?)(_ASAP7_75t_\w+)$} $name -> base drive fast suffix]} {
+    dict lappend drives_by_base $base$fast$suffix [list [drive_value $drive] $name]
+  }
+}
+
+set size_changes 0
+foreach cell $candidates {
+  set master [get_property $cell ref_name]
+  if {![regexp {^(\w+?)x(p\d+|\d+(?:p\d+)?)(f?)(_ASAP7_75t_\w+)$} $master -> base drive fast suffix]} continue
+  set value [drive_value $drive]
+  set smaller {}
+  foreach entry [lsort -real -index 0 -unique [dict get $drives_by_base $base$fast$suffix]] {
+    if {[lindex $entry 0] < $value} { lappend smaller [lindex $entry 1] }
+  }
+  foreach option $smaller {
+    if {[try_master $cell $option]} {
+      incr size_changes
+      break
+    }
+  }
+}
+
+utl::info FLW 50 [format "power recovery: %d of %d cells to a higher threshold voltage, %d to a smaller drive" \
+  $vt_changes [llength $candidates] $size_changes]
+
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
