@@ -707,3 +707,72 @@ table; the restitch's leaf order; and 437.7 - 19.7 = 418.0 ps. Not checked
 in the review: power, the memory trunk's load on the root net, the chains'
 lengths after the restitch, equivalence of the LVT clock gates, and antenna
 diodes.
+
+Power recovery review
+---------------------
+
+Release 1.5's power recovery changes three clock gates' enables and adds a
+threshold-voltage and drive recovery to the flow (the specification's Power
+recovery section). The plan was reviewed against the requirements and
+release 1.4's power breakdown by working each gated register through the
+new enables, in reset and in scan shift, by recomputing the expected
+savings from the breakdown, and by following the recovery script's checks
+to the sign-off floors. The three enables were found to clock every
+register in every cycle that changes it. Four faults were shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 10 26 18
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - P1
+     - The plan said that the render gate's enable spends no margin, but
+       the trial with the new gates routed at +33 ps at the slow corner
+       with the flow's repair margin of 15 ps, on the descriptor FIFO's
+       pop, below the floor of +40 ps. The new enable is also deeper
+       (``room``'s add and compare, the grant tag's compare) and is timed
+       against the gate's earlier clock.
+     - moderate
+     - The slice's setup is repaired to 45 ps, which routed at +55 ps
+       (run power_recovery, T3); the plan's cost of that repair is still
+       to be stated from a breakdown of both builds.
+     - the slice's sign-off setup paths to the gates' enables;
+       ``make power-breakdown-slice``
+   * - P2
+     - The recovery script checks the slack of the changed cell alone, but
+       a smaller input capacitance also speeds up its driver's other loads.
+       A gate outside a port's cone that shares a net with it (such as the
+       ``busy`` OR on ``list_valid``, which also drives the ``list_valid``
+       port) can be downsized, and the port's early margin, +4.0 ps at the
+       floor, falls with it; internal hold paths sharing a driver can fall
+       below +10 ps the same way.
+     - major
+     - Every other load of a net that feeds a port's cone is kept out of
+       the recovery, and the script reports the whole design's worst setup
+       and hold after it. A recheck of each changed cell's input nets, with
+       an undo, is not yet written.
+     - ``make port-budgets`` at both corners in all eight positions; the
+       flow's hold after routing at the fast corner
+   * - P3
+     - The output buffer's expected saving counts only its registers. Its
+       four new gates on ``clk`` are clocked every cycle, and each costs
+       about as much as a register clocked every cycle, some 0.005 mW a
+       slice, a fifth of the 0.03 mW expected.
+     - minor
+     - The estimate is taken from the measured breakdown instead of from
+       the registers alone.
+     - ``make power-breakdown-slice``, the clock network and the entry
+       gates' rows
+   * - P4
+     - The plan gave no utilization for its own changes, though it rejected
+       the descriptor FIFO's gates on utilization. Scaled from that trial,
+       the output buffer's 296 multiplexers cost about 0.6 points, and the
+       downsizing takes more; the trial slice placed at 55.7%, 0.2 points
+       above the floor.
+     - minor
+     - The placed utilization of each build is recorded with its power.
+     - ``make checks`` (utilization)
