@@ -1,7 +1,8 @@
 CI_BUILD := build/ci
 CI_THREADS := 4
 CI_STEPS := function-slice function-top place-slice check-placed-slice equiv-slice \
-  early-slice early-top check-placed-top check-floorplan cell-census-slice-fault
+  early-slice early-top check-placed-top check-floorplan cell-census-slice-fault \
+  power-breakdown-fault
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
 
@@ -89,3 +90,7 @@ ci-check-floorplan:
 # the slice census on release 1.3's routed slice, which it must fail
 ci-cell-census-slice-fault:
 	$(MAKE) --no-print-directory cell-census-slice-fault
+
+# the power breakdown on a table with an unparsed line, which it must fail
+ci-power-breakdown-fault:
+	$(MAKE) --no-print-directory power-breakdown-fault
