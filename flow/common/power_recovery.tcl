@@ -38,10 +38,19 @@ proc cell_slacks {cell} {
   list $setup $hold
 }
 
-# the cones of the ports, up to their registers
+# the cones of the ports, up to their registers, and every other load of a
+# net that feeds them: a smaller input there would speed up the port's path
 set port_cells [dict create]
-foreach cell [concat [get_fanout -from [all_inputs -no_clocks] -flat -only_cells] [get_fanin -to [all_outputs] -flat -only_cells]] {
+set cone [concat [get_fanout -from [all_inputs -no_clocks] -flat -only_cells] [get_fanin -to [all_outputs] -flat -only_cells]]
+foreach cell $cone {
   dict set port_cells [get_full_name $cell] 1
+}
+foreach cell $cone {
+  foreach net [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == input"]] {
+    foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      dict set port_cells [get_full_name [get_cells -of_objects $load]] 1
+    }
+  }
 }
 
 set candidates {}
@@ -119,6 +128,12 @@ foreach cell $candidates {
     }
   }
 }
+
+# the whole design against both floors once more, since a smaller input
+# also speeds up its driver's other loads
+set worst_setup [get_property [find_timing_paths -path_delay max] slack]
+set worst_hold [get_property [find_timing_paths -path_delay min] slack]
+utl::info FLW 51 [format "after power recovery: worst setup %.1f ps, worst hold %.1f ps" $worst_setup $worst_hold]
 
 utl::info FLW 50 [format "power recovery: %d of %d cells to a higher threshold voltage, %d to a smaller drive" \
   $vt_changes [llength $candidates] $size_changes]
