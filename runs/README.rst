@@ -223,12 +223,12 @@ stated; area is the standard-cell area in um2.
      - top global route: none over the adjusted capacity
      - 0 (router and deck)
      - slice 2,242, top 2,113
-   * - `power_recovery <power_recovery.rst>`_, trials T1 to T3
+   * - `power_recovery <power_recovery.rst>`_, trials T1 to T4
      - both
-     - routed, sign-off's power check alone (slice 12.219 mW, top's own cells 2.848 mW in T3)
-     - T3 slice +55.0, top +57.8 (flow, extracted)
+     - routed, sign-off's power check alone (slice 12.220 mW, top's own cells 2.863 mW in T4)
+     - T4 slice +60.8, top +52.2 (flow, extracted)
      - 0
-     - T3 slice +11.0, top +9.4 (flow, fast)
+     - T4 slice +11.9, top +13.7 (flow, fast)
      - not read
      - not run
      - not read

@@ -76,13 +76,24 @@ Trials
      - +57.8 / +9.4
      - 356 and 2,217 cells to RVT, 789 and 2,460 to a smaller drive; placed utilization 55.7%; 185 slice and 350 top hold buffers
 
+   * - T4
+     - T3, with the other loads of the ports' cones kept out of the
+       recovery (review finding P2)
+     - 12.220
+     - 2.863
+     - +60.8 / +11.9
+     - +52.2 / +13.7
+     - 287 and 2,083 cells to RVT, 530 and 2,076 to a smaller drive; placed utilization 55.7%; 185 slice and 254 top hold buffers, 25 of them at scan inputs only; the placed slice proved equal to the RTL
+
 Setup and hold in the table are the flow's own figures after routing
 (slow and fast corner, extracted parasitics), not sign-off's. In T1 the
 slice's worst path ran from ``u_bin_walk`` to the descriptor FIFO's read
 pointer, 831 ps of logic, at +33 ps with the flow's repair margin of 15 ps;
 at 45 ps it came out at +55 ps. The block's figure with T3's slices would be
 8 x 12.219 + 1.4 + 2.848 = 101.99 mW, an estimate from the two power runs,
-since the top's power run takes each slice at release 1.4's figure.
+since the top's power run takes each slice at release 1.4's figure. With
+T4's it would be 8 x 12.220 + 1.4 + 2.863 = 102.02 mW. T4's breakdowns are
+in ``excerpts/power_recovery_t4_slice.txt`` and ``_top.txt``.
 
 T3's breakdowns are in ``excerpts/power_recovery_t3_slice.txt`` and
 ``_top.txt``. The render gate's registers fell from 0.222 to 0.041 mW, the
@@ -93,10 +104,9 @@ Open
 ----
 
 - The top's hold: T3 left 350 hold buffers against at most 338 and +9.4 ps in
-  the flow's view at the fast corner. The return queue's and the
-  ``u_range_calc`` gates' branches now come later than in release 1.4, and
-  the hold buffers sit on paths into them (95 in ``u_range_calc``, 66 in
-  ``u_ret_merge``).
+  the flow's view at the fast corner, with 95 of them in ``u_range_calc`` and
+  66 in ``u_ret_merge``. T4, which keeps the ports' side loads out of the
+  recovery, came out at 254 and +13.7 ps, but no sign-off has judged it.
 - ``clk``'s spread at the top: not yet worked on. In T1 it was 30.4 ps in the
   flow's view at the slow corner, from the ungated registers at 14.9 ps
   before the mean to the return queue's entry 7 at 15.5 ps after it.

@@ -131,8 +131,15 @@ foreach cell $candidates {
 
 # the whole design against both floors once more, since a smaller input
 # also speeds up its driver's other loads
-set worst_setup [get_property [find_timing_paths -path_delay max] slack]
-set worst_hold [get_property [find_timing_paths -path_delay min] slack]
+proc worst_slack_of {delay} {
+  set worst 1e6
+  foreach path [find_timing_paths -path_delay $delay] {
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  return $worst
+}
+set worst_setup [worst_slack_of max]
+set worst_hold [worst_slack_of min]
 utl::info FLW 51 [format "after power recovery: worst setup %.1f ps, worst hold %.1f ps" $worst_setup $worst_hold]
 
 utl::info FLW 50 [format "power recovery: %d of %d cells to a higher threshold voltage, %d to a smaller drive" \
