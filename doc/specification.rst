@@ -721,10 +721,23 @@ and ``make power-breakdown-top``.
        (0.026 mW of it in 1,542 SLVT cells), and a little internal power
      - setup slack down to 60 ps on the changed cells, none on the ports'
        paths; hold only rises
+   * - top clock balance
+     - the top's 28 clock gates (RTL: ICGx2, RVT) and the leaf buffers of
+       ``clk``'s tree at the top, each given the size and threshold voltage
+       that bring its registers' mean arrival nearest the mean of all the
+       top's registers, on the global routes; the primitive input's two
+       gates stay RVT
+     - the spread of ``clk`` at the top's registers, 39.4 ps at the slow
+       corner in release 1.4, under the 25 ps of the clock plan; leaf
+       buffers moved to RVT or a smaller drive take a little less clock
+       power, gates moved to LVT or a larger drive a little more
+     - none planned: setup and hold are repaired on the global routes after
+       the balance, as before
 
 Together they are expected to take the slice near 12.25 mW and the block
-near 102.0 mW. The clock network's buffers were not changed, since each tree
-variant tried for release 1.4 missed setup, hold or the slice's mean arrival.
+near 102.0 mW. The slice's clock network keeps its cells, since each tree
+variant tried for release 1.4 missed setup, hold or the slice's mean arrival;
+at the top, only the clock balance changes the tree's cells.
 Gating the 152 registers that are clocked every cycle (the slice's port
 registers and its copies of the grid) would need an enable from the input
 ports, which spends about 50 ps of the least input budget margin of 95.8 ps

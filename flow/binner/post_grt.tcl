@@ -1,3 +1,7 @@
+# clk's spread at the top's registers, before the repair rounds below, which
+# then see the balanced tree
+source [file join [file dirname [info script]] clock_balance.tcl]
+
 # a second round of repair on the global routes
 # The stage's own round repairs setup, then hold, and the hold buffers on the
 # north inputs left them up to 75 ps late at the slow corner; a second round
