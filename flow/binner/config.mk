@@ -89,9 +89,12 @@ export SLICE_PORT_ARRIVAL
 
 # routing: signals on M2 to M7, clocks from M4, a second round of repair on
 # the global routes, antennas repaired after global and after detailed routing
+# (recovery keeps every edge it drives within 240 ps, three quarters of the
+# libraries' 320 ps, for the routes' estimate)
 export POST_GLOBAL_ROUTE_TCL = flow/binner/post_grt.tcl
 export RECOVERY_SETUP_FLOOR = 60
 export RECOVERY_HOLD_FLOOR = 15
+export RECOVERY_SLEW_LIMIT = 240
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 

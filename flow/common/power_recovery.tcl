@@ -4,13 +4,15 @@
 # at RECOVERY_SETUP_FLOOR or above and their hold slack does not fall below
 # RECOVERY_HOLD_FLOOR. The clock network, the clock gates and every cell in
 # a port's cone keep their cells, since the tree's balance and the port
-# budgets were set with them. A change that misses either floor is undone;
-# a hold slack that the change leaves no lower than before stands. Hooks
+# budgets were set with them. A change that misses either floor, or that
+# drives an edge slower than RECOVERY_SLEW_LIMIT, is undone; a hold slack
+# or a slew that the change leaves no worse than before stands. Hooks
 # run inside a proc, so the floors are global.
 global_route -start_incremental
 estimate_parasitics -global_routing
 set ::setup_floor $::env(RECOVERY_SETUP_FLOOR)
 set ::hold_floor $::env(RECOVERY_HOLD_FLOOR)
+set ::slew_floor $::env(RECOVERY_SLEW_LIMIT)
 set ::kept_out $::env(DONT_USE_CELLS)
 
 proc kept_out {master} {
@@ -68,16 +70,41 @@ foreach cell [get_cells *] {
 }
 set candidates [lmap entry [lsort -real -decreasing -index 0 $candidates] {lindex $entry 1}]
 
-# one trial change, kept only if both floors still hold
+# the slowest edge that a cell drives, at its outputs and their loads
+proc driven_slew {cell} {
+  set worst 0.0
+  foreach out [get_pins -of_objects $cell -filter "direction == output"] {
+    set pins [list $out]
+    foreach net [get_nets -quiet -of_objects $out] {
+      lappend pins {*}[get_pins -quiet -of_objects $net -filter "direction == input"]
+    }
+    foreach pin $pins {
+      foreach edge {rise fall} {
+        set slew [get_property $pin slew_max_$edge]
+        if {$slew ne "" && $slew > $worst} { set worst $slew }
+      }
+    }
+  }
+  return $worst
+}
+
+# one trial change, kept only if both floors still hold and the edges it
+# drives stay within the slew floor (or no slower than before, where they
+# were already beyond it): a smaller drive slows every load of its net,
+# and in a trial without this, an INVx1 left by the recovery on a net of 35
+# loads drove them at 450 ps at the slow corner, over the libraries' 320 ps
 proc try_master {cell master} {
   if {[kept_out $master] || ![lib_cell_exists $master]} {
     return 0
   }
   set before [get_property $cell ref_name]
   set hold_before [lindex [cell_slacks $cell] 1]
+  set slew_before [driven_slew $cell]
   replace_cell $cell $master
   lassign [cell_slacks $cell] setup hold
-  if {$setup < $::setup_floor || ($hold < $::hold_floor && $hold < $hold_before)} {
+  set slew [driven_slew $cell]
+  if {$setup < $::setup_floor || ($hold < $::hold_floor && $hold < $hold_before)
+      || ($slew > $::slew_floor && $slew > $slew_before)} {
     replace_cell $cell $before
     return 0
   }
