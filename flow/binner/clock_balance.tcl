@@ -3,15 +3,18 @@
 # routing, the return queue's gated leaves reached their registers up to
 # 18 ps after the mean arrival and the free leaves near the tree's west root
 # up to 16 ps before it, while within any one leaf the registers lay within
-# 3 ps. Each clock gate, and then each leaf buffer, takes the size and
-# threshold voltage that bring the mean arrival of its registers nearest the
-# mean of all the top's registers. The gates of the primitive input stay as
-# the RTL gives them (RVT), since an LVT gate there cost the primitive
-# inputs' hold. A change must bring its registers nearer by more than
-# BALANCE_STEP, and a leaf buffer keeps the clock's edge at its registers
-# within BALANCE_SLEW. The parasitics are the global routes', which after
-# the tree stood within about 9 ps of extraction at a leaf, against the
-# placement's estimate. Hooks run inside a proc, so shared names are global.
+# 3 ps. Each buffer and clock gate of the register tree, from the root
+# down, takes the size and threshold voltage that bring the mean arrival of
+# the registers below it nearest the mean of all the top's registers. The
+# gates of the primitive input keep the RTL's RVT and change only in size,
+# since an LVT gate there cost the primitive inputs' hold. A change must
+# bring its registers nearer by more than balance_step, and keep the clock's
+# edge at them within balance_slew. In a first version that set only the
+# gates and the leaf buffers, leaves grown to BUFx16f loaded a BUFx4f above
+# them, and their registers stayed 12 ps late. The parasitics are the global
+# routes', which after the tree stood within about 9 ps of extraction at a
+# leaf, against the placement's estimate. Hooks run inside a proc, so shared
+# names are global.
 set ::balance_step 1.0
 set ::balance_slew 60.0
 
@@ -113,51 +116,59 @@ set registers [balance_registers]
 set target [mean_of $registers]
 balance_report "before the balance" $registers
 
-# registers by leaf driver, and leaf drivers by clock gate
-set leaves [dict create]
+# the registers below each cell of the register tree: every leaf driver's
+# registers count for each buffer and clock gate on its way up to clk
+set below [dict create]
 foreach pin $registers {
-  set driver [driver_of $pin]
-  if {$driver eq ""} {
+  set cell [driver_of $pin]
+  if {$cell eq ""} {
     utl::error FLW 62 "[get_full_name $pin] has no single clock driver"
   }
-  dict lappend leaves [get_full_name $driver] $pin
-}
-set gates [dict create]
-dict for {name pins} $leaves {
-  set cell [get_cells $name]
-  while {$cell ne "" && ![string match ICG* [get_property $cell ref_name]]} {
-    if {![string match BUF* [get_property $cell ref_name]]} {
-      set cell ""
-      break
+  while {$cell ne "" && [regexp {^(BUF|ICG)} [get_property $cell ref_name]]} {
+    dict lappend below [get_full_name $cell] $pin
+    set input ""
+    foreach candidate [get_pins -of_objects $cell -filter "direction == input"] {
+      if {[get_property $candidate lib_pin_name] in {A CLK}} { set input $candidate }
     }
-    set cell [driver_of [get_pins -of_objects $cell -filter "direction == input"]]
-  }
-  if {$cell ne ""} {
-    dict lappend gates [get_full_name $cell] {*}$pins
+    set cell [driver_of $input]
   }
 }
 
-# gates first, since each moves all its leaves, then leaves
-set gate_changes 0
-dict for {name pins} $gates {
-  if {[string match u_prim_in.* $name]} continue
-  lassign [balance_cell [get_cells $name] $::gate_masters $pins $target 0] own chosen before after
-  if {$own ne $chosen} {
-    incr gate_changes
-    utl::info FLW 63 [format "%s: %s to %s, its %d registers from %+.1f to %+.1f ps of the mean" \
-      $name $own $chosen [llength $pins] $before $after]
+# Cells are taken from the root down (most registers first), so that each
+# leaf is set under its branch as it stands. A cell above every register
+# moves them all alike and is left alone, and so are the slice branch and
+# its pads, which hold no register. Two rounds, since a cell's new input
+# load moves its siblings too.
+set order {}
+dict for {name pins} $below {
+  if {[llength $pins] == [llength $registers]} continue
+  lappend order [list [llength $pins] $name]
+}
+set order [lsort -integer -decreasing -index 0 $order]
+set changed [dict create]
+foreach round {1 2} {
+  foreach entry $order {
+    set name [lindex $entry 1]
+    set cell [get_cells $name]
+    set pins [dict get $below $name]
+    if {[string match ICG* [get_property $cell ref_name]]} {
+      set masters [expr {[string match u_prim_in.* $name] ? [lsearch -all -inline $::gate_masters *_R] : $::gate_masters}]
+    } else {
+      set masters $::leaf_masters
+    }
+    lassign [balance_cell $cell $masters $pins $target 1] own chosen before after
+    if {$own ne $chosen} {
+      dict set changed $name $chosen
+      if {[llength $pins] > 40} {
+        utl::info FLW 63 [format "round %d, %s: %s to %s, its %d registers from %+.1f to %+.1f ps of the mean" \
+          $round $name $own $chosen [llength $pins] $before $after]
+      }
+    }
   }
 }
-set leaf_changes 0
-dict for {name pins} $leaves {
-  set cell [get_cells $name]
-  if {![string match BUF* [get_property $cell ref_name]]} continue
-  lassign [balance_cell $cell $::leaf_masters $pins $target 1] own chosen before after
-  if {$own ne $chosen} {
-    incr leaf_changes
-  }
-}
-utl::info FLW 64 "clock balance: $gate_changes clock gates and $leaf_changes leaf buffers changed"
+set gate_changes [llength [lsearch -all [dict values $changed] ICG*]]
+utl::info FLW 64 [format "clock balance: %d clock gates and %d buffers changed" \
+  $gate_changes [expr {[dict size $changed] - $gate_changes}]]
 
 detailed_placement
 global_route -end_incremental
