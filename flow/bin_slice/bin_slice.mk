@@ -35,7 +35,7 @@ SLICE_CTS_HASH := $(call content_hash,$(addprefix flow/common/,scan_restitch.tcl
 SLICE_CTS := $(call stamp,$(SLICE_STAMPS),cts,$(SLICE_CTS_HASH))
 
 # global route, repair on its wires, antenna repair and power recovery
-SLICE_GRT_HASH := $(call content_hash,flow/common/power_recovery.tcl,$(SLICE_CTS_HASH))
+SLICE_GRT_HASH := $(call content_hash,flow/bin_slice/post_grt.tcl flow/common/power_recovery.tcl,$(SLICE_CTS_HASH))
 SLICE_GRT := $(call stamp,$(SLICE_STAMPS),grt,$(SLICE_GRT_HASH))
 
 # detailed route and fill

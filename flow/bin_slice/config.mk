@@ -72,12 +72,14 @@ export MEMORY_SETUP_AIM = 60
 export SKIP_CTS_REPAIR_TIMING = 1
 export TIMING_SDC = constraints/bin_slice_func.sdc
 
-# routing: antennas repaired after global and after detailed routing, then
-# power recovered on the global routes above a setup floor of 60 ps, the
+# routing: antennas repaired after global and after detailed routing, the
+# input ports' hold padded to 16 ps on the global routes, then power
+# recovered on the global routes above a setup floor of 60 ps, the
 # specification's 40 ps and 20 ps for the routes' estimate
 # (recovery keeps every edge it drives within 240 ps, three quarters of the
 # libraries' 320 ps, for the routes' estimate)
-export POST_GLOBAL_ROUTE_TCL = flow/common/power_recovery.tcl
+export POST_GLOBAL_ROUTE_TCL = flow/bin_slice/post_grt.tcl
+export INPUT_HOLD_MARGIN = 16
 export RECOVERY_SETUP_FLOOR = 60
 export RECOVERY_HOLD_FLOOR = 15
 export RECOVERY_SLEW_LIMIT = 240
