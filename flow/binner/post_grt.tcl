@@ -9,6 +9,7 @@ source [file join [file dirname [info script]] clock_balance.tcl]
 global_route -start_incremental
 repair_timing_helper -setup
 repair_timing_helper -hold
+source [file join [file dirname [info script]] port_buffers.tcl]
 
 # the north inputs' hold at 22 ps
 # With the LVT tree the global routes gave the north inputs' M7 wires some
