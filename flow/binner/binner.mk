@@ -99,7 +99,7 @@ TOP_CTS := $(call stamp,$(TOP_STAMPS),cts,$(TOP_CTS_HASH))
 
 # global route, clock balance, repair on its wires, antenna repair and power
 # recovery
-TOP_GRT_HASH := $(call content_hash,flow/binner/post_grt.tcl flow/binner/clock_balance.tcl flow/binner/port_buffers.tcl flow/binner/slice_output_hold.tcl flow/common/power_recovery.tcl \
+TOP_GRT_HASH := $(call content_hash,flow/binner/post_grt.tcl flow/binner/clock_balance.tcl flow/binner/port_buffers.tcl flow/binner/slice_output_hold.tcl flow/binner/slice_input_hold.tcl flow/common/power_recovery.tcl \
   $(wildcard $(SLICE_VIEWS)/bin_slice_port_arrival_fast.txt),$(TOP_CTS_HASH))
 TOP_GRT := $(call stamp,$(TOP_STAMPS),grt,$(TOP_GRT_HASH))
 

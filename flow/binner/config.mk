@@ -95,6 +95,11 @@ export POST_GLOBAL_ROUTE_TCL = flow/binner/post_grt.tcl
 export RECOVERY_SETUP_FLOOR = 60
 export RECOVERY_HOLD_FLOOR = 15
 export RECOVERY_SLEW_LIMIT = 240
+# slice inputs kept 16 ps after the slices' mean port arrival at the fast
+# corner as the top sees it: 4 ps of the budgets' margin, about 8 ps by
+# which that mean fell short of flat timing's (u_slice_1: 221.2 against
+# 228.9 ps) and 4 ps for the routes' estimate
+export SLICE_INPUT_KEEP = 16
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 

@@ -24,6 +24,7 @@ unset_path_exceptions -hold -from [all_registers]
 unset_case_analysis [get_ports scan_en]
 detailed_placement
 source [file join [file dirname [info script]] slice_output_hold.tcl]
+source [file join [file dirname [info script]] slice_input_hold.tcl]
 global_route -end_incremental
 estimate_parasitics -global_routing
 
