@@ -10,18 +10,18 @@ bin_slice,bench_strip_row16_appends_per_kcycle,16000
 bin_slice,bench_strip_row16_prims_per_kcycle,1000
 bin_slice,bench_strip_row64_appends_per_kcycle,14498
 bin_slice,bench_strip_row64_prims_per_kcycle,226
-bin_slice,cell_area_um2,2241.98
+bin_slice,cell_area_um2,2160.89
 bin_slice,core_area_um2,10444.4
 bin_slice,die_area_um2,10773.8
 bin_slice,excepted_endpoints,0
 bin_slice,exceptions,2
-bin_slice,hold_slack_ns,0.01271
+bin_slice,hold_slack_ns,0.011487
 bin_slice,period_ns,0.909
-bin_slice,power_mw,12.4681
-bin_slice,setup_slack_ns,0.070752
-bin_slice,synth_cells,13215
-bin_slice,timed_endpoints,12994
-bin_slice,wire_length_um,108344
+bin_slice,power_mw,12.2211
+bin_slice,setup_slack_ns,0.066146
+bin_slice,synth_cells,12592
+bin_slice,timed_endpoints,13002
+bin_slice,wire_length_um,108094
 binner,bench_alarm_cycles,3
 binner,bench_first_word_cycles,9
 binner,bench_prims_per_kcycle,1000
@@ -33,16 +33,16 @@ binner,bench_strip_row16_appends_per_kcycle,16000
 binner,bench_strip_row16_prims_per_kcycle,1000
 binner,bench_strip_row64_appends_per_kcycle,14498
 binner,bench_strip_row64_prims_per_kcycle,226
-binner,cell_area_um2,2112.77
+binner,cell_area_um2,2122.18
 binner,core_area_um2,62702.5
 binner,die_area_um2,113042
 binner,excepted_endpoints,284
 binner,exceptions,16
-binner,hold_slack_ns,0.012998
+binner,hold_slack_ns,0.01217
 binner,max_delays_ns,15.909
 binner,period_ns,0.909
-binner,power_mw,104.047
-binner,setup_slack_ns,0.075848
-binner,synth_cells,7106
+binner,power_mw,102.102
+binner,setup_slack_ns,0.051877
+binner,synth_cells,7216
 binner,timed_endpoints,14326
-binner,wire_length_um,261780
+binner,wire_length_um,266630
