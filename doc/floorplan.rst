@@ -575,7 +575,16 @@ Routing
 -------
 
 Signals are routed on M2 to M6 and the tree from M4 up, with antennas
-repaired after global and after detailed routing. The rows are then filled,
+repaired after global and after detailed routing. From release 1.5 the global
+routes' stage (``flow/bin_slice/post_grt.tcl``) also pads the paths from the
+input ports alone to 16 ps of hold, since sign-off times an input's hold
+from the register nearest the slice's mean clock arrival and read a path
+from ``desc_col_first[3]`` at +9.6 ps where the flow's own view gave
++11.9 ps; four buffers went in. It then recovers power
+(``flow/common/power_recovery.tcl``): data-path cells outside the ports'
+cones and the clock network move to RVT and to smaller drives where the
+setup slack through them stays at 60 ps, their hold at 15 ps, and every
+edge they drive within 240 ps (run power_recovery). The rows are then filled,
 and the final DEF, netlist, parasitics and GDS go to
 ``build/bin_slice/final``, the hand-off views and the mean clock arrival at
 the port registers to ``build/bin_slice/views``
@@ -1134,6 +1143,12 @@ binner_clock_tree holds 288, 13 of them on scan links. Timing repair after
 detailed placement sets the list of cells kept out again, since its stage
 sets none, and no ``INVxp33`` is placed at the top since.
 
+From release 1.5 the stage first balances ``clk``'s tree at the top's
+registers (``flow/binner/clock_balance.tcl``, see Clock trees), and after
+the second round puts back a buffer at every signal port that repair left
+without one (``flow/binner/port_buffers.tcl``): repair had removed
+``req_bin[9]``'s, which sign-off's electrical check fails.
+
 After the second round, the slice outputs' earliest change is set to their
 port budgets, and every top register that a slice output reaches too early
 gets one delay cell before its data pin (``flow/binner/slice_output_hold.tcl``;
@@ -1141,6 +1156,18 @@ specification, Top clock tree). In run binner_clock_tree that took 15 cells
 and the slices' least early margin from -17.4 to +21.1 ps at the slow
 corner; the stage's own hold repair, given the same delays, added six and
 more hold buffers for each register, 771 to 1,206 in all.
+
+The slice inputs have the same kind of rule from release 1.5
+(``flow/binner/slice_input_hold.tcl``). Once the slice pads its own input
+paths, its view's hold checks at the pins lie 23 ps and more below what the
+top delivers, so the top's repair no longer holds the inputs to the early
+side of their budgets, and ``u_slice_6``'s ``scan_in[0]`` came out 3.8 ps
+early of its budget against the 4 ps kept. Each slice input reached less
+than 16 ps after the slice's mean port arrival at the fast corner, as the
+top estimates it (its clock pin's arrival taken back from the early derate,
+and the slice's port arrival behind it, which fell some 8 ps short of flat
+timing's mean), gets a delay cell before the pin, unless its setup slack
+against the budgeted view would fall under 90 ps.
 
 While the north buses descended the centre channel, the channel was the only
 place over the adjusted capacity of the global router: 994 tracks on 806

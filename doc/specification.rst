@@ -722,15 +722,16 @@ and ``make power-breakdown-top``.
      - setup slack down to 60 ps on the changed cells, none on the ports'
        paths; hold only rises
    * - top clock balance
-     - the top's 28 clock gates (RTL: ICGx2, RVT) and the leaf buffers of
-       ``clk``'s tree at the top, each given the size and threshold voltage
-       that bring its registers' mean arrival nearest the mean of all the
-       top's registers, on the global routes; the primitive input's two
-       gates stay RVT
+     - every buffer and clock gate of ``clk``'s register tree at the top
+       (the 28 gates are ICGx2 and RVT in the RTL), from the root down, each
+       given the size and threshold voltage that bring its registers' mean
+       arrival nearest the mean of all the top's registers, on the global
+       routes; the primitive input's two gates stay RVT and change only in
+       size
      - the spread of ``clk`` at the top's registers, 39.4 ps at the slow
-       corner in release 1.4, under the 25 ps of the clock plan; leaf
-       buffers moved to RVT or a smaller drive take a little less clock
-       power, gates moved to LVT or a larger drive a little more
+       corner in release 1.4, under the 25 ps of the clock plan; no power
+       saving: the buffers grown for the balance took the top's clock
+       network from 0.945 to 1.040 mW in run power_recovery (T7)
      - none planned: setup and hold are repaired on the global routes after
        the balance, as before
 

@@ -5,8 +5,9 @@ Release 1.4 (commit 055354b) is signed off at both levels but takes more
 power than release 1.3: 12.468 mW a slice and 104.05 mW for the block. This
 run breaks that power down, recovers what the breakdown shows can be taken
 back, and measures each step with sign-off's own power check on the routed
-layout (``signoff run --only power``). It has not reached a whole sign-off,
-so release 1.4 stays the released design.
+layout (``signoff run --only power``). Trials T5 to T9 add the top's clock
+balance for ``clk``'s spread and mend what the whole sign-off of both levels
+found; T9 is what release 1.5 builds.
 
 Breakdown
 ---------
@@ -84,6 +85,55 @@ Trials
      - +60.8 / +11.9
      - +52.2 / +13.7
      - 287 and 2,083 cells to RVT, 530 and 2,076 to a smaller drive; placed utilization 55.7%; 185 slice and 254 top hold buffers, 25 of them at scan inputs only; the placed slice proved equal to the RTL
+   * - T5
+     - T4 and the top's clock balance on the global routes: each clock gate,
+       then each leaf buffer, sized and set in threshold voltage for its
+       registers' mean arrival
+     - 12.220 (T4's slice)
+     - not run
+     - whole sign-off of T4's slice: electrical failed, 147 pins at up to
+       430 ps against 320 ps
+     - sign-off timing alone: +58.3 / +11.9
+     - ``clk``'s spread 19.7 ps and mean 374.8 ps at the slow corner in
+       sign-off's timing alone; the recovery had left an INVx1 on a net of
+       35 loads in the slice
+   * - T6
+     - T5, the recovery keeping every edge it drives within 240 ps
+     - 12.221
+     - not run
+     - sign-off PASS, +66.2 / +9.6
+     - not run whole
+     - the slice's hold, +9.6 ps on a path from ``desc_col_first[3]``, is
+       under the floor of 10 ps; the top rebuilt on the new slice views
+       came out at 25.4 ps of spread in the flow's view
+   * - T7
+     - T6 (slice) and the balance over every buffer and gate of the top's
+       register tree, root first, in two rounds
+     - 12.221 (T6)
+     - 2.953
+     - T6's
+     - sign-off +74.3 / +13.1
+     - spread 17.2 ps, mean 376.0 ps (sign-off); the tree's clock network
+       took 1.040 mW against T4's 0.945
+   * - T8
+     - T7 and the slice's input ports' hold padded to 16 ps on the global
+       routes
+     - 12.221
+     - not judged
+     - sign-off PASS, +66.1 / +11.5
+     - not judged
+     - 189 slice hold buffers (4 more); the top rebuilt on the new views
+       failed sign-off's electrical check: repair had removed
+       ``req_bin[9]``'s port buffer
+   * - T9
+     - T8 and the top's port buffers put back after the global routes'
+       repair
+     - 12.221
+     - 2.936
+     - as T8
+     - sign-off +52.0 / +12.2
+     - spread 22.7 ps, mean 369.6 ps (sign-off); 259 top hold buffers, 27
+       at scan inputs only; block 8 x 12.221 + 1.4 + 2.936 = 102.10 mW
 
 Setup and hold in the table are the flow's own figures after routing
 (slow and fast corner, extracted parasitics), not sign-off's. In T1 the
@@ -100,17 +150,36 @@ T3's breakdowns are in ``excerpts/power_recovery_t3_slice.txt`` and
 skid register's from 0.045 to 0.005 mW, and the top's leakage from 0.032 to
 0.015 mW.
 
+Clock balance
+-------------
+
+``flow/binner/clock_balance.tcl`` runs first on the top's global routes.
+After the tree the leaves were tight (their registers within 3 ps) but lay
+apart: in T4's routed top the return queue's gated leaves came up to 18 ps
+after the mean arrival and free leaves near the tree's west root up to
+16 ps before it. Every buffer and clock gate of the register tree, from the
+root down, tries the sizes and both threshold voltages and keeps the one
+that brings its registers' mean arrival nearest the mean of all 2,720 (a
+change must gain 1 ps, and the clock edge at its registers stays within
+60 ps). The primitive input's two gates keep RVT and change only in size.
+The first version (T5) set only the gates and the leaf buffers; on T6's
+rebuilt top its leaves grew to BUFx16f under a BUFx4f, whose registers then
+came 12 ps late. The global routes' view of a leaf stood up to 9 ps from
+extraction's, so the balanced spread there is not the routed one: in T9 the
+global routes read 30.6 ps after the balance and the routed top 22.7 ps at
+sign-off. The tree's buffers grown for the balance cost the top's clock
+network some 0.1 mW.
+
 Open
 ----
 
-- The top's hold: T3 left 350 hold buffers against at most 338 and +9.4 ps in
-  the flow's view at the fast corner, with 95 of them in ``u_range_calc`` and
-  66 in ``u_ret_merge``. T4, which keeps the ports' side loads out of the
-  recovery, came out at 254 and +13.7 ps, but no sign-off has judged it.
-- ``clk``'s spread at the top: not yet worked on. In T1 it was 30.4 ps in the
-  flow's view at the slow corner, from the ungated registers at 14.9 ps
-  before the mean to the return queue's entry 7 at 15.5 ps after it.
-- No whole sign-off has run on T3, so equivalence, the gate-level bench,
-  timing with 5% OCV, port budgets, flat timing and the layout checks are not
-  judged. The bench, coverage and mutants passed on the new RTL at both
-  levels, with the same four survivors as release 1.4.
+- The balance judges the global routes' parasitics. Run once more in a
+  session of its own on T6's routed top with extracted parasitics, it took
+  the flow's view of the spread from 25.4 to 13.2 ps, but its size changes
+  would need new routing; a round that changes only threshold voltages on
+  the routed database, which would not, is not written.
+- The review's P2 proposed a recheck of each changed cell's input nets with
+  an undo; it is not written. The port budgets and the flow's hold after
+  routing cover its failing case.
+- The review's P1 asked for the cost of the slice's setup repair to 45 ps
+  from a breakdown of both builds; that breakdown was not made.
