@@ -223,15 +223,24 @@ stated; area is the standard-cell area in um2.
      - top global route: none over the adjusted capacity
      - 0 (router and deck)
      - slice 2,242, top 2,113
-   * - `power_recovery <power_recovery.rst>`_, trials T1 to T4
+   * - `power_recovery <power_recovery.rst>`_, trials T1 to T11
      - both
-     - routed, sign-off's power check alone (slice 12.220 mW, top's own cells 2.863 mW in T4)
-     - T4 slice +60.8, top +52.2 (flow, extracted)
+     - T1 to T4 sign-off's power check alone; T6 to T11 whole sign-off with ``--record`` (T11: PASS, PASS)
+     - T11 slice +66.1, top +51.9, flat +51.9 (sign-off)
      - 0
-     - T4 slice +11.9, top +13.7 (flow, fast)
+     - T11 slice +11.5, top +12.2, flat +11.5 (sign-off, fast)
      - not read
-     - not run
-     - not read
+     - 0 (router and deck)
+     - slice 2,161, top 2,122
+   * - `release_1_5 <release_1_5.rst>`_
+     - both
+     - clean checkout of commit 7a5a3c4: make signoff, then the release runs of both levels (PASS, PASS)
+     - slice +66.1, top +51.9, flat +51.9 (sign-off)
+     - 0
+     - slice +11.5, top +12.2, flat +11.5 (fast)
+     - top global route: none over the adjusted capacity
+     - 0 (router and deck)
+     - slice 2,161, top 2,122
    * - `sensor <sensor.rst>`_
      - binner
      - the sensor's halo, blockage, drop, stacks and alarm on the routed top of run closure

@@ -7,7 +7,7 @@ run breaks that power down, recovers what the breakdown shows can be taken
 back, and measures each step with sign-off's own power check on the routed
 layout (``signoff run --only power``). Trials T5 to T9 add the top's clock
 balance for ``clk``'s spread and mend what the whole sign-off of both levels
-found; T9 is what release 1.5 builds.
+found; T11 is what release 1.5 builds.
 
 Breakdown
 ---------
@@ -132,8 +132,29 @@ Trials
      - 2.936
      - as T8
      - sign-off +52.0 / +12.2
-     - spread 22.7 ps, mean 369.6 ps (sign-off); 259 top hold buffers, 27
-       at scan inputs only; block 8 x 12.221 + 1.4 + 2.936 = 102.10 mW
+     - spread 22.7 ps, mean 369.6 ps (sign-off); the slices' least early
+       budget margin 3.8 ps at the fast corner (``u_slice_6``'s
+       ``scan_in[0]``), under the 4 ps kept, since the slice's own input
+       padding took its view's hold checks below what the top delivers
+   * - T10
+     - T9 and a delay cell before each slice input reached less than 8 ps
+       after the slice's mean port arrival, as the top estimates it
+     - 12.221
+     - not judged
+     - as T8
+     - not judged
+     - one cell; the estimate of the mean stood some 8 ps short of flat
+       timing's, so the limit went to 16 ps
+   * - T11
+     - T10 at 16 ps
+     - 12.221
+     - 2.933
+     - as T8
+     - sign-off PASS, +51.9 / +12.2
+     - ten cells; spread 22.1 ps, mean 367.6 ps; least early budget margin
+       +4.7 ps (``u_slice_4``'s ``scan_in[0]``), least late +89.6 ps; block
+       102.10 mW; 412 top hold buffers, 37 at scan inputs only, over the
+       goal of 338; release 1.5 builds this
 
 Setup and hold in the table are the flow's own figures after routing
 (slow and fast corner, extracted parasitics), not sign-off's. In T1 the
@@ -144,6 +165,12 @@ at 45 ps it came out at +55 ps. The block's figure with T3's slices would be
 since the top's power run takes each slice at release 1.4's figure. With
 T4's it would be 8 x 12.220 + 1.4 + 2.863 = 102.02 mW. T4's breakdowns are
 in ``excerpts/power_recovery_t4_slice.txt`` and ``_top.txt``.
+
+T11's breakdowns, from its whole sign-off runs, are in
+``excerpts/power_recovery_t11_slice.txt`` and ``_top.txt``. Against release
+1.4 the slice's clock network fell from 0.694 to 0.623 mW and its registers
+from 0.787 to 0.615 mW; the top's registers fell from 1.13 to 1.09 mW and
+its clock network rose from 0.92 to 1.01 mW with the clock balance.
 
 T3's breakdowns are in ``excerpts/power_recovery_t3_slice.txt`` and
 ``_top.txt``. The render gate's registers fell from 0.222 to 0.041 mW, the
@@ -165,10 +192,22 @@ change must gain 1 ps, and the clock edge at its registers stays within
 The first version (T5) set only the gates and the leaf buffers; on T6's
 rebuilt top its leaves grew to BUFx16f under a BUFx4f, whose registers then
 came 12 ps late. The global routes' view of a leaf stood up to 9 ps from
-extraction's, so the balanced spread there is not the routed one: in T9 the
-global routes read 30.6 ps after the balance and the routed top 22.7 ps at
+extraction's, so the balanced spread there is not the routed one: in T11 the
+global routes read 30.6 ps after the balance and the routed top 22.1 ps at
 sign-off. The tree's buffers grown for the balance cost the top's clock
 network some 0.1 mW.
+
+The top's hold buffers
+----------------------
+
+T4's top held 254 hold buffers. The tops built on T8's slice views (T8 to
+T11) hold about 400: the global routes' own repair puts in 265 before the
+clock balance and the second round 114 after it, and 235 of T11's 412 feed
+``u_prim_in``'s registers from the north pins (120 in T4). Leaving the
+primitive input's branches out of the balance changed the count by one
+(411), so that change was not kept; the cause is not found. The count
+passes the census's 500 but misses the release's goal of 338
+(tb/pending ``top_hold_buffers``).
 
 Open
 ----
