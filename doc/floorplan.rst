@@ -1105,11 +1105,22 @@ more than 30 um from the middle of its registers moves there before the tree
 is built, since the builder roots a gate's branch at its registers and
 leaves the gate where placement put it; the return queue's 16 entry gates
 and its centre gate stood 33 to 39 um away, and one clocked a port register
-51.6 ps after the mean. The registers then stand at 357.3 ps mean at the
-slow corner, from 337.0 to 376.4 ps, and at 189.4 ps at the fast corner, from
-176.1 to 206.6 ps (run bin_slice_clock_tree). The spread of 39.4 ps misses
-the 25 ps goal: the return queue's gated branches come late, entry 10's
-registers 18 ps after the mean (tb/pending ``clock_spread_ss``).
+51.6 ps after the mean. In release 1.4 the registers stood at 357.3 ps mean
+at the slow corner, from 337.0 to 376.4 ps (run bin_slice_clock_tree): the
+spread of 39.4 ps missed the 25 ps goal, since the return queue's gated
+branches came late, entry 10's registers 18 ps after the mean.
+
+From release 1.5 the global routes' stage balances the tree
+(``flow/binner/clock_balance.tcl``, run power_recovery): every buffer and
+clock gate of the register tree, from the root down and in two rounds,
+takes the size and threshold voltage that bring the mean arrival of its
+registers nearest the mean of all 2,720, keeping the clock edge at them
+within 60 ps. The gates then range from ICGx1 to ICGx5, one of them LVT;
+the primitive input's two stay RVT for its inputs' hold. The registers stand at 367.6 ps mean at the slow corner, from 356.3 to
+376.5 ps in the timer's view and with a spread of 22.1 ps in sign-off's,
+and at 195.2 ps at the fast corner (run release_1_5). The buffers grown for
+the balance take the top's clock network from 0.945 mW (run
+power_recovery, T4) to 1.010 mW.
 
 Repair and routing
 ------------------

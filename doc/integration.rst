@@ -174,26 +174,26 @@ has a budget of its own from the feed points to its pins.
      - run
    * - each slice's own grid, from its M6 supply pins
      - 0.6%
-     - ``VDD`` 0.29%, ``VSS`` 0.27%
-     - release_1_4
+     - ``VDD`` 0.23%, ``VSS`` 0.23%
+     - release_1_5
    * - the top's grid, from the feed points to its cells and the slices'
        supply pins
      - 1.4%
-     - ``VDD`` 1.17% (8.21 mV), ``VSS`` 0.99% (6.96 mV)
-     - release_1_4
+     - ``VDD`` 1.15% (8.05 mV), ``VSS`` 0.98% (6.84 mV)
+     - release_1_5
    * - the two levels added, per rail
      - 2%
-     - at most ``VDD`` 1.46%, ``VSS`` 1.26%, the two worst added
-     - release_1_4
+     - at most ``VDD`` 1.38%, ``VSS`` 1.21%, the two worst added
+     - release_1_5
    * - feed points to the sensor's supply pins
      - 1%
-     - ``VDD`` 0.679% (4.75 mV), ``VSS`` 0.731% (5.12 mV)
-     - release_1_4
+     - ``VDD`` 0.681% (4.77 mV), ``VSS`` 0.733% (5.13 mV)
+     - release_1_5
 
-The top's worst ``VDD`` point is at ``u_slice_6``'s supply pins and its worst
+In release 1.4 (not read again for release 1.5) the top's worst ``VDD`` point was at ``u_slice_6``'s supply pins and its worst
 ``VSS`` point at ``u_slice_1``'s, both where the top's grid meets the slice.
 The currents of the analysis are the power figures of `Estimates`_: each
-slice at its own run's figure (12.468 mW) and the sensor at 1.4 mW (2 mA at
+slice at its own run's figure (12.221 mW) and the sensor at 1.4 mW (2 mA at
 0.7 V).
 
 Clocks and modes
@@ -206,12 +206,12 @@ Clocks and modes
    * - clock
      - ``func``
      - ``shift``
-     - tree, release 1.4 (run release_1_4)
+     - tree, release 1.5 (run release_1_5)
    * - ``clk``
      - 0.909 ns (1.1 GHz)
      - 10 ns (100 MHz)
-     - mean 357.3 ps at the top's registers, 337.0 to 376.4 ps (slow
-       corner); mean 189.4 ps, 176.1 to 206.6 ps (fast corner)
+     - mean 367.6 ps at the top's registers, spread 22.1 ps (slow
+       corner); mean 195.2 ps (fast corner)
    * - ``ring_clk``
      - 5.0 ns (200 MHz), asynchronous to ``clk``
      - 10 ns (100 MHz)
@@ -223,8 +223,11 @@ without a cell. One root on the spine drives the tree of the top's
 registers, and a second drives the slices' branch, whose pins lead the top's
 registers by the slices' own clock arrival at their port registers, so the
 slices' registers are clocked with the top's. Every port budget counts from
-the mean arrival at the top's registers, 357.3 ps at the slow corner, and the
-chip's clock must allow for it. From release 1.4 every buffer of both
+the mean arrival at the top's registers, 367.6 ps at the slow corner in
+release 1.5 (357.3 ps in release 1.4), and the chip's clock must allow for
+it. From release 1.5 the flow balances the top's register tree on the global
+routes, so that its registers lie within 22.1 ps of each other at the slow
+corner (39.4 ps in release 1.4). From release 1.4 every buffer of both
 levels' trees is LVT, and the slices' own port arrival is 152.7 ps at the
 slow corner (173.0 ps in release 1.3), so the mean fell from release 1.3's
 437.7 ps. Release 1.1 had a mean of 412.7 ps, with a tree that reached the
@@ -240,19 +243,19 @@ as loaded with 10 fF. Sign-off times setup and hold at the slow (0.63 V,
    :header-rows: 1
    :widths: 40 30 30
 
-   * - sign-off figure, release 1.4 (run release_1_4)
+   * - sign-off figure, release 1.5 (run release_1_5)
      - slow corner
      - fast corner
    * - setup slack, ``func``
-     - +75.8 ps
-     - +247.9 ps
+     - +51.9 ps
+     - +248.4 ps
    * - hold slack, ``func``
-     - +33.4 ps
-     - +13.0 ps
+     - +29.9 ps
+     - +12.2 ps
    * - setup slack, ``shift``
-     - +6.28 ns
-     - +6.63 ns
-   * - port skew
+     - +6.29 ns
+     - +6.64 ns
+   * - port skew (release 1.4; not measured again)
      - 20.4 ps
      -
 
@@ -334,10 +337,14 @@ spine, counted from the mean clock arrival at each level's registers.
 
 In the flat design of both levels every slice port meets its budget in all
 eight positions at both corners, and every scan pin meets its shift budget
-too (``make port-budgets``, run release_1_4). The least late margin is
-+95.8 ps at the slow corner, on ``u_slice_2``'s ``desc_end``, and the least
-early margin +13.1 ps at the fast corner, on ``u_slice_1``'s
-``desc_x0[10]``; release 1.3 had +98.8 ps and +14.0 ps. A slice's scan
+too (``make port-budgets``, run release_1_5). The least late margin is
++89.6 ps at the slow corner, on ``u_slice_6``'s ``grid_cols_log2[0]``, and
+the least early margin +4.7 ps at the fast corner, on ``u_slice_4``'s
+``scan_in[0]``; release 1.4 had +95.8 ps and +13.1 ps. From release 1.5 the
+slice pads its own input paths' hold, so its view no longer holds the top to
+the early side of the input budgets, and the top's flow puts a delay cell
+before each slice input that it estimates reached less than 16 ps after
+the slice's mean port arrival. A slice's scan
 input is fed from its top port through wire alone, and both levels'
 budgets give it 3.0 ns outside in shift mode, so only its early side is
 judged; it reaches the slice pin up to 227 ps after the slice's budget at
@@ -485,8 +492,8 @@ of its own.
      - none, besides the 27 wires that end on its own pins
      - closure
    * - drop at each supply pin at most 1%
-     - 0.679% (``VDD``), 0.731% (``VSS``)
-     - release_1_4
+     - 0.681% (``VDD``), 0.733% (``VSS``)
+     - release_1_5
    * - own via stacks from M8 to each supply pin
      - five on each pin, M6 to M7 and M7 to M8
      - closure
@@ -568,22 +575,23 @@ below rests on them and is an estimate.
      - run
    * - the slice's slack, which covers the paths into and out of the
        memories with a 10% derate on them each way
-     - setup +70.8 ps (slow), hold +12.7 ps (fast)
-     - release_1_4
+     - setup +66.1 ps (slow), hold +11.5 ps (fast)
+     - release_1_5
    * - the slice's timing views, and so the top's timing and flat timing of
        both levels
      - see `Clocks and modes`_
-     - release_1_4
+     - release_1_5
    * - memory power, at fixed figures (1.8 mW a list bank, 1.2 mW a
        128x64 macro)
      - 10.8 mW a slice
-     - release_1_4
+     - release_1_5
    * - slice power, typical corner
-     - 12.468 mW (release 1.3: 12.41 mW)
-     - release_1_4
+     - 12.221 mW (release 1.4: 12.468 mW)
+     - release_1_5
    * - block power, typical corner
-     - 104.05 mW, 101.1 mW of it the slices' and the sensor's
-     - release_1_4
+     - 102.10 mW, 99.17 mW of it the slices' and the sensor's (release
+       1.4: 104.05 mW)
+     - release_1_5
    * - every drop figure, which takes its currents from the power analysis
        of its own run
      - see `Drop budget`_

@@ -731,7 +731,8 @@ and ``make power-breakdown-top``.
      - the spread of ``clk`` at the top's registers, 39.4 ps at the slow
        corner in release 1.4, under the 25 ps of the clock plan; no power
        saving: the buffers grown for the balance took the top's clock
-       network from 0.945 to 1.040 mW in run power_recovery (T7)
+       network from 0.945 mW (run power_recovery, T4) to 1.040 mW in T7 and
+       1.010 mW in T11
      - none planned: setup and hold are repaired on the global routes after
        the balance, as before
 
