@@ -89,7 +89,8 @@ runs/signoff.csv as T11's runs renewed it (25 and 26 figures), the slice's
 release run caught its planted fault and the top's its 12. ``make signoff`` rewrote the
 sensor's record and ``pictures/sensor_halo.png`` in the checkout; both are
 committed with this record, as are the layout pictures, drawn from the
-same layouts.
+same layouts. ``.ci/run`` in a fresh clone of 7a5a3c4, with an empty HOME,
+passed its 11 steps in 23.8 min, beside the release runs.
 
 Against the targets of the release
 ----------------------------------
