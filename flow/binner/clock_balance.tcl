@@ -1,20 +1,10 @@
 # clk's spread at the top's registers, balanced on the global routes
-# The tree builder balances gated against free branches coarsely: after
-# routing, the return queue's gated leaves reached their registers up to
-# 18 ps after the mean arrival and the free leaves near the tree's west root
-# up to 16 ps before it, while within any one leaf the registers lay within
-# 3 ps. Each buffer and clock gate of the register tree, from the root
-# down, takes the size and threshold voltage that bring the mean arrival of
-# the registers below it nearest the mean of all the top's registers. The
-# gates of the primitive input keep the RTL's RVT and change only in size,
-# since an LVT gate there cost the primitive inputs' hold. A change must
-# bring its registers nearer by more than balance_step, and keep the clock's
-# edge at them within balance_slew. In a first version that set only the
-# gates and the leaf buffers, leaves grown to BUFx16f loaded a BUFx4f above
-# them, and their registers stayed 12 ps late. The parasitics are the global
-# routes', which after the tree stood within about 9 ps of extraction at a
-# leaf, against the placement's estimate. Hooks run inside a proc, so shared
-# names are global.
+# The tree builder balances gated against free branches coarsely, so each
+# buffer and clock gate of the register tree, root first, takes the size and
+# threshold voltage that bring its registers' mean arrival nearest the mean
+# of all the top's registers. The primitive input's gates keep RVT, since an
+# LVT gate there cost the primitive inputs' hold. Hooks run inside a proc,
+# so shared names are global.
 set ::balance_step 1.0
 set ::balance_slew 60.0
 

@@ -1,13 +1,7 @@
 # power recovery on the global routes
-# Data-path cells move to a higher threshold voltage, and then to a smaller
-# drive of the same cell, wherever the worst setup slack through them stays
-# at RECOVERY_SETUP_FLOOR or above and their hold slack does not fall below
-# RECOVERY_HOLD_FLOOR. The clock network, the clock gates and every cell in
-# a port's cone keep their cells, since the tree's balance and the port
-# budgets were set with them. A change that misses either floor, or that
-# drives an edge slower than RECOVERY_SLEW_LIMIT, is undone; a hold slack
-# or a slew that the change leaves no worse than before stands. Hooks
-# run inside a proc, so the floors are global.
+# The clock network, the clock gates and every cell in a port's cone keep
+# their cells, since the tree's balance and the port budgets were set with
+# them. Hooks run inside a proc, so the floors are global.
 global_route -start_incremental
 estimate_parasitics -global_routing
 set ::setup_floor $::env(RECOVERY_SETUP_FLOOR)
