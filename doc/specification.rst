@@ -1253,3 +1253,124 @@ edge, so the middle leg runs 7.5 + 101 + 4 = 112.5 um to the die edge. Each
 figure still has to pay for its registers' clock-to-output and setup and for
 its wire. Hold at the first register is checked against the sensor's earliest
 output time of 0 ps.
+
+Alarm hold ECO
+--------------
+
+Release 1.6 changes one output of release 1.5's routed top by a functional
+ECO. The power controller may sample ``sens_alarm`` on a clock slower than
+``clk`` through a two-flop synchronizer, and a one-cycle pulse (0.909 ns) can
+fall between two of its edges. The RTL, the scripts and the slices of release
+1.5 are frozen: the change is a patch to a copy of the RTL, model and
+testbench, and a script on release 1.5's routed top database.
+
+Behaviour
+~~~~~~~~~
+
+``sens_alarm`` at edge k is the OR of release 1.5's ``sens_alarm`` at edges
+k - 7 to k. A one-cycle alarm on the sensor's pin gives exactly eight cycles
+high (7.27 ns, more than one 5.0 ns period of a 200 MHz receiver plus its
+setup). A longer alarm keeps ``sens_alarm`` high while it lasts and for seven
+cycles after. An alarm during the hold starts the eight cycles again. The
+first rise keeps release 1.5's latency: an alarm on the pin in the cycle after
+edge n is on ``sens_alarm`` after edge n + 2, two flip-flops from the pin.
+
+A ``clk`` domain reset clears the hold, and ``sens_alarm`` is 0 from edge
+a + 3 until the reset ends, as for the other ``sens_*`` outputs. Edges up to
+the reset's end do not count in the OR. ``ring_rst_n`` alone does not touch
+the hold. ``sens_droop``, ``sens_temp``, ``sens_temp_valid``, SENSOR, STATUS
+and the sticky alarm keep release 1.5's behaviour, because they take the
+register south of the halo, not the port register.
+
+Logic
+~~~~~
+
+``sensor_if`` gains a three-bit count ``alarm_hold``. It is loaded with 7
+when the register south of the halo (``alarm_near``) holds an alarm and
+otherwise counts down to 0. The port register ``sens_alarm`` takes
+``alarm_near`` OR (``alarm_hold`` not 0). An alarm taken by ``alarm_near`` at
+edge j is on ``sens_alarm`` after edges j + 1 to j + 8, since the count is 7
+after edge j + 1 and reaches 0 at edge j + 8. The reset clears the count.
+
+Placement
+~~~~~~~~~
+
+``sens_alarm``'s port register stands at (202.1, 105.0) um in the spine's
+lowest rows, west of the sensor's halo, and its port buffer at the foot of the
+south centre channel (230.0, 4.1) um. The channel itself carries the other
+``sens_*`` port registers and is not touched. The new cells (three scan
+flip-flops and the count and OR logic, about ten gates after synthesis) go
+beside the port register. The area from x = 192 to 214 um and y = 103.4 to
+112 um holds 74 um2 of cells in 189 um2 (39%) and 93 um2 of filler and decap
+cells in release 1.5, against about 5 um2 for the new cells. Only the fillers
+under the new cells are removed, and only new cells are legalized, with every
+other cell locked.
+
+Connections
+~~~~~~~~~~~
+
+The new flip-flops' clock pins join the clock leaf net of ``sens_alarm``'s
+register, which is a leaf of the register tree, so no tree cell is added or
+moved. Their scan enable joins the buffered scan enable net of that register.
+Every other input of the new logic is a net that the synthesized patch names
+by register (``alarm_near``, the reset register, the new count); the script
+takes each from the buffer or inverter tree of that register, choosing the
+copy of the right polarity whose driver lies nearest.
+
+Scan
+~~~~
+
+``sens_alarm`` is flip-flop 379 of chain 16 (``scan_in[16]``, top only,
+``clk``, 1,528 flip-flops). The three count flip-flops are stitched between
+``sens_alarm`` and its successor on the chain, ``u_stat_cross.hold[46]``.
+The chain then holds 1,531 flip-flops, within the limit of 1,560. The count is
+odd, so chain 16 becomes inverting. The ECO keeps its own chain table, which
+gives that length and polarity, and the scan shift simulation runs on the
+ECO's netlist against it.
+
+Frozen table
+~~~~~~~~~~~~
+
+The ECO's sign-off configuration compares its layout with release 1.5's
+routed top DEF and keeps ports, pins, pin order, outline, placement and the
+clock tree. Its exceptions, each with its reason:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - except
+     - reason
+   * - the three ``alarm_hold`` flip-flops
+     - added sinks of the clock tree on ``sens_alarm``'s clock leaf
+   * - the gates of ``sens_alarm``'s old next-state logic
+     - removed as dead once the new logic drives the register; placement
+       counts a removed cell
+
+Its goals are no start cell moved, at most 40 cells added, at most 5 removed,
+at most 80 nets rerouted and at most 10 new hold buffers. The script counts
+its hold buffers and fails above 10.
+
+Timing
+~~~~~~
+
+The new paths run between flip-flops on one clock leaf a few micrometres
+apart: the count to itself, ``alarm_near`` to the count, and the count to
+``sens_alarm``. They are short for setup and need hold at the fast corner,
+where a clock-to-output and one gate may fall under the 8 ps uncertainty plus
+the 10 ps target. The script times each new data and scan input at the fast
+corner and puts the kit's delay cells before those below 18 ps. The path from
+``sens_alarm``'s register to its port is not changed, so its 500 ps output
+budget stands as in release 1.5 at both corners.
+
+Sign-off
+~~~~~~~~
+
+The ECO's top is signed off in full with the top's limits: the testbench,
+coverage and mutants on the patched RTL, equivalence with the patched top's
+synthesized netlist and with the patched RTL, crossings, timing in both modes
+at both corners, layout, DRC, LVS, power and drop. ``make signoff`` also runs
+the project's scripts on it: flat timing, port budgets, both censuses, north
+buses, the sensor record, the scan shift simulation through every chain and
+the four-state reset check. The slices are unchanged and keep their own
+sign-off.
