@@ -1,5 +1,6 @@
 import argparse
 import collections
+import fnmatch
 import os
 
 import netlist
@@ -12,6 +13,8 @@ parser.add_argument("--pin", default="alarm")
 parser.add_argument("--port", default="sens_alarm")
 parser.add_argument("--clock", default="clk")
 parser.add_argument("--flops", type=int, default=2)
+parser.add_argument("--hold-registers", default=None,
+                    help="pattern of registers that may lengthen a path, such as an alarm hold's count")
 arguments = parser.parse_args()
 
 top, modules = netlist.read_design(arguments.design)
@@ -58,17 +61,23 @@ port = graph.find(arguments.port)
 # every path from the pin, with the flops and other sequential elements met on the way;
 # counts stop at one past the target, which is enough to tell a wrong path
 limit = arguments.flops + 1
+
+
+def is_hold(instance):
+    return arguments.hold_registers is not None and fnmatch.fnmatchcase(instance.replace("\\", ""), arguments.hold_registers)
+
+
 seen = set()
-queue = collections.deque([(start, 0, 0, ())])
+queue = collections.deque([(start, 0, 0, False, ())])
 reached = collections.defaultdict(set)
 while queue:
-    net, flops, others, members = queue.popleft()
-    state = (net, flops, others)
+    net, flops, others, held, members = queue.popleft()
+    state = (net, flops, others, held)
     if state in seen:
         continue
     seen.add(state)
     if net == port:
-        reached[(flops, others)].add(members)
+        reached[(flops, others, held)].add(members)
     for instance, pin in graph.loads.get(net, []):
         if instance == "port" or instance == arguments.sensor:
             continue
@@ -77,25 +86,32 @@ while queue:
         if what == "flop":
             if pin not in data_pins(cell):
                 continue
-            step = (min(flops + 1, limit), others, members + (instance,) if flops < limit else members)
+            step = (min(flops + 1, limit), others, held or is_hold(instance),
+                    members + (instance,) if flops < limit else members)
         elif what == "logic":
-            step = (flops, others, members)
+            step = (flops, others, held, members)
         else:
-            step = (flops, 1, members + ("%s (%s)" % (instance, what),))
+            step = (flops, 1, held, members + ("%s (%s)" % (instance, what),))
         for output in outputs(instance):
             queue.append((output,) + step)
 
 if not reached:
     raise SystemExit("alarm_path: FAIL %s/%s does not reach %s" % (arguments.sensor, arguments.pin, arguments.port))
 
+# every path holds exactly the stated flops, or more only through a hold
+# register, and the shortest holds exactly the stated flops
 failures = 0
-for (flops, others), paths in sorted(reached.items()):
+for (flops, others, held), paths in sorted(reached.items()):
     example = sorted(paths)[0]
     count = "%d%s flop%s" % (flops, " or more" if flops == limit else "", "" if flops == 1 else "s")
     extra = ", with a latch, clock gate or macro" if others else ""
-    print("alarm_path: paths through %s%s, such as %s" % (count, extra, " -> ".join(example)))
-    if flops != arguments.flops or others:
+    through = ", through a hold register" if held else ""
+    print("alarm_path: paths through %s%s%s, such as %s" % (count, extra, through, " -> ".join(example)))
+    if others or flops < arguments.flops or (flops > arguments.flops and not held):
         failures += 1
+if not any(flops == arguments.flops and not others for flops, others, _ in reached):
+    print("alarm_path: no path through exactly %d flops" % arguments.flops)
+    failures += 1
 
 # each flop on the way takes the rising edge of the clock port
 flops_on_paths = sorted({member for paths in reached.values() for path in paths for member in path if member in graph.pins})

@@ -132,10 +132,13 @@ reset-sim:
 newest = $(if $(wildcard $(1)),$(firstword $(shell ls -t $(wildcard $(1)))),$(lastword $(1)))
 ALARM_DESIGN = $(call newest,$(TOP_BUILD)/final/$(TOP).v $(TOP_BUILD)/place/$(TOP).def $(TOP_BUILD)/synth/$(TOP).v)
 
+ALARM_HOLD_REGISTERS ?=
+
 alarm-path-top:
 	@$(call require,$(ALARM_DESIGN) $(TOP_MACRO_LIBS),$@)
 	@echo "$@: $(ALARM_DESIGN) of $$(date -r $(ALARM_DESIGN) '+%F %T')"
-	@python3 scripts/alarm_path.py --design $(ALARM_DESIGN) $(addprefix --lib ,$(CHECK_LIBS) $(TOP_MACRO_LIBS))
+	@python3 scripts/alarm_path.py --design $(ALARM_DESIGN) $(addprefix --lib ,$(CHECK_LIBS) $(TOP_MACRO_LIBS)) \
+	  $(if $(ALARM_HOLD_REGISTERS),--hold-registers '$(ALARM_HOLD_REGISTERS)')
 
 # flat timing of both levels in sta: the top's final netlist and parasitics
 # from its whole sign-off run, and the slice's from its own, or from the
