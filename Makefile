@@ -21,6 +21,7 @@ include flow/bin_slice/bin_slice.mk
 -include tests/ci.mk
 -include tests/checks.mk
 -include tests/sensor.mk
+-include flow/binner/eco.mk
 include flow/handoff.mk
 
 .PHONY: all model sim check-floorplan clean

@@ -168,7 +168,7 @@ $(HANDOFF_REPORTS)/signed_off.txt: $(HANDOFF_SIGNOFF_FILES) scripts/signed_off.p
     binner_func.sdc binner_shift.sdc bin_slice_func.sdc bin_slice_shift.sdc)
 	mkdir -p $(@D)
 	{ python3 scripts/signed_off.py --report $(TOP_SIGNOFF)/report.json \
-	    build/binner/final/binner.gds=$(HANDOFF)/binner.gds build/binner/final/binner.def=$(TOP_FINAL)/binner.def \
+	    $(TOP_FINAL)/binner.gds=$(HANDOFF)/binner.gds $(TOP_FINAL)/binner.def=$(TOP_FINAL)/binner.def \
 	    $(foreach file,bin_slice.lef $(VIEW_CORNERS:%=bin_slice_%.lib),build/binner/routed/$(file)=$(HANDOFF)/$(file)) \
 	    build/binner/routed/bin_slice.gds=$(SLICE_ROUTED)/bin_slice.gds \
 	    $(foreach file,$(HANDOFF_SENSOR),macros/$(file)=$(HANDOFF)/$(file)) \

@@ -2,7 +2,7 @@ CI_BUILD := build/ci
 CI_THREADS := 4
 CI_STEPS := function-slice function-top place-slice check-placed-slice equiv-slice \
   early-slice early-top check-placed-top check-floorplan cell-census-slice-fault \
-  power-breakdown-fault
+  power-breakdown-fault eco-alarm-runs eco-bench-observed
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
 
@@ -94,3 +94,11 @@ ci-cell-census-slice-fault:
 # the power breakdown on a table with an unparsed line, which it must fail
 ci-power-breakdown-fault:
 	$(MAKE) --no-print-directory power-breakdown-fault
+
+# the alarm hold ECO's patch applied to a copy: its bench's alarm runs on the
+# patched RTL, and release 1.5's bench seen to fail there
+ci-eco-alarm-runs:
+	$(MAKE) --no-print-directory eco-alarm-runs
+
+ci-eco-bench-observed:
+	$(MAKE) --no-print-directory eco-bench-observed
