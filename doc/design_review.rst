@@ -776,3 +776,110 @@ register in every cycle that changes it. Four faults were shown.
      - minor
      - The placed utilization of each build is recorded with its power.
      - ``make checks`` (utilization)
+
+Alarm hold ECO review
+---------------------
+
+Release 1.6 holds ``sens_alarm`` for eight cycles by a functional ECO on
+release 1.5's routed top (the specification's Alarm hold ECO chapter). The
+plan was reviewed against the requirements, release 1.5's routed top and its
+sign-off reports, and the sign-off command's rules for a frozen layout. The
+count was simulated cycle by cycle behind the reset synchronizer against the
+stated rule, with directed cases and 200,000 random cycles with random
+``clk`` resets of 4 to 9 cycles, and no mismatch was found. A one-cycle
+alarm, two alarms three cycles apart, alarms around the end of a ``clk``
+reset, resets of both domains in mid-hold, the scan chain's position and
+polarity, hold on the new inputs and the frozen table were worked through
+the plan. Nine faults were shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 10 26 18
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - E1
+     - The project's alarm path check fails on any path from the sensor's
+       pin to ``sens_alarm`` that does not hold exactly two flip-flops. The
+       count adds the path ``alarm_near``, ``alarm_hold``, ``sens_alarm``,
+       and the check failed on a small top built from the patched RTL.
+     - major
+     - The check takes the hold's registers by name: every path holds two
+       flip-flops, or more only through a hold register, and the shortest
+       holds exactly two. Release 1.5's netlist still passes without the
+       option.
+     - ``make alarm-path-top`` on both releases' netlists; a planted
+       fault in which ``sens_alarm`` takes only the count fails it
+   * - E2
+     - The interface chapter gives chain 16 as 1,528 flip-flops and
+       non-inverting, a pattern as 1,528 shift cycles, and ``sens_alarm``
+       as the pin two edges later. A tester program or a bench written from
+       it fails on release 1.6.
+     - moderate
+     - The interface and the specification's scan figures give release
+       1.6's chain 16 (1,531, inverting) and the hold, beside release 1.5's.
+     - the scan shift simulation on the ECO's netlist against its own chain
+       table; the patched bench
+   * - E3
+     - The router also moves untouched neighbours, and nothing in the plan
+       counts rerouted nets or changed clock wires, while the hold at the
+       fast corner (+12.2 ps) rests on the clock arrivals.
+     - moderate
+     - The sign-off's frozen figures count rerouted nets against the goal
+       of 80, and the ECO's timing is signed off in full at both corners,
+       so a moved clock wire shows in slack. No separate comparison of the
+       clock wires is made.
+     - the frozen check's ``nets_rerouted``; hold at FF in the ECO's
+       sign-off
+   * - E4
+     - The plan said that the path from ``sens_alarm``'s register to its
+       port is unchanged, but its output net loses the scan successor and
+       gains the first count flip-flop, and its clock leaf gains three
+       sinks.
+     - minor
+     - The output budget is timed at both corners after the ECO, and the
+       figures are recorded.
+     - the ECO's sign-off, output setup and hold of ``sens_alarm``
+   * - E5
+     - The bench's history of sensor pins holds eight edges, but the rule
+       at check edge k needs the pins of edges k - 10 to k - 3.
+     - minor
+     - The reference model keeps its own eight-edge window of the unheld
+       value, fed in every cycle.
+     - the patched bench's ``alarm_hold`` cases with exact counts
+   * - E6
+     - No test shows that the reset clears the hold: the reset runs hold
+       the sensor's pins at 0, so a count that runs through the reset
+       survives.
+     - minor
+     - The patched bench resets ``rst_n`` at its minimum length 0 to 9
+       edges after an alarm, and checks that nothing shows after it.
+     - the patched bench, ``alarm_hold`` (reached in sign-off through the
+       ``sensor`` run); a mutant without the reset fails it
+   * - E7
+     - The plan did not say which pin values the end of a reset drops.
+     - minor
+     - The behaviour gives the edges: the pin value of the cycle after
+       edge b + 1 is dropped, and that of the cycle after b + 2 is the
+       first counted.
+     - the patched bench's pulses at each edge from b - 2 to b + 3
+   * - E8
+     - The plan's hold floor counted the 8 ps hold uncertainty twice, named
+       only the new inputs, and said that only the fillers under the new
+       cells are removed, while the script fills the whole die again with
+       the flow's own step.
+     - minor
+     - The plan and the script agree: one floor of 12 ps on extracted
+       slack that already holds the uncertainty, the endpoints named, and
+       the flow's fill step, whose fill and decap cells the frozen check
+       does not count.
+     - the ECO script's hold lines against the sign-off's hold at FF
+   * - E9
+     - Removing the dead gate leaves its input nets with wire to where its
+       pins stood, and the new cells are placed on that spot.
+     - moderate
+     - Every net that loses or gains a pin is routed again.
+     - the ECO's routing, DRC and LVS in sign-off

@@ -453,7 +453,9 @@ pattern takes 1,528 shift cycles.
      - 246
 
 No chain inverts: every scan flop shows its scan input inverted, and every
-chain holds an even number of flops. The hand-off's binner_scan_chains.txt
+chain holds an even number of flops. Release 1.6 adds the alarm hold's three
+flops to chain 16, which then holds 1,531, inverts, and sets a pattern's
+length at 1,531 shift cycles (tests/cases/scan_chains_top_alarm_hold.txt). The hand-off's binner_scan_chains.txt
 gives each chain's flops in shift order, from the flop nearest ``scan_in``,
 with each slice chain as one part, and bin_slice_scan_chains.txt gives the
 slice's two chains in the same way. Both were traced on the routed netlists

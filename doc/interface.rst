@@ -361,6 +361,10 @@ sampled low (edge a) or high (edge b).
   ``clk`` domain requests the ring domain's configuration. The pending grid and
   the sensor configuration are the ring registers' values within 24 ring
   cycles after edge b.
+- Release 1.6: the reset clears the hold of ``sens_alarm``, which is 0 after
+  edges a + 3 to b + 3. The alarm pin's value in the cycle after edge b + 1 is
+  dropped, and that of the cycle after edge b + 2 is the first that counts:
+  it is on ``sens_alarm`` after edges b + 4 to b + 11.
 - The ring domain goes on: its registers, STATUS[8] and STATUS[9] are kept.
 
 ``ring_rst_n`` (ring domain)
@@ -380,7 +384,7 @@ sampled low (edge a) or high (edge b).
   the pending grid and sensor configuration are the reset values within 12
   ring cycles after edge b + 3.
 - The ``clk`` domain goes on: lists, the active grid and passes in progress are
-  kept.
+  kept, and so is the hold of ``sens_alarm`` in release 1.6.
 
 Both resets may overlap in any way. A reset of either domain during a
 configuration or status transfer leaves both domains consistent once the
@@ -395,6 +399,16 @@ Its outputs change between 0 ps and 150 ps after ``clk`` at its pins. They are
 registered twice, so a value on its pins in the cycle after edge n is on the
 ``sens_*`` ports after edge n + 2 and is sampled outside at edge n + 3. Its
 ``cfg[5:0]`` input is driven from a register loaded from SENSOR_CFG.
+
+In release 1.6 ``sens_alarm`` is held. At edge k it is the OR of what
+release 1.5's ``sens_alarm`` shows at edges k - 7 to k, so an alarm of one
+cycle on the pin is on ``sens_alarm`` for exactly eight cycles, after edges
+n + 2 to n + 9, a longer alarm keeps it high while it lasts and seven cycles
+more, and an alarm during the hold starts the eight cycles again. The first
+rise comes at the same edge as in release 1.5. ``sens_droop``, ``sens_temp``
+and ``sens_temp_valid`` are not held, and SENSOR[8] and STATUS[9] are as in
+release 1.5. In release 1.5 ``sens_alarm`` shows the pin two edges later,
+as the other ``sens_*`` outputs do.
 
 .. list-table::
    :header-rows: 1
@@ -426,14 +440,15 @@ Scan
 ``scan_out[2k+j]`` leaves a segment of the top's own flops that follows that
 slice chain. ``scan_in[17:16]`` and ``scan_out[17:16]`` are the top's own two
 chains. Chains 0 to 16 each hold 1,528 flip-flops and chain 17 holds 246;
-none inverts. In the RTL the scan outputs are 0, and the chains are stitched
-after placement. Chains shift on the rising edge of ``clk`` with ``scan_en`` at
-1. The ``ring_clk`` domain's flip-flops sit on chain 17 alone, clocked by
+none inverts. In release 1.6 chain 16 holds 1,531 flip-flops, the three of
+the alarm hold after ``sens_alarm``'s register, and inverts. In the RTL the
+scan outputs are 0, and the chains are stitched after placement. Chains shift
+on the rising edge of ``clk`` with ``scan_en`` at 1. The ``ring_clk`` domain's flip-flops sit on chain 17 alone, clocked by
 ``ring_clk``; every other chain is clocked by ``clk``.
 
-A test loads a pattern by shifting 1,528 cycles with ``scan_en`` at 1,
-captures with ``scan_en`` at 0 and one or more rising edges, and unloads
-while the next pattern is shifted in. ``scan_en`` is changed only while both
+A test loads a pattern by shifting 1,528 cycles (1,531 in release 1.6) with
+``scan_en`` at 1, captures with ``scan_en`` at 0 and one or more rising
+edges, and unloads while the next pattern is shifted in. ``scan_en`` is changed only while both
 clocks are stopped low, at least one shift period (10 ns) before the next
 rising edge of either, since neither mode times it. At the slow corner its
 latest load, ``u_slice_5``'s ``scan_en`` pin with the slice's own tree

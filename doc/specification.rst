@@ -1088,6 +1088,9 @@ Every scan flop shows its scan input inverted, so a chain inverts when it
 holds an odd number of flops. Chain 1 of a slice inverts alone, and its
 75-flop segment makes the whole chain even again. A pattern takes 1,528
 shift cycles, against 2,720 when chain 16 held every top flop on ``clk``.
+Release 1.6's alarm hold adds three flops to chain 16 (Alarm hold ECO), so
+that the top holds 2,723 flops on ``clk``, chain 16 holds 1,531 and inverts,
+and a pattern takes 1,531 shift cycles.
 The table is kept as tests/cases/scan_chains_top.txt, against which the
 scan shift simulation checks every chain's length, clock, inversion and
 parts. A pattern generator also needs each flop's place in its chain, which
@@ -1275,10 +1278,12 @@ cycles after. An alarm during the hold starts the eight cycles again. The
 first rise keeps release 1.5's latency: an alarm on the pin in the cycle after
 edge n is on ``sens_alarm`` after edge n + 2, two flip-flops from the pin.
 
-A ``clk`` domain reset clears the hold, and ``sens_alarm`` is 0 from edge
-a + 3 until the reset ends, as for the other ``sens_*`` outputs. Edges up to
-the reset's end do not count in the OR. ``ring_rst_n`` alone does not touch
-the hold. ``sens_droop``, ``sens_temp``, ``sens_temp_valid``, SENSOR, STATUS
+A ``clk`` domain reset clears the hold, and ``sens_alarm`` is 0 after edges
+a + 3 to b + 3, as the other ``sens_*`` outputs are. Edges up to the reset's
+end do not count in the OR: ``alarm_near`` takes its last reset at edge
+b + 2, so the pin's value in the cycle after edge b + 1 is dropped, and that
+of the cycle after edge b + 2 is the first counted, on ``sens_alarm`` after
+edges b + 4 to b + 11. ``ring_rst_n`` alone does not touch the hold. ``sens_droop``, ``sens_temp``, ``sens_temp_valid``, SENSOR, STATUS
 and the sticky alarm keep release 1.5's behaviour, because they take the
 register south of the halo, not the port register.
 
@@ -1302,9 +1307,11 @@ south centre channel (230.0, 4.1) um. The channel itself carries the other
 flip-flops and the count and OR logic, about ten gates after synthesis) go
 beside the port register. The area from x = 192 to 214 um and y = 103.4 to
 112 um holds 74 um2 of cells in 189 um2 (39%) and 93 um2 of filler and decap
-cells in release 1.5, against about 5 um2 for the new cells. Only the fillers
-under the new cells are removed, and only new cells are legalized, with every
-other cell locked.
+cells in release 1.5, against about 5 um2 for the new cells. The script
+starts from the routed database before fill, legalizes only the new cells
+with every other cell locked, and then runs the flow's own fill step, which
+fills the gaps around them. The frozen check does not count fill and decap
+cells.
 
 Connections
 ~~~~~~~~~~~
@@ -1356,12 +1363,18 @@ Timing
 
 The new paths run between flip-flops on one clock leaf a few micrometres
 apart: the count to itself, ``alarm_near`` to the count, and the count to
-``sens_alarm``. They are short for setup and need hold at the fast corner,
-where a clock-to-output and one gate may fall under the 8 ps uncertainty plus
-the 10 ps target. The script times each new data and scan input at the fast
-corner and puts the kit's delay cells before those below 18 ps. The path from
-``sens_alarm``'s register to its port is not changed, so its 500 ps output
-budget stands as in release 1.5 at both corners.
+``sens_alarm``. They are short for setup and need hold at the fast corner.
+The leaf's three added sinks also delay its clock by about 1 ps, which
+takes from the hold of its other registers, among them ``alarm_near``, whose
+input comes from the sensor's pin with an earliest output time of 0 ps.
+After routing, the script extracts the wires and times at the fast corner
+alone, as sign-off does, the new flip-flops' data and scan inputs, the data
+and scan inputs of every register on the leaf and the scan input of the
+chain's next flip-flop. Each below 12 ps of slack, which already holds the
+8 ps hold uncertainty, gets a delay cell of the kit (HB1xp67), and the
+touched nets are routed again. ``sens_alarm``'s output net gains the first
+count flip-flop's scan input in place of its old successor's, so its output
+budget of 500 ps is timed again at both corners in the ECO's sign-off.
 
 Sign-off
 ~~~~~~~~
