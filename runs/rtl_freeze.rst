@@ -33,3 +33,24 @@ At the freeze, the bench's twelve runs pass in Verilator and from a
 four-state start, coverage passes, and the mutation check catches 27 of 30
 mutants over all modules and 19 of 20 in control logic. The four survivors
 change nothing at any port, as the bench's notes explain.
+
+Changes after the freeze, each with the report that called for it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - change
+     - reason
+   * - a7a3cbb
+     - the return path's skid register
+     - the north links' timing (binner_north_buses)
+   * - 124a2f4
+     - the slice's render gate opens only in cycles that change a gated
+       register, the output buffer clocks each entry only when it is
+       written, and the top's skid register loads only when ``ret_ready``
+       is low under a valid word
+     - release 1.4's power breakdown (power_recovery)
+
+Release 1.6's alarm hold leaves the RTL as it is: its change is
+eco/alarm_hold.patch, which make applies to a copy (eco_alarm_hold).
