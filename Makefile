@@ -50,10 +50,12 @@ clean:
 	rm -rf build/bin_slice build/signoff_early_slice build/binner build/signoff_early_top
 
 # every level from RTL to GDS, its whole sign-off, the project's checks, the
-# sensor's record and the hand-off views, read back; each part runs even when
-# an earlier one fails, and the failures are listed
+# sensor's record and the hand-off views, read back, then the alarm hold ECO
+# on the routed top with the same; each part runs even when an earlier one
+# fails, and the failures are listed
 SIGNOFF_PARTS := final-slice signoff-slice cell-census-slice routed-views-top final-top north-buses-top cell-census-top signoff-top \
-  checks flat-timing port-budgets sensor-ir-top sensor-record handoff handoff-check
+  checks flat-timing port-budgets sensor-ir-top sensor-record handoff handoff-check \
+  eco-route signoff-eco eco-checks eco-bench-observed picture-eco handoff-eco handoff-check-eco
 
 .PHONY: signoff
 signoff:

@@ -196,3 +196,25 @@ eco-bench-observed: eco-src
 	tail -n 1 $$log | grep -q "^BENCH FAIL" && echo "$$first" | grep -q "sens outputs" \
 	  || { echo "$@: FAIL, release 1.5's bench does not see the hold"; exit 1; }
 	@echo "$@: PASS, release 1.5's bench fails on the held sens_alarm"
+
+# the ECO's area before and after, the changed register and the removed gate
+# marked in the first, the added cells in the second; cells are told apart by
+# the two DEFs' component names, fill left out
+ECO_PICTURE_AREA := 190 100 215 112
+eco_components = awk '/^COMPONENTS/ {on = 1; next} /^END COMPONENTS/ {on = 0} on && $$1 == "-" && $$2 !~ /^FILLER_/ {print $$2}' $(1) | sort
+
+.PHONY: picture-eco
+picture-eco: eco-route
+	mkdir -p $(ECO_BUILD)/picture runs/pictures
+	$(call eco_components,$(TOP_FINAL)/$(TOP).def) > $(ECO_BUILD)/picture/before.txt
+	$(call eco_components,$(ECO_FINAL)/$(TOP).def) > $(ECO_BUILD)/picture/after.txt
+	{ echo 'u_sensor_if.sens_alarm$$_SDFF_PP0_'; comm -23 $(ECO_BUILD)/picture/before.txt $(ECO_BUILD)/picture/after.txt; } \
+	  | tr -d '\\' > $(ECO_BUILD)/picture/marked_before.txt
+	comm -13 $(ECO_BUILD)/picture/before.txt $(ECO_BUILD)/picture/after.txt | tr -d '\\' > $(ECO_BUILD)/picture/marked_after.txt
+	wc -l $(ECO_BUILD)/picture/marked_before.txt $(ECO_BUILD)/picture/marked_after.txt
+	for side in before after; do \
+	  def=$$(test $$side = before && echo $(TOP_FINAL)/$(TOP).def || echo $(ECO_FINAL)/$(TOP).def); \
+	  title=$$(test $$side = before && echo "release 1.5: sens_alarm and its removed gate" || echo "release 1.6: the alarm hold's cells"); \
+	  $(HANDOFF_PYTHON) scripts/eco_picture.py --def $$def $(addprefix --lef ,$(NORTH_BUSES_LEFS)) --area $(ECO_PICTURE_AREA) \
+	    --marked $(ECO_BUILD)/picture/marked_$$side.txt --title "$$title" --png runs/pictures/eco_alarm_hold_$$side.png; \
+	done

@@ -338,7 +338,7 @@ foreach name $added_registers {
   set output_net [dict get $::synth_pins($name) QN]
   set ::realised($output_net) [new_net $output_net]
   connect $inst QN $::realised($output_net)
-  puts "eco: added $name $scan_master"
+  puts "eco: added [$inst getName] $scan_master"
 }
 
 # next-state logic of every changed and new register
@@ -547,6 +547,7 @@ if {[llength $short] > 0} {
   foreach inst [$block getInsts] {
     if {![dict exists $before [$inst getName]]} {
       set ::eco_cells([$inst getName]) $inst
+      puts "eco: added [$inst getName] [[$inst getMaster] getName]"
       foreach pin {A Y} {
         set ::touched([[[$inst findITerm $pin] getNet] getName]) 1
       }
