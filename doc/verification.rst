@@ -74,7 +74,8 @@ kept short together because netlist simulation and mutants repeat them.
    * - test=sensor
      - Checks the codes and alarm of the sensor's behavioural model on
        ``sens_*`` two cycles after its pins, a one-cycle alarm pulse setting
-       STATUS[9], and the SENSOR register. Prints ``alarm_cycles``.
+       STATUS[9], and the SENSOR register. Prints ``alarm_cycles``. In
+       release 1.6's bench its second part is test=alarm_hold.
    * - test=ready_interleave
      - Offers descriptors without begin in READY while lists stream and while
        ``ret_ready`` is low, and a descriptor and a request in the same cycle.
@@ -98,6 +99,36 @@ kept short together because netlist simulation and mutants repeat them.
    * - test=reset_cross
      - Both resets together, and each reset across the crossings, as listed
        under `Reset cases`_.
+
+Release 1.6's bench
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.6's changes to the model and the bench are part of
+eco/alarm_hold.patch, which make applies to a copy with the RTL's. The
+model gives ``sens_alarm`` as the OR of its unheld value over the last
+eight edges, and an edge in a ``clk`` reset's zero window empties that
+window. The bench checks ``sens_alarm`` against it in every cycle of every
+run, and the other ``sens_*`` outputs as before. Its run test=alarm_hold,
+also the second part of test=sensor so that sign-off reaches it within its
+twelve runs, checks the edges at which ``sens_alarm`` is high, and their
+count, for a one-cycle alarm (8), alarms three cycles apart (11), on
+consecutive cycles (9) and on every other cycle (12), a second alarm in the
+last cycle of the hold and just after it, alarms of 2 to 24 cycles (the
+length and 7 more), ``rst_n`` at its minimum length 0 to 9 edges after an
+alarm, an alarm on each edge from b - 2 to b + 3 of a minimum ``rst_n``, and
+``ring_rst_n`` at its minimum length in mid-hold, which keeps the 8 cycles.
+
+The patched bench fails on release 1.5's RTL and on four mutants of the
+hold (a hold of 6, a count that the reset does not clear, a count that a
+second alarm does not restart, and ``sens_alarm`` taking only the count).
+Release 1.5's bench fails on the patched RTL at the first held cycle: in
+test=sensor at clk edge 51 (``sens outputs b11c5, expected b10c5``), which
+``make eco-bench-observed`` checks in CI. ``make eco-alarm-runs`` runs
+test=alarm_hold and test=sensor on the patched copy in four states, also in
+CI. A reset of the count that survives is caught only by test=alarm_hold's
+reset cases, and a count that is not restarted only there and by
+test=sensor's random alarms, since the other runs raise single alarms far
+from any reset.
 
 Reset cases
 ~~~~~~~~~~~
@@ -300,10 +331,20 @@ tb/pending, the project's one list of open items, with its figure.
    * - alarm path
      - ``make alarm-path-top`` follows every path from the sensor's ``alarm``
        pin to ``sens_alarm`` in the top's newest netlist or placed DEF. Every
-       path must pass exactly two flip-flops on their data inputs, both on
+       path must pass exactly two flip-flops on their data inputs, all on
        the rising edge of ``clk``, and no latch, clock gate or macro, so that
        an alarm on the pin in the cycle after edge n is sampled outside at
-       edge n + 3. The path's timing is left to the sign-off timing checks.
+       edge n + 3. With ``ALARM_HOLD_REGISTERS`` (release 1.6:
+       ``u_sensor_if.alarm_hold*``) a path may pass more flip-flops only
+       through such a register, and the shortest must pass exactly two. The
+       path's timing is left to the sign-off timing checks.
+   * - the ECO's top
+     - ``make eco-checks`` runs the scan shift simulation against release
+       1.6's chain table, the four-state reset simulation of the patched
+       bench, the alarm path with the hold's registers, the top's census
+       (at most 422 hold buffers, release 1.5's 412 and the ECO's 10), the
+       north buses, flat timing, the port budgets and the sensor record on
+       release 1.6's top, with its whole sign-off run.
 
 ``make checks`` runs the scan shift simulations, the four-state reset
 simulation, the alarm path, both SLVT shares and the slice's utilization. It
@@ -324,7 +365,9 @@ register moved to ``clk``. The reset simulation failed with the occupancy
 count of ``prim_in`` left out of reset, where ``prim_ready`` and
 ``req_ready`` stayed unknown, and with ``ret_valid`` left out of reset. The
 alarm path failed on a synthesized top with the ``sens_alarm`` register fed
-straight from the pin. Flat timing failed on a copy of the top's slow
+straight from the pin, and on a copy of release 1.6's netlist in which
+``sens_alarm`` takes only the count (tests/faults/alarm_path.py: no path
+through exactly two flip-flops). Flat timing failed on a copy of the top's slow
 parasitics with the net from ``u_slice_5``'s ``list_valid`` pin scaled up 300
 times, at -279.9 ps. The port budget check passed with every budget loosened
 by 100 ps, and failed with every budget tightened by 300 ps.
