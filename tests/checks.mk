@@ -74,7 +74,7 @@ scan-sim-top:
 	  ($(call scan_sim,$(SCAN_TOP_WORK)_$$stage,$(TOP),$$netlist $(SLICE_FINAL)/$(SLICE).v,$(SCAN_TOP_CHAINS),$(SCAN_TOP_MODELS))) \
 	    || { echo "$@: FAIL on $$netlist, the top's 18 chains do not all match the planned chain table and shift from scan_in to scan_out"; exit 1; }; \
 	done
-	@echo "$@: PASS, all 18 chains match the planned chain table and shift, each on its planned clock, on $(if $(SCAN_FAULT),the fault's copy,the placed and the routed netlist)"
+	@echo "$@: PASS, all 18 chains match the planned chain table $(SCAN_TOP_PLAN) and shift, each on its planned clock, on $(SCAN_TOP_CHECKED)"
 
 # the chains are traced on the top's own netlist first, so that the fault
 # lands in the first slice chain's top segment or, while no slice chain has
