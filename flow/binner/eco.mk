@@ -22,7 +22,7 @@ $(ECO_SRC_STAMP):
 	sed 's|^|$(ECO_SRC)/|' $(ECO_SRC)/tb/bench.f > $(ECO_SRC)/bench.f
 	touch $@
 
-.PHONY: eco-src eco-synth eco-synth-stage eco-route eco-final
+.PHONY: eco-src eco-synth eco-route eco-final
 eco-src: $(ECO_SRC_STAMP)
 
 # synthesis of the patched top, as the top's own; its stamp names the
@@ -32,9 +32,7 @@ ECO_SYNTH_HASH = $(call content_hash,$(ECO_RTL),$(TOP_SYNTH_HASH))
 ECO_SYNTH = $(call stamp,$(ECO_STAMPS),synth,$(ECO_SYNTH_HASH))
 
 eco-synth: eco-src
-	$(MAKE) --no-print-directory eco-synth-stage
-
-eco-synth-stage: $(ECO_SYNTH)
+	$(MAKE) --no-print-directory $(ECO_SYNTH)
 
 $(ECO_STAMPS)/synth.%: | $(TOP_SYNTH)
 	$(call clear_stamps,$(ECO_STAMPS),synth)
@@ -54,10 +52,7 @@ ECO_ROUTE_HASH = $(call content_hash,flow/binner/eco_alarm_hold.tcl,$(ECO_SYNTH_
 ECO_ROUTE = $(call stamp,$(ECO_STAMPS),route,$(ECO_ROUTE_HASH))
 
 eco-route: eco-synth
-	$(MAKE) --no-print-directory eco-route-stage
-
-.PHONY: eco-route-stage
-eco-route-stage: $(ECO_ROUTE)
+	$(MAKE) --no-print-directory $(ECO_ROUTE)
 
 $(ECO_STAMPS)/route.%: | $(TOP_DONE)
 	$(call clear_stamps,$(ECO_STAMPS),route)
