@@ -102,6 +102,15 @@ sources.VSS = [
   ["M9", 26.68, 230.98], ["M9", 69.88, 230.98], ["M9", 113.08, 230.98], ["M9", 156.28, 230.98], ["M9", 199.48, 230.98], ["M9", 242.68, 230.98], ["M9", 285.88, 230.98], ["M9", 329.08, 230.98], ["M9", 372.28, 230.98], ["M9", 415.48, 230.98], ["M9", 458.68, 230.98],
 ]
 
+# the alarm path check with the hold's registers, on a copy of the ECO's
+# netlist in which sens_alarm's register reads only the count
+[[fault]]
+name = "alarm_through_hold_only"
+build = "make eco-alarm-path-fault"
+command = "make eco-alarm-path"
+says = "no path through exactly 2 flops"
+needs = ["build/eco/alarm_hold/final/binner.v"]
+
 # release 1.5's routed top is frozen but for the new logic
 [frozen]
 start = "build/binner/final/binner.def"

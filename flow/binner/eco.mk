@@ -213,3 +213,18 @@ picture-eco: eco-route
 	  $(HANDOFF_PYTHON) scripts/eco_picture.py --def $$def $(addprefix --lef ,$(NORTH_BUSES_LEFS)) --area $(ECO_PICTURE_AREA) \
 	    --marked $(ECO_BUILD)/picture/marked_$$side.txt --title "$$title" --png runs/pictures/eco_alarm_hold_$$side.png; \
 	done
+
+# the alarm path on the ECO's netlist, or on the fault's copy of it once
+# make eco-alarm-path-fault has planted one: sens_alarm's register reading
+# the count in place of alarm_near, which leaves no path through exactly two
+# flip-flops
+ECO_ALARM_FAULT := $(ECO_BUILD)/alarm_fault/$(TOP).v
+
+.PHONY: eco-alarm-path eco-alarm-path-fault
+eco-alarm-path:
+	@$(MAKE) --no-print-directory alarm-path-top ALARM_HOLD_REGISTERS='u_sensor_if.alarm_hold*' \
+	  ALARM_DESIGN=$(firstword $(wildcard $(ECO_ALARM_FAULT)) $(ECO_FINAL)/$(TOP).v)
+
+eco-alarm-path-fault:
+	mkdir -p $(dir $(ECO_ALARM_FAULT))
+	python3 tests/faults/alarm_path.py --netlist $(ECO_FINAL)/$(TOP).v --out $(ECO_ALARM_FAULT)
