@@ -153,7 +153,8 @@ $(HANDOFF)/bin_slice_budgets.sdc: $(HANDOFF)/bin_slice.v constraints/bin_slice_f
 $(HANDOFF)/binner_scan_chains.txt: $(CHECKS_BUILD)/scan_top_final/chains.txt
 	mkdir -p $(HANDOFF) && cp $< $@
 
-$(HANDOFF)/bin_slice_scan_chains.txt: $(CHECKS_BUILD)/scan_slice_final/chains.txt
+SLICE_SCAN_CHAINS ?= $(CHECKS_BUILD)/scan_slice_final/chains.txt
+$(HANDOFF)/bin_slice_scan_chains.txt: $(SLICE_SCAN_CHAINS)
 	mkdir -p $(HANDOFF) && cp $< $@
 
 # sensor: its own views and bench model

@@ -46,3 +46,27 @@ binner,setup_slack_ns,0.051877
 binner,synth_cells,7216
 binner,timed_endpoints,14326
 binner,wire_length_um,266630
+binner_alarm_hold,bench_alarm_cycles,3
+binner_alarm_hold,bench_first_word_cycles,9
+binner_alarm_hold,bench_prims_per_kcycle,1000
+binner_alarm_hold,bench_strip_column2_appends_per_kcycle,2000
+binner_alarm_hold,bench_strip_column2_prims_per_kcycle,1000
+binner_alarm_hold,bench_strip_column32_appends_per_kcycle,14514
+binner_alarm_hold,bench_strip_column32_prims_per_kcycle,453
+binner_alarm_hold,bench_strip_row16_appends_per_kcycle,16000
+binner_alarm_hold,bench_strip_row16_prims_per_kcycle,1000
+binner_alarm_hold,bench_strip_row64_appends_per_kcycle,14498
+binner_alarm_hold,bench_strip_row64_prims_per_kcycle,226
+binner_alarm_hold,cell_area_um2,2124.01
+binner_alarm_hold,core_area_um2,62702.5
+binner_alarm_hold,die_area_um2,113042
+binner_alarm_hold,excepted_endpoints,284
+binner_alarm_hold,exceptions,16
+binner_alarm_hold,hold_slack_ns,0.01217
+binner_alarm_hold,max_delays_ns,15.909
+binner_alarm_hold,period_ns,0.909
+binner_alarm_hold,power_mw,102.107
+binner_alarm_hold,setup_slack_ns,0.051666
+binner_alarm_hold,synth_cells,7226
+binner_alarm_hold,timed_endpoints,14338
+binner_alarm_hold,wire_length_um,266675

@@ -149,7 +149,8 @@ eco-checks: eco-sim
 # the ECO's database and sign-off run, read back as release 1.5's is
 ECO_HANDOFF := build/handoff_$(ECO)
 eco_handoff_settings = $(eco_settings) HANDOFF=$(ECO_HANDOFF) HANDOFF_WORK=$(ECO_HANDOFF)_work \
-  TOP_ORFS=$(ECO_ORFS) TOP_DONE=$(ECO_ROUTE) SLICE_VIEW_SOURCE=routed
+  TOP_ORFS=$(ECO_ORFS) TOP_DONE=$(ECO_ROUTE) SLICE_VIEW_SOURCE=routed \
+  SLICE_SCAN_CHAINS=$(CHECKS_BUILD)/scan_slice_final/chains.txt
 
 .PHONY: handoff-eco handoff-check-eco
 handoff-eco: eco-route
