@@ -80,7 +80,7 @@ eco-final: eco-route
 # the patched bench on the patched RTL, every run as sign-off runs them
 ECO_BENCH_BUILD := $(ECO_BUILD)/bench
 ECO_ALARM_RUNS := alarm_hold
-ECO_BENCH_RUNS := $(BENCH_RUNS) $(ECO_ALARM_RUNS)
+ECO_BENCH_RUNS = $(BENCH_RUNS) $(ECO_ALARM_RUNS)
 
 .PHONY: eco-sim eco-alarm-sim eco-bench-release
 eco-sim: eco-src
