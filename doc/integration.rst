@@ -510,6 +510,17 @@ n + 1 and by the register at the south edge at edge n + 2, which drives
 ``sens_alarm``. The power controller samples it at edge n + 3, with the
 500 ps output budget above.
 
+In release 1.5 ``sens_alarm`` is high for as many cycles as the alarm on the
+pin, one cycle for a one-cycle alarm, which a receiver on a slower clock can
+miss. Release 1.6 holds it: a one-cycle alarm gives exactly eight cycles
+high (7.27 ns, more than one period of a 200 MHz receiver and its setup), a
+longer one keeps it high while it lasts and seven cycles more, and an alarm
+during the hold starts the eight cycles again. The first rise comes at the
+same edge n + 2. A ``clk`` reset clears the hold; the ring reset does not
+(interface chapter, Sensor and Resets). A receiver on a slower clock
+synchronizes ``sens_alarm`` with two flip-flops, and sees an alarm as long as
+its period plus its setup time is under 7.27 ns.
+
 Sensor views
 ~~~~~~~~~~~~
 
