@@ -29,8 +29,9 @@ sensor-picture:
 	@test -s $(SENSOR_PICTURE) || { echo "$@: FAIL, no picture written"; exit 1; }
 	@echo "$@: $(SENSOR_PICTURE) written, $$(stat -c %s $(SENSOR_PICTURE)) bytes"
 
-# the drop figures count only if sign-off's drop analysis read this very DEF
-signoff_def_hash = grep -o '"[^"]*/$(TOP).def": "[0-9a-f]*"' $(1) | cut -d'"' -f4
+# the drop figures count only if sign-off's drop analysis read this very DEF;
+# a run of an ECO also lists the frozen start's DEF, so the path must match
+signoff_def_hash = { grep -o '"$(SENSOR_DEF)": "[0-9a-f]*"' $(1) || true; } | cut -d'"' -f4
 
 sensor-drop:
 	@$(call require,$(SENSOR_DEF) $(TOP_SIGNOFF)/report.json,$@)
