@@ -241,6 +241,24 @@ stated; area is the standard-cell area in um2.
      - top global route: none over the adjusted capacity
      - 0 (router and deck)
      - slice 2,161, top 2,122
+   * - `eco_alarm_hold <eco_alarm_hold.rst>`_
+     - binner
+     - alarm hold ECO on release 1.5's routed top, routed, extracted and signed off
+     - +51.7 (sign-off)
+     - 0
+     - +12.2 (fast)
+     - not reported by the incremental global route; detailed route 0 violations
+     - 0 (router and deck)
+     - top 2,124
+   * - `release_1_6 <release_1_6.rst>`_
+     - all three
+     - clean checkout of commit de8aefa: make signoff, then the release runs of bin_slice, binner and binner_alarm_hold (PASS, PASS, PASS)
+     - slice +66.1, top +51.9, ECO top +51.7, flat +51.9 (sign-off)
+     - 0
+     - slice +11.5, top +12.2, ECO top +12.2, flat +11.5 (fast)
+     - none
+     - 0 (router and deck)
+     - slice 2,161, top 2,122, ECO top 2,124
    * - `sensor <sensor.rst>`_
      - binner
      - the sensor's halo, blockage, drop, stacks and alarm on the routed top of run closure
