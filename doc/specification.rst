@@ -1387,3 +1387,208 @@ the project's scripts on it: flat timing, port budgets, both censuses, north
 buses, the sensor record, the scan shift simulation through every chain and
 the four-state reset check. The slices are unchanged and keep their own
 sign-off.
+
+1.2 GHz speed grade
+-------------------
+
+Release 1.7 adds a speed grade for a faster bin of the SoC: the same block
+with ``clk`` at 0.833 ns (1.2 GHz). Its levels are ``bin_slice_1200`` and
+``binner_1200``. The grade has release 1.6's function and release 1.5's
+footprint, so the chip floorplan takes either grade unchanged, and it is
+closed again from RTL to GDS at the shorter period. The 1.1 GHz levels stay
+as they are, and the checkout still builds them byte for byte.
+
+What stays and what changes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - item
+     - 1.1 GHz (releases 1.5 and 1.6)
+     - 1.2 GHz grade
+   * - ``clk`` period in ``func``
+     - 909 ps
+     - 833 ps
+   * - ``ring_clk``, scan shift, uncertainty
+     - 5.0 ns, 10 ns, 27 ps setup and 8 ps hold
+     - the same
+   * - primitive link, bin request, return stream, sensor outputs
+     - 455, 364, 409, 500 ps
+     - 417, 334, 375, 459 ps
+   * - register ring, shift mode ports
+     - 2.0 ns, 3.0 ns
+     - the same
+   * - memory power, per list bank and per 128x64 macro
+     - 1.8 and 1.2 mW
+     - 1.96 and 1.31 mW
+   * - RTL
+     - release 1.5's slices, release 1.5's top (1.6: with the alarm hold ECO)
+     - release 1.5's slice RTL; the top with the alarm hold patch applied,
+       synthesized and laid out like any full build
+   * - outlines, pins, macro places, sensor, halo, grid, bumps
+     - release 1.5's
+     - the same, by the same scripts
+   * - lanes, memories, pipeline depth, latency, scan chains
+     - release 1.5's
+     - the same
+
+The grade is built in a copy of the checkout under the build folder. The
+copy takes the alarm hold patch, the grade's functional constraints in place
+of the 1.1 GHz ones and the grade's settings appended to each level's
+settings; every script, floorplan and check is the 1.1 GHz one. A change of
+RTL for the grade alone would be a second patch applied in the same copy,
+cycle-exact against the locked model and testbench and the alarm hold
+patch's testbench; none is planned.
+
+Port budgets of the slice
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's side of each budget is wire, buffers and one register stage in
+the spine, so it keeps its time in picoseconds when the period shrinks. In
+release 1.5's flat timing the latest slice input reached its pin 319.4 ps
+after the mean clock arrival at the slow corner (``grid_cols_log2`` at
+``u_slice_6``, 89.6 ps inside the 409 ps), and the latest slice output needed
+384.7 ps from its pin to the spine register's setup (``list_valid`` at
+``u_slice_3``, 115.3 ps inside the 500 ps). At 833 ps the slice's budgets
+are therefore set to 400 ps in and 433 ps out:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - ports, 833 ps
+     - delay in the slice's SDC
+     - slice side
+     - top side, release 1.5's delay
+   * - inputs from the spine
+     - 400 ps
+     - 433 ps to the port register
+     - 400 ps, 319.4 used
+   * - outputs to the spine
+     - 433 ps
+     - 400 ps from the port register
+     - 433 ps, 384.7 used
+   * - every port in shift mode
+     - 3,000 ps of 10,000
+     -
+     -
+
+Both sides keep room. The top keeps about 80 ps on its inputs and 48 ps on
+its outputs. The slice's inputs have 67 ps less than at 1.1 GHz (433 against
+500 ps), which leaves about 159 ps of the 226 ps that the latest input had
+at placement, and its outputs 9 ps less (400 against 409 ps), which leaves
+about 164 ps of 173 ps. The top's scan ports in
+``func`` take the slices' 400 ps. The budgeted view of the slice keeps its
+rule with the new figures: a setup time of at least 833 - 27 - 400 - a ps on
+each budgeted input and a delay of at least a + 400 - 27 ps on each budgeted
+output, a being the slice's port arrival. The early margin at the fast
+corner does not depend on the period and keeps its goal of 4 ps.
+
+Clock trees
+~~~~~~~~~~~
+
+Both levels keep their tree structures. The slice's tree is balanced to
+15 ps with its port registers within 30 ps of their mean, and its port
+arrival is measured again from the grade's routed slice for the top's slice
+branch. The top's registers keep the spread goal of 25 ps at the slow corner
+in sign-off's measure, because the port budgets on both levels count from the
+mean and assume a register within half of it. The mean itself is set by the
+unbuffered descent, the slice branch and the slice's port arrival, about
+368 ps at the slow corner and 195 ps at the fast corner in release 1.5; the
+grade's goal is no later than that, because every picosecond of clock at the
+fast corner costs 0.1 ps of hold on each north input through the 5% derates
+on both clock paths.
+
+Hold
+~~~~
+
+Hold does not depend on the period. Both levels repair hold to 10 ps at
+the fast corner, the top's north inputs to a margin set from the difference
+between the global routes' delay and extraction's on their M7 wires, and
+the slice keeps 4 to 6 ps more than the top needs, since hold inside a
+slice reads that much worse in flat timing than alone. Release 1.5's top
+padded its input ports to 22 ps on the global routes, because the routes
+gave the M7 wires 11 ps more delay at the fast corner than extraction did.
+With 235 of its 412 hold buffers on the 129 primitive inputs, that margin
+and the clock's mean at the fast corner set the count. The grade measures
+the difference again and pads the north inputs by it, and reduces the
+clock's mean where the branch allows. The goal is at most 338 named hold
+buffers at the top and 560 in the slice.
+
+Threshold voltages and power
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Synthesis and repair use LVT, RVT and SLVT, as at 1.1 GHz, and every clock
+buffer is LVT. The power recovery on the global routes moves cells to RVT
+and smaller drives where setup keeps 60 ps at 1.1 GHz: the specification's
+40 ps goal and 20 ps for the routes' estimate. The grade's goal is 10 ps,
+so its floor is 40 ps, 10 ps for the goal, 20 ps for the estimate and 10 ps
+for the larger share that wires take of the shorter cycle. SLVT stays under
+35% of the placed cells at each level by the project's check; release 1.5
+had 3.1% in the slice.
+
+The estimate scales release 1.5's dynamic power by 1.2 / 1.1. Leakage at the
+typical corner is under 0.01 mW a slice and is left as it is.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - typical corner, mW
+     - release 1.5
+     - 1.2 GHz estimate
+     - goal
+   * - slice memories (fixed figures)
+     - 10.80
+     - 11.77
+     -
+   * - slice logic and clock
+     - 1.42
+     - 1.55
+     -
+   * - slice
+     - 12.22
+     - 13.32
+     - at most 13.60
+   * - block
+     - 102.10
+     - 111.3
+     - at most 113.6
+
+The drop grows with the current, some 9%: release 1.5's top drop of 1.15%
+becomes about 1.25% against its share of 1.4%, and the sensor's supply pins
+0.73% becomes about 0.80% against 1%. The grid is unchanged.
+
+Expected worst paths
+~~~~~~~~~~~~~~~~~~~~
+
+At 833 ps every register path loses 76 ps against release 1.5. Release 1.5's
+routed slice had 61.2 ps of setup at the slow corner in the flow's timing,
+from the table macro's read to ``u_list_read``'s next word and from
+``u_bin_test`` to ``u_hit_pack``'s storage, so it would read -14.8 ps
+unchanged; its recovery had slowed every path above 60 ps, and those paths
+regain their speed once the floor is 40 ps. The bin-table loop keeps
+833 - 27 - 239.8 - 55.0 = 511.2 ps for its logic and wire, against 587.2 ps.
+The top's worst register path, ``u_prim_in``'s head to ``u_range_calc``'s
+first stage, had 45.8 ps and would read -30.2 ps. The north inputs lose 38 ps
+of their own time at 417 ps: the data bits keep about 262 ps and
+``prim_valid``'s logic about 195 ps. The sensor's outputs stay 150 ps after
+``clk`` at its pins and meet ``alarm_near`` south of the halo in one cycle
+(833 - 27 - 150 less the wire, about 640 ps), its configuration input keeps
+its 90 ps setup and 20 ps hold against a register of the spine, and
+``sens_alarm``'s port register, which had 100.7 ps of setup at 500 ps, has
+about 100.7 - 76 + 41 = 65.7 ps at 459 ps. The alarm keeps its three cycles,
+since no stage is added.
+
+Footprint
+~~~~~~~~~
+
+Each grade configuration holds a [frozen] table whose start is release
+1.5's routed DEF of that level and which keeps its ports, pins, pin order
+and outline. The project's floorplan comparison (``make same-floorplan-1200``)
+compares each grade level's routed DEF with release 1.5's: die and core
+areas, every macro's place and orientation, and every pin's shape, layer and
+place. The floorplan, pin, grid and blockage scripts are the 1.1 GHz ones,
+which find their objects by query, so they draw the same footprint.
