@@ -883,3 +883,95 @@ the plan. Nine faults were shown.
      - moderate
      - Every net that loses or gains a pin is routed again.
      - the ECO's routing, DRC and LVS in sign-off
+
+1.2 GHz speed grade review
+--------------------------
+
+The plan for the 1.2 GHz grade (the specification's 1.2 GHz speed grade
+chapter) was reviewed against the requirements, the grade's locked limits
+and constraints, release 1.5's flat timing, port budgets, power breakdown
+and sign-off reports, and the first layout of the grade's slice. The port
+budgets in all eight positions at both corners, the budgeted view, the
+external delays, the north inputs, the sensor's output and configuration
+timing, the alarm's three cycles, scan shift, drop and power were worked
+through at 833 ps. Eight faults were shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 10 26 18
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - G1
+     - The sixteen links from the top's ``scan_in`` ports into the slices
+       are timed in ``func`` at 400 ps and were missing from the expected
+       worst paths. In release 1.6 ``scan_in[12]`` to ``u_slice_6`` had
+       +51.7 ps at sign-off, 252 ps of it in delay cells that the global
+       routes' input hold round at 22 ps put in; at 833 ps the same path
+       reads about -15 ps. The round's margin was set for the north inputs'
+       M7 wires, and the scan ports stand on the south edge.
+     - serious
+     - The grade takes the round to the north inputs alone
+       (``INPUT_HOLD_PORTS``), so the scan links keep the stage's 10 ps
+       margin, and lists them among the expected worst paths.
+     - the grade top's sign-off, setup in ``func`` at SS; ``make
+       flat-timing-1200``, links from ports into slices
+   * - G2
+     - ``make signoff`` named no target of the grade, so a clean run never
+       judged either grade level.
+     - moderate
+     - The grade's layouts are built beside the 1.1 GHz ones, then its
+       sign-off runs and checks run beside theirs, each part listed when it
+       fails.
+     - ``make signoff`` in a clean checkout
+   * - G3
+     - The top's configuration was missing, and the grade slice's run is
+       written outside the folder where sign-off looks for a block's run:
+       the top's power and drop would count without the slices (release
+       1.6's first run showed 4.34 mW and 0.73% so).
+     - moderate
+     - ``signoff/binner_1200.toml`` names the grade slice's run by its
+       report, with the frozen table and the grade's goals.
+     - the grade top's sign-off, levels and power
+   * - G4
+     - The plan gave release 1.5's scan chains. With the alarm hold patch
+       chain 16 holds 1,531 flops and inverts, and the grade's scan check
+       compared it with release 1.5's table.
+     - moderate
+     - The plan gives release 1.6's chains, and the grade's checks take
+       release 1.6's chain table.
+     - ``make checks-1200``, the top's scan shift simulation
+   * - G5
+     - The plan's recovery floor of 40 ps was set nowhere, so both grade
+       levels still recovered at 60 ps.
+     - minor
+     - The floor stays 60 ps and the plan says so: the grade slice met
+       its power goal at that floor (13.33 mW of 13.60), and the floor
+       keeps setup margin above the grade's 10 ps goal for the memories'
+       typical-only views.
+     - the grade slice's sign-off, power and setup
+   * - G6
+     - The goal of a ``clk`` mean no later than release 1.5's conflicts
+       with the slice branch's lead: the grade slice's port arrival is
+       4.8 ps later at the slow corner, so the top's registers must follow.
+     - minor
+     - The goal is release 1.5's mean plus the rise of the slice's port
+       arrival, and the north inputs are judged by their delay cells.
+     - ``make north-figures`` on the grade's routed top
+   * - G7
+     - Nothing checked that the power grid is release 1.5's: the floorplan
+       comparison read rows, macros and pins only.
+     - minor
+     - The comparison also reads every supply stripe of both levels.
+     - ``make same-floorplan-1200``; a stripe moved by one unit fails it
+   * - G8
+     - The plan named the input padding margin and the clock's mean as the
+       lever on the top's hold buffers; the build skips the global routes'
+       own repair instead, and the 22 ps margin was fixed in the script.
+     - minor
+     - The plan names the lever used (the tree balanced before any hold
+       repair), and the round's ports and margin are settings.
+     - ``make cell-census-top-1200``

@@ -1430,9 +1430,12 @@ What stays and what changes
    * - outlines, pins, macro places, sensor, halo, grid, bumps
      - release 1.5's
      - the same, by the same scripts
-   * - lanes, memories, pipeline depth, latency, scan chains
+   * - lanes, memories, pipeline depth, latency
      - release 1.5's
      - the same
+   * - scan chains
+     - release 1.5's; release 1.6's chain 16 holds 1,531 flops and inverts
+     - release 1.6's
 
 The grade is built in a copy of the checkout under the build folder. The
 copy takes the alarm hold patch, the grade's functional constraints in place
@@ -1497,37 +1500,41 @@ in sign-off's measure, because the port budgets on both levels count from the
 mean and assume a register within half of it. The mean itself is set by the
 unbuffered descent, the slice branch and the slice's port arrival, about
 368 ps at the slow corner and 195 ps at the fast corner in release 1.5; the
-grade's goal is no later than that, because every picosecond of clock at the
-fast corner costs 0.1 ps of hold on each north input through the 5% derates
-on both clock paths.
+grade's goal is that mean plus the rise of the grade slice's own port
+arrival, which the slice branch must lead by, and no more, because every
+picosecond of clock at the fast corner costs 0.1 ps of hold on each north
+input through the 5% derates on both clock paths.
 
 Hold
 ~~~~
 
 Hold does not depend on the period. Both levels repair hold to 10 ps at
-the fast corner, the top's north inputs to a margin set from the difference
-between the global routes' delay and extraction's on their M7 wires, and
-the slice keeps 4 to 6 ps more than the top needs, since hold inside a
-slice reads that much worse in flat timing than alone. Release 1.5's top
-padded its input ports to 22 ps on the global routes, because the routes
-gave the M7 wires 11 ps more delay at the fast corner than extraction did.
-With 235 of its 412 hold buffers on the 129 primitive inputs, that margin
-and the clock's mean at the fast corner set the count. The grade measures
-the difference again and pads the north inputs by it, and reduces the
-clock's mean where the branch allows. The goal is at most 338 named hold
-buffers at the top and 560 in the slice.
+the fast corner. Release 1.5's top held 412 named hold buffers. Its census
+shows 209 of them on the primitive inputs' skid and head registers and 67
+on the return queue's entries, and its layout log the cause: the global
+routes' own repair put in 265 hold buffers against the tree as the builder
+left it, with 45.5 ps of spread, before the tree was balanced, and most of
+those were not needed once it was. The grade's top therefore skips that
+repair: the global routes' hook repairs slews and loads, balances the tree,
+and only then repairs setup and hold. The round that pads the input ports
+on the global routes, for the estimate's error on the north inputs' M7
+wires, takes the north inputs alone, at 25 ps, and leaves the south scan
+inputs at the stage's margin. After detailed routing the hold is timed on
+extracted wires, and a buffer or delay cell on a path below 12 ps takes the
+next slower threshold voltage of the same cell, which changes no wire. The
+goal is at most 338 named hold buffers at the top and 560 in the slice.
 
 Threshold voltages and power
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Synthesis and repair use LVT, RVT and SLVT, as at 1.1 GHz, and every clock
 buffer is LVT. The power recovery on the global routes moves cells to RVT
-and smaller drives where setup keeps 60 ps at 1.1 GHz: the specification's
-40 ps goal and 20 ps for the routes' estimate. The grade's goal is 10 ps,
-so its floor is 40 ps, 10 ps for the goal, 20 ps for the estimate and 10 ps
-for the larger share that wires take of the shorter cycle. SLVT stays under
-35% of the placed cells at each level by the project's check; release 1.5
-had 3.1% in the slice.
+and smaller drives where setup keeps 60 ps: at 1.1 GHz the specification's
+40 ps goal and 20 ps for the routes' estimate. The grade keeps the 60 ps
+floor. Its goal is 10 ps, so the floor leaves 30 ps more for the memories'
+typical-only views, and the power estimate below is met at it. SLVT stays
+under 35% of the placed cells at each level by the project's check; release
+1.5 had 5.4% in the slice and 3.1% in the top.
 
 The estimate scales release 1.5's dynamic power by 1.2 / 1.1. Leakage at the
 typical corner is under 0.01 mW a slice and is left as it is.
@@ -1572,7 +1579,10 @@ unchanged; its recovery had slowed every path above 60 ps, and those paths
 regain their speed once the floor is 40 ps. The bin-table loop keeps
 833 - 27 - 239.8 - 55.0 = 511.2 ps for its logic and wire, against 587.2 ps.
 The top's worst register path, ``u_prim_in``'s head to ``u_range_calc``'s
-first stage, had 45.8 ps and would read -30.2 ps. The north inputs lose 38 ps
+first stage, had 45.8 ps and would read -30.2 ps. The sixteen links from the
+top's ``scan_in`` ports into the slices, timed in ``func`` at 400 ps, had
++51.7 ps in release 1.6 with some 250 ps of delay cells from the input
+hold round; without those cells they keep their margin at 833 ps. The north inputs lose 38 ps
 of their own time at 417 ps: the data bits keep about 262 ps and
 ``prim_valid``'s logic about 195 ps. The sensor's outputs stay 150 ps after
 ``clk`` at its pins and meet ``alarm_near`` south of the halo in one cycle
@@ -1588,7 +1598,7 @@ Footprint
 Each grade configuration holds a [frozen] table whose start is release
 1.5's routed DEF of that level and which keeps its ports, pins, pin order
 and outline. The project's floorplan comparison (``make same-floorplan-1200``)
-compares each grade level's routed DEF with release 1.5's: die and core
-areas, every macro's place and orientation, and every pin's shape, layer and
-place. The floorplan, pin, grid and blockage scripts are the 1.1 GHz ones,
+compares each grade level's routed DEF with release 1.5's: the die area and
+rows, every macro's place and orientation, every pin's shape, layer and
+place, and every supply stripe of the grid. The floorplan, pin, grid and blockage scripts are the 1.1 GHz ones,
 which find their objects by query, so they draw the same footprint.
