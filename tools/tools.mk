@@ -76,7 +76,7 @@ view_script = QT_QPA_PLATFORM=offscreen $(VIEW_EXE) -no_init -exit $(1) > $(2) 2
 
 # sign-off
 # $(1) configuration, $(2) further options
-signoff = $(SIGNOFF_EXE) run $(1) $(2)
+signoff = $(SIGNOFF_EXE) run $(1) $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS)) $(2)
 
 # a script in a plain session of OpenROAD
 # $(1) script, $(2) log
