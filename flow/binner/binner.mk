@@ -103,8 +103,8 @@ TOP_GRT_HASH := $(call content_hash,flow/binner/post_grt.tcl flow/binner/clock_b
   $(wildcard $(SLICE_VIEWS)/bin_slice_port_arrival_fast.txt),$(TOP_CTS_HASH))
 TOP_GRT := $(call stamp,$(TOP_STAMPS),grt,$(TOP_GRT_HASH))
 
-# detailed route and fill
-TOP_ROUTE_HASH := $(call content_hash,,$(TOP_GRT_HASH))
+# detailed route, hold on its extracted wires and fill
+TOP_ROUTE_HASH := $(call content_hash,flow/binner/routed_hold.tcl,$(TOP_GRT_HASH))
 TOP_ROUTE := $(call stamp,$(TOP_STAMPS),route,$(TOP_ROUTE_HASH))
 
 # final database, DEF, netlist, parasitics and the GDS with the slices merged
