@@ -22,6 +22,7 @@ include flow/bin_slice/bin_slice.mk
 -include tests/checks.mk
 -include tests/sensor.mk
 -include flow/binner/eco.mk
+-include flow/grade_1200/grade.mk
 include flow/handoff.mk
 
 .PHONY: all model sim check-floorplan clean
@@ -51,16 +52,35 @@ clean:
 
 # every level from RTL to GDS, its whole sign-off, the project's checks, the
 # sensor's record and the hand-off views, read back, then the alarm hold ECO
-# on the routed top with the same; each part runs even when an earlier one
-# fails, and the failures are listed
-SIGNOFF_PARTS := final-slice signoff-slice cell-census-slice routed-views-top final-top north-buses-top cell-census-top signoff-top \
+# on the routed top with the same; the 1.2 GHz grade's levels are built and
+# judged side by side with the 1.1 GHz ones, first the layouts, then the
+# sign-off runs and checks, the grade's with fewer cores and its output in a
+# log of its own that is printed after; each part runs even when an earlier
+# one fails, and the failures are listed
+SIGNOFF_BUILDS := final-slice routed-views-top final-top
+SIGNOFF_PARTS := signoff-slice cell-census-slice north-buses-top cell-census-top signoff-top \
   checks flat-timing port-budgets sensor-ir-top sensor-record handoff handoff-check \
   eco-route signoff-eco eco-checks eco-bench-observed picture-eco handoff-eco handoff-check-eco
+GRADE_SIGNOFF_BUILDS := final-slice-1200 routed-views-top-1200 final-top-1200
+GRADE_SIGNOFF_PARTS := signoff-slice-1200 cell-census-slice-1200 utilization-slice-1200 slvt-slice-1200 \
+  north-buses-top-1200 cell-census-top-1200 slvt-top-1200 signoff-top-1200 checks-1200 flat-timing-1200 \
+  port-budgets-1200 sensor-ir-top-1200 sensor-record-1200 same-floorplan-1200
+SIGNOFF_FAILED := build/signoff_failed
+
+# $(1) parts, $(2) list of failed parts, $(3) sign-off cores
+signoff_parts = for target in $(1); do \
+    $(MAKE) --no-print-directory $$target SIGNOFF_JOBS=$(3) || echo $$target >> $(2); \
+  done
 
 .PHONY: signoff
 signoff:
-	failed=""; \
-	for target in $(SIGNOFF_PARTS); do \
-	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
+	rm -f $(SIGNOFF_FAILED).* && mkdir -p $(GRADE_ROOT)
+	{ $(call signoff_parts,$(GRADE_SIGNOFF_BUILDS),$(SIGNOFF_FAILED).grade,7); } > $(GRADE_ROOT)/signoff_builds.log 2>&1 & \
+	$(call signoff_parts,$(SIGNOFF_BUILDS),$(SIGNOFF_FAILED).main,8); \
+	wait
+	{ $(call signoff_parts,$(GRADE_SIGNOFF_PARTS),$(SIGNOFF_FAILED).grade,7); } > $(GRADE_ROOT)/signoff_parts.log 2>&1 & \
+	$(call signoff_parts,$(SIGNOFF_PARTS),$(SIGNOFF_FAILED).main,8); \
+	wait
+	cat $(GRADE_ROOT)/signoff_builds.log $(GRADE_ROOT)/signoff_parts.log
+	failed="$$(cat $(SIGNOFF_FAILED).main $(SIGNOFF_FAILED).grade 2>/dev/null | tr '\n' ' ')"; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed: $$failed"; exit 1; fi

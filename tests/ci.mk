@@ -1,24 +1,44 @@
 CI_BUILD := build/ci
 CI_THREADS := 4
-CI_STEPS := function-slice function-top place-slice check-placed-slice equiv-slice \
+CI_STEPS := function-slice place-slice check-placed-slice equiv-slice \
   early-slice early-top check-placed-top check-floorplan cell-census-slice-fault \
   power-breakdown-fault eco-alarm-runs eco-bench-observed
+# the top's function, the longest step, and the 1.2 GHz grade's slice each
+# run in a lane of their own beside the steps above
+CI_TOP_STEPS := function-top
+CI_GRADE_STEPS := place-slice-1200 early-slice-1200 equiv-slice-1200
+CI_LANES := main top grade
 
-.PHONY: ci $(addprefix ci-,$(CI_STEPS))
+.PHONY: ci $(addprefix ci-,$(CI_STEPS) $(CI_TOP_STEPS) $(CI_GRADE_STEPS))
 
-# every step runs, each with its own log; a failed step shows its log's last line
+# every step runs, each with its own log; a failed step shows its log's last
+# line; each lane counts its steps in a file of its own
+# $(1) steps, $(2) lane
+ci_lane = passed=0; failed=0; \
+  for step in $(1); do \
+    start=$$(date +%s); \
+    if $(MAKE) --no-print-directory ci-$$step THREADS=$(CI_THREADS) > $(CI_BUILD)/$$step.log 2>&1; then \
+      result=PASS; passed=$$((passed + 1)); reason=""; \
+    else \
+      result=FAIL; failed=$$((failed + 1)); \
+      reason=$$(grep -v -e '^\s*$$' -e '^make' $(CI_BUILD)/$$step.log | tail -n 1 | cut -c1-160); \
+    fi; \
+    printf '%s %-20s %5d s  %s\n' $$result $$step $$(($$(date +%s) - start)) "$$reason"; \
+  done; \
+  echo "$$passed $$failed" > $(CI_BUILD)/$(2).count
+
 ci:
 	@rm -rf $(CI_BUILD) && mkdir -p $(CI_BUILD)
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	  start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory ci-$$step THREADS=$(CI_THREADS) > $(CI_BUILD)/$$step.log 2>&1; then \
-	    result=PASS; passed=$$((passed + 1)); reason=""; \
-	  else \
-	    result=FAIL; failed=$$((failed + 1)); \
-	    reason=$$(grep -v -e '^\s*$$' -e '^make' $(CI_BUILD)/$$step.log | tail -n 1 | cut -c1-160); \
-	  fi; \
-	  printf '%s %-20s %5d s  %s\n' $$result $$step $$(($$(date +%s) - start)) "$$reason"; \
+	@{ $(call ci_lane,$(CI_TOP_STEPS),top); } > $(CI_BUILD)/top.lane 2>&1 & \
+	{ $(call ci_lane,$(CI_GRADE_STEPS),grade); } > $(CI_BUILD)/grade.lane 2>&1 & \
+	{ $(call ci_lane,$(CI_STEPS),main); }; \
+	wait; \
+	cat $(CI_BUILD)/top.lane $(CI_BUILD)/grade.lane; \
+	passed=0; failed=0; \
+	for lane in $(CI_LANES); do \
+	  test -s $(CI_BUILD)/$$lane.count || { echo "CI lane $$lane ended without its count"; failed=$$((failed + 1)); continue; }; \
+	  read lane_passed lane_failed < $(CI_BUILD)/$$lane.count; \
+	  passed=$$((passed + lane_passed)); failed=$$((failed + lane_failed)); \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
@@ -102,3 +122,18 @@ ci-eco-alarm-runs:
 
 ci-eco-bench-observed:
 	$(MAKE) --no-print-directory eco-bench-observed
+
+# the grade's slice through placement in the grade's copy, its early sign-off
+# on the placed DEF and the placed netlist against the RTL
+ci-place-slice-1200:
+	$(MAKE) --no-print-directory place-slice-1200
+
+ci_grade_placed = test -e $(GRADE_BUILD)/bin_slice/place/placed.def || { echo "the grade's slice is not placed"; exit 1; }
+
+ci-early-slice-1200:
+	@$(ci_grade_placed)
+	$(MAKE) --no-print-directory early-slice-1200 $(call ci_early,$(CI_BUILD)/early_slice_1200.verdict)
+
+ci-equiv-slice-1200:
+	@$(ci_grade_placed)
+	$(MAKE) --no-print-directory equiv-slice-1200

@@ -30,8 +30,11 @@ sensor-picture:
 	@echo "$@: $(SENSOR_PICTURE) written, $$(stat -c %s $(SENSOR_PICTURE)) bytes"
 
 # the drop figures count only if sign-off's drop analysis read this very DEF;
-# a run of an ECO also lists the frozen start's DEF, so the path must match
-signoff_def_hash = { grep -o '"$(SENSOR_DEF)": "[0-9a-f]*"' $(1) || true; } | cut -d'"' -f4
+# a run of an ECO also lists the frozen start's DEF, so the path must match;
+# SIGNOFF_DEF_NAME is the DEF's path as the run lists it, where the run was
+# made from another folder
+SIGNOFF_DEF_NAME ?= $(SENSOR_DEF)
+signoff_def_hash = { grep -o '"$(SIGNOFF_DEF_NAME)": "[0-9a-f]*"' $(1) || true; } | cut -d'"' -f4
 
 sensor-drop:
 	@$(call require,$(SENSOR_DEF) $(TOP_SIGNOFF)/report.json,$@)

@@ -1,0 +1,12 @@
+
+# 1.2 GHz grade: the slice's port budgets at 833 ps, inputs by 400 ps and
+# outputs 433 ps before the capture
+PORT_INPUT_BUDGET := 400
+PORT_OUTPUT_BUDGET := 433
+
+# the grade's sign-off runs are made from the checkout, which names this
+# copy's files from its own root
+SIGNOFF_DEF_NAME = build/grade_1200/$(SENSOR_DEF)
+
+# release 1.6's chain table: chain 16 gains the alarm hold's three flops
+SCAN_TOP_PLAN := tests/cases/scan_chains_top_alarm_hold.txt

@@ -1,0 +1,73 @@
+# the 1.2 GHz speed grade, built in a copy of the project: the alarm hold
+# patch applied, the grade's functional constraints in place of the 1.1 GHz
+# ones and its settings appended to each level's, so that the checkout
+# itself still builds releases 1.5 and 1.6 unchanged
+GRADE := 1200
+GRADE_ROOT := build/grade_$(GRADE)
+GRADE_BUILD := $(GRADE_ROOT)/build
+GRADE_STAMPS := $(GRADE_BUILD)/stamps
+GRADE_COPIED := Makefile constraints designs eco flow macros model rtl scripts signoff tb tests tools
+GRADE_SETTINGS := flow/grade_$(GRADE)
+GRADE_SRC_HASH := $(call content_hash,$(shell find $(GRADE_COPIED) -type f),)
+GRADE_SRC := $(call stamp,$(GRADE_STAMPS),src,$(GRADE_SRC_HASH))
+
+$(GRADE_SRC):
+	$(call clear_stamps,$(GRADE_STAMPS),src)
+	cp -r $(GRADE_COPIED) $(GRADE_ROOT)
+	patch -d $(GRADE_ROOT) -p1 --no-backup-if-mismatch --quiet < eco/alarm_hold.patch
+	cp constraints/grade_$(GRADE)/*.sdc $(GRADE_ROOT)/constraints
+	cat $(GRADE_SETTINGS)/bin_slice.mk >> $(GRADE_ROOT)/flow/bin_slice/config.mk
+	cat $(GRADE_SETTINGS)/binner.mk >> $(GRADE_ROOT)/flow/binner/config.mk
+	cat $(GRADE_SETTINGS)/checks.mk >> $(GRADE_ROOT)/tests/checks.mk
+	touch $@
+
+# a target of the copy's own make, run in the copy
+# $(1) targets, $(2) further settings
+grade_make = $(MAKE) --no-print-directory -C $(GRADE_ROOT) $(1) $(2)
+
+.PHONY: grade-src
+grade-src: $(GRADE_SRC)
+
+# stages of the grade's levels, by the copy's own names
+GRADE_STAGES := synth-slice floorplan-slice place-slice cts-slice grt-slice route-slice final-slice \
+  equiv-slice check-floorplan-slice slvt-slice utilization-slice power-views-slice cell-census-slice \
+  abstract-slice routed-views-top synth-top floorplan-top place-top cts-top grt-top route-top final-top \
+  check-floorplan-top slvt-top north-buses-top cell-census-top checks flat-timing port-budgets \
+  sensor-ir-top sensor-record handoff handoff-check picture-slice-routed picture-top-routed \
+  picture-clock-slice picture-clock-top
+.PHONY: $(GRADE_STAGES:%=%-$(GRADE))
+$(GRADE_STAGES:%=%-$(GRADE)): %-$(GRADE): $(GRADE_SRC)
+	$(call grade_make,$*)
+
+# sign-off of the grade's levels from the checkout, into the folders where
+# the copy's own checks look for them
+signoff-slice-$(GRADE): final-slice-$(GRADE) power-views-slice-$(GRADE)
+	$(call signoff,signoff/bin_slice_$(GRADE).toml,--out $(GRADE_BUILD)/signoff/bin_slice_full)
+
+signoff-top-$(GRADE): final-top-$(GRADE)
+	$(call signoff,signoff/binner_$(GRADE).toml,--out $(GRADE_BUILD)/signoff/binner_full)
+
+early-slice-$(GRADE): place-slice-$(GRADE) power-views-slice-$(GRADE)
+	$(call signoff,signoff/bin_slice_$(GRADE).toml,--early $(GRADE_BUILD)/bin_slice/place/placed.def \
+	  --out $(GRADE_BUILD)/signoff_early_slice)
+
+# the grade's routed levels on release 1.5's floorplan: die area, rows, every
+# macro's place and orientation, every pin and every supply stripe, against
+# the 1.1 GHz layouts
+GRID_LAYERS := M1 M2 M3 M4 M5 M6 M7 M8 M9
+SAME_FLOORPLAN_SLICE_DEF ?= $(GRADE_BUILD)/bin_slice/final/bin_slice.def
+SAME_FLOORPLAN_TOP_DEF ?= $(GRADE_BUILD)/binner/final/binner.def
+.PHONY: same-floorplan-$(GRADE) same-floorplan-fault-$(GRADE)
+same-floorplan-$(GRADE):
+	status=0; \
+	python3 scripts/same_floorplan.py --def $(SAME_FLOORPLAN_SLICE_DEF) --reference $(SLICE_FINAL)/$(SLICE).def \
+	  --macros 'fakeram_256x64 fakeregfile_128x64' --grid-layers '$(GRID_LAYERS)' || status=1; \
+	python3 scripts/same_floorplan.py --def $(SAME_FLOORPLAN_TOP_DEF) --reference $(TOP_FINAL)/$(TOP).def \
+	  --macros 'bin_slice droop_temp_sensor' --grid-layers '$(GRID_LAYERS)' || status=1; \
+	exit $$status
+
+# the grade's top with the sensor one site east, which the comparison must refuse
+same-floorplan-fault-$(GRADE):
+	mkdir -p $(GRADE_BUILD)/faults
+	python3 tests/faults/move_macro.py --def $(GRADE_BUILD)/binner/final/binner.def --master droop_temp_sensor \
+	  --out $(GRADE_BUILD)/faults/binner_sensor_moved.def
