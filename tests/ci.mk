@@ -17,7 +17,7 @@ CI_LANES := main top grade
 ci_lane = passed=0; failed=0; \
   for step in $(1); do \
     start=$$(date +%s); \
-    if $(MAKE) --no-print-directory ci-$$step THREADS=$(CI_THREADS) > $(CI_BUILD)/$$step.log 2>&1; then \
+    if $(MAKE) --no-print-directory ci-$$step THREADS=$(CI_THREADS) SIGNOFF_JOBS=$(CI_THREADS) > $(CI_BUILD)/$$step.log 2>&1; then \
       result=PASS; passed=$$((passed + 1)); reason=""; \
     else \
       result=FAIL; failed=$$((failed + 1)); \
@@ -46,7 +46,7 @@ ci:
 # lock, design, bench, mutants and coverage: a partial verdict, or an open one whose
 # failures are all pending
 CI_FUNCTION := lock$(comma)design$(comma)bench$(comma)mutants$(comma)coverage
-ci_function = $(call signoff,signoff/$(1).toml,-j $(CI_THREADS) --only $(CI_FUNCTION) --out $(CI_BUILD)/function_$(1)) \
+ci_function = $(call signoff,signoff/$(1).toml,--only $(CI_FUNCTION) --out $(CI_BUILD)/function_$(1)) \
   | tee $(CI_BUILD)/function_$(1).verdict; \
   tail -n 1 $(CI_BUILD)/function_$(1).verdict | grep -Eq '^SIGNOFF (PARTIAL|OPEN)'
 
