@@ -22,6 +22,29 @@ bin_slice,setup_slack_ns,0.066146
 bin_slice,synth_cells,12592
 bin_slice,timed_endpoints,13002
 bin_slice,wire_length_um,108094
+bin_slice_1200,bench_alarm_cycles,3
+bin_slice_1200,bench_first_word_cycles,9
+bin_slice_1200,bench_prims_per_kcycle,1000
+bin_slice_1200,bench_strip_column2_appends_per_kcycle,2000
+bin_slice_1200,bench_strip_column2_prims_per_kcycle,1000
+bin_slice_1200,bench_strip_column32_appends_per_kcycle,14514
+bin_slice_1200,bench_strip_column32_prims_per_kcycle,453
+bin_slice_1200,bench_strip_row16_appends_per_kcycle,16000
+bin_slice_1200,bench_strip_row16_prims_per_kcycle,1000
+bin_slice_1200,bench_strip_row64_appends_per_kcycle,14498
+bin_slice_1200,bench_strip_row64_prims_per_kcycle,226
+bin_slice_1200,cell_area_um2,2177.35
+bin_slice_1200,core_area_um2,10444.4
+bin_slice_1200,die_area_um2,10773.8
+bin_slice_1200,excepted_endpoints,0
+bin_slice_1200,exceptions,2
+bin_slice_1200,hold_slack_ns,0.010284
+bin_slice_1200,period_ns,0.833
+bin_slice_1200,power_mw,13.3324
+bin_slice_1200,setup_slack_ns,0.064095
+bin_slice_1200,synth_cells,12651
+bin_slice_1200,timed_endpoints,13002
+bin_slice_1200,wire_length_um,108177
 binner,bench_alarm_cycles,3
 binner,bench_first_word_cycles,9
 binner,bench_prims_per_kcycle,1000
