@@ -259,6 +259,24 @@ stated; area is the standard-cell area in um2.
      - none
      - 0 (router and deck)
      - slice 2,161, top 2,122, ECO top 2,124
+   * - `speed_grade_1200 <speed_grade_1200.rst>`_, S1
+     - bin_slice_1200
+     - the 1.2 GHz grade's slice at 833 ps, routed, extracted and signed off (PASS)
+     - +64.1 (sign-off)
+     - 0
+     - +10.3 (fast)
+     - none after the last pass
+     - 0 (router and deck)
+     - slice 2,177
+   * - `speed_grade_1200 <speed_grade_1200.rst>`_, T1 to T3
+     - binner_1200
+     - the grade's top: T1 to global routes, T2 routed, T3 routed, extracted and signed off (one goal missed, clk spread)
+     - T1 +24.2 (global routes), T2 +51.4 (routed), T3 +63.2 (sign-off)
+     - 0
+     - T1 +11.3, T2 +7.0, T3 +11.2 (fast)
+     - none after the last pass
+     - 0 (router and deck)
+     - top 2,092
    * - `sensor <sensor.rst>`_
      - binner
      - the sensor's halo, blockage, drop, stacks and alarm on the routed top of run closure

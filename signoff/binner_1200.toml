@@ -103,6 +103,15 @@ sources.VSS = [
   ["M9", 26.68, 230.98], ["M9", 69.88, 230.98], ["M9", 113.08, 230.98], ["M9", 156.28, 230.98], ["M9", 199.48, 230.98], ["M9", 242.68, 230.98], ["M9", 285.88, 230.98], ["M9", 329.08, 230.98], ["M9", 372.28, 230.98], ["M9", 415.48, 230.98], ["M9", 458.68, 230.98],
 ]
 
+# the floorplan comparison with the sensor one site east in the grade's
+# routed DEF, which it must refuse
+[[fault]]
+name = "sensor_moved"
+build = "make same-floorplan-fault-1200 SAME_FLOORPLAN_FAULT=build/grade_1200/build/binner/final/binner.def"
+command = "make same-floorplan-1200"
+says = "differs: macro u_sensor"
+needs = ["build/grade_1200/build/binner/final/binner.def", "build/binner/final/binner.def", "build/grade_1200/build/bin_slice/final/bin_slice.def", "build/bin_slice/final/bin_slice.def"]
+
 # release 1.5's footprint: the same outline, ports, pins and pin order
 [frozen]
 start = "build/binner/final/binner.def"

@@ -10,3 +10,6 @@ SIGNOFF_DEF_NAME = build/grade_1200/$(SENSOR_DEF)
 
 # release 1.6's chain table: chain 16 gains the alarm hold's three flops
 SCAN_TOP_PLAN := tests/cases/scan_chains_top_alarm_hold.txt
+
+# the alarm path passes the hold's count, as in release 1.6
+ALARM_HOLD_REGISTERS := u_sensor_if.alarm_hold*

@@ -66,8 +66,10 @@ same-floorplan-$(GRADE):
 	  --macros 'bin_slice droop_temp_sensor' --grid-layers '$(GRID_LAYERS)' || status=1; \
 	exit $$status
 
-# the grade's top with the sensor one site east, which the comparison must refuse
+# the grade's top with the sensor one site east, which the comparison must
+# refuse; sign-off's fault run writes it over the routed DEF of its own copy
+SAME_FLOORPLAN_FAULT ?= $(GRADE_BUILD)/faults/binner_sensor_moved.def
 same-floorplan-fault-$(GRADE):
-	mkdir -p $(GRADE_BUILD)/faults
+	mkdir -p $(dir $(SAME_FLOORPLAN_FAULT))
 	python3 tests/faults/move_macro.py --def $(GRADE_BUILD)/binner/final/binner.def --master droop_temp_sensor \
-	  --out $(GRADE_BUILD)/faults/binner_sensor_moved.def
+	  --out $(SAME_FLOORPLAN_FAULT)
