@@ -159,7 +159,13 @@ Frozen figures, from the ECO's sign-off, against its goals:
 The pictures ``pictures/eco_alarm_hold_before.png`` and ``_after.png``
 (``make picture-eco``) show the area beside ``sens_alarm``'s register, with
 the changed register and the removed gate marked before and the added
-cells marked after.
+cells marked after. The window is x = 190 to 215 um and y = 100 to 112 um
+of the die, 465.7 um wide: the spine's south rows just west of the sensor,
+whose west edge stands at x = 222.9 um, outside the window. The outlined,
+hatched box along the window's lower edge is the north end of
+``u_slice_1``, the second slice from the west in the south row, whose edge
+runs at y = 103.36 um. The pictures carry no scale; the window is 25 um
+wide.
 
 .. image:: pictures/eco_alarm_hold_after.png
    :width: 70%
