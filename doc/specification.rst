@@ -1505,6 +1505,16 @@ arrival, which the slice branch must lead by, and no more, because every
 picosecond of clock at the fast corner costs 0.1 ps of hold on each north
 input through the 5% derates on both clock paths.
 
+The tree builder clusters the top's clock gates as sinks with every other
+sink at their level, so a gate can hang on a buffer far from it while a
+buffer of the same level stands beside it; in the grade's third layout six
+of the return queue's 16 entry gates stood 60 to 73 um from their buffer and
+5 to 30 um from two others, and their 444 registers came 13 to 27 ps after
+the mean at the fast corner. Before the balance the grade's top therefore
+moves each clock gate to the buffer of its own level nearest it, where that
+is nearer than its own by more than 20 um (``CLOCK_GATE_PARENT_GAIN``). The
+move changes which buffer drives a gate's clock pin and nothing else.
+
 Hold
 ~~~~
 

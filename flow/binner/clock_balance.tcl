@@ -100,6 +100,70 @@ proc balance_report {label registers} {
     $label [llength $registers] $early $late [expr {$late - $early}] [mean_of $registers]]
 }
 
+# CLOCK_GATE_PARENT_GAIN, where set, moves a clock gate to the buffer of
+# its own level whose output lies nearest it, when that is nearer than the
+# gate's own buffer by more than the gain in um. The tree builder clusters
+# the gates as sinks with everything else at their level, and in the grade's
+# third layout it hung six of the return queue's entry gates at x = 237 to
+# 243 um on a buffer at x = 295 um, 62 to 73 um of wire that took their
+# clock pins 20 ps past their neighbours on a buffer 6 um away.
+proc balance_inst {cell} {
+  [ord::get_db_block] findInst [get_full_name $cell]
+}
+proc balance_distance {a b} {
+  lassign [[balance_inst $a] getLocation] ax ay
+  lassign [[balance_inst $b] getLocation] bx by
+  expr {(abs($ax - $bx) + abs($ay - $by)) / 1000.0}
+}
+proc balance_clock_input {cell} {
+  foreach candidate [get_pins -of_objects $cell -filter "direction == input"] {
+    if {[get_property $candidate lib_pin_name] in {A CLK}} { return $candidate }
+  }
+  return ""
+}
+if {[info exists ::env(CLOCK_GATE_PARENT_GAIN)]} {
+  global_route -start_incremental
+  set moved 0
+  set gates [lsort -unique [lmap pin [balance_registers] {
+    set cell [driver_of $pin]
+    while {$cell ne "" && ![string match ICG* [get_property $cell ref_name]] && [string match BUF* [get_property $cell ref_name]]} {
+      set cell [driver_of [balance_clock_input $cell]]
+    }
+    expr {$cell eq "" || ![string match ICG* [get_property $cell ref_name]] ? [continue] : [get_full_name $cell]}
+  }]]
+  foreach name $gates {
+    set gate [get_cells $name]
+    set own [driver_of [balance_clock_input $gate]]
+    if {$own eq "" || ![string match BUF* [get_property $own ref_name]]} continue
+    set siblings [lmap pin [get_pins -of_objects [get_nets -of_objects [balance_clock_input $own]] -filter "direction == input"] {
+      set cell [get_cells -of_objects $pin]
+      expr {[string match BUF* [get_property $cell ref_name]] && [get_full_name $cell] ne [get_full_name $own] ? $cell : [continue]}
+    }]
+    set best $own
+    set best_distance [balance_distance $gate $own]
+    foreach sibling $siblings {
+      set d [balance_distance $gate $sibling]
+      if {$d < $best_distance} {
+        set best $sibling
+        set best_distance $d
+      }
+    }
+    set own_distance [balance_distance $gate $own]
+    if {$best ne $own && $own_distance - $best_distance > $::env(CLOCK_GATE_PARENT_GAIN)} {
+      set output [lindex [get_pins -of_objects $best -filter "direction == output"] 0]
+      set net [[ord::get_db_block] findNet [get_full_name [get_nets -of_objects $output]]]
+      set iterm [[balance_inst $gate] findITerm CLK]
+      $iterm disconnect
+      $iterm connect $net
+      incr moved
+      utl::info FLW 65 [format "clock gate %s from %s (%.1f um) to %s (%.1f um)" \
+        $name [get_full_name $own] $own_distance [get_full_name $best] $best_distance]
+    }
+  }
+  utl::info FLW 66 "clock gate parents: $moved of [llength $gates] gates moved"
+  global_route -end_incremental
+}
+
 global_route -start_incremental
 estimate_parasitics -global_routing
 set registers [balance_registers]

@@ -20,3 +20,11 @@ export INPUT_HOLD_ROUND_MARGIN = 25
 export POST_DETAIL_ROUTE_TCL = flow/binner/routed_hold.tcl
 export ROUTED_HOLD_FLOOR = 12
 export ROUTED_SETUP_FLOOR = 25
+
+# each clock gate of the register tree hangs on the buffer of its level
+# nearest it, where that is nearer than its own by more than 20 um: the tree
+# builder had six of the return queue's entry gates on a buffer 62 to 73 um
+# away, and their 444 registers came 13 to 27 ps after the mean at the fast
+# corner, the spread's late end and the cause of most of the hold buffers
+# on the entries' data inputs
+export CLOCK_GATE_PARENT_GAIN = 20
