@@ -64,7 +64,9 @@ SIGNOFF_PARTS := signoff-slice cell-census-slice north-buses-top cell-census-top
 GRADE_SIGNOFF_BUILDS := final-slice-1200 routed-views-top-1200 final-top-1200
 GRADE_SIGNOFF_PARTS := signoff-slice-1200 cell-census-slice-1200 utilization-slice-1200 slvt-slice-1200 \
   north-buses-top-1200 cell-census-top-1200 slvt-top-1200 signoff-top-1200 checks-1200 flat-timing-1200 \
-  port-budgets-1200 sensor-ir-top-1200 sensor-record-1200 same-floorplan-1200
+  port-budgets-1200 sensor-ir-top-1200 sensor-record-1200 same-floorplan-1200 handoff-1200 handoff-check-1200
+# the grade's abstracts against the 1.1 GHz hand-off's, once both stand
+GRADE_SIGNOFF_AFTER := lef-footprint-1200 lef-footprint-fault-1200
 SIGNOFF_FAILED := build/signoff_failed
 
 # $(1) parts, $(2) list of failed parts, $(3) sign-off cores
@@ -81,6 +83,7 @@ signoff:
 	{ $(call signoff_parts,$(GRADE_SIGNOFF_PARTS),$(SIGNOFF_FAILED).grade,7); } > $(GRADE_ROOT)/signoff_parts.log 2>&1 & \
 	$(call signoff_parts,$(SIGNOFF_PARTS),$(SIGNOFF_FAILED).main,8); \
 	wait
+	{ $(call signoff_parts,$(GRADE_SIGNOFF_AFTER),$(SIGNOFF_FAILED).grade,7); } >> $(GRADE_ROOT)/signoff_parts.log 2>&1
 	cat $(GRADE_ROOT)/signoff_builds.log $(GRADE_ROOT)/signoff_parts.log
 	failed="$$(cat $(SIGNOFF_FAILED).main $(SIGNOFF_FAILED).grade 2>/dev/null | tr '\n' ' ')"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed: $$failed"; exit 1; fi

@@ -163,20 +163,26 @@ $(addprefix $(HANDOFF)/,$(HANDOFF_SENSOR)): $(HANDOFF)/%: macros/%
 	cp $< $@
 
 # reports: first that both sign-off runs read the layouts, views and
-# constraints handed off, then the project's checks on that pair
+# constraints handed off, then the project's checks on that pair; the runs
+# name build files from the root that they were run in, and the functional
+# constraints from their own folder, which a copy of the checkout that is
+# signed off from the checkout sets
+SIGNED_OFF_ROOT ?=
+SIGNED_OFF_FUNC_SDCS ?= constraints
+signed_off_sdc = $(if $(filter %_func.sdc,$(1)),$(SIGNED_OFF_FUNC_SDCS),constraints)/$(1)
 $(HANDOFF_REPORTS)/signed_off.txt: $(HANDOFF_SIGNOFF_FILES) scripts/signed_off.py \
   $(addprefix $(HANDOFF)/,binner.gds bin_slice.lef $(VIEW_CORNERS:%=bin_slice_%.lib) $(HANDOFF_SENSOR) \
     binner_func.sdc binner_shift.sdc bin_slice_func.sdc bin_slice_shift.sdc)
 	mkdir -p $(@D)
 	{ python3 scripts/signed_off.py --report $(TOP_SIGNOFF)/report.json \
-	    $(TOP_FINAL)/binner.gds=$(HANDOFF)/binner.gds $(TOP_FINAL)/binner.def=$(TOP_FINAL)/binner.def \
-	    $(foreach file,bin_slice.lef $(VIEW_CORNERS:%=bin_slice_%.lib),build/binner/routed/$(file)=$(HANDOFF)/$(file)) \
-	    build/binner/routed/bin_slice.gds=$(SLICE_ROUTED)/bin_slice.gds \
+	    $(SIGNED_OFF_ROOT)$(TOP_FINAL)/binner.gds=$(HANDOFF)/binner.gds $(SIGNED_OFF_ROOT)$(TOP_FINAL)/binner.def=$(TOP_FINAL)/binner.def \
+	    $(foreach file,bin_slice.lef $(VIEW_CORNERS:%=bin_slice_%.lib),$(SIGNED_OFF_ROOT)build/binner/routed/$(file)=$(HANDOFF)/$(file)) \
+	    $(SIGNED_OFF_ROOT)build/binner/routed/bin_slice.gds=$(SLICE_ROUTED)/bin_slice.gds \
 	    $(foreach file,$(HANDOFF_SENSOR),macros/$(file)=$(HANDOFF)/$(file)) \
-	    $(foreach file,binner_func.sdc binner_shift.sdc,constraints/$(file)=$(HANDOFF)/$(file)) && \
+	    $(foreach file,binner_func.sdc binner_shift.sdc,$(call signed_off_sdc,$(file))=$(HANDOFF)/$(file)) && \
 	  python3 scripts/signed_off.py --report $(SLICE_SIGNOFF)/report.json \
-	    build/bin_slice/final/bin_slice.gds=$(SLICE_ROUTED)/bin_slice.gds build/bin_slice/final/bin_slice.def=$(SLICE_FINAL)/bin_slice.def \
-	    $(foreach file,bin_slice_func.sdc bin_slice_shift.sdc,constraints/$(file)=$(HANDOFF)/$(file)); } > $@.part \
+	    $(SIGNED_OFF_ROOT)build/bin_slice/final/bin_slice.gds=$(SLICE_ROUTED)/bin_slice.gds $(SIGNED_OFF_ROOT)build/bin_slice/final/bin_slice.def=$(SLICE_FINAL)/bin_slice.def \
+	    $(foreach file,bin_slice_func.sdc bin_slice_shift.sdc,$(call signed_off_sdc,$(file))=$(HANDOFF)/$(file)); } > $@.part \
 	  || { grep FAIL $@.part; echo "handoff: the sign-off runs are not of the layouts handed off; sign both levels off again (make signoff)"; exit 1; }
 	mv $@.part $@
 
@@ -219,7 +225,8 @@ $(HANDOFF_REPORTS)/binner_ir_%.log: $(TOP_SIGNOFF)/ir/%.log | $(HANDOFF_REPORTS)
 $(HANDOFF_REPORTS)/bin_slice_ir_%.log: $(SLICE_SIGNOFF)/ir/%.log | $(HANDOFF_REPORTS)/signed_off.txt
 	cp $< $@
 
-TOP_DROP_LIMIT := $(shell sed -n 's/^ir_drop_pct *= *\([0-9.]*\).*/\1/p' signoff/binner.limits.toml)
+TOP_LIMITS ?= signoff/binner.limits.toml
+TOP_DROP_LIMIT = $(shell sed -n 's/^ir_drop_pct *= *\([0-9.]*\).*/\1/p' $(TOP_LIMITS))
 $(HANDOFF_REPORTS)/binner_ir_%.png: $(TOP_SIGNOFF)/ir/%.voltage.csv scripts/drop_map.py \
   $(HANDOFF)/bin_slice.lef $(HANDOFF)/droop_temp_sensor.lef | $(HANDOFF_REPORTS)/signed_off.txt
 	$(HANDOFF_PYTHON) scripts/drop_map.py --ir $(TOP_SIGNOFF)/ir --net $* --def $(TOP_FINAL)/binner.def \

@@ -13,3 +13,10 @@ SCAN_TOP_PLAN := tests/cases/scan_chains_top_alarm_hold.txt
 
 # the alarm path passes the hold's count, as in release 1.6
 ALARM_HOLD_REGISTERS := u_sensor_if.alarm_hold*
+
+# the hand-off's check that the sign-off runs read the files handed off:
+# those runs name this copy's build from the checkout's root, and its
+# functional constraints from the grade's folder
+SIGNED_OFF_ROOT := build/grade_1200/
+SIGNED_OFF_FUNC_SDCS := constraints/grade_1200
+TOP_LIMITS := signoff/binner_1200.limits.toml

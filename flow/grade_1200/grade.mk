@@ -73,3 +73,25 @@ same-floorplan-fault-$(GRADE):
 	mkdir -p $(dir $(SAME_FLOORPLAN_FAULT))
 	python3 tests/faults/move_macro.py --def $(GRADE_BUILD)/binner/final/binner.def --master droop_temp_sensor \
 	  --out $(SAME_FLOORPLAN_FAULT)
+
+# the grade's hand-off abstracts against release 1.5's, which the 1.1 GHz
+# hand-off holds: each macro's class, size, pins and port shapes
+LEF_FOOTPRINT_TOP ?= $(GRADE_BUILD)/handoff/binner.lef
+.PHONY: lef-footprint-$(GRADE) lef-footprint-fault-$(GRADE)
+lef-footprint-$(GRADE):
+	status=0; \
+	python3 scripts/lef_footprint.py --lef $(LEF_FOOTPRINT_TOP) --reference $(HANDOFF)/binner.lef --macro binner || status=1; \
+	python3 scripts/lef_footprint.py --lef $(GRADE_BUILD)/handoff/bin_slice.lef --reference $(HANDOFF)/bin_slice.lef \
+	  --macro bin_slice || status=1; \
+	exit $$status
+
+# the grade top's abstract with clk's pin one grid step east, which the
+# comparison must refuse
+lef-footprint-fault-$(GRADE):
+	mkdir -p $(GRADE_BUILD)/faults
+	python3 tests/faults/move_lef_pin.py --lef $(GRADE_BUILD)/handoff/binner.lef --pin clk \
+	  --out $(GRADE_BUILD)/faults/binner_pin_moved.lef
+	! $(MAKE) --no-print-directory lef-footprint-$(GRADE) LEF_FOOTPRINT_TOP=$(GRADE_BUILD)/faults/binner_pin_moved.lef \
+	  > $(GRADE_BUILD)/faults/lef_footprint.log 2>&1
+	grep "binner differs: pin clk: shapes differ" $(GRADE_BUILD)/faults/lef_footprint.log
+	@echo "lef-footprint-fault: PASS, the comparison refuses the moved pin"
