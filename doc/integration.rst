@@ -726,3 +726,54 @@ sensor instance in the top's GDS, and Verilator compiles the sensor's model.
 ``make handoff-fault FAULT=short_lib``, ``no_slice`` or ``no_spef`` plants one
 fault in a copy, ``build/handoff_fault``, which
 ``make handoff-check HANDOFF_CHECKED=build/handoff_fault`` must fail on.
+
+The 1.2 GHz grade
+-----------------
+
+Release 1.7 adds a second layout of the block, the 1.2 GHz grade
+(specification, 1.2 GHz speed grade): ``bin_slice_1200`` eight times in
+``binner_1200``. It is the same hard block on the same footprint, closed
+again from RTL to GDS at a ``clk`` period of 833 ps, so that the chip
+floorplan takes either grade unchanged. ``make signoff`` writes its hand-off
+to ``build/grade_1200/build/handoff`` with the same files and names as the
+list above, and reads it back with the same checks.
+
+What the chip sees unchanged:
+
+- The die and core outlines, every pin's shape, layer, edge and order, the
+  slices' and the sensor's places and orientations, the sensor's halo and
+  blockage, and the power grid with its 66 feed points a rail. Sign-off's
+  frozen check holds the ports, pins, pin order and outline of both grade
+  levels to release 1.5's routed DEFs, ``make same-floorplan-1200`` compares
+  die, rows, macros, pins and every supply stripe on M1 to M9, and ``make
+  lef-footprint-1200`` compares the grade's hand-off LEFs with the 1.1 GHz
+  ones: class, size, every pin's direction and use, and every port shape.
+- The function, which is release 1.6's, with ``sens_alarm`` held for eight
+  cycles; the cycle latencies, the interface chapter's timing in cycles,
+  the register ring, the resets, and the scan plan: 18 chains, chain 16 at
+  1,531 flops.
+- ``ring_clk`` at 5.0 ns, scan shift at 10 ns with its 3.0 ns external
+  delays, the uncertainty of 27 ps for setup and 8 ps for hold, and the
+  ring's external delays of 2.0 ns.
+
+What differs:
+
+- ``clk`` at 0.833 ns in ``func``, and the external delays, which keep
+  their share of the cycle: primitive link 417 ps, bin request 334 ps,
+  return stream 375 ps and sensor outputs 459 ps
+  (``constraints/grade_1200/binner_func.sdc``, handed off as
+  ``binner_func.sdc``). Inside the block the slices' functional constraints
+  hold an input delay of 400 ps on each input from the spine and an output
+  delay of 433 ps on each output to it (specification, 1.2 GHz speed grade,
+  Port budgets of the slice), against 409 and 500 ps at 1.1 GHz.
+- The timing views, netlists, parasitics and GDS are those of the grade's
+  own layouts. Every port budget counts from the mean ``clk`` arrival at
+  the top's registers, 376.1 ps at the slow corner in sign-off (release 1.5:
+  367.6 ps), and the registers spread over 23.4 ps (run speed_grade_1200,
+  T4).
+- Power at the typical corner, an estimate on the memories' typical-only
+  views taken at 1.96 and 1.31 mW: 111.10 mW for the block and 13.332 mW for
+  each slice (release 1.5: 102.10 and 12.221 mW).
+- Static drop from the same feed points: top 1.25%, slice 0.33% and the
+  sensor's supply pins 0.751%, within the shares of 1.4%, 0.6% and 1% (run
+  speed_grade_1200, T4 and S1).

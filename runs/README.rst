@@ -277,6 +277,15 @@ stated; area is the standard-cell area in um2.
      - none after the last pass
      - 0 (router and deck)
      - top 2,092
+   * - `speed_grade_1200 <speed_grade_1200.rst>`_, T4
+     - binner_1200
+     - the grade's top with the clock gates on their nearest buffer: routed, extracted and judged by sign-off (every goal met; the spread goal's open row then removed)
+     - +52.3 (sign-off)
+     - 0
+     - +10.2 (fast)
+     - none after the last pass
+     - 0 (router and deck)
+     - top 2,075
    * - `sensor <sensor.rst>`_
      - binner
      - the sensor's halo, blockage, drop, stacks and alarm on the routed top of run closure

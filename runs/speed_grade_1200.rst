@@ -8,8 +8,11 @@ chapter). Make builds it in a copy of the checkout under
 constraints from ``constraints/grade_1200`` in place of the 1.1 GHz ones,
 and the settings of ``flow/grade_1200`` appended to each level's. The runs
 below were made from the working tree between commits 386137d and 5cb3381,
-T3 and its checks with 5cb3381's scripts; the figures come from the flow's own timing
-(slow corner for setup, fast for hold, each alone) unless sign-off is named.
+T3 and its checks with 5cb3381's scripts, and T4 with commit 8fb7976's
+scripts (its checks with 7632dd6's); the figures come from the flow's own
+timing (slow corner for setup, fast for hold, each alone) unless sign-off is
+named. Release 1.7 rebuilt both levels from a clean checkout
+(runs/release_1_7.rst).
 
 The slice
 ---------
@@ -84,6 +87,30 @@ keep the stage's margin, and ran the routed-hold step after detailed
 routing. Routed, setup was +52.3 ps and hold +11.5 ps; the step found one
 endpoint below 12 ps and no cell to move on it.
 
+T4 took T3's settings and, before the balance, moved each clock gate of the
+top's register tree to the buffer of its own level nearest it where that is
+more than 20 um nearer than its own (``CLOCK_GATE_PARENT_GAIN``, in
+``flow/binner/clock_balance.tcl``). Read on T3's routed database at the fast
+corner, ``clk`` reached the top's registers from 205.2 to 244.1 ps. The late
+end was six of the return queue's 16 entry gates, ``g_entry[4]`` to ``[7]``,
+``[9]`` and ``[15]``: they stand at x = 237 to 244 um, beside the other ten,
+but the tree builder had clustered them with sinks to the east on
+``clkbuf_leaf_2_clk`` at x = 295 um, 60 to 73 um of wire that brought their
+clock pins to 153.6 ps against 133.5 ps for their neighbours on
+``clkbuf_leaf_1_clk`` and ``clkbuf_leaf_0_clk``, 6 to 30 um away. Their 444
+registers came 13 to 27 ps after the mean, and the entries' data inputs,
+which the slices' list outputs feed, took 105 hold buffers against them. The
+move hung five of them on ``clkbuf_leaf_1_clk`` (29 um) and ``g_entry[9]`` on
+``clkbuf_leaf_0_clk`` (5.9 um), and no other gate. Before the balance the
+spread at the global routes was 89.1 ps at the slow corner (T3 92.3 ps),
+after it 30.0 ps (T3 42.1 ps). The global routes then put in 219 hold
+buffers (T3 353) and read +33.7 ps and +10.2 ps. Routed, the flow read
++43.7 ps and +10.3 ps; the routed-hold step moved 27 cells to slower
+threshold voltages and left 4 endpoints between 10 and 12 ps. On the routed
+database the top's registers spread from 207.0 to 231.6 ps at the fast
+corner; the late end is now the return queue's output gate and the west
+leaves of ``g_entry[15]``, whose 74 registers span about 100 um.
+
 .. list-table::
    :header-rows: 1
 
@@ -103,6 +130,10 @@ endpoint below 12 ps and no cell to move on it.
      - +42.0 / +11.5 ps
      - +52.3 / +11.5 ps
      - 417
+   * - T4, T3 and the clock gates on their nearest buffer
+     - +33.7 / +10.2 ps
+     - +43.7 / +10.3 ps
+     - 263
 
 T3's sign-off (``--record``) passed 29 checks and failed one of the grade's
 goals, ``clk``'s spread (excerpt speed_grade_1200_binner.txt):
@@ -141,7 +172,50 @@ goals, ``clk``'s spread (excerpt speed_grade_1200_binner.txt):
        cycles on T3 (excerpt sensor_record_1200.txt, written by that target
        in the grade's copy; picture pictures/sensor_halo_1200.png)
 
-The picture shows T3 routed (``make picture-top-routed-1200``).
+T4's sign-off, on the working tree of commit b08a765 with T4's clock gate
+move, passed 31 checks (excerpt speed_grade_1200_binner_t4.txt). Its one
+failure was the open row of the spread goal, which T4 meets and which
+commit 7632dd6 removes:
+
+.. code-block:: text
+
+   FAIL  goals        8 of 9 items passed, 0 s
+           fail pending/clock_skew_ns: nothing fails under the pending row binner_1200:goals:clock_skew_ns: remove the row
+   SIGNOFF FAIL binner_1200 (not signed off): 31 passed; failed: goals; not applicable: antenna, rebuilt
+
+.. list-table::
+   :header-rows: 1
+
+   * - top T4
+     - figure
+   * - setup at SS, hold at FF (sign-off)
+     - +52.3 ps, +10.2 ps (10.19 ps)
+   * - flat timing (``make flat-timing-1200``)
+     - setup +52.3 ps at SS, hold +10.2 ps at FF, shift +6.36 ns; PASS
+   * - slices' port budgets (``make port-budgets-1200``)
+     - PASS in all eight positions; least late margin +196.8 ps at FF
+       (``u_slice_7/list_valid``), least early +5.3 ps at FF
+       (``u_slice_1/desc_index[12]``), against the 4 ps kept at 1.1 GHz
+   * - power at TT, drop
+     - 111.10 mW, of it 0.974 mW the top's clock network (T3 1.008 mW);
+       top 1.25%, sensor pins 0.751% (``make sensor-ir-top-1200``)
+   * - ``clk`` at the top's registers
+     - spread 23.4 ps, mean latency 376.1 ps at sign-off
+   * - hold buffers (``make cell-census-top-1200``)
+     - 263, 29 of them ending only at scan inputs
+   * - frozen, floorplan comparison, levels, DRC, LVS
+     - PASS; ``make same-floorplan-1200`` PASS at both levels
+
+Setup fell by 10.9 ps from T3. T4's worst setup path at sign-off runs from
+``u_pass_ctrl.grid_bin_log2[2]`` to ``u_range_calc.out_col_first[2]``, the
+family that the specification expects: its capture clock, through the range
+calculator's second-stage gate, reaches the register at 348.0 ps at the slow
+corner against the launch's 406.7 ps, 58.7 ps earlier. It keeps 42 ps above
+the goal.
+Rebuilt from the same inputs, T4's routed DEF and netlist came out
+byte-identical; its GDS differs in the date that the stream records.
+
+The picture shows T4 routed (``make picture-top-routed-1200``).
 
 .. image:: pictures/binner_1200_routed.png
    :width: 80%
@@ -157,24 +231,26 @@ global routes' own repair, which ran against the unbalanced tree. T3's
 registers (86) and gates behind the north inputs (67), the return path's
 half registers from the slices' list outputs (41), ``u_range_calc``'s first
 stage (33) and the sensor's near registers (22). The primitive inputs take
-about 60 fewer than in release 1.5; the entries take twice as many, since
-their gated branches still come late after the balance (468.3 ps against
-a mean of 437.8 ps at the global routes). The goal of 338 is missed by T2
-and T3 and stays listed (tb/pending ``binner_1200_hold_buffers``), with the
-entries' branches as the next cause to work on.
+about 60 fewer than in release 1.5; the entries took twice as many, since
+six of their gated branches came late after the balance.
+
+T4 holds 263, within the goal of 338. Grouped by the registers that each
+ends at, 116 feed ``u_prim_in`` (the north inputs' skid and head registers
+and the gates behind them), 37 ``u_range_calc``, 25 the return path's half
+registers, 25 the sensor's near registers, 8 the return queue's entries'
+data inputs (T3 105) and 29 end only at scan inputs, 20 of them the
+return queue's; the other 23 lie elsewhere, none more than 4 in one block. The cause of release 1.5's 412 is the two named
+above: the global routes' own repair against the tree before its balance
+(removed from T2 on), and the tree builder's clustering of the entry gates
+(T4). The north inputs' share was not taken further: their global-route
+round pads them to 25 ps (review G1), and the worst hold paths of T4 at the
+fast corner lie elsewhere, from ``u_drop_count`` into the status crossing's
+holding registers.
 
 Open
 ----
 
-- The top's clock spread is 37.2 ps at sign-off against the goal of 25 ps
-  (42.1 ps at the global routes, release 1.5's 30.6 ps there and 22.1 ps at
-  sign-off); the return queue's entry branches stay late with their gates
-  at ICGx5. Not yet worked on (tb/pending).
-- The slices' least early budget margin is +3.7 ps against 4 ps.
-- The grade's release, from a clean checkout with ``make signoff`` and the
-  release runs, has not been made.
-- The grade's hand-off views are not built: the hand-off's check that both
-  sign-off runs read the files handed off takes the 1.1 GHz paths.
-- Release 1.5's levels have not been rebuilt since the flow's settings of
-  the grade were added; the settings are off for them, so their layouts
-  should not change, which the next ``make signoff`` shows.
+- The top's hold at FF is +10.2 ps at sign-off and in flat timing, 0.2 ps
+  above the goal; the routed-hold step left 4 endpoints between 10 and
+  12 ps with no cell on them left to move.
+- The top's clock spread, 23.4 ps, is 1.6 ps within its goal.
