@@ -55,7 +55,9 @@ The worst setup paths run from ``u_bin_test``'s test registers to
 ``u_hit_pack``'s storage, as at 1.1 GHz, and the worst hold is a scan link
 inside ``u_bin_test`` (``test_mask[5]`` to ``test_mask[4]``'s scan input).
 The recovery floor stayed at 60 ps, and the slice's power meets its goal of
-13.60 mW at it.
+13.60 mW at it. The census (``make cell-census-slice-1200``, in release 1.7's
+``make signoff``) counts 277 hold buffers, 16 of them ending only at scan
+inputs, against the 560 that the slice may hold.
 
 The top
 -------
@@ -246,6 +248,67 @@ above: the global routes' own repair against the tree before its balance
 round pads them to 25 ps (review G1), and the worst hold paths of T4 at the
 fast corner lie elsewhere, from ``u_drop_count`` into the status crossing's
 holding registers.
+
+Power
+-----
+
+Sign-off's power at the typical corner, broken down by
+``scripts/power_breakdown.py`` from the whole sign-off runs of release 1.7's
+``make signoff`` (excerpts speed_grade_1200_power_slice.txt and
+speed_grade_1200_power_top.txt; ``make power-breakdown-slice-1200`` and
+``make power-breakdown-top-1200``), against release 1.5's at 909 ps (trial
+T11 of run power_recovery, which release 1.5 rebuilt byte for byte), in mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - slice, 1.5
+     - slice, grade
+     - top, 1.5
+     - top, grade
+   * - memories and partitions (fixed figures)
+     - 10.811 (10.800)
+     - 11.782 (11.770)
+     - 99.176 (99.169)
+     - 108.071 (108.060)
+   * - clock network
+     - 0.623
+     - 0.690
+     - 1.010
+     - 0.974
+   * - registers
+     - 0.615
+     - 0.670
+     - 1.090
+     - 1.184
+   * - combinational
+     - 0.170
+     - 0.188
+     - 0.774
+     - 0.835
+   * - hold buffers (cells)
+     - 0.002 (189)
+     - 0.003 (277)
+     - 0.052 (412)
+     - 0.032 (263)
+   * - total
+     - 12.221
+     - 13.332
+     - 102.102
+     - 111.097
+
+The fixed figures are the memories' 1.96 and 1.31 mW at 1.2 GHz and, at the
+top, each slice at its own run's total. The slice's own logic grew by 9.9%
+against the clock's 9.1%, with 88 more hold buffers and 59 more
+synthesized cells; the top's own logic grew by 3.6%, since the clock
+network took 0.036 mW less than release 1.5's (the gate move and the
+balance on fewer hold buffers) and the hold buffers 0.020 mW less. Per
+cycle, the slice takes 11.11 pJ as release 1.5's does (12.221 mW times
+909/833 is 13.336 mW) and the block 0.3% less (111.42 mW scaled); both are
+within the goals of 13.60 and 113.6 mW. Activity comes from the workload
+run without cell delays, and the memories' power is the figure that the
+limits state, so both totals are estimates.
 
 Open
 ----

@@ -34,7 +34,7 @@ GRADE_STAGES := synth-slice floorplan-slice place-slice cts-slice grt-slice rout
   abstract-slice routed-views-top synth-top floorplan-top place-top cts-top grt-top route-top final-top \
   check-floorplan-top slvt-top north-buses-top cell-census-top checks flat-timing port-budgets \
   sensor-ir-top sensor-record handoff handoff-check picture-slice-routed picture-top-routed \
-  picture-clock-slice picture-clock-top
+  picture-clock-slice picture-clock-top power-breakdown-slice power-breakdown-top
 .PHONY: $(GRADE_STAGES:%=%-$(GRADE))
 $(GRADE_STAGES:%=%-$(GRADE)): %-$(GRADE): $(GRADE_SRC)
 	$(call grade_make,$*)
