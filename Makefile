@@ -56,7 +56,8 @@ clean:
 # judged side by side with the 1.1 GHz ones, first the layouts, then the
 # sign-off runs and checks, the grade's with fewer cores and its output in a
 # log of its own that is printed after; each part runs even when an earlier
-# one fails, and the failures are listed
+# one fails, and the failures are listed; both lists of failed parts start
+# empty, so that the last step reads files that exist
 SIGNOFF_BUILDS := final-slice routed-views-top final-top
 SIGNOFF_PARTS := signoff-slice cell-census-slice north-buses-top cell-census-top signoff-top \
   checks flat-timing port-budgets sensor-ir-top sensor-record handoff handoff-check \
@@ -64,7 +65,8 @@ SIGNOFF_PARTS := signoff-slice cell-census-slice north-buses-top cell-census-top
 GRADE_SIGNOFF_BUILDS := final-slice-1200 routed-views-top-1200 final-top-1200
 GRADE_SIGNOFF_PARTS := signoff-slice-1200 cell-census-slice-1200 utilization-slice-1200 slvt-slice-1200 \
   north-buses-top-1200 cell-census-top-1200 slvt-top-1200 signoff-top-1200 checks-1200 flat-timing-1200 \
-  port-budgets-1200 sensor-ir-top-1200 sensor-record-1200 same-floorplan-1200 handoff-1200 handoff-check-1200
+  port-budgets-1200 sensor-ir-top-1200 sensor-record-1200 same-floorplan-1200 handoff-1200 handoff-check-1200 \
+  power-breakdown-slice-1200 power-breakdown-top-1200
 # the grade's abstracts against the 1.1 GHz hand-off's, once both stand
 GRADE_SIGNOFF_AFTER := lef-footprint-1200 lef-footprint-fault-1200
 SIGNOFF_FAILED := build/signoff_failed
@@ -77,6 +79,7 @@ signoff_parts = for target in $(1); do \
 .PHONY: signoff
 signoff:
 	rm -f $(SIGNOFF_FAILED).* && mkdir -p $(GRADE_ROOT)
+	touch $(SIGNOFF_FAILED).main $(SIGNOFF_FAILED).grade
 	{ $(call signoff_parts,$(GRADE_SIGNOFF_BUILDS),$(SIGNOFF_FAILED).grade,7); } > $(GRADE_ROOT)/signoff_builds.log 2>&1 & \
 	$(call signoff_parts,$(SIGNOFF_BUILDS),$(SIGNOFF_FAILED).main,8); \
 	wait
@@ -85,5 +88,5 @@ signoff:
 	wait
 	{ $(call signoff_parts,$(GRADE_SIGNOFF_AFTER),$(SIGNOFF_FAILED).grade,7); } >> $(GRADE_ROOT)/signoff_parts.log 2>&1
 	cat $(GRADE_ROOT)/signoff_builds.log $(GRADE_ROOT)/signoff_parts.log
-	failed="$$(cat $(SIGNOFF_FAILED).main $(SIGNOFF_FAILED).grade 2>/dev/null | tr '\n' ' ')"; \
+	failed="$$(cat $(SIGNOFF_FAILED).main $(SIGNOFF_FAILED).grade | tr '\n' ' ')"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed: $$failed"; exit 1; fi
