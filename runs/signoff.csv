@@ -80,19 +80,19 @@ binner_1200,bench_strip_row16_appends_per_kcycle,16000
 binner_1200,bench_strip_row16_prims_per_kcycle,1000
 binner_1200,bench_strip_row64_appends_per_kcycle,14498
 binner_1200,bench_strip_row64_prims_per_kcycle,226
-binner_1200,cell_area_um2,2091.56
+binner_1200,cell_area_um2,2074.81
 binner_1200,core_area_um2,62702.5
 binner_1200,die_area_um2,113042
 binner_1200,excepted_endpoints,284
 binner_1200,exceptions,16
-binner_1200,hold_slack_ns,0.011188
+binner_1200,hold_slack_ns,0.010192
 binner_1200,max_delays_ns,15.833
 binner_1200,period_ns,0.833
-binner_1200,power_mw,111.144
-binner_1200,setup_slack_ns,0.063238
+binner_1200,power_mw,111.097
+binner_1200,setup_slack_ns,0.052328
 binner_1200,synth_cells,7127
 binner_1200,timed_endpoints,14338
-binner_1200,wire_length_um,264340
+binner_1200,wire_length_um,264051
 binner_alarm_hold,bench_alarm_cycles,3
 binner_alarm_hold,bench_first_word_cycles,9
 binner_alarm_hold,bench_prims_per_kcycle,1000

@@ -171,8 +171,10 @@ goals, ``clk``'s spread (excerpt speed_grade_1200_binner.txt):
      - 6.1% of 9,473 placed cells
    * - sensor record (``make sensor-record-1200``)
      - PASS: halo, blockage, supply stacks, drop and the alarm's three
-       cycles on T3 (excerpt sensor_record_1200.txt, written by that target
-       in the grade's copy; picture pictures/sensor_halo_1200.png)
+       cycles on T3; the excerpt sensor_record_1200.txt and the picture
+       pictures/sensor_halo_1200.png, written by that target in the grade's
+       copy, are now those of T4 in release 1.7's ``make signoff`` (drop
+       0.751%)
 
 T4's sign-off, on the working tree of commit b08a765 with T4's clock gate
 move, passed 31 checks (excerpt speed_grade_1200_binner_t4.txt). Its one
@@ -195,8 +197,8 @@ commit 7632dd6 removes:
    * - flat timing (``make flat-timing-1200``)
      - setup +52.3 ps at SS, hold +10.2 ps at FF, shift +6.36 ns; PASS
    * - slices' port budgets (``make port-budgets-1200``)
-     - PASS in all eight positions; least late margin +196.8 ps at FF
-       (``u_slice_7/list_valid``), least early +5.3 ps at FF
+     - PASS in all eight positions; least late margin +51.0 ps at SS
+       (``u_slice_7/list_valid``; +196.8 ps at FF), least early +5.3 ps at FF
        (``u_slice_1/desc_index[12]``), against the 4 ps kept at 1.1 GHz
    * - power at TT, drop
      - 111.10 mW, of it 0.974 mW the top's clock network (T3 1.008 mW);
