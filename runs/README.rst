@@ -286,6 +286,15 @@ stated; area is the standard-cell area in um2.
      - none after the last pass
      - 0 (router and deck)
      - top 2,075
+   * - `release_1_7 <release_1_7.rst>`_
+     - all five
+     - clean checkout of commit aedd263: make signoff, then the release runs of bin_slice, bin_slice_1200, binner, binner_1200 and binner_alarm_hold (PASS, PASS, PASS, PASS, PASS; LOCK PASS)
+     - grade slice +64.1, grade top +52.3, flat +52.3; 1.1 GHz as release 1.6 (sign-off)
+     - 0
+     - grade slice +10.3, grade top +10.2, flat +10.2 (fast)
+     - none
+     - 0 (router and deck)
+     - grade slice 2,177, grade top 2,075; 1.1 GHz as release 1.6
    * - `sensor <sensor.rst>`_
      - binner
      - the sensor's halo, blockage, drop, stacks and alarm on the routed top of run closure
