@@ -124,8 +124,9 @@ with ``ret_data``, ``ret_last`` and ``ret_overflow`` unchanged, until the word
 is taken. ``prim_ready`` and ``req_ready`` are registers and do not depend on
 ``prim_valid`` or ``req_valid`` in the same cycle.
 
-The primitive link sustains one descriptor per cycle while binning. The return
-stream sustains one word per cycle within a list.
+The primitive link sustains one descriptor per cycle while binning descriptors
+of the shapes named in the specification (Throughput). The return stream
+sustains one word per cycle within a list.
 
 Descriptor
 ~~~~~~~~~~
@@ -211,8 +212,9 @@ taken while an earlier list is streaming gets its lookup at once. Its first
 word follows the earlier list's last word after at most 8 idle cycles.
 
 ``req_ready`` is 0 in reset, during the initial table clear, from the edge at
-which a descriptor is taken in READY until the pass that it opens is drained,
-and while four requests are outstanding.
+which a descriptor is taken in READY until the binner is back in READY with
+the primitive input buffer empty, and while four requests are outstanding. It
+is 1 otherwise.
 
 Pass rules
 ~~~~~~~~~~
@@ -231,7 +233,8 @@ The binner is in one of these states, which the ring's STATUS register shows.
      - bin tables being cleared after reset; neither link is ready
    * - READY
      - 1
-     - lists readable; bin requests are served
+     - lists readable; bin requests are served, also while a descriptor
+       taken in READY waits for them
    * - CLEAR
      - 2
      - a pass begins: every bin table is being emptied (128 cycles)
@@ -240,7 +243,8 @@ The binner is in one of these states, which the ring's STATUS register shows.
      - descriptors are binned; bin requests wait
    * - DRAIN
      - 4
-     - the end descriptor has been accepted and is being retired
+     - the end descriptor has left the primitive input buffer and is being
+       retired
 
 - After reset every list is empty.
 - A descriptor taken in READY waits until no request is outstanding. A
@@ -267,7 +271,7 @@ region is 2^(13-n) words long (4 words on the 64 x 32 grid), so a bin holds
 4 * 2^(13-n) + 3 entries (19 on the 64 x 32 grid). An append to a full bin is
 dropped. The bin's overflow flag is set, the drop counter (ring register
 DROP_COUNT) counts it, and the list returns with ``ret_overflow`` on its last
-word. Flags and the counter are cleared when a pass begins.
+word. Flags and the counter are cleared when a pass begins and by ``rst_n``.
 
 Configuration
 ~~~~~~~~~~~~~
@@ -278,7 +282,7 @@ leaves GRID unchanged and sets the sticky error bit STATUS[8]. The written grid
 is the pending grid. It becomes the active grid when a pass begins, so lists
 are always read with the grid that they were written with. The sensor
 configuration takes effect as soon as it reaches the ``clk`` domain, within 12
-ring cycles of the write.
+ring cycles of the ring edge that samples the write.
 
 Register ring
 -------------
@@ -291,6 +295,7 @@ packet whose ``addr[15:8]`` differs from the node number (parameter
 ``write`` 1 updates the register and passes unchanged. One with ``write`` 0
 passes with ``data`` replaced by the register's value. ``ring_out_valid`` is 0
 in a cycle with no packet, and the other ``ring_out_*`` fields are then 0.
+While ``ring_in_valid`` is 0 the other ``ring_in_*`` fields are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -331,12 +336,16 @@ in a cycle with no packet, and the other ``ring_out_*`` fields are then 0.
      - r
      - read as 0; writes are ignored
 
+Bits that the table does not name read as 0 and are ignored on write. They do
+not cause a GRID write to be refused.
+
 A write to GRID or SENSOR_CFG takes effect in the register at the edge after
 the packet is sampled, and a read packet sampled later returns the new value.
 STATUS[2:0], DROP_COUNT, SENSOR and ACTIVE_GRID come from the ``clk`` domain
-and are at most 16 ring cycles old. After a ring reset they read 0 until the
-first snapshot arrives. STATUS[9] is set by every alarm pulse at
-the sensor, however short, within 16 ring cycles.
+and are at most 16 ring cycles old at the ring edge that inserts the read
+data. After a ring reset they read 0 until the first snapshot arrives.
+STATUS[9] is set by every alarm pulse at the sensor, however short, within 16
+ring cycles.
 
 Resets
 ------
@@ -359,8 +368,9 @@ sampled low (edge a) or high (edge b).
   ``prim_ready`` and ``req_ready``, no later than edge b + 160. Every list is
   then empty, the active and pending grids are GRID's reset value, and the
   ``clk`` domain requests the ring domain's configuration. The pending grid and
-  the sensor configuration are the ring registers' values within 24 ring
-  cycles after edge b.
+  the sensor configuration are the ring registers' values within 8 ring cycles
+  after edge b, counted in ``ring_clk`` edges. This is before the links rise,
+  and a begin taken when they rise uses that configuration.
 - Release 1.6: the reset clears the hold of ``sens_alarm``, which is 0 after
   edges a + 3 to b + 3. The alarm pin's value in the cycle after edge b + 1 is
   dropped, and that of the cycle after edge b + 2 is the first that counts:
@@ -536,10 +546,13 @@ Every slice port is registered inside the slice, except ``clk``, the tied
      - left-eye x range and disparity interval
    * - ``desc_col_first[5:0]``, ``desc_col_last[5:0]``
      - in
-     - candidate global column range, clipped to the grid
+     - candidate global column range, clipped to the grid. It may be any
+       range that holds every column that either box hits, and the slice
+       tests each column in it against both boxes.
    * - ``desc_row_first[4:0]``, ``desc_row_last[4:0]``
      - in
-     - candidate row range, clipped to the grid
+     - candidate row range, exactly the rows that the boxes cover in y,
+       clipped to the grid. The slice makes no y test.
    * - ``desc_end``
      - in
      - this descriptor closes the pass; may have an empty range
@@ -579,12 +592,17 @@ Descriptors use credits. The top holds one credit counter per slice, starting
 at the slice FIFO's depth (8), takes one credit from every slice when it
 broadcasts, and gets one back for each ``desc_credit`` pulse. At most four
 lookups are outstanding in the whole binner, so a slice's lookup queue of four
-never overflows.
+never overflows. The top sends a lookup only after the ``end_retired`` pulse of
+the last end descriptor, and a descriptor only when no lookup is queued and the
+last list word has left the slice. It sends neither within 128 cycles after the
+edge that samples ``clear``.
 
 Return grants carry a one-bit list tag. Each slice's lists alternate between
 tags 0 and 1, starting at 0 after reset. The top keeps the matching tag per
 slice, and grants only the slice at the head of its order queue. A slice
-streams a word only while ``ret_grant`` is 1 and ``ret_grant_tag`` equals its
-present list's tag, and moves to the next tag after the list's last word, so a
-grant level left over from one list never releases the next. The top lowers
-the grant when its return FIFO could not hold the words in flight.
+loads a word into its list output register at edge E only when ``ret_grant``
+sampled at edge E - 1 is 1 and ``ret_grant_tag`` sampled there equals its
+present list's tag. It moves to the next tag after the list's last word, so a
+grant level left over from one list never releases the next. The top lowers the
+grant when its return FIFO could not hold the words in flight, and at most one
+word follows the edge that samples the grant low.

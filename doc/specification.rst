@@ -2,12 +2,12 @@ Moorhen-BIN specification
 =========================
 
 Moorhen-BIN is the stereo visibility binner of the headset GPU's tiling front
-end. In the binning pass it takes one primitive descriptor per cycle, finds the
-bins of a merged grid of up to 2,048 bins that either eye's box touches, and
-appends the primitive's index with a two-bit view mask to each such bin's list
-in submission order. In the render pass the rasterizer requests a bin and
-receives its list as 72-bit words. The block is built in ASAP7 at 1.1 GHz. It
-is a top level, ``binner``, with eight identical hardened slices,
+end. In the binning pass it takes up to one primitive descriptor per cycle,
+finds the bins of a merged grid of up to 2,048 bins that either eye's box
+touches, and appends the primitive's index with a two-bit view mask to each
+such bin's list in submission order. In the render pass the rasterizer requests
+a bin and receives its list as 72-bit words. The block is built in ASAP7 at
+1.1 GHz. It is a top level, ``binner``, with eight identical hardened slices,
 ``bin_slice`` (instances ``u_slice_0`` to ``u_slice_7``), each owning every
 eighth bin column, and the droop and temperature sensor ``droop_temp_sensor``
 in the middle of the slice array.
@@ -128,7 +128,7 @@ Descriptors with an empty candidate range are sent to the slices, when they
 carry the end flag, as columns 63 to 0 and rows 31 to 0 (first above last),
 which ``bin_walk`` treats as empty. The ``drop`` pulses pass a register in each
 spine half and a sum register before the 16-bit saturating counter, which is
-cleared when CLEAR is entered.
+cleared in reset and when CLEAR is entered.
 
 In DRAIN, ``pass_ctrl`` counts the eight ``end_retired`` pulses. A descriptor
 taken during DRAIN waits in ``prim_in`` until READY.
@@ -262,12 +262,17 @@ every lane count, and 6 lanes bring the total nearest the planned cell count
 sequence each cycle, so a slice tests six bins and still appends two per cycle,
 one per half. The binner tests 48 bins and appends 16 a cycle.
 
-``bin_walk`` visits the positions of a descriptor's candidate range group by
-group, column pairs inner and row pairs outer, and inside a group in the order
-(even column, even row), (odd, even), (even, odd), (odd, odd). A cycle may take
-positions of up to three groups, never of two descriptors. The hit queues hold
-eight hits per half, and the test stage moves on only when both queues can take
-all of its hits.
+``bin_walk`` visits the aligned groups that a descriptor's candidate range
+touches, column pairs inner and row pairs outer, and inside a group the
+positions (even column, even row), (odd, even), (even, odd), (odd, odd) in that
+order. It takes every position of each such group, in the range or not, and
+only positions in the range can hit. The positions go ``LANES`` a cycle from
+the first group's (even column, even row) position, so a descriptor touching g
+groups takes ceil(4g / LANES) cycles when the hit queues have room, and one
+whose range is empty in the slice takes one cycle. A cycle takes positions of
+at most two groups, never of two descriptors. The hit queues hold eight hits
+per half, and the test stage moves on only when both queues can take all of
+its hits.
 
 Bin halves and regions
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -468,8 +473,11 @@ With ``LANES`` at 6, ``bin_walk`` offers six positions a cycle, at least one
 aligned 2 x 2 group. The group holds two bins of each half, and each
 ``append_pipe`` takes one append a cycle. A descriptor therefore passes a slice
 in one cycle when its candidate bins there lie in one aligned group and it hits
-at most one bin of each half. The binner tests up to 8 x 6 = 48 bins and
-appends up to 8 x 2 = 16 a cycle.
+at most one bin of each half, unless both halves complete words of different
+mask rows in one cycle. The single mask write port then takes the two writes
+one at a time. One-row boxes 16 columns wide, swept in order, meet this case
+and reach 836 descriptors per 1,000 cycles (run function_first). The binner
+tests up to 8 x 6 = 48 bins and appends up to 8 x 2 = 16 a cycle.
 
 The workload run keeps every slice at this load. Its boxes start on even rows,
 and the two-box descriptors span 16 columns starting at a multiple of 16, so

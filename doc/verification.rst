@@ -69,8 +69,8 @@ kept short together because netlist simulation and mutants repeat them.
      - Passes packets for other nodes, which must leave unchanged three ring
        edges later, reads and writes every register and unused addresses, and
        writes in consecutive ring cycles, where the last one wins. The sensor
-       configuration must reach the sensor within 12 ring cycles, and status
-       must be no older than 16 ring cycles.
+       configuration's delay and the status registers' age must keep the
+       bounds of the interface chapter (Configuration, Register ring).
    * - test=sensor
      - Checks the codes and alarm of the sensor's behavioural model on
        ``sens_*`` two cycles after its pins, a one-cycle alarm pulse setting
