@@ -74,9 +74,9 @@ pnr_script = $(PNR_EXE) -no_init -threads $(THREADS) -exit $(1) > $(2) 2>&1
 # $(1) script, $(2) log
 view_script = QT_QPA_PLATFORM=offscreen $(VIEW_EXE) -no_init -exit $(1) > $(2) 2>&1
 
-# sign-off
+# sign-off; SIGNOFF_RELEASE=--release judges by the release bars
 # $(1) configuration, $(2) further options
-signoff = $(SIGNOFF_EXE) run $(1) $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS)) $(2)
+signoff = $(SIGNOFF_EXE) run $(1) $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS)) $(SIGNOFF_RELEASE) $(2)
 
 # a script in a plain session of OpenROAD
 # $(1) script, $(2) log
