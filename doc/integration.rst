@@ -290,7 +290,11 @@ register.
      - ``clk``
      - 500 ps
      - 3.0 ns
-   * - ``scan_en``, ``scan_in[16:0]``, ``scan_out[16:0]``
+   * - ``scan_en``
+     -
+     - held at 0
+     - held at 1
+   * - ``scan_in[16:0]``, ``scan_out[16:0]``
      - ``clk``
      - 409 ps
      - 3.0 ns
@@ -301,8 +305,9 @@ register.
 
 The early budget of every port is 0 ps, so an input may change right after
 the clock edge. Every budget was met at sign-off in both modes at every corner
-(run closure). The functional constraints hold ``scan_en`` at 0 in
-sign-off. ``rst_n`` and ``ring_rst_n`` are asynchronous, and their path to
+(run closure). ``scan_en`` has no budget: each mode's constraints hold it
+constant, and it is changed only while both clocks are stopped low, at least
+10 ns before the next rising edge (interface chapter, Scan). ``rst_n`` and ``ring_rst_n`` are asynchronous, and their path to
 the first synchronizer stage is bounded by one period of their own clock.
 In ``func`` the crossings between ``clk`` and ``ring_clk`` are bounded by one
 ``clk`` period and carry no hold check.
@@ -467,7 +472,13 @@ open by their test inputs, and every flip-flop takes its scan input. Neither
 mode times a change of ``scan_en``, since the functional constraints hold it
 at 0 and the shift constraints at 1, so it is changed only while both clocks
 are stopped low, at least 10 ns before the next rising edge (interface
-chapter, Scan). The shift simulation holds both resets high and every other
+chapter, Scan). The layout reads its own copy of each level's functional
+constraints (``binner_func_layout.sdc``, ``bin_slice_func_layout.sdc``),
+which leaves ``scan_en`` free, so that placement and hold repair also see
+the shift paths through the scan flops. The project's own timers hold it at 0
+there by setting the environment variable ``SIGNOFF_MODE``. The slices' and
+the top's timing models are written from these copies, and they are not
+handed off. The shift simulation holds both resets high and every other
 input at 0, and shifts a pattern 128 bits longer than the longest chain
 through all 18 chains at once. It runs no capture cycle.
 
@@ -643,8 +654,8 @@ handed off. ``SHA256SUMS`` lists the content of every file.
      - ``make handoff``, from ``make final-top``
    * - ``binner_slow.lib``, ``binner_typical.lib``, ``binner_fast.lib``
      - the top's timing model at each corner, written with one corner loaded
-       from the functional SDC without its driving cell, on the slices'
-       views and the sensor's
+       from the layout's functional SDC without its driving cell, on the
+       slices' views and the sensor's
      - ``make handoff``, from ``make final-top``
    * - ``binner.v``
      - the top's routed netlist
@@ -653,7 +664,7 @@ handed off. ``SHA256SUMS`` lists the content of every file.
      - the top's parasitics at sign-off's extraction corners
      - ``make handoff``, from ``make final-top``
    * - ``binner_func.sdc``, ``binner_shift.sdc``
-     - the top's constraints in each mode
+     - the top's constraints in each mode, as sign-off read them
      - committed
    * - ``binner_scan_chains.txt``, ``bin_slice_scan_chains.txt``
      - each chain's flops in shift order from ``scan_in``, the top's with each
@@ -671,11 +682,11 @@ handed off. ``SHA256SUMS`` lists the content of every file.
      - the slice's parasitics, read once for each instance
      - ``make handoff``, from ``make final-slice``
    * - ``bin_slice_func.sdc``, ``bin_slice_shift.sdc``
-     - the slice's constraints in each mode
+     - the slice's constraints in each mode, as sign-off read them
      - committed
    * - ``bin_slice_budgets.sdc``
      - the slice's functional port budgets (`Port budgets of the slice`_),
-       generated from its functional SDC, with ``clk`` and a plain input or
+       generated from the layout's functional SDC, with ``clk`` and a plain input or
        output delay on every other port
      - ``make handoff``
    * - ``droop_temp_sensor.lef``, ``droop_temp_sensor_SS.lib``,

@@ -59,7 +59,7 @@ $(HANDOFF_SIGNOFF_FILES):
 
 # the slice's views, written again only when the routed slice or their
 # scripts change
-SLICE_VIEWS_HASH := $(call content_hash,flow/bin_slice/views.tcl constraints/bin_slice_func.sdc,$(SLICE_DONE_HASH))
+SLICE_VIEWS_HASH := $(call content_hash,flow/bin_slice/views.tcl constraints/bin_slice_func_layout.sdc,$(SLICE_DONE_HASH))
 SLICE_VIEWS_DONE := $(call stamp,$(SLICE_STAMPS),views,$(SLICE_VIEWS_HASH))
 $(SLICE_VIEWS_DONE): | $(SLICE_DONE)
 	$(call clear_stamps,$(SLICE_STAMPS),views)
@@ -116,7 +116,7 @@ top_view = PLATFORM_DIR=$(ASAP7) CORNER_NAME=$(1) LIBS='$(call top_view_libs,$(1
   $(call pnr_script,flow/binner/views.tcl,$(HANDOFF_WORK)/binner_$(1).log)
 TOP_VIEW_INPUTS := $(TOP_DONE) $(HANDOFF_WORK)/binner_views.sdc flow/binner/views.tcl
 
-$(HANDOFF_WORK)/binner_views.sdc: constraints/binner_func.sdc
+$(HANDOFF_WORK)/binner_views.sdc: constraints/binner_func_layout.sdc
 	mkdir -p $(@D)
 	grep -v set_driving_cell $< > $@
 
@@ -141,9 +141,9 @@ $(HANDOFF)/bin_slice.v: $(SLICE_DONE)
 	mkdir -p $(@D)
 	cp $(SLICE_FINAL)/bin_slice.v $@
 
-$(HANDOFF)/bin_slice_budgets.sdc: $(HANDOFF)/bin_slice.v constraints/bin_slice_func.sdc scripts/slice_budgets.tcl
+$(HANDOFF)/bin_slice_budgets.sdc: $(HANDOFF)/bin_slice.v constraints/bin_slice_func_layout.sdc scripts/slice_budgets.tcl
 	mkdir -p $(HANDOFF_WORK)
-	LIBS='$(SLICE_LIBS_slow)' NETLIST=$< DESIGN=$(SLICE) SDC=constraints/bin_slice_func.sdc OUT=$@ \
+	LIBS='$(SLICE_LIBS_slow)' NETLIST=$< DESIGN=$(SLICE) SDC=constraints/bin_slice_func_layout.sdc OUT=$@ \
 	  sta -no_init -no_splash -threads 1 -exit scripts/slice_budgets.tcl > $(HANDOFF_WORK)/slice_budgets.log 2>&1 \
 	  || { grep -h "^slice_budgets\|Error" $(HANDOFF_WORK)/slice_budgets.log; exit 1; }
 	grep -h "^slice_budgets" $(HANDOFF_WORK)/slice_budgets.log
@@ -302,5 +302,8 @@ handoff-fault:
 	  no_slice) $(HANDOFF_PYTHON) tests/faults/handoff_gds.py --gds $(HANDOFF)/binner.gds --top binner \
 	    --cell bin_slice --out $(HANDOFF_FAULT)/binner.gds;; \
 	  no_spef) rm $(HANDOFF_FAULT)/bin_slice_TT.spef;; \
-	  *) echo "handoff-fault: FAULT is short_lib, no_slice or no_spef"; exit 1;; \
+	  free_scan_en) rm $(HANDOFF_FAULT)/binner_func.sdc && \
+	    sed 's/^set_case_analysis 0 \[get_ports scan_en\]/if {[info exists ::env(SIGNOFF_MODE)]} { & }/' \
+	      $(HANDOFF)/binner_func.sdc > $(HANDOFF_FAULT)/binner_func.sdc;; \
+	  *) echo "handoff-fault: FAULT is short_lib, no_slice, no_spef or free_scan_en"; exit 1;; \
 	esac

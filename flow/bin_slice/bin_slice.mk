@@ -15,7 +15,7 @@ SLICE_LIBS_fast := $(subst _SS_,_FF_,$(call slow_libs,$(VTS))) $(SLICE_MACRO_LIB
 SLICE_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/bin_slice.json"))["files"]))')
 
 # synthesis
-SLICE_SYNTH_HASH := $(call content_hash,$(SLICE_RTL) constraints/bin_slice_func.sdc \
+SLICE_SYNTH_HASH := $(call content_hash,$(SLICE_RTL) constraints/bin_slice_func_layout.sdc \
   tools/synth.tcl tools/tools.mk,$(VTS) $(DONT_USE))
 SLICE_SYNTH := $(call stamp,$(SLICE_STAMPS),synth,$(SLICE_SYNTH_HASH))
 
@@ -60,7 +60,7 @@ final-slice: $(SLICE_DONE)
 # $(1) database, $(2) parasitics (placement, global_routing or extracted),
 # $(3) report folder
 slice_timing = $(foreach corner,slow fast,\
-  ODB=$(SLICE_ORFS)/$(1).odb SDC=constraints/bin_slice_func.sdc SIGNOFF_MODE=func PARASITICS=$(2) \
+  ODB=$(SLICE_ORFS)/$(1).odb SDC=constraints/bin_slice_func_layout.sdc SIGNOFF_MODE=func PARASITICS=$(2) \
   CORNER_NAME=$(corner) LIBS='$(SLICE_LIBS_$(corner))' PLATFORM_DIR=$(ASAP7) RC_TCL=flow/common/wire_rc.tcl \
   OUT=$(SLICE_BUILD)/$(3) $(call pnr_script,flow/common/report_stage.tcl,$(SLICE_BUILD)/$(3)/$(corner).log) && \
   cat $(SLICE_BUILD)/$(3)/$(corner).setup.rpt $(SLICE_BUILD)/$(3)/$(corner).hold.rpt &&) true
@@ -69,7 +69,7 @@ slice_timing = $(foreach corner,slow fast,\
 # before it exists, whatever the files' dates
 $(SLICE_SYNTH):
 	$(call clear_stamps,$(SLICE_STAMPS),synth)
-	$(call synthesize,$(SLICE),$(SLICE_RTL),constraints/bin_slice_func.sdc,$(SLICE_BUILD)/synth,$(SLICE_MACRO_LEFS),$(SLICE_MACRO_LIBS))
+	$(call synthesize,$(SLICE),$(SLICE_RTL),constraints/bin_slice_func_layout.sdc,$(SLICE_BUILD)/synth,$(SLICE_MACRO_LEFS),$(SLICE_MACRO_LIBS))
 	$(call synthesis_summary,$(SLICE_BUILD)/synth)
 	touch $@
 
@@ -133,7 +133,7 @@ slice_handoff_view = PLATFORM_DIR=$(ASAP7) CORNER_NAME=$(1) LIBS='$(SLICE_LIBS_$
 .PHONY: abstract-slice-routed
 abstract-slice-routed: $(SLICE_DONE)
 	mkdir -p $(SLICE_HANDOFF)
-	grep -v set_driving_cell constraints/bin_slice_func.sdc > $(SLICE_HANDOFF)/bin_slice_views.sdc
+	grep -v set_driving_cell constraints/bin_slice_func_layout.sdc > $(SLICE_HANDOFF)/bin_slice_views.sdc
 	$(call slice_handoff_view,slow)
 	$(call slice_handoff_view,typical)
 	$(call slice_handoff_view,fast)

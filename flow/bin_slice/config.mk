@@ -21,7 +21,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # synthesis: the netlist comes in from outside the flow
 export SYNTH_NETLIST_FILES = build/bin_slice/synth/bin_slice.v
-export SDC_FILE = constraints/bin_slice_func.sdc
+export SDC_FILE = constraints/bin_slice_func_layout.sdc
 
 # floorplan: 2008 sites by 368 rows, the core two rows and twenty sites in
 export DIE_AREA = 0 0 108.432 99.36
@@ -70,7 +70,7 @@ export MEMORY_CLOCK_BUFFERS = BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_
 export MEMORY_HOLD_AIM = 30
 export MEMORY_SETUP_AIM = 60
 export SKIP_CTS_REPAIR_TIMING = 1
-export TIMING_SDC = constraints/bin_slice_func.sdc
+export TIMING_SDC = constraints/bin_slice_func_layout.sdc
 
 # routing: antennas repaired after global and after detailed routing, the
 # input ports' hold padded to 16 ps on the global routes, then power

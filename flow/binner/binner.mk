@@ -2,7 +2,7 @@ TOP := binner
 TOP_BUILD := build/$(TOP)
 TOP_STAMPS := $(TOP_BUILD)/stamps
 TOP_ORFS := $(TOP_BUILD)/orfs/results/asap7/$(TOP)/base
-TOP_SDC ?= constraints/binner_func.sdc
+TOP_SDC ?= constraints/binner_func_layout.sdc
 
 TOP_RTL := $(addprefix rtl/,binner.sv prim_in.sv range_calc.sv bcast_pipe.sv \
   pass_ctrl.sv req_in.sv ret_merge.sv ring_node.sv cfg_cross.sv stat_cross.sv \
@@ -50,7 +50,7 @@ SLICE_BUILT ?= $(SLICE_PLACE)
 $(SLICE_ABSTRACT): $(SLICE_BUILT)
 	$(call clear_stamps,$(TOP_STAMPS),abstract)
 	mkdir -p $(TOP_BUILD)/abstract
-	grep -v set_driving_cell constraints/bin_slice_func.sdc > $(TOP_BUILD)/abstract/bin_slice_views.sdc
+	grep -v set_driving_cell constraints/bin_slice_func_layout.sdc > $(TOP_BUILD)/abstract/bin_slice_views.sdc
 	$(call slice_view,slow,$(call slow_libs,$(VTS)))
 	$(call slice_view,typical,$(subst _SS_,_TT_,$(call slow_libs,$(VTS))))
 	$(call slice_view,fast,$(subst _SS_,_FF_,$(call slow_libs,$(VTS))))
@@ -69,7 +69,7 @@ SLICE_ROUTED_FILES := $(SLICE_HANDOFF)/bin_slice.lef \
 routed-views-top: $(if $(SLICE_BUILT),abstract-slice-routed)
 	mkdir -p $(SLICE_ROUTED)/budgeted
 	cp $(SLICE_ROUTED_FILES) $(SLICE_ROUTED)
-	python3 scripts/budget_view.py --lib $(SLICE_ROUTED)/bin_slice_slow.lib --sdc constraints/bin_slice_func.sdc \
+	python3 scripts/budget_view.py --lib $(SLICE_ROUTED)/bin_slice_slow.lib --sdc constraints/bin_slice_func_layout.sdc \
 	  --arrival $(SLICE_HANDOFF)/bin_slice_port_arrival.txt --out $(SLICE_ROUTED)/budgeted/bin_slice_slow.lib
 
 $(SLICE_ROUTED)/bin_slice.lef:
