@@ -22,6 +22,7 @@ include flow/bin_slice/bin_slice.mk
 -include tests/checks.mk
 -include tests/sensor.mk
 -include flow/binner/eco.mk
+-include flow/binner/eco_crossings.mk
 -include flow/grade_1200/grade.mk
 include flow/handoff.mk
 
@@ -51,42 +52,60 @@ clean:
 	rm -rf build/bin_slice build/signoff_early_slice build/binner build/signoff_early_top
 
 # every level from RTL to GDS, its whole sign-off, the project's checks, the
-# sensor's record and the hand-off views, read back, then the alarm hold ECO
-# on the routed top with the same; the 1.2 GHz grade's levels are built and
-# judged side by side with the 1.1 GHz ones, first the layouts, then the
-# sign-off runs and checks, the grade's with fewer cores and its output in a
-# log of its own that is printed after; each part runs even when an earlier
-# one fails, and the failures are listed; both lists of failed parts start
-# empty, so that the last step reads files that exist
-SIGNOFF_BUILDS := final-slice routed-views-top final-top
-SIGNOFF_PARTS := signoff-slice cell-census-slice north-buses-top cell-census-top signoff-top \
+# sensor's record and the hand-off views, read back, then the ECOs on the
+# routed tops with the same; the 1.2 GHz grade's levels are built and judged
+# side by side with the 1.1 GHz ones. First the layouts in two lanes, then
+# every configuration's sign-off run at once, two cores each and by the
+# release bars, then the project's checks and hand-offs in two lanes, the
+# grade's output in logs of its own that are printed after. Each part runs
+# even when an earlier one fails, and the failures are listed; the lists of
+# failed parts start empty, so that the last step reads files that exist.
+SIGNOFF_BUILDS := final-slice routed-views-top final-top eco-route cross-route
+SIGNOFF_RUNS := signoff-slice signoff-top signoff-eco signoff-cross
+SIGNOFF_PARTS := cell-census-slice north-buses-top cell-census-top \
   checks flat-timing port-budgets sensor-ir-top sensor-record handoff handoff-check \
-  eco-route signoff-eco eco-checks eco-bench-observed picture-eco handoff-eco handoff-check-eco
-GRADE_SIGNOFF_BUILDS := final-slice-1200 routed-views-top-1200 final-top-1200
-GRADE_SIGNOFF_PARTS := signoff-slice-1200 cell-census-slice-1200 utilization-slice-1200 slvt-slice-1200 \
-  north-buses-top-1200 cell-census-top-1200 slvt-top-1200 signoff-top-1200 checks-1200 flat-timing-1200 \
+  eco-checks eco-bench-observed picture-eco handoff-eco handoff-check-eco \
+  cross-checks cross-tests-observed handoff-cross handoff-check-cross
+GRADE_SIGNOFF_BUILDS := final-slice-1200 routed-views-top-1200 final-top-1200 cross-route-1200
+GRADE_SIGNOFF_RUNS := signoff-slice-1200 signoff-top-1200 signoff-cross-1200
+GRADE_SIGNOFF_PARTS := cell-census-slice-1200 utilization-slice-1200 slvt-slice-1200 \
+  north-buses-top-1200 cell-census-top-1200 slvt-top-1200 checks-1200 flat-timing-1200 \
   port-budgets-1200 sensor-ir-top-1200 sensor-record-1200 same-floorplan-1200 handoff-1200 handoff-check-1200 \
-  power-breakdown-slice-1200 power-breakdown-top-1200
+  power-breakdown-slice-1200 power-breakdown-top-1200 \
+  cross-checks-1200 cross-tests-observed-1200 handoff-cross-1200 handoff-check-cross-1200
 # the grade's abstracts against the 1.1 GHz hand-off's, once both stand
 GRADE_SIGNOFF_AFTER := lef-footprint-1200 lef-footprint-fault-1200
 SIGNOFF_FAILED := build/signoff_failed
+SIGNOFF_LOGS := build/signoff_logs
+SIGNOFF_RUN_JOBS := 2
 
 # $(1) parts, $(2) list of failed parts, $(3) sign-off cores
 signoff_parts = for target in $(1); do \
     $(MAKE) --no-print-directory $$target SIGNOFF_JOBS=$(3) || echo $$target >> $(2); \
   done
 
+# $(1) sign-off runs, each in the background with its own log
+signoff_runs = for target in $(1); do \
+    { $(MAKE) --no-print-directory $$target SIGNOFF_JOBS=$(SIGNOFF_RUN_JOBS) SIGNOFF_RELEASE=--release \
+        > $(SIGNOFF_LOGS)/$$target.log 2>&1 || echo $$target >> $(SIGNOFF_FAILED).runs; } & \
+  done; \
+  wait
+
 .PHONY: signoff
 signoff:
-	rm -f $(SIGNOFF_FAILED).* && mkdir -p $(GRADE_ROOT)
-	touch $(SIGNOFF_FAILED).main $(SIGNOFF_FAILED).grade
+	rm -rf $(SIGNOFF_FAILED).* $(SIGNOFF_LOGS) && mkdir -p $(GRADE_ROOT) $(SIGNOFF_LOGS)
+	touch $(SIGNOFF_FAILED).main $(SIGNOFF_FAILED).grade $(SIGNOFF_FAILED).runs
 	{ $(call signoff_parts,$(GRADE_SIGNOFF_BUILDS),$(SIGNOFF_FAILED).grade,7); } > $(GRADE_ROOT)/signoff_builds.log 2>&1 & \
 	$(call signoff_parts,$(SIGNOFF_BUILDS),$(SIGNOFF_FAILED).main,8); \
 	wait
+	$(call signoff_runs,$(SIGNOFF_RUNS) $(GRADE_SIGNOFF_RUNS))
+	for target in $(SIGNOFF_RUNS) $(GRADE_SIGNOFF_RUNS); do \
+	  echo "$$target: $$(grep -E '^SIGNOFF ' $(SIGNOFF_LOGS)/$$target.log | tail -n 1)"; \
+	done
 	{ $(call signoff_parts,$(GRADE_SIGNOFF_PARTS),$(SIGNOFF_FAILED).grade,7); } > $(GRADE_ROOT)/signoff_parts.log 2>&1 & \
 	$(call signoff_parts,$(SIGNOFF_PARTS),$(SIGNOFF_FAILED).main,8); \
 	wait
 	{ $(call signoff_parts,$(GRADE_SIGNOFF_AFTER),$(SIGNOFF_FAILED).grade,7); } >> $(GRADE_ROOT)/signoff_parts.log 2>&1
 	cat $(GRADE_ROOT)/signoff_builds.log $(GRADE_ROOT)/signoff_parts.log
-	failed="$$(cat $(SIGNOFF_FAILED).main $(SIGNOFF_FAILED).grade | tr '\n' ' ')"; \
+	failed="$$(cat $(SIGNOFF_FAILED).runs $(SIGNOFF_FAILED).main $(SIGNOFF_FAILED).grade | tr '\n' ' ')"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed: $$failed"; exit 1; fi

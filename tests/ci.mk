@@ -3,10 +3,11 @@ CI_THREADS := 4
 CI_STEPS := function-slice place-slice check-placed-slice equiv-slice \
   early-slice early-top check-placed-top check-floorplan cell-census-slice-fault \
   power-breakdown-fault eco-alarm-runs eco-bench-observed
-# the top's function, the longest step, and the 1.2 GHz grade's slice each
-# run in a lane of their own beside the steps above
+# the top's function, the longest step, and the 1.2 GHz grade's slice with
+# the reset crossings ECO's runs each run in a lane of their own beside the
+# steps above
 CI_TOP_STEPS := function-top
-CI_GRADE_STEPS := place-slice-1200 early-slice-1200 equiv-slice-1200
+CI_GRADE_STEPS := place-slice-1200 early-slice-1200 equiv-slice-1200 cross-reset-runs cross-tests-observed
 CI_LANES := main top grade
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS) $(CI_TOP_STEPS) $(CI_GRADE_STEPS))
@@ -122,6 +123,14 @@ ci-eco-alarm-runs:
 
 ci-eco-bench-observed:
 	$(MAKE) --no-print-directory eco-bench-observed
+
+# the reset crossings ECO's patch applied to a copy: its new runs in four
+# states on the patched RTL, and each seen to fail on the RTL before it
+ci-cross-reset-runs:
+	$(MAKE) --no-print-directory cross-reset-runs
+
+ci-cross-tests-observed:
+	$(MAKE) --no-print-directory cross-tests-observed
 
 # the grade's slice through placement in the grade's copy, its early sign-off
 # on the placed DEF and the placed netlist against the RTL

@@ -69,9 +69,10 @@ same-floorplan-$(GRADE):
 # the grade's top with the sensor one site east, which the comparison must
 # refuse; sign-off's fault run writes it over the routed DEF of its own copy
 SAME_FLOORPLAN_FAULT ?= $(GRADE_BUILD)/faults/binner_sensor_moved.def
+SAME_FLOORPLAN_FAULT_SOURCE ?= $(GRADE_BUILD)/binner/final/binner.def
 same-floorplan-fault-$(GRADE):
 	mkdir -p $(dir $(SAME_FLOORPLAN_FAULT))
-	python3 tests/faults/move_macro.py --def $(GRADE_BUILD)/binner/final/binner.def --master droop_temp_sensor \
+	python3 tests/faults/move_macro.py --def $(SAME_FLOORPLAN_FAULT_SOURCE) --master droop_temp_sensor \
 	  --out $(SAME_FLOORPLAN_FAULT)
 
 # the grade's hand-off abstracts against release 1.5's, which the 1.1 GHz
@@ -95,3 +96,16 @@ lef-footprint-fault-$(GRADE):
 	  > $(GRADE_BUILD)/faults/lef_footprint.log 2>&1
 	grep "binner differs: pin clk: shapes differ" $(GRADE_BUILD)/faults/lef_footprint.log
 	@echo "lef-footprint-fault: PASS, the comparison refuses the moved pin"
+
+# the reset crossings ECO on the grade's routed top, in the grade's copy,
+# which holds the alarm hold already
+GRADE_CROSS := CROSS_ON=top CROSS_PATCHES=eco/reset_crossings.patch CROSS_NAME=$(GRADE)_reset_crossings \
+  CROSS_BEFORE_RTL=rtl CROSS_SCAN_PLAN=tests/cases/scan_chains_top_$(GRADE)_reset_crossings.txt CROSS_CENSUS_HOLD=287
+GRADE_CROSS_STAGES := cross-src cross-synth cross-route cross-sim cross-tests-observed cross-checks \
+  handoff-cross handoff-check-cross
+.PHONY: $(GRADE_CROSS_STAGES:%=%-$(GRADE)) signoff-cross-$(GRADE)
+$(GRADE_CROSS_STAGES:%=%-$(GRADE)): %-$(GRADE): $(GRADE_SRC)
+	$(call grade_make,$*,$(GRADE_CROSS))
+
+signoff-cross-$(GRADE): cross-route-$(GRADE) cross-sim-$(GRADE)
+	$(call signoff,signoff/binner_$(GRADE)_reset_crossings.toml,--out $(GRADE_BUILD)/signoff/binner_reset_crossings_full)
