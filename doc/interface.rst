@@ -343,9 +343,11 @@ A write to GRID or SENSOR_CFG takes effect in the register at the edge after
 the packet is sampled, and a read packet sampled later returns the new value.
 STATUS[2:0], DROP_COUNT, SENSOR and ACTIVE_GRID come from the ``clk`` domain
 and are at most 16 ring cycles old at the ring edge that inserts the read
-data. After a ring reset they read 0 until the first snapshot arrives.
-STATUS[9] is set by every alarm pulse at the sensor, however short, within 16
-ring cycles.
+data, also while ``rst_n`` is low. After a ring reset they read 0 until the
+first snapshot arrives. STATUS[9] is set by every alarm pulse at the sensor,
+however short, within 16 ring cycles. Around ``rst_n`` an alarm on the pin in
+the cycle after ``clk`` edge n counts when n <= a + 1 or n >= b + 2, which
+includes every alarm that ``sens_alarm`` shows.
 
 Resets
 ------
@@ -371,6 +373,9 @@ sampled low (edge a) or high (edge b).
   the sensor configuration are the ring registers' values within 8 ring cycles
   after edge b, counted in ``ring_clk`` edges. This is before the links rise,
   and a begin taken when they rise uses that configuration.
+- STATUS[2:0], DROP_COUNT, SENSOR and ACTIVE_GRID follow the ``clk``
+  domain through the reset, under the age bound of the register ring: INIT,
+  0, 0 and GRID's reset value once the reset has acted.
 - Release 1.6: the reset clears the hold of ``sens_alarm``, which is 0 after
   edges a + 3 to b + 3. The alarm pin's value in the cycle after edge b + 1 is
   dropped, and that of the cycle after edge b + 2 is the first that counts:
@@ -389,17 +394,32 @@ sampled low (edge a) or high (edge b).
   0. The first packet after the reset that is served is one sampled at edge
   b + 3; it leaves at edge b + 5. Integration holds ring traffic from a + 1 to
   b + 2.
-- GRID, SENSOR_CFG, STATUS[8] and STATUS[9] take their reset values. After the
-  reset the ring domain sends its configuration to the ``clk`` domain once, so
-  the pending grid and sensor configuration are the reset values within 12
-  ring cycles after edge b + 3.
+- GRID, SENSOR_CFG, STATUS[8] and STATUS[9] take their reset values. The
+  pending grid and the sensor configuration follow them: they are the reset
+  values from the fourth ``clk`` edge after ring edge a + 2 (on the sensor's
+  ``cfg`` pins one ``clk`` edge later) until the ring domain's first send
+  after the reset, which brings GRID's and SENSOR_CFG's values within 12 ring
+  cycles after edge b + 3.
+- An alarm within 16 ring cycles before edge a + 3, or before the fourth
+  ``clk`` edge after edge b + 2, can be lost; STATUS[9] is cleared anyway.
 - The ``clk`` domain goes on: lists, the active grid and passes in progress are
   kept, and so is the hold of ``sens_alarm`` in release 1.6.
 
 Both resets may overlap in any way. A reset of either domain during a
 configuration or status transfer leaves both domains consistent once the
 resets end: no value is taken half old and half new, and the last value
-written reaches the ``clk`` domain.
+written reaches the ``clk`` domain. After ``rst_n``, whatever its overlap with
+``ring_rst_n``, the pending grid and the sensor configuration are GRID's and
+SENSOR_CFG's present values (their reset values while ``ring_rst_n`` is low)
+within the 8 ring cycles after edge b. After power-up both resets must be
+applied, the ring reset for at least its minimum length.
+
+The rules of this section are release 1.8's. In releases 1.5 to 1.7 the
+status registers keep their last values while ``rst_n`` is low, STATUS[9]
+misses an alarm taken after the last snapshot before ``rst_n`` acts, and
+when both resets overlap the pending grid and the sensor configuration can
+take values from before the ring reset, or unknown ones after power-up, until
+``ring_rst_n`` ends (specification, Reset crossings ECO).
 
 Sensor
 ------

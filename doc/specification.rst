@@ -428,30 +428,55 @@ synchronized "want" level is 1; the ``clk`` side raises want during its reset
 and lowers it at the first capture after. The holding register never changes
 within two ring cycles of a toggle.
 
-Both crossings follow one reset rule. The sending side clears its request
-toggle in its own reset. The receiving side's acknowledge is a plain copy of
-the synchronized request in every cycle, in reset too, and it captures only
-outside its own reset. A reset of the receiver alone therefore closes an open
-transfer without taking it (for the configuration, want then asks for it
-again). A reset of the sender alone can flip the request, and the receiver then
-takes the held value once more. That value is stable, because the sender loads
-nothing until that capture is acknowledged. Every toggle has a known value once
-its own side has been reset, whatever the order of the resets, so a four-state
-simulation leaves no handshake unknown.
+Both crossings follow one reset rule from release 1.8 on. The toggles of
+both handshakes are defined by the ring domain's reset: the configuration
+request is a ring flip-flop, and the status crossing's ``clk`` side (request,
+quiet count and sticky alarm bit) sees the ring reset through a synchronizer
+of its own. The receiving side's acknowledge is a plain copy of the
+synchronized request in every cycle, in reset too.
+
+The configuration's ``clk`` side captures only outside its own reset and
+while it does not see the ring domain in reset, which it does through a
+second synchronizer. While it sees that reset it holds the pending grid and
+sensor configuration at their reset values, which are those of GRID and
+SENSOR_CFG then, so a transfer begun before the ring reset, and the flip of
+the request by that reset, are dropped. The ring side sends again once after
+its reset. A reset of the ``clk`` side alone closes an open transfer without
+taking it, and want asks for it again. The holding register is stable
+whenever a capture can take it, because the ring side loads nothing until the
+capture is acknowledged.
+
+The status crossing's ``clk`` side is not reset by ``rst_n``, so snapshots go
+on through a ``clk`` reset. The ring side then sees the ``clk`` domain's reset
+values, and an alarm that the sensor's first register took before the reset
+acted still reaches STATUS[9]. Once the ring domain has been reset, every
+toggle has a known value whatever the order of the resets, so a four-state
+simulation that applies both resets leaves no handshake unknown. With
+``rst_n`` alone the status crossing's ``clk`` side stays unknown in such a
+simulation, and on silicon it starts from whatever state it holds.
 
 ``stat_cross`` runs the same handshake the other way: the ``clk`` side loads a
 snapshot of pass state, drop count, active grid, the latest sensor sample (from
 the sensor's first register stage) and a sticky alarm bit (set by any alarm
-cycle since the last snapshot) whenever no transfer is pending, and holds it
-for 31 ``clk`` cycles after each toggle. The ring side clears its copies in its
-own reset, so STATUS[2:0], DROP_COUNT, SENSOR and ACTIVE_GRID read 0 from then
-until the next snapshot arrives. An alarm that sets STATUS[9] in the same ring
-cycle as a write of 1 to clear it wins.
+cycle since the last snapshot) whenever no transfer is pending and it does not
+see the ring domain in reset, and holds it for 31 ``clk`` cycles after each
+toggle. The ring side clears its copies in its own reset, so STATUS[2:0],
+DROP_COUNT, SENSOR and ACTIVE_GRID read 0 from then until the next snapshot
+arrives. An alarm that sets STATUS[9] in the same ring cycle as a write of 1
+to clear it wins.
 
-A known weakness follows from the reset rule. A reset of the ``clk`` domain can
-flip the status request, and the ring side then takes the last snapshot from
-before the reset once more. If that snapshot carried an alarm and STATUS[9] was
-cleared since, the alarm sets it again.
+Two known weaknesses follow from the reset rule. The ``clk`` side sees a ring
+reset up to three ``clk`` cycles after it acts, so it can still take a
+transfer begun before it, and the pending grid then holds the old value for
+those cycles. An alarm that the sticky bit holds when the ``clk`` side starts
+to see a ring reset, and one taken while it still sees it, is lost, as
+STATUS[9] is cleared by that reset anyway.
+
+Releases 1.5 to 1.7 have the rule before the reset crossings ECO (`Reset
+crossings ECO`_): each side's toggle is cleared in its own domain's reset, the
+configuration's ``clk`` side captures every change of the synchronized
+request outside its own reset, and the status crossing loads no snapshot while
+``rst_n`` acts and clears the sticky alarm bit in it.
 
 Sensor
 ------
@@ -1620,3 +1645,46 @@ compares each grade level's routed DEF with release 1.5's: the die area and
 rows, every macro's place and orientation, every pin's shape, layer and
 place, and every supply stripe of the grid. The floorplan, pin, grid and blockage scripts are the 1.1 GHz ones,
 which find their objects by query, so they draw the same footprint.
+
+Reset crossings ECO
+-------------------
+
+Release 1.8 mends the reset rule of both crossings (`Register ring and
+crossings`_) on both released tops that carry release 1.6's function: the
+1.1 GHz top, on release 1.6's routed database, and ``binner_1200``, on the
+grade's. The slices are not touched. As for the alarm hold, the RTL and its
+bench change by a patch (eco/reset_crossings.patch, after the alarm hold's)
+that make applies to a copy, and a script changes each routed top.
+
+Logic
+~~~~~
+
+``cfg_cross`` gains a synchronizer of the ring domain's reset register on
+the ``clk`` side. While it shows the reset, the pending grid and sensor
+configuration take their reset values and no capture is made; ``want`` is
+kept. ``stat_cross`` gains the same synchronizer, which in place of ``rst``
+resets its request, quiet count and sticky alarm bit and stops loads, so
+``rst`` no longer reaches the crossing. Four flip-flops are added, and the
+next-state logic of 75 registers of the two crossings changes; 68 keep their
+names and seven are renamed, since synthesis names their cell type after the
+reset they no longer have.
+
+Layout
+~~~~~~
+
+The script reads the routed top before fill and the patched top's
+synthesized netlist. The registers to change are found by comparing each
+register's fan-in cone, as cell functions down to register outputs and
+ports, in the two synthesized netlists within the two crossings
+(scripts/changed_registers.py). Each changed register's cone is built anew
+from the patched netlist, meeting the routed top's own copy of each signal
+nearest the register, and the old cone is removed. New flip-flops take the
+clock leaf and scan enable of the changed register of their own clock whose
+name is nearest theirs, and join a scan chain of that clock at its link
+nearest that register. Where the new logic's loads on an existing net lie
+more than 10 um from its driver, a BUFx2 beside the driver carries them,
+so that the net's own paths keep their wire, and a new net with more than
+12 loads (the status snapshot's load enable, 51) gets a BUFx12f at the mean
+place of its loads. Only the new cells are legalized, the touched nets are
+routed again, hold is checked on the extracted wires at every new and
+changed data input, and the flow's fill, final report and GDS follow.

@@ -130,6 +130,59 @@ reset cases, and a count that is not restarted only there and by
 test=sensor's random alarms, since the other runs raise single alarms far
 from any reset.
 
+Release 1.8's bench
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.8's changes to the bench are part of eco/reset_crossings.patch,
+applied after the alarm hold's. The bench holds the pending configuration
+open during a ring reset only until the reset acts, then expects the reset
+values, checks the sensor's ``cfg`` pin during ring resets and scores a
+begin taken then on the reset grid. The configuration must arrive within 8
+ring cycles after edge b of ``rst_n``, and STATUS[9] must be set by every
+alarm but those that the sensor's first register drops in a ``clk`` reset.
+The model is unchanged. Four runs are added; make runs them (``make
+cross-sim``, and ``make cross-reset-runs`` in four states, also in CI), since
+sign-off's bench takes twelve runs at most.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - run
+     - checks
+   * - test=reset_ring_held
+     - Both resets low from power-up, ``rst_n`` at its minimum length and
+       ``ring_rst_n`` held 300 ring cycles or more. A pass begun as the links
+       rise bins a box on bin (40, 20) on the reset grid 0x556, the ``cfg``
+       pin reads 0 while the ring reset lasts, and GRID, SENSOR_CFG and
+       ACTIVE_GRID read their reset values after it. Then the same after a
+       pass on grid 0x545 with both resets falling together. Part of the
+       four-state reset check.
+   * - test=reset_overlap
+     - test=reset_ring_held, then 26 rounds on grid 0x545 with ``ring_rst_n``
+       held past INIT and falling with ``rst_n`` or 1 to 12 ``clk`` cycles
+       before or after it, each with an even and an odd number of
+       configuration writes before, so that the request toggle holds either
+       value.
+   * - test=status_in_reset
+     - ``rst_n`` held 2,000 cycles after a pass on 0x545 with drops: STATUS,
+       DROP_COUNT, SENSOR and ACTIVE_GRID read back to back during the reset
+       and after it must each have been held in the ``clk`` domain within
+       the 16 ring cycles before the ring edge that inserted it.
+   * - test=alarm_before_reset
+     - A one-cycle alarm in the cycle after each edge from a - 40 to a + 1 of
+       a ``rst_n`` of 4 to 9 cycles must set STATUS[9]; alarms after edges
+       a + 2 to b + 1 must leave it 0, and those after b + 2 and b + 3 set it.
+
+Each new run fails on release 1.6's RTL, which ``make cross-tests-observed``
+checks in CI, and with the bench's changes test=reset_alone and
+test=reset_cross fail there too. Release 1.6's RTL fails case B of the
+overlap (a power-up with ``ring_rst_n`` held) only from random initial
+values: it takes nothing from a zero or unknown start, so the four-state
+check cannot show that case, and test=reset_ring_held fails there in its
+second part. With ``+verilator+rand+reset+2`` 4 of 20 initial seeds gave
+``cfg`` codes that were never written (0x30, 0x37).
+
 Reset cases
 ~~~~~~~~~~~
 
@@ -280,7 +333,8 @@ tb/pending, the project's one list of open items, with its figure.
        A chain off the plan fails the check and is still shifted.
    * - four-state reset simulation
      - ``make reset-sim`` runs test=reset_alone and test=reset_cross with
-       seeds 1 and 2 in four states, from unknown flip-flops and memories.
+       seeds 1 and 2 in four states, from unknown flip-flops and memories,
+       and on release 1.8's tops test=reset_ring_held as well.
        The bench fails a run on any unknown control output after the first
        reset, and a run passes only with ``BENCH PASS`` as its last line.
    * - flat timing
