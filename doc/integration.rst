@@ -686,8 +686,8 @@ handed off. ``SHA256SUMS`` lists the content of every file.
      - committed
    * - ``bin_slice_budgets.sdc``
      - the slice's functional port budgets (`Port budgets of the slice`_),
-       generated from the layout's functional SDC, with ``clk`` and a plain input or
-       output delay on every other port
+       generated from its functional SDC, with ``clk``, ``scan_en`` held at
+       0 and a plain input or output delay on every other port
      - ``make handoff``
    * - ``droop_temp_sensor.lef``, ``droop_temp_sensor_SS.lib``,
        ``droop_temp_sensor_TT.lib``, ``droop_temp_sensor_FF.lib``

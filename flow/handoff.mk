@@ -141,9 +141,9 @@ $(HANDOFF)/bin_slice.v: $(SLICE_DONE)
 	mkdir -p $(@D)
 	cp $(SLICE_FINAL)/bin_slice.v $@
 
-$(HANDOFF)/bin_slice_budgets.sdc: $(HANDOFF)/bin_slice.v constraints/bin_slice_func_layout.sdc scripts/slice_budgets.tcl
+$(HANDOFF)/bin_slice_budgets.sdc: $(HANDOFF)/bin_slice.v constraints/bin_slice_func.sdc scripts/slice_budgets.tcl
 	mkdir -p $(HANDOFF_WORK)
-	LIBS='$(SLICE_LIBS_slow)' NETLIST=$< DESIGN=$(SLICE) SDC=constraints/bin_slice_func_layout.sdc OUT=$@ \
+	LIBS='$(SLICE_LIBS_slow)' NETLIST=$< DESIGN=$(SLICE) SDC=constraints/bin_slice_func.sdc OUT=$@ \
 	  sta -no_init -no_splash -threads 1 -exit scripts/slice_budgets.tcl > $(HANDOFF_WORK)/slice_budgets.log 2>&1 \
 	  || { grep -h "^slice_budgets\|Error" $(HANDOFF_WORK)/slice_budgets.log; exit 1; }
 	grep -h "^slice_budgets" $(HANDOFF_WORK)/slice_budgets.log

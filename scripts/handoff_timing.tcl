@@ -100,14 +100,15 @@ verdict $::env(SPEF) [expr {![llength $unannotated] && [regexp {Found} $report]}
   "$nets nets, [llength $unannotated] loaded drivers unannotated[expr {[llength $unannotated] ? ": [lrange $unannotated 0 4]" : ""}]"
 
 # constraints: every file reads, and the clocks they name exist; the
-# functional files hold scan_en constant by themselves, as a chip team's
-# timer reads them, with no setting of the session
+# functional files and the slice's budgets hold scan_en constant by
+# themselves, as a chip team's timer reads them, with no setting of the
+# session
 unset -nocomplain ::env(SIGNOFF_MODE)
 foreach sdc $::env(SDCS) {
   read_view $sdc read_sdc
   set clocks [lmap clock [all_clocks] { get_name $clock }]
   verdict $sdc [expr {[llength $clocks] > 0}] "clocks [lsort $clocks]"
-  if {[string match *_func.sdc $sdc] && [llength [get_ports -quiet scan_en]]} {
+  if {([string match *_func.sdc $sdc] || [string match *_budgets.sdc $sdc]) && [llength [get_ports -quiet scan_en]]} {
     set paths [find_timing_paths -from [get_ports scan_en] -path_delay min_max -group_path_count 1]
     verdict $sdc [expr {[llength $paths] == 0}] \
       "scan_en [expr {[llength $paths] ? "is timed as an input" : "is held constant"}] in the functional mode"

@@ -15,11 +15,14 @@ file delete $written
 
 # clocks, then ports of equal delay gathered into one command each
 set clocks {}
+set cases {}
 set groups {}
 set ports {}
 foreach line $lines {
   if {[regexp {^(create_clock|set_clock_uncertainty) } $line]} {
     lappend clocks $line
+  } elseif {[regexp {^set_case_analysis } $line]} {
+    lappend cases $line
   } elseif {[regexp {^(set_input_delay|set_output_delay) (\S+) -clock \[get_clocks \{(\S+)\}\] (-min|-max) -add_delay \[get_ports \{(.+)\}\]$} \
       $line -> command delay clock side port]} {
     set key [list $command $clock $side $delay]
@@ -45,6 +48,12 @@ puts $out "# arrival at its registers"
 puts $out ""
 foreach line $clocks {
   puts $out $line
+}
+if {[llength $cases]} {
+  puts $out ""
+  foreach line $cases {
+    puts $out $line
+  }
 }
 dict for {key names} $groups {
   lassign $key command clock side delay
