@@ -65,14 +65,14 @@ SIGNOFF_RUNS := signoff-slice signoff-top signoff-eco signoff-cross
 SIGNOFF_PARTS := cell-census-slice north-buses-top cell-census-top \
   checks flat-timing port-budgets sensor-ir-top sensor-record handoff handoff-check \
   eco-checks eco-bench-observed picture-eco handoff-eco handoff-check-eco \
-  cross-checks cross-tests-observed handoff-cross handoff-check-cross
+  cross-checks cross-tests-observed picture-cross handoff-cross handoff-check-cross
 GRADE_SIGNOFF_BUILDS := final-slice-1200 routed-views-top-1200 final-top-1200 cross-route-1200
 GRADE_SIGNOFF_RUNS := signoff-slice-1200 signoff-top-1200 signoff-cross-1200
 GRADE_SIGNOFF_PARTS := cell-census-slice-1200 utilization-slice-1200 slvt-slice-1200 \
   north-buses-top-1200 cell-census-top-1200 slvt-top-1200 checks-1200 flat-timing-1200 \
   port-budgets-1200 sensor-ir-top-1200 sensor-record-1200 same-floorplan-1200 handoff-1200 handoff-check-1200 \
   power-breakdown-slice-1200 power-breakdown-top-1200 \
-  cross-checks-1200 cross-tests-observed-1200 handoff-cross-1200 handoff-check-cross-1200
+  cross-checks-1200 cross-tests-observed-1200 picture-cross-1200 handoff-cross-1200 handoff-check-cross-1200
 # the grade's abstracts against the 1.1 GHz hand-off's, once both stand
 GRADE_SIGNOFF_AFTER := lef-footprint-1200 lef-footprint-fault-1200
 SIGNOFF_FAILED := build/signoff_failed

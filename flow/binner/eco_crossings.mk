@@ -212,3 +212,24 @@ cross-reset-runs: cross-src
 	  test "$$last" = "BENCH PASS" || status=1; \
 	done; \
 	test $$status -eq 0
+
+# the ECO's area before and after, the removed cells marked in the first and
+# the added ones in the second; cells are told apart by the two DEFs'
+# component names, fill left out
+CROSS_PICTURE_AREA := 172 100 232 130
+CROSS_PICTURE := runs/pictures/eco_$(CROSS_NAME)
+
+.PHONY: picture-cross
+picture-cross: cross-route
+	mkdir -p $(CROSS_BUILD)/picture $(dir $(CROSS_PICTURE))
+	$(call eco_components,$(CROSS_BASE_FINAL)/$(TOP).def) > $(CROSS_BUILD)/picture/before.txt
+	$(call eco_components,$(CROSS_FINAL)/$(TOP).def) > $(CROSS_BUILD)/picture/after.txt
+	comm -23 $(CROSS_BUILD)/picture/before.txt $(CROSS_BUILD)/picture/after.txt | tr -d '\\' > $(CROSS_BUILD)/picture/marked_before.txt
+	comm -13 $(CROSS_BUILD)/picture/before.txt $(CROSS_BUILD)/picture/after.txt | tr -d '\\' > $(CROSS_BUILD)/picture/marked_after.txt
+	wc -l $(CROSS_BUILD)/picture/marked_before.txt $(CROSS_BUILD)/picture/marked_after.txt
+	for side in before after; do \
+	  def=$$(test $$side = before && echo $(CROSS_BASE_FINAL)/$(TOP).def || echo $(CROSS_FINAL)/$(TOP).def); \
+	  title=$$(test $$side = before && echo "before: the cells that the ECO removes" || echo "after: the ECO's cells"); \
+	  $(HANDOFF_PYTHON) scripts/eco_picture.py --def $$def $(addprefix --lef ,$(NORTH_BUSES_LEFS)) --area $(CROSS_PICTURE_AREA) \
+	    --marked $(CROSS_BUILD)/picture/marked_$$side.txt --title "$$title" --png $(CROSS_PICTURE)_$$side.png; \
+	done

@@ -109,3 +109,9 @@ $(GRADE_CROSS_STAGES:%=%-$(GRADE)): %-$(GRADE): $(GRADE_SRC)
 
 signoff-cross-$(GRADE): cross-route-$(GRADE) cross-sim-$(GRADE)
 	$(call signoff,signoff/binner_$(GRADE)_reset_crossings.toml,--out $(GRADE_BUILD)/signoff/binner_reset_crossings_full)
+
+# the ECO's pictures, drawn in the copy and kept in the checkout's runs/
+.PHONY: picture-cross-$(GRADE)
+picture-cross-$(GRADE): $(GRADE_SRC)
+	$(call grade_make,picture-cross,$(GRADE_CROSS))
+	cp $(GRADE_ROOT)/runs/pictures/eco_$(GRADE)_reset_crossings_*.png runs/pictures/
