@@ -54,20 +54,26 @@ clean:
 # every level from RTL to GDS, its whole sign-off, the project's checks, the
 # sensor's record and the hand-off views, read back, then the ECOs on the
 # routed tops with the same; the 1.2 GHz grade's levels are built and judged
-# side by side with the 1.1 GHz ones. First the layouts in two lanes, then
-# every configuration's sign-off run at once, two cores each and by the
-# release bars, then the project's checks and hand-offs in two lanes, the
-# grade's output in logs of its own that are printed after. Each part runs
-# even when an earlier one fails, and the failures are listed; the lists of
-# failed parts start empty, so that the last step reads files that exist.
-SIGNOFF_BUILDS := final-slice routed-views-top final-top eco-route cross-route
-SIGNOFF_RUNS := signoff-slice signoff-top signoff-eco signoff-cross
+# side by side with the 1.1 GHz ones. Each lane builds its slice, starts the
+# slice's sign-off run and builds its tops meanwhile; the tops' sign-off runs
+# then go at once, since their power and levels checks read the slices'
+# runs; last come the project's checks and hand-offs in two lanes. Every
+# sign-off run is judged by the release bars and writes a log of its own,
+# and the grade's output is printed after. Each part runs even when an
+# earlier one fails, and the failures are listed; the lists of failed parts
+# start empty, so that the last step reads files that exist.
+SIGNOFF_SLICE_BUILDS := final-slice
+SIGNOFF_BUILDS := routed-views-top final-top eco-route cross-route
+SIGNOFF_SLICE_RUNS := signoff-slice
+SIGNOFF_RUNS := signoff-top signoff-eco signoff-cross
 SIGNOFF_PARTS := cell-census-slice north-buses-top cell-census-top \
   checks flat-timing port-budgets sensor-ir-top sensor-record handoff handoff-check \
   eco-checks eco-bench-observed picture-eco handoff-eco handoff-check-eco \
   cross-checks cross-tests-observed picture-cross handoff-cross handoff-check-cross
-GRADE_SIGNOFF_BUILDS := final-slice-1200 routed-views-top-1200 final-top-1200 cross-route-1200
-GRADE_SIGNOFF_RUNS := signoff-slice-1200 signoff-top-1200 signoff-cross-1200
+GRADE_SIGNOFF_SLICE_BUILDS := final-slice-1200
+GRADE_SIGNOFF_BUILDS := routed-views-top-1200 final-top-1200 cross-route-1200
+GRADE_SIGNOFF_SLICE_RUNS := signoff-slice-1200
+GRADE_SIGNOFF_RUNS := signoff-top-1200 signoff-cross-1200
 GRADE_SIGNOFF_PARTS := cell-census-slice-1200 utilization-slice-1200 slvt-slice-1200 \
   north-buses-top-1200 cell-census-top-1200 slvt-top-1200 checks-1200 flat-timing-1200 \
   port-budgets-1200 sensor-ir-top-1200 sensor-record-1200 same-floorplan-1200 handoff-1200 handoff-check-1200 \
@@ -77,29 +83,37 @@ GRADE_SIGNOFF_PARTS := cell-census-slice-1200 utilization-slice-1200 slvt-slice-
 GRADE_SIGNOFF_AFTER := lef-footprint-1200 lef-footprint-fault-1200
 SIGNOFF_FAILED := build/signoff_failed
 SIGNOFF_LOGS := build/signoff_logs
-SIGNOFF_RUN_JOBS := 2
+SIGNOFF_SLICE_JOBS := 4
+SIGNOFF_RUN_JOBS := 3
 
 # $(1) parts, $(2) list of failed parts, $(3) sign-off cores
 signoff_parts = for target in $(1); do \
     $(MAKE) --no-print-directory $$target SIGNOFF_JOBS=$(3) || echo $$target >> $(2); \
   done
 
-# $(1) sign-off runs, each in the background with its own log
+# $(1) sign-off runs, each in the background with its own log, $(2) cores
 signoff_runs = for target in $(1); do \
-    { $(MAKE) --no-print-directory $$target SIGNOFF_JOBS=$(SIGNOFF_RUN_JOBS) SIGNOFF_RELEASE=--release \
+    { $(MAKE) --no-print-directory $$target SIGNOFF_JOBS=$(2) SIGNOFF_RELEASE=--release \
         > $(SIGNOFF_LOGS)/$$target.log 2>&1 || echo $$target >> $(SIGNOFF_FAILED).runs; } & \
-  done; \
+  done
+
+# $(1) slice builds, $(2) slice runs, $(3) top builds, $(4) list of failed
+# parts, $(5) cores
+signoff_lane = $(call signoff_parts,$(1),$(4),$(5)); \
+  $(call signoff_runs,$(2),$(SIGNOFF_SLICE_JOBS)); \
+  $(call signoff_parts,$(3),$(4),$(5)); \
   wait
 
 .PHONY: signoff
 signoff:
 	rm -rf $(SIGNOFF_FAILED).* $(SIGNOFF_LOGS) && mkdir -p $(GRADE_ROOT) $(SIGNOFF_LOGS)
 	touch $(SIGNOFF_FAILED).main $(SIGNOFF_FAILED).grade $(SIGNOFF_FAILED).runs
-	{ $(call signoff_parts,$(GRADE_SIGNOFF_BUILDS),$(SIGNOFF_FAILED).grade,7); } > $(GRADE_ROOT)/signoff_builds.log 2>&1 & \
-	$(call signoff_parts,$(SIGNOFF_BUILDS),$(SIGNOFF_FAILED).main,8); \
+	{ $(call signoff_lane,$(GRADE_SIGNOFF_SLICE_BUILDS),$(GRADE_SIGNOFF_SLICE_RUNS),$(GRADE_SIGNOFF_BUILDS),$(SIGNOFF_FAILED).grade,7); } \
+	  > $(GRADE_ROOT)/signoff_builds.log 2>&1 & \
+	{ $(call signoff_lane,$(SIGNOFF_SLICE_BUILDS),$(SIGNOFF_SLICE_RUNS),$(SIGNOFF_BUILDS),$(SIGNOFF_FAILED).main,8); }; \
 	wait
-	$(call signoff_runs,$(SIGNOFF_RUNS) $(GRADE_SIGNOFF_RUNS))
-	for target in $(SIGNOFF_RUNS) $(GRADE_SIGNOFF_RUNS); do \
+	$(call signoff_runs,$(SIGNOFF_RUNS) $(GRADE_SIGNOFF_RUNS),$(SIGNOFF_RUN_JOBS)); wait
+	for target in $(SIGNOFF_SLICE_RUNS) $(GRADE_SIGNOFF_SLICE_RUNS) $(SIGNOFF_RUNS) $(GRADE_SIGNOFF_RUNS); do \
 	  echo "$$target: $$(grep -E '^SIGNOFF ' $(SIGNOFF_LOGS)/$$target.log | tail -n 1)"; \
 	done
 	{ $(call signoff_parts,$(GRADE_SIGNOFF_PARTS),$(SIGNOFF_FAILED).grade,7); } > $(GRADE_ROOT)/signoff_parts.log 2>&1 & \
