@@ -93,6 +93,30 @@ binner_1200,setup_slack_ns,0.052328
 binner_1200,synth_cells,7127
 binner_1200,timed_endpoints,14338
 binner_1200,wire_length_um,264051
+binner_1200_reset_crossings,bench_alarm_cycles,3
+binner_1200_reset_crossings,bench_first_word_cycles,9
+binner_1200_reset_crossings,bench_prims_per_kcycle,1000
+binner_1200_reset_crossings,bench_strip_column2_appends_per_kcycle,2000
+binner_1200_reset_crossings,bench_strip_column2_prims_per_kcycle,1000
+binner_1200_reset_crossings,bench_strip_column32_appends_per_kcycle,14514
+binner_1200_reset_crossings,bench_strip_column32_prims_per_kcycle,453
+binner_1200_reset_crossings,bench_strip_row16_appends_per_kcycle,16000
+binner_1200_reset_crossings,bench_strip_row16_prims_per_kcycle,1000
+binner_1200_reset_crossings,bench_strip_row64_appends_per_kcycle,14498
+binner_1200_reset_crossings,bench_strip_row64_prims_per_kcycle,226
+binner_1200_reset_crossings,cell_area_um2,2083.25
+binner_1200_reset_crossings,core_area_um2,62702.5
+binner_1200_reset_crossings,die_area_um2,113042
+binner_1200_reset_crossings,excepted_endpoints,292
+binner_1200_reset_crossings,exceptions,16
+binner_1200_reset_crossings,hold_slack_ns,0.01019
+binner_1200_reset_crossings,max_delays_ns,15.833
+binner_1200_reset_crossings,period_ns,0.833
+binner_1200_reset_crossings,power_mw,111.122
+binner_1200_reset_crossings,setup_slack_ns,0.047338
+binner_1200_reset_crossings,synth_cells,7194
+binner_1200_reset_crossings,timed_endpoints,14354
+binner_1200_reset_crossings,wire_length_um,266064
 binner_alarm_hold,bench_alarm_cycles,3
 binner_alarm_hold,bench_first_word_cycles,9
 binner_alarm_hold,bench_prims_per_kcycle,1000
@@ -117,3 +141,27 @@ binner_alarm_hold,setup_slack_ns,0.051666
 binner_alarm_hold,synth_cells,7226
 binner_alarm_hold,timed_endpoints,14338
 binner_alarm_hold,wire_length_um,266675
+binner_reset_crossings,bench_alarm_cycles,3
+binner_reset_crossings,bench_first_word_cycles,9
+binner_reset_crossings,bench_prims_per_kcycle,1000
+binner_reset_crossings,bench_strip_column2_appends_per_kcycle,2000
+binner_reset_crossings,bench_strip_column2_prims_per_kcycle,1000
+binner_reset_crossings,bench_strip_column32_appends_per_kcycle,14514
+binner_reset_crossings,bench_strip_column32_prims_per_kcycle,453
+binner_reset_crossings,bench_strip_row16_appends_per_kcycle,16000
+binner_reset_crossings,bench_strip_row16_prims_per_kcycle,1000
+binner_reset_crossings,bench_strip_row64_appends_per_kcycle,14498
+binner_reset_crossings,bench_strip_row64_prims_per_kcycle,226
+binner_reset_crossings,cell_area_um2,2131.35
+binner_reset_crossings,core_area_um2,62702.5
+binner_reset_crossings,die_area_um2,113042
+binner_reset_crossings,excepted_endpoints,292
+binner_reset_crossings,exceptions,16
+binner_reset_crossings,hold_slack_ns,0.012147
+binner_reset_crossings,max_delays_ns,15.909
+binner_reset_crossings,period_ns,0.909
+binner_reset_crossings,power_mw,102.128
+binner_reset_crossings,setup_slack_ns,0.051874
+binner_reset_crossings,synth_cells,7112
+binner_reset_crossings,timed_endpoints,14354
+binner_reset_crossings,wire_length_um,268707
