@@ -1457,9 +1457,11 @@ What stays and what changes
      - 1.8 and 1.2 mW
      - 1.96 and 1.31 mW
    * - RTL
-     - release 1.5's slices, release 1.5's top (1.6: with the alarm hold ECO)
+     - release 1.5's slices, release 1.5's top (1.6: with the alarm hold ECO;
+       1.8: and the reset crossings ECO)
      - release 1.5's slice RTL; the top with the alarm hold patch applied,
-       synthesized and laid out like any full build
+       synthesized and laid out like any full build (1.8: with the reset
+       crossings ECO on its routed top)
    * - outlines, pins, macro places, sensor, halo, grid, bumps
      - release 1.5's
      - the same, by the same scripts

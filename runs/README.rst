@@ -295,6 +295,24 @@ stated; area is the standard-cell area in um2.
      - none
      - 0 (router and deck)
      - grade slice 2,177, grade top 2,075; 1.1 GHz as release 1.6
+   * - `reset_crossings <reset_crossings.rst>`_
+     - binner
+     - reset crossings ECO on release 1.6's routed top, routed, extracted and signed off (every check but levels, power and ir, which read the slices' runs while those ran again; then passed alone)
+     - +51.9 (sign-off)
+     - 0
+     - +12.1 (fast)
+     - not reported by the incremental global route; detailed route 0 violations
+     - 0 (router and deck)
+     - top 2,131
+   * - `reset_crossings <reset_crossings.rst>`_
+     - binner_1200
+     - reset crossings ECO on the grade's routed top (T4), routed, extracted and signed off (as above; first trial -4.7 ps in the flow's timing before the fanout and isolation buffers)
+     - +47.3 (sign-off)
+     - 0
+     - +10.2 (fast)
+     - not reported by the incremental global route; detailed route 0 violations
+     - 0 (router and deck)
+     - top 2,083
    * - `sensor <sensor.rst>`_
      - binner
      - the sensor's halo, blockage, drop, stacks and alarm on the routed top of run closure
