@@ -313,6 +313,15 @@ stated; area is the standard-cell area in um2.
      - not reported by the incremental global route; detailed route 0 violations
      - 0 (router and deck)
      - top 2,083
+   * - `release_1_8 <release_1_8.rst>`_
+     - all seven
+     - clean checkout of commit c25a864: make signoff, which judged bin_slice, bin_slice_1200, binner, binner_1200, binner_alarm_hold, binner_reset_crossings and binner_1200_reset_crossings by the release bars (all SIGNOFF PASS; LOCK PASS)
+     - ECO tops +51.9 and +47.3; the others as releases 1.5 to 1.7 (sign-off)
+     - 0
+     - ECO tops +12.1 and +10.2 (fast); the others as releases 1.5 to 1.7
+     - ECO tops as run reset_crossings; the others none
+     - 0 (router and deck)
+     - ECO tops 2,131 and 2,083; the others as releases 1.5 to 1.7
    * - `sensor <sensor.rst>`_
      - binner
      - the sensor's halo, blockage, drop, stacks and alarm on the routed top of run closure

@@ -188,13 +188,14 @@ chain 16 (1,533) on the 1.1 GHz top, chain 1 and chain 16 on the grade's.
 passed all 18 steps in 18.2 min, among them the new runs in four states
 (7 s) and their failure on release 1.6's RTL (437 s).
 
+A first clean-checkout ``make signoff`` of commit 81a1182 passed
+``bin_slice`` and ``bin_slice_1200`` by the release bars (30 and 30
+checks) and was stopped while its five top runs were in their deck checks.
+Release 1.8 was then built and judged in full from commit c25a864 (run
+release_1_8).
+
 Open
 ----
-
-- Release 1.8 itself: a clean-checkout ``make signoff`` of commit 81a1182
-  passed ``bin_slice`` and ``bin_slice_1200`` by the release bars (30 and
-  30 checks); it was stopped while its five top runs were in their deck
-  checks, since the whole build now takes some four hours.
 
 - The ``clk`` side sees a ring reset up to three cycles after it acts, and
   can take a transfer begun before it in that time; an alarm held by the
